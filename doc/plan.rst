@@ -1,0 +1,565 @@
+.. ==========================================================================
+.. plan.rst : specification of the vostok-rdp read data path
+.. ==========================================================================
+
+===========================================
+vostok-rdp read data path specification
+===========================================
+
+1. Design
+=========
+
+vostok-rdp takes the PAM3 symbols that a GDDR7 PHY samples for two x32
+devices and delivers two aligned read streams of 1,056 bits per core cycle
+to the memory controller. Each device has four bytes, and each byte has
+eight DQ pins and one EDC pin. The block is built in ASAP7 for 1.0 GHz at
+SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF. It keeps the
+order of the bursts that it receives and holds no protocol state. Read
+ordering and replay after a CRC error belong to the memory controller.
+
+The block is one byte-lane partition, hardened once and placed eight times,
+under a top level. The levels are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - partition
+     - ``rdp_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - 22,000 each
+     - five ``fakeregfile_64x64`` (two-clock, 64 x 64)
+   * - top
+     - ``vostok_rdp``
+     - one
+     - 14,000
+     - two ``fakeram_256x128`` (single port, 256 x 128)
+
+Every SRAM, clock gate, clock multiplexer and synchronizer is instantiated
+through a wrapper: ``rdp_sram_2clk_64x64``, ``rdp_sram_1p_256x128``,
+``rdp_clock_gate``, ``rdp_clock_mux`` and ``rdp_sync``. Ports and registers
+are given in the vostok-rdp interface specification.
+
+2. Lane partition
+=================
+
+2.1 Pipeline
+------------
+
+On every lane cycle the PHY presents one word of 21 symbols on each of nine
+pins with a valid bit. The stages of the partition are listed below. A word
+sampled into L1 at lane edge n is written into the FIFO at lane edge n + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 60 24
+
+   * - Stage
+     - Clock
+     - Function
+     - Register bits
+   * - L1
+     - lane
+     - input register at the south edge
+     - 379
+   * - L2
+     - lane
+     - symbol shifter (section 2.2)
+     - 379, and 2 x 9 x (``FRAME_WINDOW`` - 1) of history
+   * - L3
+     - lane
+     - 27 decoders (section 2.3), group select and valid delay
+     - 297 data, 9 illegal, 1 valid, 216 of group history
+   * - FIFO
+     - lane write, core read
+     - 64 entries of 320 bits in five SRAMs (section 2.4)
+     - 7-bit Gray pointers
+   * - C1
+     - core
+     - CRC check (section 2.7) straight from the SRAM outputs into the
+       output register at the north edge
+     - 312
+
+2.2 Framing
+-----------
+
+Framing places each pin's burst in one word, in two steps. Let S[21n + k] be
+symbol k of pin p in PHY word n. With the pin's symbol delay s
+(``cfg_shift``, 0 to ``FRAME_WINDOW`` - 1), the symbol shifter gives word n
+of L2 as
+
+   Y[n][k] = S[21n + k - s],   k = 0 to 20.
+
+It keeps the last ``FRAME_WINDOW`` - 1 symbols of each pin as history. A
+setting of ``FRAME_WINDOW`` or more acts as ``FRAME_WINDOW`` - 1.
+
+The decoders turn Y[n] into three groups, G[3n + g] for g = 0 to 2, from
+symbols 7g to 7g + 6. With the pin's group setting b (``cfg_group``, 0 to
+2, where 3 acts as 2), the group select gives group g of L3 word n as
+
+   Z[n][g] = G[3n + g - b].
+
+A pin's burst is thus delayed by D = s + 7b symbols, from 0 to
+``FRAME_WINDOW`` + 13. Any burst phase on any pin is covered, and up to
+``FRAME_WINDOW`` - 7 symbols of skew between the pins of a byte. The
+illegal flag of pin p in word n is the OR of the flags of the three
+selected groups.
+
+The valid bit takes the same route in whole words. With the valid delay v
+(``cfg_vld_delay``, 0 to 2, where 3 acts as 2), the valid marker of L3 word
+n is ``phy_vld`` of word n - v. ``phy_vld`` marks the word that holds DQ0's
+first burst symbol, so v is 0 when the burst starts at symbol 0 of that word
+and DQ0 needs D < 21, 1 when it starts later or D reaches 21, and 2 when
+both. Training finds s, b and v together.
+
+``FRAME_WINDOW`` is 21. The plan allows 14 to 28, and every value works with
+the group select.
+
+2.3 Decoder table
+-----------------
+
+The JESD239 11b7s table is not available to the project. The decoders
+implement the table below, which has the same shape (2,048 codes out of
+2,187, 139 illegal) and is stated here so that the reference model, the
+bench and the RTL agree. It must be replaced by the standard's table before
+the block is used with a real device.
+
+A group holds symbols c0 to c6, c0 earliest, each mapped to a digit d by
+the table of the interface specification, section 3. The group value is
+
+   N = d0 + 3 d1 + 9 d2 + 27 d3 + 81 d4 + 243 d5 + 729 d6.
+
+The decoded 11 bits are N mod 2048, bit 0 being the least significant. The
+group is illegal when N is 2048 or more, or when any symbol is a slicer
+error (10).
+
+2.4 FIFO
+--------
+
+Each partition has an elastic FIFO of 64 entries in five
+``rdp_sram_2clk_64x64``. It is written on the lane clock and read on the
+core clock. The entry layout is listed below. Bit j of an entry is column j
+mod 64 of SRAM j / 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Content
+   * - [263:0]
+     - DQ bits, in the order of the interface specification, section 1.1
+   * - [296:264]
+     - EDC bits, group g in [264 + 11g + 10 : 264 + 11g]
+   * - [305:297]
+     - illegal flag of pin p in bit 297 + p
+   * - [306]
+     - valid marker
+   * - [310:307]
+     - lane sequence tag
+   * - [319:311]
+     - not written, masked
+
+The FIFO is written at every lane edge while the lane is enabled and its
+reset status is clear. It never stalls the PHY, so overrun and underrun are
+errors. The write pointer and the read pointer are 7-bit binary counters
+with 7-bit Gray copies. Each Gray copy crosses to the other clock through a
+two-flop ``rdp_sync`` per bit. These are the partition's two Gray pointer
+buses.
+
+The read side is idle until a release. In the core cycle in which
+``fifo_release`` is high, the partition loads
+
+   rptr = wptr_sync - ``cfg_offset`` + 2
+
+at the next core edge, where wptr_sync is the synchronizer's output in that
+cycle. From then on each core cycle with ``fifo_rd_en`` high reads entry
+rptr at the next edge and advances rptr. With the two-flop synchronizer the
+entry read at an edge was written between ``cfg_offset`` and ``cfg_offset``
++ 1 cycles earlier. This time is the FIFO offset. When a write pointer
+change meets a core edge inside the synchronizer's setup window, it is
+taken one cycle later, and the FIFO time of that release is one cycle
+longer. Section 3.1 gives the alignment unit's cure.
+
+The read side ignores ``fifo_rd_en`` until its first release, after a core
+reset, and while the lane reset status is set. ``fifo_release`` is ignored
+while the lane reset status is set.
+
+The core side computes d = (wptr_sync - rptr) mod 128 and reports
+``fifo_level`` as d for d up to 64, 64 for d from 65 to 95, and 0 for d of
+96 or more (the read pointer ahead). ``fifo_underrun`` is high in a cycle
+that reads with d equal to 0 or of 96 or more. The lane side sees the read
+pointer through its synchronizer and a one-bit read-active flag. At each
+write while the flag is set, it flags an overrun when (wptr - rptr_sync)
+mod 128 is 64 or more, that is when it overwrites an entry not yet read.
+The overrun flag crosses to the core side through ``rdp_sync`` and appears
+on ``fifo_overrun``. The read-active flag rises two core cycles after the
+read pointer is loaded, and falls at a core reset and when the lane reset
+status reaches the core side, so the lane side never reads a pointer while
+it jumps. Offsets from 4 to 56 keep both flags clear with steady clocks.
+
+The valid marker of a word read is ANDed with the registered read enable,
+so a word that was not read is never valid.
+
+2.5 Lane reset
+--------------
+
+A lane reset sets a reset status register in the lane domain. While it is
+set the lane pipeline is held clear, FIFO writes stop, and the tag is held
+at 0. The write pointer clears at the lane edge after the status rises, so
+the core side sees the status before the pointer jumps. The status crosses
+to the core side through ``rdp_sync`` and is output as ``sts_lane_reset``.
+The core side returns it as an acknowledge, also through ``rdp_sync``. The
+status clears once ``lane_rst_n`` is high and the acknowledge has been seen
+low and then high since the status rose. A reset of one lane cycle is
+therefore never missed, and the core side always sees the status for at
+least two core cycles. The core side drops its read-active state and
+ignores the synchronized write pointer while the status is set.
+
+The lane's configuration copy is cleared by the reset and loaded once at
+the first lane edge after the status clears (section 2.6).
+
+2.6 Configuration load
+----------------------
+
+The configuration of a lane (``cfg_shift``, ``cfg_group``,
+``cfg_vld_delay`` and ``cfg_lane_en``) arrives as core-domain signals. The
+partition keeps a core-side copy and a lane-side copy. A ``cfg_update``
+pulse starts a load: the core side captures the inputs into its copy and
+toggles a request bit. The lane side sees the toggle through ``rdp_sync``,
+loads its copy from the core-side copy at the next lane edge, and returns
+the toggle as an acknowledge. ``sts_cfg_busy`` is high from the request
+until the acknowledge has returned. All lane settings change at that one
+lane edge. A ``cfg_update`` that arrives while a load is busy or while the
+lane reset status is set is remembered, and its load starts when both are
+clear, with the inputs of that cycle.
+
+When the lane reset status clears, the lane side loads the core-side copy
+once without a request. The core side starts no load while it sees the
+status, so the copy is stable at that edge. ``cfg_rst_n`` sets the core-side
+copy to its reset values (lane disabled) and starts a load when it ends.
+``core_rst_n`` does not touch the configuration, so the lanes keep writing
+through a core reset.
+
+2.7 CRC
+-------
+
+The CRC polynomial of the JESD239 EDC is not available to the project
+either. The partition checks one CRC-11 per group, with the polynomial
+
+   P(x) = x^11 + x^9 + x^8 + x^7 + x^2 + 1.
+
+For group g, let m_j (j = 11p + i) be bit i of group g of DQ pin p, and
+M(x) the sum of m_j x^j for j = 0 to 87. The check value is
+
+   C(x) = (x^11 M(x) + x^88 I(x)) mod P(x),  I(x) = 1 + x + ... + x^10,
+
+which is a register preset to all ones that shifts in m_87 first. Bit i of
+EDC group g must equal the coefficient of x^i in C(x). ``rd_crc_err`` is set
+when any of the three groups differs. The check is computed from the SRAM
+outputs into the C1 register in the read cycle.
+
+2.8 Output register
+-------------------
+
+C1 loads ``rd_data``, ``rd_edc``, ``rd_illegal``, ``rd_tag`` and
+``rd_crc_err`` in every cycle that reads, and holds them otherwise.
+``rd_valid`` is loaded in every cycle with the valid marker ANDed with the
+read.
+
+2.9 Sequence tag
+----------------
+
+The tag counts lane cycles, modulo 16, from the end of the lane reset
+status. Each entry carries the tag of the cycle in which it is written.
+Bytes whose lanes run at the same rate keep constant tag differences, which
+the alignment unit checks.
+
+3. Top
+======
+
+3.1 Alignment unit
+------------------
+
+Each device (bytes 0 to 3, and 4 to 7) has an alignment unit. In the text
+below, byte k is byte 4d + k of device d, and t_k is its ``rd_tag``.
+
+A release command is carried out when all four bytes are enabled and none
+has its lane reset status set. The unit then drives ``fifo_release`` of its
+four partitions high in the same core cycle, and ``fifo_rd_en`` from the
+next cycle on. The first words read appear on ``rd_*`` three cycles after
+the release cycle. Otherwise the release is refused and ``STICKY`` records
+it.
+
+The unit keeps an expected difference e_k for k = 1 to 3. A word in which
+all four bytes were read is checked: it matches when t_k - t_0 = e_k modulo
+16 for every k. The unit is aligned once it may deliver words, and
+``mc_rvalid_d`` is high for a word read in all four bytes, with all four
+``rd_valid`` high, while the unit is aligned and released. A word that
+fails the check is delivered with its four CRC flags forced, and the
+alignment error of the device is set in ``STICKY``.
+
+The first word after a release sets e. Without a valid reference in
+``ALIGN_REFd``, e_k takes t_k - t_0 of that word and the unit is aligned
+from that word on. With a valid reference r_k, the unit computes for each
+byte the error f_k = (t_k - t_0 - r_k) mod 16, taken from -8 to 7, with
+f_0 = 0, and holds the read of byte k for h_k = f_k - min(f) cycles. When
+any h_k exceeds 3 the release fails: reading stops and the alignment error
+is set. Otherwise e takes r, and the unit becomes aligned at the first
+word read in all four bytes after the holds that matches. A mismatch there
+also fails the release. A repeated release thus restores the alignment that
+training found, even when a synchronizer's lag has changed (section 2.4).
+
+The save command copies e into ``ALIGN_REFd`` and sets it valid. The
+reference is held in the core domain, kept through a core reset, cleared by
+the clear command, by a CSR reset, and when the lane reset status of any of
+the device's bytes reaches the core side, because a lane reset restarts
+that byte's tag. Alignment training must then be repeated.
+
+The slip command holds the read of one byte for exactly one core cycle. The
+device's word of that cycle is not valid. e is adjusted in time for the
+first word read after the hold: e_k falls by one for a slip of byte k, and
+all three rise by one for a slip of byte 0. A slip while a release is in
+progress, or while the device is not released, is ignored.
+
+The unit drops its released state, and ``mc_rvalid_d`` falls, when any
+byte's lane reset status reaches the core side, when a byte's ``LANE_EN``
+changes, at a core reset and at a CSR reset.
+
+3.2 Output stage
+----------------
+
+Each device's 1,056 data bits, valid and four error flags are registered at
+the north edge (stage C2). The data register loads only for a valid word
+and holds otherwise. The error flag of byte k is ``rd_crc_err`` OR any
+``rd_illegal`` bit of byte k OR a failed alignment check of the word.
+
+3.3 Training compare and error map
+----------------------------------
+
+A compare slice above each partition compares the byte's 297 decoded bits
+(DQ and EDC) with the expected pattern. Every pin is expected to carry the
+33-bit pattern of ``TRAIN_PAT_HI`` and ``TRAIN_PAT_LO``, group g being
+pattern bits [11g + 10 : 11g]. The error bit of pin p, group g of byte k is
+bit 27k + 3p + g of the step's entry.
+
+A start command begins a step. The step clears its error bits and count,
+then runs for ``TRAIN_LEN`` core cycles. In each of them, every byte with
+``rd_valid`` high is compared. A pin's error bit for a group is set when the
+group differs from the pattern or the pin's illegal flag is set. The count,
+20 bits and saturating, counts cycles in which all four bytes were valid.
+When the step ends, the entry {count[19:0], errors[107:0]} is written once
+into the device's capture buffer at ``TRAIN_ENTRY``.
+
+The capture buffer is one ``rdp_sram_1p_256x128`` per device on the core
+clock. An AXI read of the capture window becomes a core-domain read request
+for one entry. A training write has priority: a read request that meets a
+pending write waits for it, and then returns the new entry.
+
+3.4 Register file
+-----------------
+
+The AXI4-Lite slave and the registers run on ``csr_clk``. ``csr_clk`` is
+``core_clk`` divided by two and phase-aligned, so paths between the two are
+timed, and no synchronizer is used between them. A value launched on
+``csr_clk`` is seen on two core edges, so every command is carried as a
+toggle and becomes exactly one core-cycle pulse. The counters, the sticky
+status and the alignment references live in the core domain and are read
+directly from ``csr_clk`` over timed paths, so a read returns a value that
+was stable for a whole core cycle.
+
+A write to a lane's configuration registers, or a change of its
+``LANE_EN`` bit, gives that partition one ``cfg_update`` pulse. A CSR reset
+asserts ``cfg_rst_n`` of every partition.
+
+3.5 Clock roots
+---------------
+
+``core_clk`` and ``csr_clk`` enter at the west end and each passes an
+``rdp_clock_mux`` that selects ``scan_clk`` when ``test_mode`` is 1. Each
+partition has its own ``rdp_clock_mux`` on ``lane_clk``. The top's core
+tree is planned from the west port through its multiplexer to eight equal
+taps at the partitions' ``core_clk`` pins (section 6).
+
+4. Latency and throughput
+=========================
+
+Latency is counted from the lane edge that samples a burst's last symbol at
+the PHY pins to the core edge that launches the burst at the controller
+pins, for a latest pin whose delay D is below 21. It is listed below stage
+by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - L1 sample
+     - FIFO write (L2, L3, write edge)
+     - 3
+   * - FIFO write
+     - FIFO read
+     - offset, plus under one of phase
+   * - FIFO read
+     - C2 launch (C1, C2)
+     - 2
+
+The latency is therefore five cycles plus the offset plus under one cycle,
+which the bench reports, rounded up and less the offset, as
+``latency_cycles`` (6). The limit is 9. Each device delivers 1,056 bits in
+every core cycle of sustained traffic, 2,112 in all, because each lane
+writes one burst per lane cycle and the lane and core clocks have the same
+rate.
+
+5. Clocks, resets and modes
+===========================
+
+The clocks are listed below with their SDC names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SDC name
+     - Period
+     - Notes
+   * - core clock
+     - ``core_clk``
+     - 1.0 ns
+     - insertion at most 590 ps, skew at most 100 ps at every flop and
+       SRAM pin through the hierarchy
+   * - lane clocks
+     - ``lane_clk0`` to ``lane_clk7`` (top), ``lane_clk`` (partition)
+     - 1.0 ns
+     - asynchronous to ``core_clk`` and to each other, insertion at most
+       350 ps, skew at most 80 ps
+   * - CSR clock
+     - ``csr_clk``
+     - 2.0 ns
+     - synchronous 2:1 with ``core_clk``, balanced to the core tree
+   * - scan clock
+     - ``scan_clk``
+     - 10 ns
+     - shift mode only
+
+There are two timing modes. In ``func``, ``test_mode`` and ``scan_en`` are
+0. In ``shift``, ``test_mode`` is 1, every clock root selects ``scan_clk``
+and ``scan_en`` is a timed input. Resets are synchronous and active low,
+one per domain. Their effect is given in the interface specification,
+section 4.1. Clock gates (``rdp_clock_gate``, the kit's ICG with its test
+enable on ``scan_en``) cover the lane pipeline, the read pipeline, the
+output registers, the training compare and the register banks.
+
+Every crossing between a lane clock and ``core_clk`` goes through
+``rdp_sync`` (Gray pointers, status, acknowledges, toggles) or is a word
+held stable by such a synchronized signal (the configuration copy). The
+crossings are bounded by ``set_max_delay -ignore_clock_latency`` of 800 ps
+with the hold check removed. Each Gray bus must also arrive with a
+bit-to-bit spread of at most 120 ps.
+
+6. Floorplan and power
+======================
+
+The sizes in this section come from the architecture estimate and are
+recomputed from each synthesis. The run records give the measured figures.
+
+6.1 Partition
+-------------
+
+A partition is a rectangle about 2.5 times as wide as tall with cells and
+SRAMs at 50% of its core. With about 3,000 um2 of cells (including about
+2,700 hold delay cells for the PHY and SRAM inputs) and five SRAMs of
+8.36 x 28 um (1,170 um2), the core is about 8,340 um2, or about 144 x 58 um.
+The 378 symbol pins and ``phy_vld`` sit on the south edge in DQ order, with
+``lane_clk`` and ``lane_rst_n`` at its centre. Read data in the top's output
+bit order, FIFO control, configuration, ``core_clk``, ``core_rst_n`` and the
+scan ports sit on the north edge. Signal pins are on M5 and supply pins on
+M6, and the partition routes on M1 to M6. Data flows north. The input
+registers, their hold delay cells and the shifter fill the south band. The
+decoders fill the middle and extend into the SRAM channels. The five SRAMs
+stand in one row below a north band, with halos, and their pin edges face
+logic channels. The C1 registers and the CRC fill the channels and the
+north band.
+
+6.2 Top
+-------
+
+The top is a strip above the row of partitions, which abut its south edge
+in byte order with channels of at most 12 um between them. Eight partitions
+of about 144 um and seven channels give about 1,190 um of width. The strip
+is set by the 84 um capture buffers, so the die is about 1,190 x 155 um. A
+band of a few rows along the south edge holds the top's port buffers for
+the PHY ports. Each byte's output register slice and compare slice sit
+directly above its partition, so that each device's stream converges
+vertically, and the controller ports of byte b lie on the north edge above
+partition b. Each device's alignment unit and capture buffer sit above the
+middle of its four partitions. The CSRs, clock roots and reset inputs sit
+at the west end. The top routes signals on M1 to M7 and its supply on M8
+and M9, with M7 straps reaching the partitions' M6 supply pins.
+
+The core clock runs about 1,090 um from the west port to the farthest
+partition. It is planned as a tree on M6 with a double-width non-default
+rule and LVT or SLVT buffers, with at most 400 ps to the partition pins
+(the multiplexer included) and about 130 ps inside, against the 590 ps
+limit. Core-side hold is fixed with delay cells, not with clock latency.
+
+6.3 Power
+---------
+
+Static IR drop is shared out as 0.5% in a partition and 2.5% at the top,
+3% in all. The top is fed from a bump array, and a partition's own analysis
+is fed where the top's M7 straps land on its M6 pins. For the analysis each
+two-clock SRAM takes 1.5 mW and each capture buffer 3 mW.
+
+7. Targets
+==========
+
+The targets are listed below with the check that measures each. Sign-off is
+the installed ``signoff`` command, and the other figures come from the
+project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - setup and hold, both modes, SS and FF
+     - no negative slack
+     - signoff at each level, and own flat timing
+   * - core_clk insertion and skew
+     - 590 ps, 100 ps
+     - own flat-timing report
+   * - lane_clk insertion and skew
+     - 350 ps, 80 ps
+     - own flat-timing report
+   * - Gray pointer buses, all 16
+     - 800 ps data path, 120 ps spread
+     - signoff maximum delay, own report for the spread
+   * - latency less offset
+     - 9 cycles
+     - bench figure ``latency_cycles``
+   * - throughput
+     - 2,112 bits per core cycle
+     - bench figure ``stream_bits_per_cycle``
+   * - SLVT share
+     - 28% of cells
+     - own script
+   * - partition utilization, top channels
+     - 50%, 12 um
+     - own floorplan check in CI
+   * - static IR drop
+     - 0.5% partition, 2.5% top
+     - signoff at each level
+
+8. Open items
+=============
+
+The decoder table (section 2.3) and the CRC (section 2.7) stand in for the
+JESD239 definitions, which the project has not seen. Both are confined to
+``rdp_decode_11b7s`` and ``rdp_crc_check`` and to the matching functions of
+the reference model.
