@@ -1,0 +1,152 @@
+.. ==========================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ==========================================================================
+
+==============================
+vostok-rdp design review table
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed twice by reviewers who had only the requirements and
+the plan, and who worked concrete cases through it. Each finding that held
+is listed below with its failing case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes write from their enable, so a release 70 ns after the enable
+       finds 68 writes in 64 entries, and each byte's depth follows its own
+       start time.
+     - serious
+     - A release loads each read pointer from the synchronized write
+       pointer less the offset (plan 2.4). Overrun and underrun are flagged
+       and the level saturates.
+     - bench ``release``: short and long gap, level and latency
+   * - R2
+     - Latency counted edge by edge came to 9 to 11 cycles plus the offset,
+       against 9.
+     - serious
+     - The offset is the time an entry spends in the FIFO, and the CRC is
+       checked straight from the SRAM outputs (plan 4).
+     - bench ``workload`` figure ``latency_cycles``, and ``release`` at
+       several lane phases
+   * - R3
+     - A one-cycle error flag falls between ``csr_clk`` edges, and a command
+       held for one ``csr_clk`` cycle acts on two core edges.
+     - serious
+     - Counters and sticky bits live on ``core_clk``, and each command is a
+       toggle that becomes one core pulse (plan 3.4).
+     - bench ``errors``: isolated errors on odd and even core cycles, and a
+       slip of exactly one burst
+   * - R4
+     - With every valid marker at 1, a byte slipped by one burst goes out
+       mixed with clean CRC.
+     - minor
+     - A 4-bit sequence tag per entry and a check of tag differences in the
+       alignment unit (plan 3.1).
+     - bench ``errors``: forced slip in sustained traffic
+   * - R5
+     - Before release and during a slip, the SRAM output holds an old word
+       whose valid bit is 1.
+     - minor
+     - The valid marker is ANDed with the registered read enable (plan 2.4).
+     - four-state simulation after reset, and bench ``errors`` slip
+   * - R6
+     - A lane reset of one byte leaves the other three bytes about 13 bursts
+       ahead after the next release.
+     - serious
+     - Every release reloads all four read pointers, and mismatched words
+       are flagged (plan 3.1).
+     - bench ``reset_lane``
+   * - R7
+     - A core or CSR reset alone restarts reading on stale entries, and the
+       read pointer's jump is a multi-bit Gray change.
+     - serious
+     - Every reset and re-enable restarts from the release load. The read
+       pointer never jumps while the lane side looks at it (plan 2.4).
+     - bench ``reset_core`` and ``reset_csr``, with an access in the first
+       cycle after each reset
+   * - R8
+     - With 21 framing offsets, two pins one symbol apart across the word
+       boundary need offsets 20 and 21.
+     - serious
+     - A group select after the decoders adds 0 to 2 groups of delay
+       (plan 2.2).
+     - bench ``framing``: every burst phase with skew across the boundary
+   * - R9
+     - After an even number of configuration writes, a lane reset leaves the
+       handshake toggle equal on both sides and the lane stays disabled.
+     - serious
+     - The lane loads its configuration once when its reset status clears
+       (plan 2.6).
+     - bench ``reset_lane``: reset after odd and even numbers of writes
+   * - R10
+     - PHY input hold judged against the mean clock arrival hides a miss of
+       about 130 ps at SS on every symbol input.
+     - serious
+     - PHY budgets count against the clock at the pin at both levels, with
+       delay cells planned in the south band.
+     - placed partition hold report, then sign-off and flat timing
+   * - R11
+     - 1,090 um of minimum-width wire with RVT buffers takes the core clock
+       past 590 ps.
+     - minor
+     - Double-width rule, LVT or SLVT buffers, the multiplexer inside
+       400 ps (plan 6.2).
+     - own insertion report on the flat design
+   * - R12
+     - The SRAM row filled the north half of the partition and the hold
+       cells were missing from the area.
+     - minor
+     - Outline includes hold cells and is recomputed from synthesis, with a
+       north band and halos (plan 6.1).
+     - floorplan check in CI and placed utilization
+   * - R13
+     - A partition fed at all its M6 pins hides the drop between the top's
+       straps, and the split favoured the partitions.
+     - minor
+     - 0.5% in a partition and 2.5% at the top, with the partition fed
+       where the top's straps land (plan 6.3).
+     - signoff ir at both levels
+   * - S1
+     - A repeated release after a core reset, with one byte's synchronizer
+       lag changed by one cycle, joins burst n of three bytes with burst
+       n - 1 of the fourth, and fresh tag differences accept it.
+     - serious
+     - Training saves the tag differences. A later release holds bytes
+       until the saved differences return, and only then delivers words. A
+       lane reset clears the reference (plan 3.1).
+     - bench ``realign``
+   * - S2
+     - The valid bit only passes the pipeline registers, so an isolated
+       burst framed across a word boundary gives an extra or a lost word.
+     - serious
+     - ``phy_vld`` marks the word that holds DQ0's first burst symbol, and a
+       trained valid delay of 0 to 2 words is loaded with the framing
+       settings (plan 2.2).
+     - bench ``isolated`` and ``framing``
+   * - S3
+     - After a training slip the tag differences no longer equal those
+       recorded at release, so every later word is flagged.
+     - serious
+     - A slip adjusts the expected difference in time for the first word
+       read after the hold (plan 3.1).
+     - bench ``errors``
+   * - S4
+     - A one-cycle lane reset can fall between core samples, and the read
+       side then replays 28 old bursts with good CRC and tags.
+     - serious
+     - The lane holds its reset status, with writes stopped, until the core
+       side has acknowledged it through a synchronizer (plan 2.5).
+     - bench ``reset_lane``: one-cycle lane reset
