@@ -671,7 +671,7 @@ class AlignmentUnit:
                 return False, False, None
             self.expected = list(self.reference)
             if any(holds):
-                self.holds = holds
+                self.holds = list(holds)
                 self.state = "wait"
                 return False, False, None
             self.state = "aligned"
