@@ -294,6 +294,12 @@ def frame_settings(dq0_phase, skews, window=FRAME_WINDOW):
     raise ValueError("skew too wide for the frame window")
 
 
+def frame_settings_from_starts(starts, window=FRAME_WINDOW):
+    """Settings from each pin's first burst symbol, counted in symbols from
+    the start of the phy_vld word (negative for the word before it)."""
+    return frame_settings(starts[0], [start - starts[0] for start in starts], window)
+
+
 class Framer:
     """Symbol shifter, decoders, group select and valid delay of a byte."""
 

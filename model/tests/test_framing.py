@@ -77,6 +77,12 @@ class Settings(unittest.TestCase):
                 for skews in skew_sets(rng, window, 2):
                     model.frame_settings(phase, skews, window)
 
+    def test_settings_from_starts(self):
+        starts = [20, 20, 21, 22, 19, 30, 25, 20, 33]
+        shifts, groups, vld_delay = model.frame_settings_from_starts(starts)
+        assert vld_delay == 2
+        assert [s + 7 * g for s, g in zip(shifts, groups)] == [42 - s for s in starts]
+
     def test_wider_skew_can_fail(self):
         with self.assertRaises(ValueError):
             model.frame_settings(1, [0, -15] + [0] * 7)
