@@ -353,6 +353,11 @@ listed below.
        device together: the release is carried out and the slip ignored.
        Save and release of one device together: the save uses the state from
        before the release.
+   * - Save and clear of one device in one ``CMD`` write
+     - The save is done first, so the reference ends cleared.
+   * - Slips of several bytes of one device in one ``CMD`` write
+     - Each held byte is held for one cycle in the same cycle, and each
+       adjustment is made. A slip of all four bytes changes no alignment.
    * - Release while a byte of the device is disabled or in reset status
      - Ignored. ``STICKY.release_err`` of the device is set.
    * - Slip of a byte whose device is not released

@@ -307,8 +307,8 @@ The first word after a release sets e. Without a valid reference in
 from that word on. With a valid reference r_k, the unit computes for each
 byte the error f_k = (t_k - t_0 - r_k) mod 16, taken from -8 to 7, with
 f_0 = 0, and holds the read of byte k for h_k = f_k - min(f) cycles. When
-any h_k exceeds 3 the release fails: reading stops and the alignment error
-is set. Otherwise e takes r, and the unit becomes aligned at the first
+any h_k exceeds 3 the release fails: reading stops, the device is no
+longer released, and the alignment error is set. Otherwise e takes r, and the unit becomes aligned at the first
 word read in all four bytes after the holds that matches. A mismatch there
 also fails the release. A repeated release thus restores the alignment that
 training found, even when a synchronizer's lag has changed (section 2.4).
