@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : image of a placed level from its DEF
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME).def
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME).png

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# platform.mk : ASAP7 settings shared by both levels
+# ----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+export OPENROAD_EXE = $(LAYPNR)
+export PLATFORM     = asap7
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# The first threshold also gives the taps, ties, fill and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+
+# The platform sets this list after the design, so it takes an override.
+# DFFHQx4 has no scan twin, the scan flops come only from the scan swap, and
+# the fractional-drive cells crowd the pin tracks.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DHL* DLL* DFFASR*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HIERARCHICAL = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+export SKIP_REPAIR_TIE_FANOUT       = 0
+export REMOVE_ABC_BUFFERS           = 0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export ENABLE_DPO             = 1

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# macros.tcl : FIFO SRAMs in one row below the north band
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set by_name {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set by_name [$inst getName] $inst
+    }
+}
+set srams [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+
+set count  [llength $srams]
+set master [[lindex $srams 0] getMaster]
+set width  [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_width  [expr {double([$core dx]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+
+# Each SRAM has its pin edge (west in R0) on a logic channel of its own, and
+# the last channel, east of the row, is half as wide.
+set channel [expr {($core_width - $count * $width) / ($count + 0.5)}]
+
+# The row keeps the north band free for the C1 register and the CRC. Corners
+# are held to the two-row and track grid of the M4 pins.
+set grid_x 0.432
+set grid_y 2.16
+set y [expr {$core_top - $::env(MACRO_NORTH_BAND) - $height}]
+set y [expr {$core_bottom + floor(($y - $core_bottom) / $grid_y) * $grid_y}]
+
+set index 0
+foreach sram $srams {
+    set x [expr {$core_left + $channel * ($index + 1) + $width * $index}]
+    set x [expr {$core_left + round(($x - $core_left) / $grid_x) * $grid_x}]
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $::env(MACRO_ORIENT) -exact
+    $sram setPlacementStatus FIRM
+    incr index
+}

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : partition grid on M1 to M6, supply pins on M6
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The M6 straps are the partition's supply pins, where the top's M7 straps
+# land on them.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ============================================================================
+# SRAM grid
+# ============================================================================
+
+# The SRAMs' supply pins run on M4 across the macro and meet the core's M5
+# straps above it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 1.08 2.0 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}

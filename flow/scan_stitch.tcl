@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains by clock domain and by location
+# ----------------------------------------------------------------------------
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set limit   $::env(SCAN_MAX_LENGTH)
+
+# ============================================================================
+# Flops by functional clock domain
+# ============================================================================
+
+set domain_of {}
+set flops_of  {}
+foreach entry $::env(SCAN_DOMAINS) {
+    lassign [split $entry :] clock first last
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+            dict set domain_of [$inst getName] $clock
+        }
+    }
+    dict set flops_of $clock $flops
+}
+
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain_of [$inst getName]]} {
+        error "scan_stitch: [$inst getName] is in no scan domain"
+    }
+}
+
+# ============================================================================
+# Synchronizer first stages
+# ============================================================================
+
+# A flop whose D comes from a flop of another domain, through buffers at
+# most, is the first stage of an rdp_sync. No chain may end on one, because
+# its output is the only metastable net of the design.
+proc source_flop {net} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [$driver getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set first_stages {}
+dict for {name clock} $domain_of {
+    set inst   [$block findInst $name]
+    set source [source_flop [[$inst findITerm D] getNet]]
+    if {$source ne "" && [dict get $domain_of [$source getName]] ne $clock} {
+        dict set first_stages $name 1
+    }
+}
+puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
+
+# ============================================================================
+# Chain order
+# ============================================================================
+
+# Flops are taken in bands across the core, east and west by turns, and the
+# sequence is cut into the domain's chains in equal parts.
+set band [expr {round(5.4 * $dbu)}]
+
+proc serpentine {flops band} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    return $bterm
+}
+
+proc output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+set total 0
+foreach entry $::env(SCAN_DOMAINS) {
+    lassign [split $entry :] clock first last
+    set ordered [serpentine [dict get $flops_of $clock] $band]
+    set chains  [expr {$last - $first + 1}]
+    set size    [llength $ordered]
+    set length  [expr {($size + $chains - 1) / $chains}]
+    if {$length > $limit} {
+        error "scan_stitch: $size flops on $clock need chains of $length, over $limit"
+    }
+
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set start [expr {($chain - $first) * $length}]
+        set flops [lrange $ordered $start [expr {$start + $length - 1}]]
+        if {![llength $flops]} {
+            error "scan_stitch: chain $chain on $clock has no flops"
+        }
+
+        # Move a synchronizer stage away from the end of the chain
+        set i [expr {[llength $flops] - 1}]
+        while {$i >= 0 && [dict exists $first_stages [[lindex $flops $i] getName]]} {
+            incr i -1
+        }
+        if {$i < 0} {
+            error "scan_stitch: chain $chain holds synchronizer stages only"
+        }
+        set tail  [lindex $flops $i]
+        set flops [concat [lreplace $flops $i $i] [list $tail]]
+
+        # scan_in, each flop's QN into the next SI, the last QN to scan_out
+        set in_port [port_net $block "scan_in\[$chain\]"]
+        set net [$in_port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in_$chain"]
+            $in_port connect $net
+        }
+        foreach inst $flops {
+            [$inst findITerm SI] connect $net
+            set net [output_net $block $inst]
+        }
+
+        # The RTL ties scan_out low until the chains exist
+        set out_port [port_net $block "scan_out\[$chain\]"]
+        set old [$out_port getNet]
+        if {$old ne "NULL"} {
+            foreach iterm [$old getITerms] {
+                set tie [$iterm getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+            $out_port disconnect
+            if {[llength [$old getITerms]] == 0} {
+                odb::dbNet_destroy $old
+            }
+        }
+        $out_port connect $net
+
+        puts "scan_stitch: chain $chain on $clock, [llength $flops] flops"
+        incr total [llength $flops]
+    }
+}
+puts "scan_stitch: $total flops in chains"
+
+# ============================================================================
+# scan_en tree
+# ============================================================================
+
+# scan_en is held at 0 by case analysis in the functional constraints, and
+# repair skips such ports unless told, so its tree is built here.
+estimate_parasitics -placement
+repair_design -case_ports
