@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout and checks of vostok-rdp
+# ----------------------------------------------------------------------------
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+OPENROAD  ?= $(shell command -v openroad)
+
+include tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+# Writes the hash of the listed files into a stamp, and only when it changes,
+# so a stage reruns on a change of content and not of date. The files named
+# last are the saved results that the change makes stale.
+# $(call content_stamp,STAMP,INPUTS,STALE)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@hash=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then \
+	  echo "$$hash" > $(1); rm -f $(3); echo "$(notdir $(1)): changed"; fi
+endef
+
+# Puts a file in place only when its content differs
+# $(call install_if_changed,FROM,TO,STALE)
+define install_if_changed
+	@mkdir -p $(dir $(2))
+	@if ! cmp -s $(1) $(2); then cp $(1) $(2); rm -f $(3); echo "$(notdir $(2)): new"; fi
+endef
+
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+# ============================================================================
+# Flow: rdp_lane partition
+# ============================================================================
+
+LANE_CONFIG  = flow/rdp_lane/config.mk
+LANE_BUILD   = build/flow/rdp_lane
+LANE_SYNTH   = $(LANE_BUILD)/synth
+LANE_RESULTS = $(LANE_BUILD)/results/asap7/rdp_lane/base
+LANE_REPORTS = $(LANE_BUILD)/reports/asap7/rdp_lane/base
+LANE_STAMPS  = $(LANE_BUILD)/stamps
+LANE_SDC     = constraints/rdp_lane.func.sdc
+
+# Synthesis settings; FRAME_WINDOW can be overridden for a size measurement
+LANE_PARAMETERS ?=
+LANE_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+                 SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium SYNTH_BLACKBOXES= \
+                 SYNTH_PARAMETERS="$(LANE_PARAMETERS)"
+
+LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk $(LANE_BUILD)/outline.mk \
+                        flow/rdp_lane/pins.tcl flow/rdp_lane/macros.tcl \
+                        flow/rdp_lane/pdn.tcl flow/scan_swap.tcl
+LANE_PLACE_INPUTS     = flow/scan_stitch.tcl
+
+.PHONY: synth-rdp_lane place-rdp_lane
+
+synth-rdp_lane: $(LANE_SYNTH)/rdp_lane.v
+
+$(LANE_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(LANE_SDC) tools/synth.tcl <(echo '$(LANE_SYNTH_ENV)'),$(LANE_SYNTH)/rdp_lane.v)
+
+$(LANE_SYNTH)/rdp_lane.v: $(LANE_STAMPS)/synth.sha
+	$(call tool_synthesize,rdp_lane,$(LANE_SDC),$(RTL_FILES),$(LANE_SYNTH),$(LANE_SYNTH_ENV))
+
+$(LANE_BUILD)/outline.mk: $(LANE_SYNTH)/rdp_lane.v scripts/flow_outline.py
+	$(PYTHON) scripts/flow_outline.py -o $@ partition --cells $(LANE_SYNTH)/cells.txt \
+	  --cell-lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# The netlist and its constraints enter the flow's results only when they
+# change, and a new one makes every saved stage stale.
+$(LANE_STAMPS)/netlist: $(LANE_SYNTH)/rdp_lane.v $(LANE_SDC)
+	$(call install_if_changed,$(LANE_SYNTH)/rdp_lane.v,$(LANE_RESULTS)/1_2_yosys.v,$(LANE_RESULTS)/[123]_*.odb)
+	$(call install_if_changed,$(LANE_SDC),$(LANE_RESULTS)/1_2_yosys.sdc,$(LANE_RESULTS)/[123]_*.odb)
+	@touch $@
+
+$(LANE_STAMPS)/floorplan.sha: $(LANE_STAMPS)/netlist $(LANE_BUILD)/outline.mk FORCE
+	$(call content_stamp,$@,$(LANE_FLOORPLAN_INPUTS),$(LANE_RESULTS)/[23]_*.odb)
+
+$(LANE_STAMPS)/place.sha: $(LANE_STAMPS)/floorplan.sha FORCE
+	$(call content_stamp,$@,$(LANE_PLACE_INPUTS),$(LANE_RESULTS)/3_*.odb)
+
+lane_layout = $(call tool_layout,$(LANE_CONFIG),$(LANE_BUILD),$(LANE_RESULTS),$(1),$(2))
+
+# The layout tool's run of a script of ours on a saved stage
+# $(call lane_script,SCRIPT,STAGE,ENV)
+lane_script = $(call lane_layout,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(2),\
+                LEVEL_BUILD=$(abspath $(LANE_BUILD)) SDC=$(abspath $(LANE_SDC)) STAGE=$(2) $(3))
+
+place-rdp_lane: $(LANE_STAMPS)/place.sha
+	$(call lane_layout,place)
+	$(call lane_script,flow/report_place.tcl,3_place) > $(LANE_BUILD)/report_place.log
+	$(call lane_script,flow/picture.tcl,3_place,PICTURE_RESOLUTION=0.08) OPENROAD_EXE=$(OPENROAD) > $(LANE_BUILD)/picture.log
+	@cat $(LANE_BUILD)/place/summary.txt
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: ci-flow ci-eqcheck check-floorplan check-floorplan-selftest
+
+# The flow through global placement of the partition, then the checks that
+# it must pass: constraints that match nothing, unconstrained endpoints,
+# macro placement and supply connections.
+ci-flow: $(LANE_STAMPS)/place.sha
+	$(call lane_layout,3_3_place_gp)
+	$(call lane_script,flow/ci_checks.tcl,2_floorplan,CHECKS="macros grid") > $(LANE_BUILD)/ci_checks.log
+	$(call lane_script,flow/ci_checks.tcl,3_3_place_gp,CHECKS="constraints macros supplies") >> $(LANE_BUILD)/ci_checks.log
+	@grep "^ci_checks:" $(LANE_BUILD)/ci_checks.log
+	@! grep -q "^ci_checks: FAIL" $(LANE_BUILD)/ci_checks.log
+
+check-floorplan: place-rdp_lane
+	$(PYTHON) scripts/check_floorplan.py --def $(LANE_BUILD)/place/rdp_lane.def \
+	  --config $(LANE_CONFIG) --outline $(LANE_BUILD)/outline.mk
+
+check-floorplan-selftest:
+	$(PYTHON) tests/cases/floorplan_moved_pin.py -o $(LANE_BUILD)/selftest/moved_pin.def
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_moved_pin.def \
+	    --config $(LANE_CONFIG) --outline tests/cases/floorplan_moved_pin.mk; then \
+	  echo "check-floorplan-selftest: the moved pin was not found"; exit 1; \
+	else echo "check-floorplan-selftest: the moved pin was found, as expected"; fi
