@@ -1,0 +1,39 @@
+// ----------------------------------------------------------------------------
+// rdp_symbol_shift.sv : symbol shifter and history of one pin
+// ----------------------------------------------------------------------------
+
+module rdp_symbol_shift #(
+  parameter int FRAME_WINDOW = 21,
+  parameter int SHIFT_BITS   = $clog2(FRAME_WINDOW)
+) (
+  input  logic                  clk,
+  input  logic                  run,
+  input  logic [41:0]           symbols,
+  input  logic [SHIFT_BITS-1:0] shift,
+  output logic [41:0]           shifted_q
+);
+
+  localparam int HISTORY = FRAME_WINDOW - 1;
+  localparam int WINDOW  = HISTORY + 21;
+
+  logic [2*HISTORY-1:0] history_q;
+  logic [2*WINDOW-1:0]  window;
+  logic [41:0]          selected;
+
+  // symbol j of the window is S[21n - HISTORY + j]
+  assign window = {symbols, history_q};
+
+  // Y[k] = S[21n + k - s] is window symbol k + HISTORY - s
+  assign selected = 42'(window >> (2 * (HISTORY - int'(shift))));
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      shifted_q <= '0;
+      history_q <= '0;
+    end else begin
+      shifted_q <= selected;
+      history_q <= window[2*WINDOW-1 -: 2*HISTORY];
+    end
+  end
+
+endmodule
