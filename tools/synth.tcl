@@ -15,7 +15,9 @@ set_thread_count $::env(NUM_CORES)
 # SS corner in three thresholds. The macro views come last because the first
 # library sets the time unit (ps) and theirs is ns.
 foreach vt {LVT RVT SLVT} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
+    }
 }
 foreach macro_lib $::env(SYNTH_MACRO_LIBS) {
     read_liberty $macro_lib

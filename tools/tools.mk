@@ -54,7 +54,33 @@ define tool_reference
 	  $(foreach port,$(4),--remove-port $(port)) -I rtl $(3)
 endef
 
-# $(call tool_equivalence,JOB_DIR,JOB_FILE)
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with the reference, the netlist and the synthesis
+# stages in in/. Several clocks need the control rule off, which leaves
+# glitches and crossings unchecked, and scan_en is held at 0.
+# $(call tool_equivalence,RUN_DIR,TOP,LIBS,CLOCKS)
 define tool_equivalence
-	cd $(1) && $(EQCHECK) --config $(2)
+	@cd $$(realpath $(1)) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(4),'$(clock)'))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
+
+comma := ,
+space := $(subst ,, )
