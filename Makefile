@@ -111,13 +111,34 @@ ci-flow: $(LANE_STAMPS)/place.sha
 	@grep "^ci_checks:" $(LANE_BUILD)/ci_checks.log
 	@! grep -q "^ci_checks: FAIL" $(LANE_BUILD)/ci_checks.log
 
-check-floorplan: place-rdp_lane
-	$(PYTHON) scripts/check_floorplan.py --def $(LANE_BUILD)/place/rdp_lane.def \
-	  --config $(LANE_CONFIG) --outline $(LANE_BUILD)/outline.mk
+# The netlist of the CI flow's global placement against the RTL. The scan
+# outputs, tied low in the RTL, are taken off both sides.
+LANE_EQ     = $(LANE_BUILD)/eqcheck
+LANE_EQ_LIB = $(wildcard $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
+ci-eqcheck: ci-flow
+	@rm -rf $(LANE_EQ) && mkdir -p $(LANE_EQ)/in
+	$(call lane_script,flow/write_netlist.tcl,3_3_place_gp,STAGE_SDC=2_floorplan.sdc NETLIST=$(abspath $(LANE_EQ))/placed.v) > $(LANE_EQ)/write_netlist.log
+	$(PYTHON) scripts/flow_strip_ports.py $(LANE_EQ)/placed.v --top rdp_lane --port scan_out -o $(LANE_EQ)/in/net.v
+	$(call tool_reference,rdp_lane,$(LANE_EQ)/in/ref.v,$(RTL_FILES),scan_out,$(LANE_EQ_LIB)) > $(LANE_EQ)/reference.log 2>&1
+	cp -r $(LANE_SYNTH)/stages $(LANE_EQ)/in/stages
+	$(call tool_equivalence,$(LANE_EQ),rdp_lane,$(LANE_EQ_LIB),lane_clk core_clk scan_clk)
+
+LANE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+check_lane_floorplan = $(PYTHON) scripts/check_floorplan.py --level rdp_lane --def $(1) \
+                       --settings $(LANE_CONFIG) --settings $(2) $(foreach lef,$(LANE_LEFS),--lef $(lef))
+
+check-floorplan: place-rdp_lane
+	$(call check_lane_floorplan,$(LANE_BUILD)/place/rdp_lane.def,$(LANE_BUILD)/outline.mk)
+
+# A small DEF with one PHY pin on the north edge, made by its generator in
+# tests/cases, must fail the check
 check-floorplan-selftest:
-	$(PYTHON) tests/cases/floorplan_moved_pin.py -o $(LANE_BUILD)/selftest/moved_pin.def
-	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_moved_pin.def \
-	    --config $(LANE_CONFIG) --outline tests/cases/floorplan_moved_pin.mk; then \
-	  echo "check-floorplan-selftest: the moved pin was not found"; exit 1; \
-	else echo "check-floorplan-selftest: the moved pin was found, as expected"; fi
+	@mkdir -p $(LANE_BUILD)/selftest
+	@if $(call check_lane_floorplan,tests/cases/floorplan_moved_pin.def,tests/cases/floorplan_moved_pin.mk) \
+	    > $(LANE_BUILD)/selftest/check.log; then \
+	  cat $(LANE_BUILD)/selftest/check.log; echo "check-floorplan-selftest: the moved pin passed"; exit 1; \
+	else grep FAIL $(LANE_BUILD)/selftest/check.log; echo "check-floorplan-selftest: the moved pin was found"; fi

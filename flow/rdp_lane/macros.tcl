@@ -35,11 +35,18 @@ set grid_y 2.16
 set y [expr {$core_top - $::env(MACRO_NORTH_BAND) - $height}]
 set y [expr {$core_bottom + floor(($y - $core_bottom) / $grid_y) * $grid_y}]
 
+# The halo keeps cells off the pin edge and the corners; the rows under it
+# are cut by the tap step with the same widths.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
+
 set index 0
 foreach sram $srams {
     set x [expr {$core_left + $channel * ($index + 1) + $width * $index}]
     set x [expr {$core_left + round(($x - $core_left) / $grid_x) * $grid_x}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $::env(MACRO_ORIENT) -exact
     $sram setPlacementStatus FIRM
+    odb::dbBox_create $sram $halo_x $halo_y $halo_x $halo_y
     incr index
 }
