@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py : placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+ORIENT_DEF = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+# Edge of each port by level; ports that no pattern names go to the default
+PIN_SIDES = {
+    "rdp_lane": ([(r"phy_sym\[\d+\]|phy_vld|lane_clk|lane_rst_n", "south")], "north"),
+    "vostok_rdp": ([(r"phy_sym_\d\[\d+\]|phy_vld\[\d\]|lane_clk\[\d\]|lane_rst_n\[\d\]", "south"),
+                    (r"mc_.*", "north")], "west"),
+}
+
+
+def read_settings(files):
+    settings = {}
+    for name in files:
+        for line in open(name):
+            found = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found and not line.lstrip().startswith("#"):
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def lef_sizes(files):
+    sizes = {}
+    for name in files:
+        text = open(name).read()
+        for found in re.finditer(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+    return sizes
+
+
+def statements(section):
+    return [item.strip() for item in re.split(r";\s*\n", section) if item.strip().startswith("-")]
+
+
+def read_def(name):
+    text = open(name).read()
+    design = {"dbu": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design["die"] = die
+
+    design["rows"] = [tuple(int(value) for value in row) for row in
+                      re.findall(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)]
+
+    components = {}
+    block = re.search(r"^COMPONENTS.*?\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for item in statements(block):
+        found = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", found.group(3))
+        halo = re.search(r"\+\s+HALO\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", found.group(3))
+        components[found.group(1)] = {
+            "master": found.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else 0,
+            "y": int(place.group(3)) if place else 0,
+            "orient": place.group(4) if place else "N",
+            "halo": tuple(int(value) for value in halo.groups()) if halo else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    block = re.search(r"^PINS.*?\n(.*?)^END PINS", text, re.S | re.M).group(1)
+    for item in statements(block):
+        name = re.match(r"-\s+(\S+)", item).group(1)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", item)
+        special = "+ SPECIAL" in item
+        pins[name] = {"x": int(place.group(1)) if place else None, "y": int(place.group(2)) if place else None,
+                      "layers": layers, "special": special}
+    design["pins"] = pins
+
+    nets = {}
+    found = re.search(r"^NETS.*?\n(.*?)^END NETS", text, re.S | re.M)
+    for item in statements(found.group(1) if found else ""):
+        name = re.match(r"-\s+(\S+)", item).group(1)
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+    design["nets"] = nets
+
+    found = re.search(r"^SPECIALNETS.*?\n(.*?)^END SPECIALNETS", text, re.S | re.M)
+    design["special_layers"] = set(re.findall(r"(?:\+\s+ROUTED|NEW)\s+(M\d)\s", found.group(1) if found else ""))
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def verdict(self, name, ok, text):
+        print("check_floorplan: %s %s %s" % ("pass" if ok else "FAIL", name, text))
+        if not ok:
+            self.failures += 1
+
+
+def edge_of(pin, die):
+    x, y = pin["x"], pin["y"]
+    if x is None:
+        return "unplaced"
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(check, design, level):
+    rules, default = PIN_SIDES[level]
+    wrong = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"]:
+            continue
+        side = next((edge for pattern, edge in rules if re.fullmatch(pattern, name.replace("\\", ""))), default)
+        if edge_of(pin, design["die"]) != side:
+            wrong.append("%s on %s, not %s" % (name, edge_of(pin, design["die"]), side))
+    check.verdict("pin_sides", not wrong, "%d pins on the wrong edge %s" % (len(wrong), "; ".join(wrong[:5])))
+
+    layers = sorted({layer for pin in design["pins"].values() if not pin["special"] for layer in pin["layers"]})
+    check.verdict("pin_layers", layers == ["M5"] if level == "rdp_lane" else True, "signal pins on %s" % layers)
+
+
+def check_macros(check, design, settings, sizes):
+    dbu = design["dbu"]
+    orient = ORIENT_DEF[settings.get("MACRO_ORIENT", "R0")]
+    halo_x, halo_y = (round(float(value) * dbu) for value in settings.get("MACRO_PLACE_HALO", "0 0").split())
+    macros = {name: item for name, item in design["components"].items()
+              if item["master"].startswith(("fakeregfile", "fakeram"))}
+    check.verdict("macros", len(macros) > 0, "%d SRAMs" % len(macros))
+
+    for name, item in sorted(macros.items()):
+        check.verdict("macro_fixed", item["status"] == "FIXED", "%s is %s" % (name, item["status"]))
+        check.verdict("macro_orient", item["orient"] == orient, "%s faces %s" % (name, item["orient"]))
+        halo = item["halo"]
+        check.verdict("macro_halo", halo is not None and min(halo[0], halo[2]) >= halo_x and min(halo[1], halo[3]) >= halo_y,
+                      "%s halo %s" % (name, halo))
+
+        # No row may run under the macro or its halo
+        width, height = (round(size * dbu) for size in sizes[item["master"]])
+        if item["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        left, bottom = item["x"] - halo_x, item["y"] - halo_y
+        right, top = item["x"] + width + halo_x, item["y"] + height + halo_y
+        row_height = round(0.27 * dbu)
+        covered = [row for row in design["rows"]
+                   if row[1] < top and row[1] + row_height > bottom and row[0] < right and row[0] + row[2] * row[3] > left]
+        check.verdict("macro_keepout", not covered, "%s keep-out holds %d rows" % (name, len(covered)))
+
+
+def check_utilization(check, design, settings, sizes, target, tolerance):
+    dbu = design["dbu"]
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
+               for item in design["components"].values()
+               if item["master"] in sizes and not item["master"].startswith(("FILLER", "DECAP")))
+    utilization = area / core_area
+    check.verdict("utilization", abs(utilization - target) <= tolerance,
+                  "%.1f%% of the core, target %.0f%% within %.0f points" % (100 * utilization, 100 * target, 100 * tolerance))
+
+
+def trace_chain(design, chain):
+    nets = design["nets"]
+    pin_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+    masters = {name: item["master"] for name, item in design["components"].items()}
+
+    net = pin_net.get(("PIN", "scan_in[%d]" % chain))
+    flops = 0
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if ("PIN", "scan_out[%d]" % chain) in nets[net] and flops > 0:
+            return flops, True
+        frontier, following, reached = [net], None, [net]
+        for _ in range(6):
+            loads = [(inst, pin) for hop in frontier for inst, pin in nets[hop]]
+            scan = [inst for inst, pin in loads if pin == "SI"]
+            if scan:
+                following = scan[0]
+                break
+            frontier = [pin_net[(inst, "Y")] for inst, pin in loads
+                        if pin == "A" and re.match(r"(BUF|HB|INV)", masters.get(inst, "")) and (inst, "Y") in pin_net]
+            reached += frontier
+        if following is None:
+            # The chain may end behind buffers on the scan_out port
+            ends = any(("PIN", "scan_out[%d]" % chain) in nets[hop] for hop in reached)
+            return flops, ends and flops > 0
+        flops += 1
+        net = pin_net.get((following, "QN"))
+    return flops, False
+
+
+def check_scan(check, design, settings):
+    limit = int(settings.get("SCAN_MAX_LENGTH", "320"))
+    chains = []
+    for entry in settings.get("SCAN_DOMAINS", "").split():
+        clock, first, last = entry.split(":")
+        chains += [(clock, chain) for chain in range(int(first), int(last) + 1)]
+    ports = [name for name in design["pins"] if name.startswith("scan_in[")]
+    check.verdict("scan_chains", len(chains) == len(ports) and len(chains) > 0,
+                  "%d chains in the settings, %d scan_in ports" % (len(chains), len(ports)))
+    for clock, chain in chains:
+        length, closed = trace_chain(design, chain)
+        check.verdict("scan_chain", closed and length <= limit,
+                      "chain %d on %s: %d flops, %s" % (chain, clock, length, "reaches scan_out" if closed else "open"))
+
+
+def check_layers(check, design, settings, top_layer):
+    allowed = LAYERS[:LAYERS.index(top_layer) + 1]
+    check.verdict("routing_layer", settings.get("MAX_ROUTING_LAYER") == top_layer,
+                  "signals route up to %s" % settings.get("MAX_ROUTING_LAYER"))
+    above = sorted(layer for layer in design["special_layers"] if layer not in allowed)
+    check.verdict("supply_layers", not above, "grid on %s" % sorted(design["special_layers"]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan targets")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--level", default="rdp_lane", choices=sorted(PIN_SIDES))
+    parser.add_argument("--settings", action="append", required=True, help="config.mk and outline.mk")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--utilization", type=float, default=0.50)
+    parser.add_argument("--tolerance", type=float, default=0.08)
+    parser.add_argument("--top-layer", default="M6")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = lef_sizes(args.lef)
+    design = read_def(args.def_file)
+
+    check = Checker()
+    if args.level == "rdp_lane":
+        check_utilization(check, design, settings, sizes, args.utilization, args.tolerance)
+    check_pins(check, design, args.level)
+    check_macros(check, design, settings, sizes)
+    check_scan(check, design, settings)
+    check_layers(check, design, settings, args.top_layer)
+
+    print("check_floorplan: %d failures" % check.failures)
+    sys.exit(1 if check.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
