@@ -23,7 +23,11 @@ module rdp_fifo_read (
 
   logic [6:0] write_gray_seen;
   logic [6:0] write_seen;
-  logic [6:0] read_ptr_q;
+  logic [6:0] read_base_q;
+  logic       advance_q;
+  logic [6:0] read_ptr;
+  logic [6:0] load_value;
+  logic [5:0] offset_q;
   logic [6:0] distance;
   logic [6:0] level;
   logic       released_q;
@@ -53,17 +57,31 @@ module rdp_fifo_read (
   // Release and read
   assign release_load = fifo_release & ~status_seen;
   assign read         = fifo_rd_en & released_q & ~status_seen;
-  assign address      = read_ptr_q[5:0];
+
+  // Read pointer
+  // A read advances the pointer one cycle later, through advance_q, so that
+  // the late fifo_rd_en reaches only the SRAM enables and two flops.
+  assign read_ptr = read_base_q + 7'(advance_q);
+  assign address  = read_ptr[5:0];
 
   // The load places the entries written offset to offset + 1 cycles ago at
-  // the first read edge, with the two-cycle lag of the synchronizer.
+  // the first read edge, with the two-cycle lag of the synchronizer. The
+  // offset is registered because the port arrives late in the cycle, and a
+  // register write always precedes the release by several cycles.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      read_ptr_q <= '0;
-    else if (release_load)
-      read_ptr_q <= write_seen - 7'(cfg_offset) + 7'd2;
-    else if (read)
-      read_ptr_q <= read_ptr_q + 7'd1;
+    offset_q <= cfg_offset;
+  end
+
+  assign load_value = write_seen - 7'(offset_q) + 7'd2;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_base_q <= '0;
+      advance_q   <= 1'b0;
+    end else begin
+      read_base_q <= release_load ? load_value : read_ptr;
+      advance_q   <= read & ~release_load;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -81,7 +99,7 @@ module rdp_fifo_read (
   // fallen when a pointer jump from a release or a core reset reaches the
   // lane side.
   always_ff @(posedge core_clk) begin
-    read_gray_q <= read_ptr_q ^ (read_ptr_q >> 1);
+    read_gray_q <= read_ptr ^ (read_ptr >> 1);
   end
 
   // Read-active flag, two cycles after the load
@@ -96,7 +114,7 @@ module rdp_fifo_read (
   end
 
   // Level and underrun
-  assign distance = write_seen - read_ptr_q;
+  assign distance = write_seen - read_ptr;
 
   always_comb begin
     if (status_seen)
