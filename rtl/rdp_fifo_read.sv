@@ -6,6 +6,7 @@ module rdp_fifo_read (
   input  logic       core_clk,
   input  logic       core_rst_n,
   input  logic       status_seen,
+  input  logic       lane_enabled,
   input  logic [5:0] cfg_offset,
   input  logic       fifo_release,
   input  logic       fifo_rd_en,
@@ -14,6 +15,7 @@ module rdp_fifo_read (
   output logic [5:0] address,
   output logic       read,
   output logic       read_q,
+  output logic       read_stale_q,
   output logic [6:0] read_gray_q,
   output logic       read_active_q,
   output logic [6:0] fifo_level,
@@ -28,6 +30,11 @@ module rdp_fifo_read (
   logic [6:0] read_ptr;
   logic [6:0] load_value;
   logic [5:0] offset_q;
+  logic [6:0] write_last_q;
+  logic [6:0] fresh_q;
+  logic [6:0] fresh_sum;
+  logic [5:0] stale_start;
+  logic [5:0] stale_q;
   logic [6:0] distance;
   logic [6:0] level;
   logic       released_q;
@@ -91,6 +98,37 @@ module rdp_fifo_read (
     end else begin
       released_q <= release_load | (released_q & ~status_seen);
       read_q     <= read;
+    end
+  end
+
+  // Entries older than the lane start
+  // fresh_q counts the writes seen since the lane reset status or the lane
+  // enable, up to a full FIFO. A release that reaches back past them would
+  // read entries left from before the restart, or never written, so that
+  // many first reads are marked stale and never come out valid.
+  assign fresh_sum   = fresh_q + (write_seen - write_last_q);
+  assign stale_start = (7'(offset_q) > fresh_q + 7'd2) ? 6'(7'(offset_q) - fresh_q - 7'd2) : 6'd0;
+
+  always_ff @(posedge core_clk) begin
+    write_last_q <= write_seen;
+    if (status_seen || !lane_enabled)
+      fresh_q <= '0;
+    else if (fresh_sum > 7'd64)
+      fresh_q <= 7'd64;
+    else
+      fresh_q <= fresh_sum;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stale_q      <= '0;
+      read_stale_q <= 1'b0;
+    end else begin
+      if (release_load)
+        stale_q <= stale_start;
+      else if (read && (stale_q != 6'd0))
+        stale_q <= stale_q - 6'd1;
+      read_stale_q <= read & (stale_q != 6'd0);
     end
   end
 

@@ -81,29 +81,31 @@ module rdp_lane #(
   logic [17:0]             group_back;
   logic [1:0]              valid_delay;
   logic                    lane_en;
+  logic                    lane_enabled;
   logic                    run;
 
   rdp_lane_config #(
     .FRAME_WINDOW (FRAME_WINDOW),
     .SHIFT_BITS   (SHIFT_BITS)
   ) u_config (
-    .core_clk      (core_clk),
-    .cfg_rst_n     (cfg_rst_n),
-    .cfg_shift     (cfg_shift),
-    .cfg_group     (cfg_group),
-    .cfg_vld_delay (cfg_vld_delay),
-    .cfg_lane_en   (cfg_lane_en),
-    .cfg_update    (cfg_update),
-    .status_seen   (status_seen),
-    .busy          (sts_cfg_busy),
-    .lane_clk      (lclk),
-    .lane_rst_n    (lane_rst_n),
-    .hold          (hold),
-    .reload        (reload),
-    .shift_q       (shift),
-    .group_q       (group_back),
-    .vld_delay_q   (valid_delay),
-    .lane_en_q     (lane_en)
+    .core_clk       (core_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_shift      (cfg_shift),
+    .cfg_group      (cfg_group),
+    .cfg_vld_delay  (cfg_vld_delay),
+    .cfg_lane_en    (cfg_lane_en),
+    .cfg_update     (cfg_update),
+    .status_seen    (status_seen),
+    .busy           (sts_cfg_busy),
+    .core_lane_en_q (lane_enabled),
+    .lane_clk       (lclk),
+    .lane_rst_n     (lane_rst_n),
+    .hold           (hold),
+    .reload         (reload),
+    .shift_q        (shift),
+    .group_q        (group_back),
+    .vld_delay_q    (valid_delay),
+    .lane_en_q      (lane_en)
   );
 
   assign run = lane_en & ~hold;
@@ -145,6 +147,7 @@ module rdp_lane #(
   logic [5:0]   read_address;
   logic         read;
   logic         read_q;
+  logic         read_stale;
   logic [6:0]   read_gray;
   logic         read_active;
   logic [319:0] write_entry;
@@ -189,6 +192,7 @@ module rdp_lane #(
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .status_seen   (status_seen),
+    .lane_enabled  (lane_enabled),
     .cfg_offset    (cfg_offset),
     .fifo_release  (fifo_release),
     .fifo_rd_en    (fifo_rd_en),
@@ -197,6 +201,7 @@ module rdp_lane #(
     .address       (read_address),
     .read          (read),
     .read_q        (read_q),
+    .read_stale_q  (read_stale),
     .read_gray_q   (read_gray),
     .read_active_q (read_active),
     .fifo_level    (fifo_level),
@@ -209,17 +214,18 @@ module rdp_lane #(
   // ==========================================================================
 
   rdp_read_stage u_output (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .scan_en    (scan_en),
-    .read_q     (read_q),
-    .entry      (read_entry[310:0]),
-    .rd_data    (rd_data),
-    .rd_edc     (rd_edc),
-    .rd_illegal (rd_illegal),
-    .rd_valid   (rd_valid),
-    .rd_tag     (rd_tag),
-    .rd_crc_err (rd_crc_err)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .read_q       (read_q),
+    .read_stale_q (read_stale),
+    .entry        (read_entry[310:0]),
+    .rd_data      (rd_data),
+    .rd_edc       (rd_edc),
+    .rd_illegal   (rd_illegal),
+    .rd_valid     (rd_valid),
+    .rd_tag       (rd_tag),
+    .rd_crc_err   (rd_crc_err)
   );
 
   assign scan_out = '0;

@@ -16,6 +16,7 @@ module rdp_lane_config #(
   input  logic                    cfg_update,
   input  logic                    status_seen,
   output logic                    busy,
+  output logic                    core_lane_en_q,
   // lane side
   input  logic                    lane_clk,
   input  logic                    lane_rst_n,
@@ -32,7 +33,6 @@ module rdp_lane_config #(
   logic [9*SHIFT_BITS-1:0] core_shift_q;
   logic [17:0]             core_group_q;
   logic [1:0]              core_vld_delay_q;
-  logic                    core_lane_en_q;
 
   logic [9*SHIFT_BITS-1:0] shift_limited;
   logic [17:0]             group_limited;

@@ -7,6 +7,7 @@ module rdp_read_stage (
   input  logic         core_rst_n,
   input  logic         scan_en,
   input  logic         read_q,
+  input  logic         read_stale_q,
   input  logic [310:0] entry,
   output logic [263:0] rd_data,
   output logic [32:0]  rd_edc,
@@ -53,12 +54,12 @@ module rdp_read_stage (
     end
   end
 
-  // A word that was not read is never valid.
+  // A word that was not read, or is older than the lane start, is never valid.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       rd_valid <= 1'b0;
     else
-      rd_valid <= read_q & entry[306];
+      rd_valid <= read_q & ~read_stale_q & entry[306];
   end
 
 endmodule
