@@ -41,7 +41,8 @@ module rdp_lane #(
   output logic [7:0]   scan_out
 );
 
-  localparam int SHIFT_BITS = $clog2(FRAME_WINDOW);
+  // bits of a symbol delay up to FRAME_WINDOW - 1, for windows of 14 to 28
+  localparam int SHIFT_BITS = (FRAME_WINDOW > 16) ? 5 : 4;
 
   // ==========================================================================
   // Lane clock and reset status

@@ -4,7 +4,7 @@
 
 module rdp_lane_config #(
   parameter int FRAME_WINDOW = 21,
-  parameter int SHIFT_BITS   = $clog2(FRAME_WINDOW)
+  parameter int SHIFT_BITS   = (FRAME_WINDOW > 16) ? 5 : 4
 ) (
   // core side
   input  logic                    core_clk,
