@@ -186,20 +186,32 @@ longer. Section 3.1 gives the alignment unit's cure.
 
 The read side ignores ``fifo_rd_en`` until its first release, after a core
 reset, and while the lane reset status is set. ``fifo_release`` is ignored
-while the lane reset status is set.
+while the lane reset status is set. ``cfg_offset`` is registered in the
+partition, so a release uses the offset of the cycle before it. A register
+write always precedes a release by several core cycles.
+
+The core side also counts the writes that it has seen since the lane reset
+status cleared or the lane was enabled, up to 64. A release whose load
+reaches back past them would read entries left from before the restart, or
+never written. That many first reads are therefore marked stale: they are
+read, and come out with ``rd_valid`` low. A release sooner than
+``cfg_offset`` - 2 writes after a restart so gives a few invalid words,
+never old bursts.
 
 The core side computes d = (wptr_sync - rptr) mod 128 and reports
 ``fifo_level`` as d for d up to 64, 64 for d from 65 to 95, and 0 for d of
-96 or more (the read pointer ahead). ``fifo_underrun`` is high in a cycle
-that reads with d equal to 0 or of 96 or more. The lane side sees the read
+96 or more (the read pointer ahead) or while the lane reset status is seen.
+``fifo_underrun`` is high in the cycle after a read with d equal to 0 or of
+96 or more. Both outputs are registered. The lane side sees the read
 pointer through its synchronizer and a one-bit read-active flag. At each
 write while the flag is set, it flags an overrun when (wptr - rptr_sync)
 mod 128 is 64 or more, that is when it overwrites an entry not yet read.
-The overrun flag crosses to the core side through ``rdp_sync`` and appears
-on ``fifo_overrun``. The read-active flag rises two core cycles after the
-read pointer is loaded, and falls at a core reset and when the lane reset
-status reaches the core side, so the lane side never reads a pointer while
-it jumps. Offsets from 4 to 56 keep both flags clear with steady clocks.
+The overrun flag is held for two lane cycles, crosses to the core side
+through ``rdp_sync`` and appears on ``fifo_overrun``. The read-active flag
+falls at every release, at a core reset and when the lane reset status
+reaches the core side, and rises two core cycles after the read pointer is
+loaded. The Gray copy of the read pointer follows the binary pointer one
+cycle late, so the lane side never reads a pointer while it jumps. Offsets from 4 to 56 keep both flags clear with steady clocks.
 
 The valid marker of a word read is ANDed with the registered read enable,
 so a word that was not read is never valid.
@@ -214,7 +226,10 @@ the core side sees the status before the pointer jumps. The status crosses
 to the core side through ``rdp_sync`` and is output as ``sts_lane_reset``.
 The core side returns it as an acknowledge, also through ``rdp_sync``. The
 status clears once ``lane_rst_n`` is high and the acknowledge has been seen
-low and then high since the status rose. A reset of one lane cycle is
+high. A reset that arrives while the acknowledge of the previous one is
+still high stops the lane at once, but raises the status only after the
+acknowledge has fallen, so the core side always sees a full pulse. A core
+reset clears the acknowledge. A reset of one lane cycle is
 therefore never missed, and the core side always sees the status for at
 least two core cycles. The core side drops its read-active state and
 ignores the synchronized write pointer while the status is set.
