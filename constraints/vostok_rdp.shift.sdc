@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# vostok_rdp.shift.sdc : read data path top, scan shift mode
+# ----------------------------------------------------------------------------
+# Units are ps and fF.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode: every clock root, at the top and in each partition, selects
+# scan_clk
+set_case_analysis 1 [get_ports test_mode]
+
+# The functional clocks are held by the tester while it shifts
+set_case_analysis 0 [get_ports {core_clk csr_clk lane_clk[*]}]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The capture SRAM has a typical view only, so it takes twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set data_inputs [all_inputs -no_clocks]
+set data_inputs [delete_from_list $data_inputs [get_ports {test_mode core_clk csr_clk lane_clk[*]}]]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {phy_sym_* phy_vld[*] lane_rst_n[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" axi_*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_clk core_rst_n csr_rst_n scan_in[*] scan_en}]
+
+set_load 10 [all_outputs]
+
+# ============================================================================
+# scan_clk: chains, scan enable and the held ports
+# ============================================================================
+
+# The tester drives every input and samples every output on scan_clk, and
+# only the chains and scan_en change while it shifts.
+set_input_delay  -clock scan_clk -max 4000 $data_inputs
+set_input_delay  -clock scan_clk -min    0 $data_inputs
+set_output_delay -clock scan_clk -max 4000 [all_outputs]
+set_output_delay -clock scan_clk -min    0 [all_outputs]
