@@ -9,4 +9,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME).def
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME).png
+# The supply straps would hide the cells
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME).png

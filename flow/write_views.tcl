@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# write_views.tcl : abstract and timing view of a placed block
+# ----------------------------------------------------------------------------
+# One corner a session: with several loaded, every view would take the slow
+# clock-to-output and hide hold at the top.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set out_dir $::env(VIEW_DIR)
+file mkdir $out_dir
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
+
+# Every layer that the block uses is closed over its area, so the top routes
+# over it on M7 alone and reaches its pins at the edges.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
+}
