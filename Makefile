@@ -89,17 +89,92 @@ lane_layout = $(call tool_layout,$(LANE_CONFIG),$(LANE_BUILD),$(LANE_RESULTS),$(
 lane_script = $(call lane_layout,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(2),\
                 LEVEL_BUILD=$(abspath $(LANE_BUILD)) SDC=$(abspath $(LANE_SDC)) STAGE=$(2) $(3))
 
-place-rdp_lane: $(LANE_STAMPS)/place.sha
+$(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha FORCE
 	$(call lane_layout,place)
+
+place-rdp_lane: $(LANE_RESULTS)/3_place.odb
 	$(call lane_script,flow/report_place.tcl,3_place) > $(LANE_BUILD)/report_place.log
 	$(call lane_script,flow/picture.tcl,3_place,PICTURE_RESOLUTION=0.08) OPENROAD_EXE=$(OPENROAD) > $(LANE_BUILD)/picture.log
 	@cat $(LANE_BUILD)/place/summary.txt
+
+# The placed partition as the top sees it: an abstract, and a timing view
+# per corner, each written in a session of its own from constraints without
+# the drivers, which the top's own cells replace.
+LANE_VIEWS = $(LANE_BUILD)/views
+
+.PHONY: views-rdp_lane
+views-rdp_lane: $(LANE_VIEWS)/rdp_lane.lef
+
+$(LANE_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/write_views.tcl
+	@mkdir -p $(LANE_VIEWS)
+	grep -v "^set_driving_cell" $(LANE_SDC) > $(LANE_VIEWS)/rdp_lane.views.sdc
+	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=fast VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/fast.log
+	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=slow VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/slow.log
+
+# ============================================================================
+# Flow: vostok_rdp top
+# ============================================================================
+
+TOP_CONFIG  = flow/vostok_rdp/config.mk
+TOP_BUILD   = build/flow/vostok_rdp
+TOP_SYNTH   = $(TOP_BUILD)/synth
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/vostok_rdp/base
+TOP_STAMPS  = $(TOP_BUILD)/stamps
+TOP_SDC     = constraints/vostok_rdp.func.sdc
+
+# The partition is a black box here and a placed abstract in the layout
+TOP_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium SYNTH_BLACKBOXES=rdp_lane SYNTH_PARAMETERS=
+
+TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
+                       flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
+                       flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl \
+                       $(LANE_VIEWS)/rdp_lane.lef $(LANE_VIEWS)/rdp_lane_slow.lib $(LANE_VIEWS)/rdp_lane_fast.lib
+TOP_PLACE_INPUTS     = flow/scan_stitch.tcl
+
+.PHONY: synth-vostok_rdp place-vostok_rdp
+
+synth-vostok_rdp: $(TOP_SYNTH)/vostok_rdp.v
+
+$(TOP_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl <(echo '$(TOP_SYNTH_ENV)'),$(TOP_SYNTH)/vostok_rdp.v)
+
+$(TOP_SYNTH)/vostok_rdp.v: $(TOP_STAMPS)/synth.sha
+	$(call tool_synthesize,vostok_rdp,$(TOP_SDC),$(RTL_FILES),$(TOP_SYNTH),$(TOP_SYNTH_ENV))
+
+$(TOP_BUILD)/outline.mk: $(LANE_VIEWS)/rdp_lane.lef scripts/flow_outline.py
+	$(PYTHON) scripts/flow_outline.py -o $@ top --block-lef $(LANE_VIEWS)/rdp_lane.lef
+
+$(TOP_STAMPS)/netlist: $(TOP_SYNTH)/vostok_rdp.v $(TOP_SDC)
+	$(call install_if_changed,$(TOP_SYNTH)/vostok_rdp.v,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/[123]_*.odb)
+	$(call install_if_changed,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_RESULTS)/[123]_*.odb)
+	@touch $@
+
+$(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/netlist $(TOP_BUILD)/outline.mk FORCE
+	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_RESULTS)/[123]_*.odb)
+
+$(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha FORCE
+	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_RESULTS)/3_*.odb)
+
+top_layout = $(call tool_layout,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(1),$(2))
+top_script = $(call top_layout,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(2),\
+               LEVEL_BUILD=$(abspath $(TOP_BUILD)) SDC=$(abspath $(TOP_SDC)) STAGE=$(2) $(3))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha FORCE
+	$(call top_layout,place)
+
+place-vostok_rdp: $(TOP_RESULTS)/3_place.odb
+	$(call top_script,flow/report_place.tcl,3_place) > $(TOP_BUILD)/report_place.log
+	$(call top_script,flow/picture.tcl,3_place,PICTURE_RESOLUTION=0.2) OPENROAD_EXE=$(OPENROAD) > $(TOP_BUILD)/picture.log
+	@cat $(TOP_BUILD)/place/summary.txt
 
 # ============================================================================
 # Checks
 # ============================================================================
 
-.PHONY: ci-flow ci-eqcheck check-floorplan check-floorplan-selftest
+.PHONY: ci-flow ci-eqcheck check-floorplan check-floorplan-vostok_rdp check-floorplan-selftest
 
 # The flow through global placement of the partition, then the checks that
 # it must pass: constraints that match nothing, unconstrained endpoints,
@@ -133,6 +208,13 @@ check_lane_floorplan = $(PYTHON) scripts/check_floorplan.py --level rdp_lane --d
 
 check-floorplan: place-rdp_lane
 	$(call check_lane_floorplan,$(LANE_BUILD)/place/rdp_lane.def,$(LANE_BUILD)/outline.mk)
+
+TOP_LEFS = $(LANE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LANE_VIEWS)/rdp_lane.lef
+
+check-floorplan-vostok_rdp: place-vostok_rdp
+	$(PYTHON) scripts/check_floorplan.py --level vostok_rdp --def $(TOP_BUILD)/place/vostok_rdp.def \
+	  --settings $(TOP_CONFIG) --settings $(TOP_BUILD)/outline.mk --top-layer M7 --supply-layer M9 \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 # A small DEF with one PHY pin on the north edge, made by its generator in
 # tests/cases, must fail the check

@@ -7,6 +7,9 @@ import argparse
 import re
 import sys
 
+# Chains that each level stitches itself
+LEVEL_CHAINS = {"rdp_lane": 8, "vostok_rdp": 16}
+
 ORIENT_DEF = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -32,7 +35,7 @@ def lef_sizes(files):
     sizes = {}
     for name in files:
         text = open(name).read()
-        for found in re.finditer(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+        for found in re.finditer(r"^MACRO\s+(\S+)\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
             sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
     return sizes
 
@@ -177,7 +180,7 @@ def trace_chain(design, chain):
         if ("PIN", "scan_out[%d]" % chain) in nets[net] and flops > 0:
             return flops, True
         frontier, following, reached = [net], None, [net]
-        for _ in range(6):
+        for _ in range(64):
             loads = [(inst, pin) for hop in frontier for inst, pin in nets[hop]]
             scan = [inst for inst, pin in loads if pin == "SI"]
             if scan:
@@ -195,23 +198,46 @@ def trace_chain(design, chain):
     return flops, False
 
 
-def check_scan(check, design, settings):
+def check_scan(check, design, settings, level):
     limit = int(settings.get("SCAN_MAX_LENGTH", "320"))
     chains = []
     for entry in settings.get("SCAN_DOMAINS", "").split():
         clock, first, last = entry.split(":")
         chains += [(clock, chain) for chain in range(int(first), int(last) + 1)]
-    ports = [name for name in design["pins"] if name.startswith("scan_in[")]
-    check.verdict("scan_chains", len(chains) == len(ports) and len(chains) > 0,
-                  "%d chains in the settings, %d scan_in ports" % (len(chains), len(ports)))
+    ports = {name for name in design["pins"] if name.startswith("scan_in[")}
+    missing = [chain for clock, chain in chains if "scan_in[%d]" % chain not in ports]
+    check.verdict("scan_chains", len(chains) == LEVEL_CHAINS[level] and not missing,
+                  "%d chains in the settings, %d expected, ports missing for %s" % (len(chains), LEVEL_CHAINS[level], missing))
     for clock, chain in chains:
         length, closed = trace_chain(design, chain)
         check.verdict("scan_chain", closed and length <= limit,
                       "chain %d on %s: %d flops, %s" % (chain, clock, length, "reaches scan_out" if closed else "open"))
 
 
-def check_layers(check, design, settings, top_layer):
-    allowed = LAYERS[:LAYERS.index(top_layer) + 1]
+def check_partitions(check, design, settings):
+    dbu = design["dbu"]
+    limit = 12.0
+    lanes = {}
+    for name, item in design["components"].items():
+        found = re.fullmatch(r"u_lane(\d)", name)
+        if found and item["master"] == "rdp_lane":
+            lanes[int(found.group(1))] = item
+    check.verdict("partitions", sorted(lanes) == list(range(8)), "partitions %s" % sorted(lanes))
+    if not lanes:
+        return
+    order = sorted(lanes, key=lambda byte: lanes[byte]["x"])
+    check.verdict("partition_order", order == sorted(lanes), "west to east %s" % order)
+    rows = {lanes[byte]["y"] for byte in lanes}
+    row_y = round(float(settings["BLOCK_ROW_Y"]) * dbu)
+    check.verdict("partition_row", rows == {row_y}, "partition origins at y %s, strip edge %s" % (sorted(rows), row_y))
+    width = lanes[order[1]]["x"] - lanes[order[0]]["x"] - round(float(settings["BLOCK_CHANNEL"]) * dbu)
+    gaps = [(lanes[right]["x"] - lanes[left]["x"] - width) / dbu for left, right in zip(order, order[1:])]
+    check.verdict("channels", max(gaps) <= limit and min(gaps) >= 0,
+                  "channels %.3f to %.3f um, at most %.0f" % (min(gaps), max(gaps), limit))
+
+
+def check_layers(check, design, settings, top_layer, supply_layer):
+    allowed = LAYERS[:LAYERS.index(supply_layer) + 1]
     check.verdict("routing_layer", settings.get("MAX_ROUTING_LAYER") == top_layer,
                   "signals route up to %s" % settings.get("MAX_ROUTING_LAYER"))
     above = sorted(layer for layer in design["special_layers"] if layer not in allowed)
@@ -227,6 +253,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.50)
     parser.add_argument("--tolerance", type=float, default=0.08)
     parser.add_argument("--top-layer", default="M6")
+    parser.add_argument("--supply-layer", default="M6")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -236,10 +263,12 @@ def main():
     check = Checker()
     if args.level == "rdp_lane":
         check_utilization(check, design, settings, sizes, args.utilization, args.tolerance)
+    else:
+        check_partitions(check, design, settings)
     check_pins(check, design, args.level)
     check_macros(check, design, settings, sizes)
-    check_scan(check, design, settings)
-    check_layers(check, design, settings, args.top_layer)
+    check_scan(check, design, settings, args.level)
+    check_layers(check, design, settings, args.top_layer, args.supply_layer)
 
     print("check_floorplan: %d failures" % check.failures)
     sys.exit(1 if check.failures else 0)

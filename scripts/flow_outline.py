@@ -24,7 +24,7 @@ def snap_up(value, grid):
 
 def lef_size(lef_file, macro):
     text = open(lef_file).read()
-    found = re.search(r"MACRO\s+%s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % re.escape(macro), text, re.S)
+    found = re.search(r"^MACRO\s+%s\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % re.escape(macro), text, re.S | re.M)
     if not found:
         sys.exit("flow_outline: no SIZE of %s in %s" % (macro, lef_file))
     return float(found.group(1)), float(found.group(2))
