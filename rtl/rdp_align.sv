@@ -1,0 +1,325 @@
+// ----------------------------------------------------------------------------
+// rdp_align.sv : alignment unit of one device
+// ----------------------------------------------------------------------------
+
+module rdp_align (
+  input  logic             clk,
+  input  logic             core_rst_n,
+  input  logic             csr_reset_n,
+  input  logic             scan_en,
+
+  // commands
+  input  logic             release_cmd,
+  input  logic             save_cmd,
+  input  logic             clear_cmd,
+  input  logic [3:0]       slip_cmd,
+  input  logic             ref_write,
+  input  logic [11:0]      ref_wdata,
+  input  logic             ref_wvalid,
+  input  logic [11:0]      ref_wmask,
+  input  logic             ref_wvalid_mask,
+  input  logic             clear_align_error,
+  input  logic             clear_release_error,
+  input  logic             clear_counters,
+
+  // bytes of the device
+  input  logic [3:0]       lane_enabled,
+  input  logic [3:0]       lane_en_change,
+  input  logic [3:0]       lane_reset,
+  input  logic [3:0][3:0]  rd_tag,
+  input  logic [3:0]       rd_valid,
+  output logic [3:0]       fifo_release,
+  output logic [3:0]       fifo_rd_en,
+
+  // output stage
+  output logic             deliver,
+  output logic             force_error,
+
+  // status
+  output logic             released,
+  output logic             aligned,
+  output logic             ref_valid,
+  output logic             align_error,
+  output logic             release_error,
+  output logic [31:0]      align_ref,
+  output logic [31:0]      word_count
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FIRST,
+    MEASURE,
+    WAIT,
+    ALIGNED
+  } state_t;
+
+  state_t          state_q;
+  logic            csr_rst_q_n;
+  logic [3:1][3:0] expected_q;
+  logic [3:1][3:0] error_q;
+  logic [3:1][3:0] ref_q;
+  logic [3:0][1:0] hold_q;
+  logic            first_q;
+  logic            first_d1;
+  logic            first_d2;
+  logic            armed_q;
+  logic            armed_d1;
+  logic            armed_d2;
+  logic [3:0]      read_d1;
+  logic [3:0]      read_d2;
+  logic [3:0]      slip_q;
+  logic [3:0]      slip_d1;
+  logic [3:0]      slip_d2;
+  logic            word_event_q;
+
+  always_ff @(posedge clk)
+    csr_rst_q_n <= csr_reset_n;
+
+  // ==========================================================================
+  // Tag check of the word on rd_*
+  // ==========================================================================
+  logic [3:1][3:0] tag_diff;
+  logic            match;
+  logic            ref_match;
+  logic            all_read;
+  logic            all_valid;
+  logic            unrelease;
+  logic            release_ok;
+  logic            first_word;
+  logic            wait_word;
+  logic            aligned_word;
+
+  always_comb begin
+    match     = 1'b1;
+    ref_match = 1'b1;
+    for (int k = 1; k < 4; k++) begin
+      tag_diff[k] = rd_tag[k] - rd_tag[0];
+      match       = match & (tag_diff[k] == expected_q[k]);
+      ref_match   = ref_match & (tag_diff[k] == ref_q[k]);
+    end
+  end
+
+  assign all_read     = &read_d2;
+  assign all_valid    = &rd_valid;
+  assign unrelease    = (|lane_reset) | (|lane_en_change) | ~csr_rst_q_n;
+  assign release_ok   = (&lane_enabled) & ~(|lane_reset);
+  assign first_word   = (state_q == FIRST) & first_d2 & all_read;
+  assign wait_word    = (state_q == WAIT) & armed_d2 & all_read;
+  assign aligned_word = (state_q == ALIGNED) & all_read;
+
+  // Delivery never waits for a tag compare, so the load enable of the
+  // 1,056-bit output register carries only the four rd_valid bits and
+  // registered state. The word that completes a release with a reference
+  // is therefore checked but not delivered.
+  assign deliver = ~unrelease & all_valid
+                 & (aligned_word | (first_word & ~ref_valid));
+  assign force_error = aligned_word & ~match;
+
+  // ==========================================================================
+  // Holds from the reference
+  // ==========================================================================
+  // f_k is the error against the reference, taken from -8 to 7 with f_0 = 0,
+  // and byte k is held for f_k - min(f) cycles.
+  logic signed [4:0] error_min;
+  logic [3:0][4:0]   hold_need;
+  logic              hold_fail;
+
+  always_comb begin
+    error_min = '0;
+    for (int k = 1; k < 4; k++) begin
+      if ($signed({error_q[k][3], error_q[k]}) < error_min)
+        error_min = $signed({error_q[k][3], error_q[k]});
+    end
+    hold_need[0] = 5'(-error_min);
+    hold_fail    = (hold_need[0] > 5'd3);
+    for (int k = 1; k < 4; k++) begin
+      hold_need[k] = 5'($signed({error_q[k][3], error_q[k]}) - error_min);
+      hold_fail    = hold_fail | (hold_need[k] > 5'd3);
+    end
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      state_q      <= IDLE;
+      fifo_release <= '0;
+      fifo_rd_en   <= '0;
+      hold_q       <= '0;
+      expected_q   <= '0;
+      error_q      <= '0;
+      first_q      <= 1'b0;
+      armed_q      <= 1'b0;
+      slip_q       <= '0;
+    end else begin
+      fifo_release <= '0;
+      first_q      <= 1'b0;
+      armed_q      <= 1'b0;
+      slip_q       <= '0;
+
+      if (unrelease) begin
+        state_q    <= IDLE;
+        fifo_rd_en <= '0;
+        hold_q     <= '0;
+      end else if (release_cmd && release_ok) begin
+        state_q      <= FIRST;
+        fifo_release <= '1;
+        fifo_rd_en   <= '0;
+        hold_q       <= '0;
+      end else begin
+        case (state_q)
+          FIRST: begin
+            fifo_rd_en <= '1;
+            first_q    <= fifo_release[0];
+            if (first_word) begin
+              if (!ref_valid) begin
+                expected_q <= tag_diff;
+                state_q    <= ALIGNED;
+              end else if (ref_match) begin
+                expected_q <= ref_q;
+                state_q    <= ALIGNED;
+              end else begin
+                for (int k = 1; k < 4; k++)
+                  error_q[k] <= tag_diff[k] - ref_q[k];
+                state_q <= MEASURE;
+              end
+            end
+          end
+
+          MEASURE: begin
+            if (hold_fail) begin
+              state_q    <= IDLE;
+              fifo_rd_en <= '0;
+            end else begin
+              state_q    <= WAIT;
+              expected_q <= ref_q;
+              armed_q    <= 1'b1;
+              for (int k = 0; k < 4; k++) begin
+                fifo_rd_en[k] <= (hold_need[k] == 5'd0);
+                hold_q[k]     <= (hold_need[k] == 5'd0) ? 2'd0 : 2'(hold_need[k] - 5'd1);
+              end
+            end
+          end
+
+          WAIT: begin
+            armed_q <= 1'b1;
+            for (int k = 0; k < 4; k++) begin
+              fifo_rd_en[k] <= (hold_q[k] == 2'd0);
+              if (hold_q[k] != 2'd0)
+                hold_q[k] <= hold_q[k] - 2'd1;
+            end
+            if (wait_word)
+              if (match) begin
+                state_q <= ALIGNED;
+              end else begin
+                state_q    <= IDLE;
+                fifo_rd_en <= '0;
+                armed_q    <= 1'b0;
+              end
+          end
+
+          ALIGNED: begin
+            fifo_rd_en <= ~slip_cmd;
+            slip_q     <= slip_cmd;
+          end
+
+          default: begin
+            fifo_rd_en <= '0;
+          end
+        endcase
+      end
+
+      // e follows a slip from the first word read after the hold
+      if (|slip_d2) begin
+        for (int k = 1; k < 4; k++)
+          expected_q[k] <= expected_q[k] + {3'b0, slip_d2[0]} - {3'b0, slip_d2[k]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read pipeline, level with rd_*
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_d1  <= '0;
+      read_d2  <= '0;
+      first_d1 <= 1'b0;
+      first_d2 <= 1'b0;
+      armed_d1 <= 1'b0;
+      armed_d2 <= 1'b0;
+      slip_d1  <= '0;
+      slip_d2  <= '0;
+    end else begin
+      read_d1  <= fifo_rd_en;
+      read_d2  <= read_d1;
+      first_d1 <= first_q;
+      first_d2 <= first_d1;
+      armed_d1 <= armed_q;
+      armed_d2 <= armed_d1;
+      slip_d1  <= slip_q;
+      slip_d2  <= slip_d1;
+    end
+  end
+
+  assign released = (state_q != IDLE);
+  assign aligned  = (state_q == ALIGNED);
+
+  // ==========================================================================
+  // Reference, kept through a core reset
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!csr_rst_q_n || (|lane_reset)) begin
+      ref_q     <= '0;
+      ref_valid <= 1'b0;
+    end else if (clear_cmd) begin
+      ref_q     <= '0;
+      ref_valid <= 1'b0;
+    end else if (save_cmd) begin
+      ref_q     <= expected_q;
+      ref_valid <= 1'b1;
+    end else if (ref_write) begin
+      ref_q     <= (ref_q & ~ref_wmask) | (ref_wdata & ref_wmask);
+      if (ref_wvalid_mask)
+        ref_valid <= ref_wvalid;
+    end
+  end
+
+  assign align_ref = {ref_valid, 19'b0, ref_q[3], ref_q[2], ref_q[1]};
+
+  // ==========================================================================
+  // Sticky errors and word count
+  // ==========================================================================
+  logic release_fail;
+  logic align_fail;
+
+  assign release_fail = (state_q == MEASURE) & hold_fail | wait_word & ~match;
+  assign align_fail   = release_fail & ~unrelease & ~(release_cmd & release_ok) | force_error;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !csr_rst_q_n) begin
+      align_error   <= 1'b0;
+      release_error <= 1'b0;
+    end else begin
+      align_error   <= (align_error & ~clear_align_error) | align_fail;
+      release_error <= (release_error & ~clear_release_error) | (release_cmd & ~release_ok);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      word_event_q <= 1'b0;
+    else
+      word_event_q <= deliver;
+  end
+
+  rdp_sat_counter u_word_count (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .clear     (~core_rst_n | ~csr_rst_q_n | clear_counters),
+    .increment (word_event_q),
+    .count     (word_count)
+  );
+
+endmodule

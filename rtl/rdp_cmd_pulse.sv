@@ -1,0 +1,103 @@
+// ----------------------------------------------------------------------------
+// rdp_cmd_pulse.sv : register writes as core pulses, core reset status
+// ----------------------------------------------------------------------------
+
+module rdp_cmd_pulse (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        csr_reset_n,
+
+  // register writes on csr_clk
+  input  logic        cmd_toggle,
+  input  logic        sticky_toggle,
+  input  logic [1:0]  ref_toggle,
+  input  logic [19:0] write_data,
+  input  logic [19:0] write_mask,
+
+  // one-cycle commands
+  output logic [1:0]  release_cmd,
+  output logic [1:0]  save_cmd,
+  output logic [1:0]  clear_cmd,
+  output logic [1:0]  train_start,
+  output logic [7:0]  slip_cmd,
+  output logic        clear_counters,
+  output logic [19:0] sticky_clear,
+  output logic [1:0]  ref_write,
+
+  // core reset seen from csr_clk
+  output logic        core_reset_status,
+  output logic        core_reset_seen
+);
+
+  logic        csr_rst_q_n;
+  logic        cmd_pulse;
+  logic        sticky_pulse;
+  logic [1:0]  ref_pulse;
+  logic [19:0] write_bits;
+
+  always_ff @(posedge clk)
+    csr_rst_q_n <= csr_reset_n;
+
+  // Commands and sticky clears written during a core reset are dropped
+  rdp_toggle_pulse #(
+    .WIDTH (2)
+  ) u_cmd_pulse (
+    .clk    (clk),
+    .rst_n  (csr_rst_q_n),
+    .drop   (~core_rst_n),
+    .toggle ({sticky_toggle, cmd_toggle}),
+    .pulse  ({sticky_pulse, cmd_pulse})
+  );
+
+  // The references are kept through a core reset, and so are their writes
+  rdp_toggle_pulse #(
+    .WIDTH (2)
+  ) u_ref_pulse (
+    .clk    (clk),
+    .rst_n  (csr_rst_q_n),
+    .drop   (1'b0),
+    .toggle (ref_toggle),
+    .pulse  (ref_pulse)
+  );
+
+  assign write_bits = write_data & write_mask;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !csr_rst_q_n) begin
+      release_cmd    <= '0;
+      save_cmd       <= '0;
+      clear_cmd      <= '0;
+      train_start    <= '0;
+      slip_cmd       <= '0;
+      clear_counters <= 1'b0;
+      sticky_clear   <= '0;
+    end else begin
+      release_cmd    <= cmd_pulse ? write_bits[1:0] : 2'b0;
+      save_cmd       <= cmd_pulse ? write_bits[3:2] : 2'b0;
+      clear_cmd      <= cmd_pulse ? write_bits[5:4] : 2'b0;
+      train_start    <= cmd_pulse ? write_bits[7:6] : 2'b0;
+      slip_cmd       <= cmd_pulse ? write_bits[15:8] : 8'b0;
+      clear_counters <= cmd_pulse & write_bits[16];
+      sticky_clear   <= sticky_pulse ? write_bits[19:0] : 20'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!csr_rst_q_n)
+      ref_write <= '0;
+    else
+      ref_write <= ref_pulse;
+  end
+
+  // The status is stretched to two core cycles for the capture window, so
+  // that a reset of one core cycle is seen by one csr_clk edge.
+  logic core_reset_d1;
+
+  always_ff @(posedge clk) begin
+    core_reset_status <= ~core_rst_n;
+    core_reset_d1     <= core_reset_status;
+  end
+
+  assign core_reset_seen = core_reset_status | core_reset_d1;
+
+endmodule
