@@ -4,7 +4,7 @@
 
 module rdp_align (
   input  logic             clk,
-  input  logic             core_rst_n,
+  input  logic             core_reset_n,
   input  logic             csr_reset_n,
   input  logic             scan_en,
 
@@ -45,10 +45,17 @@ module rdp_align (
   output logic [31:0]      word_count
 );
 
+  // core reset, registered again next to this unit
+  logic core_rst_q_n;
+
+  always_ff @(posedge clk)
+    core_rst_q_n <= core_reset_n;
+
   typedef enum logic [2:0] {
     IDLE,
     FIRST,
     MEASURE,
+    HOLD,
     WAIT,
     ALIGNED
   } state_t;
@@ -80,7 +87,9 @@ module rdp_align (
   // ==========================================================================
   logic [3:1][3:0] tag_diff;
   logic            match;
-  logic            ref_match;
+  logic            match_q;
+  logic            check_q;
+  logic            force_q;
   logic            all_read;
   logic            all_valid;
   logic            unrelease;
@@ -90,12 +99,10 @@ module rdp_align (
   logic            aligned_word;
 
   always_comb begin
-    match     = 1'b1;
-    ref_match = 1'b1;
+    match = 1'b1;
     for (int k = 1; k < 4; k++) begin
       tag_diff[k] = rd_tag[k] - rd_tag[0];
       match       = match & (tag_diff[k] == expected_q[k]);
-      ref_match   = ref_match & (tag_diff[k] == ref_q[k]);
     end
   end
 
@@ -107,10 +114,11 @@ module rdp_align (
   assign wait_word    = (state_q == WAIT) & armed_d2 & all_read;
   assign aligned_word = (state_q == ALIGNED) & all_read;
 
-  // Delivery never waits for a tag compare, so the load enable of the
-  // 1,056-bit output register carries only the four rd_valid bits and
-  // registered state. The word that completes a release with a reference
-  // is therefore checked but not delivered.
+  // Only the forced error flags of a word wait for its tag compare. The
+  // load enable of the 1,056-bit output register carries the four rd_valid
+  // bits and registered state, and every state change that follows a
+  // compare takes the registered result, so a release with a reference is
+  // checked on one word and delivers from a later one.
   assign deliver = ~unrelease & all_valid
                  & (aligned_word | (first_word & ~ref_valid));
   assign force_error = aligned_word & ~match;
@@ -119,21 +127,26 @@ module rdp_align (
   // Holds from the reference
   // ==========================================================================
   // f_k is the error against the reference, taken from -8 to 7 with f_0 = 0,
-  // and byte k is held for f_k - min(f) cycles.
-  logic signed [4:0] error_min;
-  logic [3:0][4:0]   hold_need;
-  logic              hold_fail;
+  // and byte k is held for f_k - min(f) cycles. The minimum is registered
+  // in MEASURE and the holds are loaded in HOLD.
+  logic signed [3:0][4:0] error;
+  logic signed [4:0]      low_01;
+  logic signed [4:0]      low_23;
+  logic signed [4:0]      error_min;
+  logic signed [4:0]      error_min_q;
+  logic [3:0][4:0]        hold_need;
+  logic                   hold_fail;
 
   always_comb begin
-    error_min = '0;
-    for (int k = 1; k < 4; k++) begin
-      if ($signed({error_q[k][3], error_q[k]}) < error_min)
-        error_min = $signed({error_q[k][3], error_q[k]});
-    end
-    hold_need[0] = 5'(-error_min);
-    hold_fail    = (hold_need[0] > 5'd3);
-    for (int k = 1; k < 4; k++) begin
-      hold_need[k] = 5'($signed({error_q[k][3], error_q[k]}) - error_min);
+    error[0] = '0;
+    for (int k = 1; k < 4; k++)
+      error[k] = {error_q[k][3], error_q[k]};
+    low_01    = ($signed(error[1]) < 0) ? error[1] : '0;
+    low_23    = ($signed(error[2]) < $signed(error[3])) ? error[2] : error[3];
+    error_min = ($signed(low_01) < $signed(low_23)) ? low_01 : low_23;
+    hold_fail = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      hold_need[k] = 5'($signed(error[k]) - $signed(error_min_q));
       hold_fail    = hold_fail | (hold_need[k] > 5'd3);
     end
   end
@@ -142,13 +155,14 @@ module rdp_align (
   // State
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_q_n) begin
       state_q      <= IDLE;
       fifo_release <= '0;
       fifo_rd_en   <= '0;
       hold_q       <= '0;
       expected_q   <= '0;
       error_q      <= '0;
+      error_min_q  <= '0;
       first_q      <= 1'b0;
       armed_q      <= 1'b0;
       slip_q       <= '0;
@@ -173,28 +187,27 @@ module rdp_align (
             fifo_rd_en <= '1;
             first_q    <= fifo_release[0];
             if (first_word) begin
-              if (!ref_valid) begin
-                expected_q <= tag_diff;
-                state_q    <= ALIGNED;
-              end else if (ref_match) begin
-                expected_q <= ref_q;
-                state_q    <= ALIGNED;
-              end else begin
-                for (int k = 1; k < 4; k++)
-                  error_q[k] <= tag_diff[k] - ref_q[k];
-                state_q <= MEASURE;
-              end
+              expected_q <= tag_diff;
+              for (int k = 1; k < 4; k++)
+                error_q[k] <= tag_diff[k] - ref_q[k];
+              state_q <= ref_valid ? MEASURE : ALIGNED;
             end
           end
 
+          // no error against the reference needs no hold
           MEASURE: begin
+            expected_q  <= ref_q;
+            error_min_q <= error_min;
+            state_q     <= (error_q == '0) ? ALIGNED : HOLD;
+          end
+
+          HOLD: begin
             if (hold_fail) begin
               state_q    <= IDLE;
               fifo_rd_en <= '0;
             end else begin
-              state_q    <= WAIT;
-              expected_q <= ref_q;
-              armed_q    <= 1'b1;
+              state_q <= WAIT;
+              armed_q <= 1'b1;
               for (int k = 0; k < 4; k++) begin
                 fifo_rd_en[k] <= (hold_need[k] == 5'd0);
                 hold_q[k]     <= (hold_need[k] == 5'd0) ? 2'd0 : 2'(hold_need[k] - 5'd1);
@@ -209,14 +222,8 @@ module rdp_align (
               if (hold_q[k] != 2'd0)
                 hold_q[k] <= hold_q[k] - 2'd1;
             end
-            if (wait_word)
-              if (match) begin
-                state_q <= ALIGNED;
-              end else begin
-                state_q    <= IDLE;
-                fifo_rd_en <= '0;
-                armed_q    <= 1'b0;
-              end
+            if (check_q)
+              state_q <= match_q ? ALIGNED : IDLE;
           end
 
           ALIGNED: begin
@@ -238,11 +245,24 @@ module rdp_align (
     end
   end
 
+  // compare results, a cycle after their word
+  always_ff @(posedge clk) begin
+    if (!core_rst_q_n) begin
+      check_q <= 1'b0;
+      match_q <= 1'b0;
+      force_q <= 1'b0;
+    end else begin
+      check_q <= wait_word & ~unrelease;
+      match_q <= match;
+      force_q <= force_error;
+    end
+  end
+
   // ==========================================================================
   // Read pipeline, level with rd_*
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_q_n) begin
       read_d1  <= '0;
       read_d2  <= '0;
       first_d1 <= 1'b0;
@@ -294,11 +314,11 @@ module rdp_align (
   logic release_fail;
   logic align_fail;
 
-  assign release_fail = (state_q == MEASURE) & hold_fail | wait_word & ~match;
-  assign align_fail   = release_fail & ~unrelease & ~(release_cmd & release_ok) | force_error;
+  assign release_fail = (state_q == HOLD) & hold_fail | (state_q == WAIT) & check_q & ~match_q;
+  assign align_fail   = release_fail & ~unrelease & ~(release_cmd & release_ok) | force_q;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !csr_rst_q_n) begin
+    if (!core_rst_q_n || !csr_rst_q_n) begin
       align_error   <= 1'b0;
       release_error <= 1'b0;
     end else begin
@@ -308,7 +328,7 @@ module rdp_align (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
+    if (!core_rst_q_n)
       word_event_q <= 1'b0;
     else
       word_event_q <= deliver;
@@ -317,7 +337,7 @@ module rdp_align (
   rdp_sat_counter u_word_count (
     .clk       (clk),
     .scan_en   (scan_en),
-    .clear     (~core_rst_n | ~csr_rst_q_n | clear_counters),
+    .clear     (~core_rst_q_n | ~csr_rst_q_n | clear_counters),
     .increment (word_event_q),
     .count     (word_count)
   );

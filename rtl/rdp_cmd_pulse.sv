@@ -24,7 +24,8 @@ module rdp_cmd_pulse (
   output logic [19:0] sticky_clear,
   output logic [1:0]  ref_write,
 
-  // core reset seen from csr_clk
+  // core reset toward the strip and as seen from csr_clk
+  output logic        core_reset_n,
   output logic        core_reset_status,
   output logic        core_reset_seen
 );
@@ -89,15 +90,22 @@ module rdp_cmd_pulse (
       ref_write <= ref_pulse;
   end
 
-  // The status is stretched to two core cycles for the capture window, so
-  // that a reset of one core cycle is seen by one csr_clk edge.
+  // The core reset is registered here at the west port and again next to
+  // each unit, so that it crosses the strip in full cycles, and the top's
+  // flops take it two edges after the port. The status for the capture
+  // window is stretched over those two edges, so that a capture read is
+  // answered with SLVERR until the error maps have left their reset, and a
+  // reset of one core cycle is seen by a csr_clk edge.
   logic core_reset_d1;
+  logic core_reset_d2;
 
   always_ff @(posedge clk) begin
+    core_reset_n      <= core_rst_n;
     core_reset_status <= ~core_rst_n;
     core_reset_d1     <= core_reset_status;
+    core_reset_d2     <= core_reset_d1;
   end
 
-  assign core_reset_seen = core_reset_status | core_reset_d1;
+  assign core_reset_seen = core_reset_status | core_reset_d1 | core_reset_d2;
 
 endmodule

@@ -4,7 +4,7 @@
 
 module rdp_compare_slice (
   input  logic         clk,
-  input  logic         core_rst_n,
+  input  logic         core_reset_n,
   input  logic         scan_en,
   input  logic [263:0] rd_data,
   input  logic [32:0]  rd_edc,
@@ -15,6 +15,12 @@ module rdp_compare_slice (
   input  logic         step_active,
   output logic [26:0]  errors
 );
+
+  // core reset, registered again next to this unit
+  logic core_rst_q_n;
+
+  always_ff @(posedge clk)
+    core_rst_q_n <= core_reset_n;
 
   logic [296:0] pins;
   logic [26:0]  mismatch;
@@ -33,13 +39,13 @@ module rdp_compare_slice (
 
   rdp_clock_gate u_gate (
     .clk       (clk),
-    .enable    (step_clear | compare | ~core_rst_n),
+    .enable    (step_clear | compare | ~core_rst_q_n),
     .scan_en   (scan_en),
     .gated_clk (slice_clk)
   );
 
   always_ff @(posedge slice_clk) begin
-    if (!core_rst_n || step_clear)
+    if (!core_rst_q_n || step_clear)
       errors <= '0;
     else if (compare)
       errors <= errors | mismatch;

@@ -404,38 +404,26 @@ module rdp_csr (
     end
   end
 
-  // The lookup state gives the address one csr_clk cycle to reach the far
-  // lanes and capture buffers before read_value is taken.
+  // response data
   always_ff @(posedge csr_clk) begin
-    if (!csr_rst_n) begin
-      r_data_q        <= '0;
-      r_resp_q        <= OKAY;
+    case (read_state_q)
+      READ_LOOKUP: begin
+        r_data_q <= read_capture ? '0 : read_value;
+        r_resp_q <= (read_mapped & ~read_capture) ? OKAY : SLVERR;
+      end
+      READ_CAPTURE: begin
+        r_data_q <= core_reset_seen ? '0 : capture_data[ar_addr_q[13]];
+        r_resp_q <= core_reset_seen ? SLVERR : OKAY;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge csr_clk) begin
+    if (!csr_rst_n)
       capture_request <= '0;
-    end else begin
-      case (read_state_q)
-        READ_LOOKUP: begin
-          if (read_capture) begin
-            r_data_q <= '0;
-            r_resp_q <= SLVERR;
-            if (!core_reset_seen)
-              capture_request[ar_addr_q[13]] <= ~capture_request[ar_addr_q[13]];
-          end else begin
-            r_data_q <= read_value;
-            r_resp_q <= read_mapped ? OKAY : SLVERR;
-          end
-        end
-        READ_CAPTURE: begin
-          if (core_reset_seen) begin
-            r_data_q <= '0;
-            r_resp_q <= SLVERR;
-          end else begin
-            r_data_q <= capture_data[ar_addr_q[13]];
-            r_resp_q <= OKAY;
-          end
-        end
-        default: ;
-      endcase
-    end
+    else if (read_state_q == READ_LOOKUP && read_capture && !core_reset_seen)
+      capture_request[ar_addr_q[13]] <= ~capture_request[ar_addr_q[13]];
   end
 
 endmodule

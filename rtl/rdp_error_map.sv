@@ -4,7 +4,7 @@
 
 module rdp_error_map (
   input  logic         clk,
-  input  logic         core_rst_n,
+  input  logic         core_reset_n,
   input  logic         scan_en,
 
   // training step
@@ -25,6 +25,12 @@ module rdp_error_map (
   output logic         capture_ack,
   output logic [31:0]  capture_data
 );
+
+  // core reset, registered again next to this unit
+  logic core_rst_q_n;
+
+  always_ff @(posedge clk)
+    core_rst_q_n <= core_reset_n;
 
   logic [19:0]  remaining_q;
   logic [7:0]   entry_q;
@@ -48,7 +54,7 @@ module rdp_error_map (
   // write cycle lets that write finish, because the SRAM samples the old
   // errors at the same edge that clears them.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_q_n) begin
       step_active <= 1'b0;
       write_q     <= 1'b0;
       remaining_q <= '0;
@@ -78,7 +84,7 @@ module rdp_error_map (
   ) u_count (
     .clk       (clk),
     .scan_en   (scan_en),
-    .clear     (~core_rst_n | train_start),
+    .clear     (~core_rst_q_n | train_start),
     .increment (step_active & (&rd_valid)),
     .count     (count)
   );
@@ -97,7 +103,7 @@ module rdp_error_map (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_q_n) begin
       in_flight_q <= 1'b0;
       capture_ack <= request_q;
     end else begin

@@ -4,7 +4,7 @@
 
 module rdp_lane_ctrl (
   input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic        core_reset_n,
   input  logic        csr_reset_n,
   input  logic        scan_en,
 
@@ -53,10 +53,10 @@ module rdp_lane_ctrl (
   logic        crc_event_q;
   logic        counter_clear;
 
-  // Resets toward the partition, one flop each so that they reach the
-  // far partitions in a full cycle
+  // Resets of the partition and of this slice, registered next to the
+  // partition so that they cross the strip in a full cycle
   always_ff @(posedge clk) begin
-    lane_core_rst_n <= core_rst_n;
+    lane_core_rst_n <= core_reset_n;
     cfg_rst_n       <= csr_reset_n;
   end
 
@@ -101,7 +101,7 @@ module rdp_lane_ctrl (
   // Counters and sticky errors
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!lane_core_rst_n) begin
       illegal_event_q <= 1'b0;
       crc_event_q     <= 1'b0;
     end else begin
@@ -110,7 +110,7 @@ module rdp_lane_ctrl (
     end
   end
 
-  assign counter_clear = ~core_rst_n | ~cfg_rst_n | clear_counters;
+  assign counter_clear = ~lane_core_rst_n | ~cfg_rst_n | clear_counters;
 
   rdp_sat_counter u_illegal_count (
     .clk       (clk),
@@ -129,7 +129,7 @@ module rdp_lane_ctrl (
   );
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !cfg_rst_n) begin
+    if (!lane_core_rst_n || !cfg_rst_n) begin
       overrun_sticky  <= 1'b0;
       underrun_sticky <= 1'b0;
     end else begin

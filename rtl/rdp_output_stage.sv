@@ -5,6 +5,7 @@
 module rdp_output_stage (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              core_reset_n,
   input  logic              scan_en,
   input  logic [3:0][263:0] rd_data,
   input  logic [3:0][8:0]   rd_illegal,
@@ -16,40 +17,54 @@ module rdp_output_stage (
   output logic [3:0]        mc_rcrc_err
 );
 
+  logic       core_rst_q_n;
+  logic       load;
+  logic [3:0] error;
+
+  // mc_rvalid takes the raw reset at its first edge. The alignment units
+  // take it two edges later, so their words are also refused while either
+  // registered copy is low, and the data register holds its word through
+  // the reset instead of changing after it.
+  always_ff @(posedge clk)
+    core_rst_q_n <= core_reset_n;
+
+  assign load = deliver & core_reset_n & core_rst_q_n;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       mc_rvalid <= 1'b0;
     else
-      mc_rvalid <= deliver;
+      mc_rvalid <= load;
   end
 
-  // One gate per byte slice, each above its own partition. Every bit is
-  // held inverted, so that the kit's flop, which has a QN output only,
-  // drives its port without an inverter of its own.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      error[k] = rd_crc_err[k] | (|rd_illegal[k]) | force_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_q_n)
+      mc_rcrc_err <= '0;
+    else if (load)
+      mc_rcrc_err <= error;
+  end
+
+  // data, one gate per byte slice above its own partition
   for (genvar k = 0; k < 4; k++) begin : g_byte
     logic         byte_clk;
-    logic [263:0] data_n_q;
-    logic         error_n_q;
+    logic [263:0] data_q;
 
     rdp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (deliver | ~core_rst_n),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (byte_clk)
     );
 
-    always_ff @(posedge byte_clk) begin
-      if (!core_rst_n) begin
-        data_n_q  <= '1;
-        error_n_q <= 1'b1;
-      end else begin
-        data_n_q  <= ~rd_data[k];
-        error_n_q <= ~(rd_crc_err[k] | (|rd_illegal[k]) | force_error);
-      end
-    end
+    always_ff @(posedge byte_clk)
+      data_q <= rd_data[k];
 
-    assign mc_rdata[264*k +: 264] = ~data_n_q;
-    assign mc_rcrc_err[k]         = ~error_n_q;
+    assign mc_rdata[264*k +: 264] = data_q;
   end
 
 endmodule

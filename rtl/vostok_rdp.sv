@@ -97,6 +97,7 @@ module vostok_rdp (
   logic [1:0]          capture_request;
   logic [1:0]          capture_ack;
   logic [1:0][31:0]    capture_data;
+  logic                core_reset_n;
   logic                core_reset_seen;
   logic                core_reset_status;
   logic [24:0]         status;
@@ -229,6 +230,7 @@ module vostok_rdp (
     .clear_counters    (clear_counters),
     .sticky_clear      (sticky_clear),
     .ref_write         (ref_write),
+    .core_reset_n      (core_reset_n),
     .core_reset_status (core_reset_status),
     .core_reset_seen   (core_reset_seen)
   );
@@ -514,7 +516,7 @@ module vostok_rdp (
   for (genvar b = 0; b < 8; b++) begin : g_byte
     rdp_lane_ctrl u_ctrl (
       .clk             (core_root_clk),
-      .core_rst_n      (core_rst_n),
+      .core_reset_n    (core_reset_n),
       .csr_reset_n     (csr_reset_n_q),
       .scan_en         (scan_en),
       .lane_en         (lane_en[b]),
@@ -547,17 +549,17 @@ module vostok_rdp (
     );
 
     rdp_compare_slice u_compare (
-      .clk         (core_root_clk),
-      .core_rst_n  (core_rst_n),
-      .scan_en     (scan_en),
-      .rd_data     (rd_data[b]),
-      .rd_edc      (rd_edc[b]),
-      .rd_illegal  (rd_illegal[b]),
-      .rd_valid    (rd_valid[b]),
-      .pattern     (pattern[b / 4]),
-      .step_clear  (step_clear[b / 4]),
-      .step_active (step_active[b / 4]),
-      .errors      (slice_errors[b])
+      .clk          (core_root_clk),
+      .core_reset_n (core_reset_n),
+      .scan_en      (scan_en),
+      .rd_data      (rd_data[b]),
+      .rd_edc       (rd_edc[b]),
+      .rd_illegal   (rd_illegal[b]),
+      .rd_valid     (rd_valid[b]),
+      .pattern      (pattern[b / 4]),
+      .step_clear   (step_clear[b / 4]),
+      .step_active  (step_active[b / 4]),
+      .errors       (slice_errors[b])
     );
   end
 
@@ -567,7 +569,7 @@ module vostok_rdp (
   for (genvar d = 0; d < 2; d++) begin : g_device
     rdp_align u_align (
       .clk                 (core_root_clk),
-      .core_rst_n          (core_rst_n),
+      .core_reset_n        (core_reset_n),
       .csr_reset_n         (csr_reset_n_q),
       .scan_en             (scan_en),
       .release_cmd         (release_cmd[d]),
@@ -602,7 +604,7 @@ module vostok_rdp (
 
     rdp_error_map u_error_map (
       .clk             (core_root_clk),
-      .core_rst_n      (core_rst_n),
+      .core_reset_n    (core_reset_n),
       .scan_en         (scan_en),
       .train_start     (train_start[d]),
       .train_pattern   (train_pattern[d]),
@@ -622,31 +624,33 @@ module vostok_rdp (
   end
 
   rdp_output_stage u_output_0 (
-    .clk         (core_root_clk),
-    .core_rst_n  (core_rst_n),
-    .scan_en     (scan_en),
-    .rd_data     (rd_data[3:0]),
-    .rd_illegal  (rd_illegal[3:0]),
-    .rd_crc_err  (rd_crc_err[3:0]),
-    .deliver     (deliver[0]),
-    .force_error (force_error[0]),
-    .mc_rdata    (mc_rdata_0),
-    .mc_rvalid   (mc_rvalid_0),
-    .mc_rcrc_err (mc_rcrc_err_0)
+    .clk          (core_root_clk),
+    .core_rst_n   (core_rst_n),
+    .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
+    .rd_data      (rd_data[3:0]),
+    .rd_illegal   (rd_illegal[3:0]),
+    .rd_crc_err   (rd_crc_err[3:0]),
+    .deliver      (deliver[0]),
+    .force_error  (force_error[0]),
+    .mc_rdata     (mc_rdata_0),
+    .mc_rvalid    (mc_rvalid_0),
+    .mc_rcrc_err  (mc_rcrc_err_0)
   );
 
   rdp_output_stage u_output_1 (
-    .clk         (core_root_clk),
-    .core_rst_n  (core_rst_n),
-    .scan_en     (scan_en),
-    .rd_data     (rd_data[7:4]),
-    .rd_illegal  (rd_illegal[7:4]),
-    .rd_crc_err  (rd_crc_err[7:4]),
-    .deliver     (deliver[1]),
-    .force_error (force_error[1]),
-    .mc_rdata    (mc_rdata_1),
-    .mc_rvalid   (mc_rvalid_1),
-    .mc_rcrc_err (mc_rcrc_err_1)
+    .clk          (core_root_clk),
+    .core_rst_n   (core_rst_n),
+    .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
+    .rd_data      (rd_data[7:4]),
+    .rd_illegal   (rd_illegal[7:4]),
+    .rd_crc_err   (rd_crc_err[7:4]),
+    .deliver      (deliver[1]),
+    .force_error  (force_error[1]),
+    .mc_rdata     (mc_rdata_1),
+    .mc_rvalid    (mc_rvalid_1),
+    .mc_rcrc_err  (mc_rcrc_err_1)
   );
 
 endmodule
