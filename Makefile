@@ -30,7 +30,13 @@ define install_if_changed
 	@if ! cmp -s $(1) $(2); then cp $(1) $(2); rm -f $(3); echo "$(notdir $(2)): new"; fi
 endef
 
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
+# The partition reads its own sources alone, so that an edit of the top
+# leaves its layout as it is
+LANE_RTL = $(addprefix rtl/,rdp_lane.sv rdp_lane_config.sv rdp_lane_reset.sv rdp_lane_frame.sv \
+             rdp_symbol_shift.sv rdp_decode_11b7s.sv rdp_group_select.sv rdp_fifo_write.sv \
+             rdp_fifo_read.sv rdp_read_stage.sv rdp_crc_check.sv rdp_sram_2clk_64x64.sv \
+             rdp_sync.sv rdp_clock_mux.sv rdp_clock_gate.sv)
+TOP_RTL  = $(sort $(wildcard rtl/*.sv))
 
 # ============================================================================
 # Flow: rdp_lane partition
@@ -60,10 +66,10 @@ LANE_PLACE_INPUTS     = flow/scan_stitch.tcl
 synth-rdp_lane: $(LANE_SYNTH)/rdp_lane.v
 
 $(LANE_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(LANE_SDC) tools/synth.tcl <(echo '$(LANE_SYNTH_ENV)'),$(LANE_SYNTH)/rdp_lane.v)
+	$(call content_stamp,$@,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl <(echo '$(LANE_SYNTH_ENV)'),$(LANE_SYNTH)/rdp_lane.v)
 
 $(LANE_SYNTH)/rdp_lane.v: $(LANE_STAMPS)/synth.sha
-	$(call tool_synthesize,rdp_lane,$(LANE_SDC),$(RTL_FILES),$(LANE_SYNTH),$(LANE_SYNTH_ENV))
+	$(call tool_synthesize,rdp_lane,$(LANE_SDC),$(LANE_RTL),$(LANE_SYNTH),$(LANE_SYNTH_ENV))
 
 $(LANE_BUILD)/outline.mk: $(LANE_SYNTH)/rdp_lane.v scripts/flow_outline.py
 	$(PYTHON) scripts/flow_outline.py -o $@ partition --cells $(LANE_SYNTH)/cells.txt \
@@ -98,7 +104,8 @@ place-rdp_lane: $(LANE_RESULTS)/3_place.odb
 	@cat $(LANE_BUILD)/place/summary.txt
 
 # The placed partition as the top sees it: an abstract, and a timing view
-# per corner, each written in a session of its own from constraints without
+# per corner (the typical one for sign-off's power and drop), each written
+# in a session of its own from constraints without
 # the drivers, which the top's own cells replace.
 LANE_VIEWS = $(LANE_BUILD)/views
 
@@ -110,6 +117,8 @@ $(LANE_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/write_v
 	grep -v "^set_driving_cell" $(LANE_SDC) > $(LANE_VIEWS)/rdp_lane.views.sdc
 	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=fast VIEW_DIR=$(abspath $(LANE_VIEWS)) \
 	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/fast.log
+	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=typical VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/typical.log
 	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=slow VIEW_DIR=$(abspath $(LANE_VIEWS)) \
 	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/slow.log
 
@@ -139,10 +148,10 @@ TOP_PLACE_INPUTS     = flow/scan_stitch.tcl
 synth-vostok_rdp: $(TOP_SYNTH)/vostok_rdp.v
 
 $(TOP_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl <(echo '$(TOP_SYNTH_ENV)'),$(TOP_SYNTH)/vostok_rdp.v)
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl <(echo '$(TOP_SYNTH_ENV)'),$(TOP_SYNTH)/vostok_rdp.v)
 
 $(TOP_SYNTH)/vostok_rdp.v: $(TOP_STAMPS)/synth.sha
-	$(call tool_synthesize,vostok_rdp,$(TOP_SDC),$(RTL_FILES),$(TOP_SYNTH),$(TOP_SYNTH_ENV))
+	$(call tool_synthesize,vostok_rdp,$(TOP_SDC),$(TOP_RTL),$(TOP_SYNTH),$(TOP_SYNTH_ENV))
 
 $(TOP_BUILD)/outline.mk: $(LANE_VIEWS)/rdp_lane.lef scripts/flow_outline.py
 	$(PYTHON) scripts/flow_outline.py -o $@ top --block-lef $(LANE_VIEWS)/rdp_lane.lef
@@ -197,7 +206,7 @@ ci-eqcheck: ci-flow
 	@rm -rf $(LANE_EQ) && mkdir -p $(LANE_EQ)/in
 	$(call lane_script,flow/write_netlist.tcl,3_3_place_gp,STAGE_SDC=2_floorplan.sdc NETLIST=$(abspath $(LANE_EQ))/placed.v) > $(LANE_EQ)/write_netlist.log
 	$(PYTHON) scripts/flow_strip_ports.py $(LANE_EQ)/placed.v --top rdp_lane --port scan_out -o $(LANE_EQ)/in/net.v
-	$(call tool_reference,rdp_lane,$(LANE_EQ)/in/ref.v,$(RTL_FILES),scan_out,$(LANE_EQ_LIB)) > $(LANE_EQ)/reference.log 2>&1
+	$(call tool_reference,rdp_lane,$(LANE_EQ)/in/ref.v,$(LANE_RTL),scan_out,$(LANE_EQ_LIB)) > $(LANE_EQ)/reference.log 2>&1
 	cp -r $(LANE_SYNTH)/stages $(LANE_EQ)/in/stages
 	$(call tool_equivalence,$(LANE_EQ),rdp_lane,$(LANE_EQ_LIB),lane_clk core_clk scan_clk)
 

@@ -17,8 +17,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+
+# Only for the timing views of a hardened block
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 
 # The platform sets this list after the design, so it takes an override.
 # DFFHQx4 has no scan twin, the scan flops come only from the scan swap, and
