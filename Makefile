@@ -59,7 +59,7 @@ LANE_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregf
 LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk $(LANE_BUILD)/outline.mk \
                         flow/rdp_lane/pins.tcl flow/rdp_lane/macros.tcl \
                         flow/rdp_lane/pdn.tcl flow/scan_swap.tcl
-LANE_PLACE_INPUTS     = flow/scan_stitch.tcl
+LANE_PLACE_INPUTS     = flow/scan_stitch.tcl flow/repair_place.tcl
 
 .PHONY: synth-rdp_lane place-rdp_lane
 
@@ -141,7 +141,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
                        flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl \
                        $(LANE_VIEWS)/rdp_lane.lef $(LANE_VIEWS)/rdp_lane_slow.lib $(LANE_VIEWS)/rdp_lane_fast.lib
-TOP_PLACE_INPUTS     = flow/scan_stitch.tcl
+TOP_PLACE_INPUTS     = flow/scan_stitch.tcl flow/repair_place.tcl
 
 .PHONY: synth-vostok_rdp place-vostok_rdp
 

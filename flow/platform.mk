@@ -56,3 +56,4 @@ export SCAN_SYNC_FIRST_STAGE = *.stage1_q*
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export ENABLE_DPO             = 1
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_place.tcl
