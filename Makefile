@@ -9,6 +9,10 @@ OPENROAD  ?= $(shell command -v openroad)
 
 include tools/tools.mk
 
+# ============================================================================
+# Stage stamps
+# ============================================================================
+
 .PHONY: FORCE
 FORCE:
 
@@ -30,6 +34,10 @@ define install_if_changed
 	@if ! cmp -s $(1) $(2); then cp $(1) $(2); rm -f $(3); echo "$(notdir $(2)): new"; fi
 endef
 
+# ============================================================================
+# Sources
+# ============================================================================
+
 # The partition reads its own sources alone, so that an edit of the top
 # leaves its layout as it is
 LANE_RTL = $(addprefix rtl/,rdp_lane.sv rdp_lane_config.sv rdp_lane_reset.sv rdp_lane_frame.sv \
@@ -46,7 +54,6 @@ LANE_CONFIG  = flow/rdp_lane/config.mk
 LANE_BUILD   = build/flow/rdp_lane
 LANE_SYNTH   = $(LANE_BUILD)/synth
 LANE_RESULTS = $(LANE_BUILD)/results/asap7/rdp_lane/base
-LANE_REPORTS = $(LANE_BUILD)/reports/asap7/rdp_lane/base
 LANE_STAMPS  = $(LANE_BUILD)/stamps
 LANE_SDC     = constraints/rdp_lane.func.sdc
 
@@ -104,9 +111,8 @@ place-rdp_lane: $(LANE_RESULTS)/3_place.odb
 	@cat $(LANE_BUILD)/place/summary.txt
 
 # The placed partition as the top sees it: an abstract, and a timing view
-# per corner (the typical one for sign-off's power and drop), each written
-# in a session of its own from constraints without
-# the drivers, which the top's own cells replace.
+# per corner (typical too, for sign-off's power), each written in a session
+# of its own from constraints without drivers, which the top's cells replace.
 LANE_VIEWS = $(LANE_BUILD)/views
 
 .PHONY: views-rdp_lane
@@ -140,7 +146,7 @@ TOP_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_2
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
                        flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl \
-                       $(LANE_VIEWS)/rdp_lane.lef $(LANE_VIEWS)/rdp_lane_slow.lib $(LANE_VIEWS)/rdp_lane_fast.lib
+                       $(addprefix $(LANE_VIEWS)/rdp_lane,.lef _slow.lib _typical.lib _fast.lib)
 TOP_PLACE_INPUTS     = flow/scan_stitch.tcl flow/repair_place.tcl
 
 .PHONY: synth-vostok_rdp place-vostok_rdp
