@@ -66,7 +66,7 @@ LANE_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregf
 LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk $(LANE_BUILD)/outline.mk \
                         flow/rdp_lane/pins.tcl flow/rdp_lane/macros.tcl \
                         flow/rdp_lane/pdn.tcl flow/scan_swap.tcl
-LANE_PLACE_INPUTS     = flow/scan_stitch.tcl flow/repair_place.tcl
+LANE_PLACE_INPUTS     = flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl
 
 .PHONY: synth-rdp_lane place-rdp_lane
 
@@ -147,7 +147,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
                        flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl \
                        $(addprefix $(LANE_VIEWS)/rdp_lane,.lef _slow.lib _typical.lib _fast.lib)
-TOP_PLACE_INPUTS     = flow/scan_stitch.tcl flow/repair_place.tcl
+TOP_PLACE_INPUTS     = flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl
 
 .PHONY: synth-vostok_rdp place-vostok_rdp
 
@@ -203,7 +203,7 @@ ci-flow: $(LANE_STAMPS)/place.sha
 
 # The netlist of the CI flow's global placement against the RTL. The scan
 # outputs, tied low in the RTL, are taken off both sides.
-LANE_EQ     = $(LANE_BUILD)/eqcheck
+LANE_EQ     = $(LANE_BUILD)/equivalence
 LANE_EQ_LIB = $(wildcard $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib

@@ -49,6 +49,9 @@ export REMOVE_ABC_BUFFERS           = 0
 # Register of the first stage of every rdp_sync
 export SCAN_SYNC_FIRST_STAGE = *.stage1_q*
 
+# Buffer tree of scan_en, once the chains are stitched
+export SCAN_EN_TREE_TCL = $(PROJECT_DIR)/tools/scan_en_tree.tcl
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -157,7 +157,7 @@ puts "scan_stitch: $total flops in chains"
 # scan_en tree
 # ============================================================================
 
-# scan_en is held at 0 by case analysis in the functional constraints, and
-# repair skips such ports unless told, so its tree is built here.
-estimate_parasitics -placement
-repair_design -case_ports
+# scan_en now reaches every flop, and the functional constraints hold it at
+# 0, so the repair of the flow's next step would leave it alone. The tool's
+# own hook builds its buffer tree.
+source $::env(SCAN_EN_TREE_TCL)
