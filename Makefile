@@ -219,7 +219,8 @@ ci-eqcheck: ci-flow
 LANE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 check_lane_floorplan = $(PYTHON) scripts/check_floorplan.py --level rdp_lane --def $(1) \
-                       --settings $(LANE_CONFIG) --settings $(2) $(foreach lef,$(LANE_LEFS),--lef $(lef))
+                       --settings flow/platform.mk --settings $(LANE_CONFIG) --settings $(2) \
+                       $(foreach lef,$(LANE_LEFS),--lef $(lef))
 
 check-floorplan: place-rdp_lane
 	$(call check_lane_floorplan,$(LANE_BUILD)/place/rdp_lane.def,$(LANE_BUILD)/outline.mk)
@@ -228,7 +229,8 @@ TOP_LEFS = $(LANE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(L
 
 check-floorplan-vostok_rdp: place-vostok_rdp
 	$(PYTHON) scripts/check_floorplan.py --level vostok_rdp --def $(TOP_BUILD)/place/vostok_rdp.def \
-	  --settings $(TOP_CONFIG) --settings $(TOP_BUILD)/outline.mk --top-layer M7 --supply-layer M9 \
+	  --settings flow/platform.mk --settings $(TOP_CONFIG) --settings $(TOP_BUILD)/outline.mk \
+	  --top-layer M7 --supply-layer M9 \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 # A small DEF with one PHY pin on the north edge, made by its generator in

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -173,12 +174,12 @@ def trace_chain(design, chain):
     masters = {name: item["master"] for name, item in design["components"].items()}
 
     net = pin_net.get(("PIN", "scan_in[%d]" % chain))
-    flops = 0
+    flops, last = 0, None
     seen = set()
     while net is not None and net not in seen:
         seen.add(net)
         if ("PIN", "scan_out[%d]" % chain) in nets[net] and flops > 0:
-            return flops, True
+            return flops, True, last
         frontier, following, reached = [net], None, [net]
         for _ in range(64):
             loads = [(inst, pin) for hop in frontier for inst, pin in nets[hop]]
@@ -192,10 +193,11 @@ def trace_chain(design, chain):
         if following is None:
             # The chain may end behind buffers on the scan_out port
             ends = any(("PIN", "scan_out[%d]" % chain) in nets[hop] for hop in reached)
-            return flops, ends and flops > 0
+            return flops, ends and flops > 0, last
         flops += 1
+        last = following
         net = pin_net.get((following, "QN"))
-    return flops, False
+    return flops, False, last
 
 
 def check_scan(check, design, settings, level):
@@ -208,10 +210,13 @@ def check_scan(check, design, settings, level):
     missing = [chain for clock, chain in chains if "scan_in[%d]" % chain not in ports]
     check.verdict("scan_chains", len(chains) == LEVEL_CHAINS[level] and not missing,
                   "%d chains in the settings, %d expected, ports missing for %s" % (len(chains), LEVEL_CHAINS[level], missing))
+    first_stage = settings.get("SCAN_SYNC_FIRST_STAGE", "*.stage1_q*")
     for clock, chain in chains:
-        length, closed = trace_chain(design, chain)
+        length, closed, last = trace_chain(design, chain)
         check.verdict("scan_chain", closed and length <= limit,
                       "chain %d on %s: %d flops, %s" % (chain, clock, length, "reaches scan_out" if closed else "open"))
+        ends_on_sync = last is not None and fnmatch.fnmatchcase(last.replace("\\", ""), first_stage)
+        check.verdict("scan_chain_end", not ends_on_sync, "chain %d ends on %s" % (chain, last))
 
 
 def check_partitions(check, design, settings):
