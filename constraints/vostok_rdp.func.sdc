@@ -125,15 +125,15 @@ for {set byte 0} {$byte < 8} {incr byte} {
     set_output_delay {*}$core_outside -min   0 [chain_ports scan_out [expr {$first + 6}] [expr {$first + 7}]]
 }
 
-set_input_delay  {*}$core_outside -max 500 [chain_ports scan_in  64 75]
-set_input_delay  {*}$core_outside -min   0 [chain_ports scan_in  64 75]
-set_output_delay {*}$core_outside -max 500 [chain_ports scan_out 64 75]
-set_output_delay {*}$core_outside -min   0 [chain_ports scan_out 64 75]
+set_input_delay  {*}$core_outside -max 500 [chain_ports scan_in  64 76]
+set_input_delay  {*}$core_outside -min   0 [chain_ports scan_in  64 76]
+set_output_delay {*}$core_outside -max 500 [chain_ports scan_out 64 76]
+set_output_delay {*}$core_outside -min   0 [chain_ports scan_out 64 76]
 
-set_input_delay  {*}$csr_outside -max 900 [chain_ports scan_in  76 79]
-set_input_delay  {*}$csr_outside -min   0 [chain_ports scan_in  76 79]
-set_output_delay {*}$csr_outside -max 900 [chain_ports scan_out 76 79]
-set_output_delay {*}$csr_outside -min   0 [chain_ports scan_out 76 79]
+set_input_delay  {*}$csr_outside -max 900 [chain_ports scan_in  77 79]
+set_input_delay  {*}$csr_outside -min   0 [chain_ports scan_in  77 79]
+set_output_delay {*}$csr_outside -max 900 [chain_ports scan_out 77 79]
+set_output_delay {*}$csr_outside -min   0 [chain_ports scan_out 77 79]
 
 # scan_in and scan_out carry data only while shifting, and the chains of the
 # strip reach the west edge from up to a millimetre away, so in this mode

@@ -522,9 +522,9 @@ or holds more than 320 flops.
      - ``lane_clk[b]``, inside ``u_lane<b>``
    * - ``scan_in[8b+7:8b+6]``
      - ``core_clk``, inside ``u_lane<b>``
-   * - ``scan_in[75:64]``
+   * - ``scan_in[76:64]``
      - ``core_clk``, top
-   * - ``scan_in[79:76]``
+   * - ``scan_in[79:77]``
      - ``csr_clk``, top
 
 Scan outputs are tied low in the RTL and connected when the chains are

@@ -52,9 +52,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Scan
 # ============================================================================
 
-# Chains 64 to 75 on core_clk and 76 to 79 on csr_clk; 0 to 63 lie in the
+# Chains 64 to 76 on core_clk and 77 to 79 on csr_clk; 0 to 63 lie in the
 # partitions
-export SCAN_DOMAINS    = core_clk:64:75 csr_clk:76:79
+export SCAN_DOMAINS    = core_clk:64:76 csr_clk:77:79
 export SCAN_MAX_LENGTH = 320
 
 # ============================================================================
