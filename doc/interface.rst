@@ -296,8 +296,11 @@ short as one cycle of its clock.
    * - ``core_rst_n``
      - All read sides, both alignment units, the output registers, the
        counters, the sticky status and the training state are cleared.
-       ``mc_rvalid_0`` and ``mc_rvalid_1`` are low from the first edge of
-       the reset. The lanes keep writing with their configuration. The saved
+       The reset is registered once beside the west port, because it cannot
+       cross the strip in one cycle. ``mc_rvalid_0`` and ``mc_rvalid_1``
+       are therefore low from the second edge of the reset, and stay low
+       until a new release. ``mc_rdata_d`` holds its last word. The lanes
+       keep writing with their configuration. The saved
        alignment references are kept. Commands written during the reset are
        lost. A capture-buffer read during the reset completes at once with
        SLVERR and data 0.
@@ -501,7 +504,7 @@ Each byte b has a lane block at 0x0100 + 0x20b, listed below.
 The capture windows are read-only. Entry e of device d lies at 0x1000 +
 0x1000d + 16e. Word w (at +4w) returns bits [32w+31:32w] of the entry.
 
-Addresses 0x0004 to 0x0018, 0x0040 to 0x0050, 0x0060 to 0x0070, 0x0100 to
+Addresses 0x0000 to 0x0018, 0x0040 to 0x0050, 0x0060 to 0x0070, 0x0100 to
 0x01F8 (offsets 0x00 to 0x18 of each lane block) and 0x1000 to 0x2FFC are
 mapped. Every other address is unmapped. Only the low 16 address bits are
 decoded, and bits [1:0] are ignored.

@@ -214,7 +214,9 @@ loaded. The Gray copy of the read pointer follows the binary pointer one
 cycle late, so the lane side never reads a pointer while it jumps. Offsets from 4 to 56 keep both flags clear with steady clocks.
 
 The valid marker of a word read is ANDed with the registered read enable,
-so a word that was not read is never valid.
+so a word that was not read is never valid. ``fifo_overrun`` is reported
+only once the read-active flag has stood for eight core cycles, so a lane
+flag still in flight from before a release or a core reset is dropped.
 
 2.5 Lane reset
 --------------
@@ -324,8 +326,8 @@ byte the error f_k = (t_k - t_0 - r_k) mod 16, taken from -8 to 7, with
 f_0 = 0, and holds the read of byte k for h_k = f_k - min(f) cycles. When
 any h_k exceeds 3 the release fails: reading stops, the device is no
 longer released, and the alignment error is set. Otherwise e takes r, and the unit becomes aligned at the first
-word read in all four bytes after the holds that matches. A mismatch there
-also fails the release. A repeated release thus restores the alignment that
+word read in all four bytes after the holds that matches, and delivers from
+the word after it. A mismatch there also fails the release. A repeated release thus restores the alignment that
 training found, even when a synchronizer's lag has changed (section 2.4).
 
 The save command copies e into ``ALIGN_REFd`` and sets it valid. The

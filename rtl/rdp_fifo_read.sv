@@ -40,6 +40,8 @@ module rdp_fifo_read (
   logic       released_q;
   logic [1:0] arm_q;
   logic       release_load;
+  logic       overrun_seen;
+  logic [2:0] settle_q;
 
   // Write pointer from the lane side
   rdp_sync #(
@@ -58,7 +60,7 @@ module rdp_fifo_read (
   rdp_sync u_sync_overrun (
     .clk (core_clk),
     .d   (overrun),
-    .q   (fifo_overrun)
+    .q   (overrun_seen)
   );
 
   // Release and read
@@ -150,6 +152,19 @@ module rdp_fifo_read (
       read_active_q <= ~release_load & (read_active_q | arm_q[1]);
     end
   end
+
+  // Overrun report
+  // A lane flag raised before a release or a core reset is still in flight
+  // for up to seven cycles after read-active falls and rises again, so the
+  // flag is reported only once read-active has stood for eight cycles.
+  always_ff @(posedge core_clk) begin
+    if (!read_active_q)
+      settle_q <= '0;
+    else if (settle_q != 3'd7)
+      settle_q <= settle_q + 3'd1;
+  end
+
+  assign fifo_overrun = overrun_seen & (settle_q == 3'd7);
 
   // Level and underrun
   assign distance = write_seen - read_ptr;
