@@ -1,0 +1,212 @@
+# ----------------------------------------------------------------------------
+# checks.mk : the project's own checks beside sign-off
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECK_BUILD = build/checks
+ASAP7_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF   = $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: check-flat-timing check-clocks check-slvt check-scan-shift check-xprop check-selftests \
+        check-selftest-flat-timing check-selftest-clocks check-selftest-slvt check-selftest-scan-shift \
+        check-selftest-xprop
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# The five cell families of each threshold at one corner (SS, FF), then the
+# memories
+CHECK_FAMILIES = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz \
+                 SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+check_cell_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,$(CHECK_FAMILIES),\
+                    $(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(family))))
+check_libs      = $(call check_cell_libs,$(1)) $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeram_256x128.lib
+
+CHECK_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(ASAP7_LEF)/fakeregfile_64x64.lef $(ASAP7_LEF)/fakeram_256x128.lef
+
+# Behavioural models of every cell, from Liberty, for four-state runs. The
+# clock gate has no function there and takes the model in scripts/sim.
+CHECK_CELLS  = $(CHECK_BUILD)/cells/asap7_cells.v
+CHECK_MODELS = $(CHECK_CELLS) scripts/sim/ICGx1_ASAP7_75t_R.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v
+
+$(CHECK_CELLS):
+	@mkdir -p $(dir $@)
+	yosys -q -p "$(foreach lib,$(call check_cell_libs,SS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $@" > $(CHECK_BUILD)/cells/yosys.log 2>&1 || { tail $(CHECK_BUILD)/cells/yosys.log; exit 1; }
+
+# ============================================================================
+# Inputs of each level
+# ============================================================================
+
+# CHECK_STAGE=final takes the netlist and SPEF of each level's routed flow.
+# CHECK_STAGE=placed writes them from each level's placed DEF, with
+# estimated wires, until the routed files exist. A missing input fails the
+# check.
+CHECK_STAGE ?= final
+
+ifeq ($(CHECK_STAGE),placed)
+LANE_CHECK_LAYOUT  ?= $(LANE_BUILD)/place/rdp_lane.def
+TOP_CHECK_LAYOUT   ?= $(TOP_BUILD)/place/vostok_rdp.def
+LANE_CHECK_NETLIST ?= $(CHECK_BUILD)/placed/rdp_lane.v
+LANE_CHECK_SPEF    ?= $(CHECK_BUILD)/placed/rdp_lane.spef
+TOP_CHECK_NETLIST  ?= $(CHECK_BUILD)/placed/vostok_rdp.v
+TOP_CHECK_SPEF     ?= $(CHECK_BUILD)/placed/vostok_rdp.spef
+CHECK_LEVEL_FILES   = $(LANE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+else
+LANE_CHECK_NETLIST ?= $(LANE_RESULTS)/6_final.v
+LANE_CHECK_SPEF    ?= $(LANE_RESULTS)/6_final.spef
+TOP_CHECK_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TOP_CHECK_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+CHECK_LEVEL_FILES   =
+endif
+
+# $(call check_level,LAYOUT,NETLIST,SPEF,LEFS,LIBS)
+define check_level
+	@mkdir -p $(dir $(2))
+	env CHECK_LEFS="$(4)" CHECK_LIBS="$(5)" CHECK_LAYOUT=$(1) CHECK_PARASITICS=placement \
+	  CHECK_RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
+	  $(CHECK_LAYOUT) scripts/checks/level_parasitics.tcl > $(basename $(2)).log 2>&1 \
+	  || { tail $(basename $(2)).log; exit 1; }
+endef
+
+$(CHECK_BUILD)/placed/rdp_lane.v $(CHECK_BUILD)/placed/rdp_lane.spef &: $(LANE_CHECK_LAYOUT) scripts/checks/level_parasitics.tcl
+	$(call check_level,$(LANE_CHECK_LAYOUT),$(CHECK_BUILD)/placed/rdp_lane.v,$(CHECK_BUILD)/placed/rdp_lane.spef,\
+	  $(CHECK_LEFS),$(call check_libs,SS))
+
+$(CHECK_BUILD)/placed/vostok_rdp.v $(CHECK_BUILD)/placed/vostok_rdp.spef &: $(TOP_CHECK_LAYOUT) scripts/checks/level_parasitics.tcl
+	$(call check_level,$(TOP_CHECK_LAYOUT),$(CHECK_BUILD)/placed/vostok_rdp.v,$(CHECK_BUILD)/placed/vostok_rdp.spef,\
+	  $(CHECK_LEFS) $(LANE_VIEWS)/rdp_lane.lef,$(call check_libs,SS) $(LANE_VIEWS)/rdp_lane_slow.lib)
+
+# ============================================================================
+# Flat timing, clocks and Gray buses
+# ============================================================================
+
+# The partition's SPEF is read under each of its eight instances. CHECK_CLOCKS
+# can be set to ideal for layouts without clock trees.
+CHECK_CLOCKS ?= propagated
+CHECK_LANES   = 0 1 2 3 4 5 6 7
+
+# $(call check_flat,OUT,MODES,CORNERS,OPTIONS)
+check_flat = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" --top vostok_rdp \
+               --netlist $(LANE_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) --spef $(TOP_CHECK_SPEF) \
+               $(foreach lane,$(CHECK_LANES),--block-spef u_lane$(lane)=$(LANE_CHECK_SPEF)) \
+               $(2) $(3) --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) --out $(1) $(4)
+
+CHECK_FUNC  = --mode func constraints/vostok_rdp.func.sdc scripts/checks/crossings.sdc
+CHECK_SHIFT = --mode shift constraints/vostok_rdp.shift.sdc
+CHECK_SS    = --corner ss $(call check_libs,SS)
+CHECK_FF    = --corner ff $(call check_libs,FF)
+
+check-flat-timing: $(CHECK_LEVEL_FILES)
+	$(call check_flat,$(CHECK_BUILD)/flat_timing/$(CHECK_STAGE),$(CHECK_FUNC) $(CHECK_SHIFT),$(CHECK_SS) $(CHECK_FF))
+
+# Limits in ps: insertion and skew of each clock, data path and spread of
+# each Gray bit
+CLOCK_LIMITS = --clock core_clk:590:100 $(foreach lane,$(CHECK_LANES),--clock lane_clk$(lane):350:80)
+GRAY_LIMITS  = --gray-buses 16 --gray-width 7 --gray-delay 800 --gray-spread 120
+
+check-clocks: $(CHECK_LEVEL_FILES)
+	$(call check_flat,$(CHECK_BUILD)/clocks/$(CHECK_STAGE)/flat,$(CHECK_FUNC),$(CHECK_SS),--detail func:ss --tables-only)
+	$(PYTHON) scripts/checks/clock_report.py --session $(CHECK_BUILD)/clocks/$(CHECK_STAGE)/flat/func_ss \
+	  $(CLOCK_LIMITS) $(GRAY_LIMITS) --out $(CHECK_BUILD)/clocks/$(CHECK_STAGE)
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+check-slvt: $(CHECK_LEVEL_FILES)
+	@mkdir -p $(CHECK_BUILD)/slvt
+	$(PYTHON) scripts/checks/slvt_share.py --limit 28 --out $(CHECK_BUILD)/slvt/$(CHECK_STAGE).csv \
+	  --netlist rdp_lane=$(LANE_CHECK_NETLIST) --netlist vostok_rdp=$(TOP_CHECK_NETLIST)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# Every chain of the flat stitched netlist, the partitions' 64 included
+check-scan-shift: $(CHECK_LEVEL_FILES) $(CHECK_CELLS)
+	$(PYTHON) scripts/checks/scan_shift.py --top vostok_rdp --sim "$(CHECK_SIM)" \
+	  --netlist $(LANE_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) \
+	  $(foreach lib,$(call check_libs,SS),--liberty $(lib)) $(foreach model,$(CHECK_MODELS),--model $(model)) \
+	  --work $(CHECK_BUILD)/scan_shift/$(CHECK_STAGE)
+
+# ============================================================================
+# Unknown outputs after reset
+# ============================================================================
+
+XPROP_BENCH   = scripts/sim/ICGx1_ASAP7_75t_R.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v \
+                scripts/sim/rdp_xprop_tb.sv
+XPROP_NETLIST = $(LANE_SYNTH)/rdp_lane.v $(TOP_SYNTH)/vostok_rdp.v
+
+check-xprop: $(CHECK_CELLS)
+	$(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rdp_xprop_tb --work $(CHECK_BUILD)/xprop \
+	  --run rtl $(TOP_RTL) $(XPROP_BENCH) \
+	  --run netlist $(CHECK_CELLS) $(XPROP_NETLIST) $(XPROP_BENCH)
+
+# ============================================================================
+# Self-tests on bad inputs
+# ============================================================================
+
+# Each check runs on its bad input from tests/cases and must fail, with the
+# lines that name the fault.
+# $(call expect_failure,NAME,FILE,PATTERN,PATTERN)
+define expect_failure
+	@mkdir -p $(CASE_CHECK)
+	@if { $(SELFTEST_$(1)); } > $(CASE_CHECK)/$(1).log 2>&1; then \
+	  cat $(CASE_CHECK)/$(1).log; echo "check-selftests: $(1) passed its bad input"; exit 1; \
+	elif grep -Eq '$(3)' $(2) && grep -Eq '$(or $(4),$(3))' $(2); then \
+	  grep -Eh '$(3)|$(or $(4),$(3))' $(2) | head -4; echo "check-selftests: $(1) failed its bad input as expected"; \
+	else cat $(CASE_CHECK)/$(1).log; echo "check-selftests: $(1) failed for another reason"; exit 1; fi
+endef
+
+CHECK_CASES = tests/cases
+CASE_CHECK  = $(CHECK_BUILD)/selftests
+CASE_FLAT   = --top vostok_rdp --netlist $(CHECK_CASES)/flat_skew_lane.v --netlist $(CHECK_CASES)/flat_skew_top.v \
+             --spef $(CHECK_CASES)/flat_skew_top.spef \
+             $(foreach lane,$(CHECK_LANES),--block-spef u_lane$(lane)=$(CHECK_CASES)/flat_skew_lane.spef) \
+             --mode func $(CHECK_CASES)/flat_skew.sdc scripts/checks/crossings.sdc $(CHECK_SS)
+
+check-selftests: check-selftest-flat-timing check-selftest-clocks check-selftest-slvt \
+                 check-selftest-scan-shift check-selftest-xprop
+
+# 3 pF in the partition's SPEF on one core_clk path
+SELFTEST_flat-timing = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" $(CASE_FLAT) \
+                         --out $(CASE_CHECK)/flat_timing
+
+check-selftest-flat-timing:
+	$(call expect_failure,flat-timing,$(CASE_CHECK)/flat_timing/func_ss/setup.rpt,slow_dst/D .*VIOLATED)
+
+# Lane clock skew and one slow Gray bit in every partition
+SELFTEST_clocks = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" $(CASE_FLAT) \
+                    --detail func:ss --tables-only --out $(CASE_CHECK)/clocks/flat && \
+                  $(PYTHON) scripts/checks/clock_report.py --session $(CASE_CHECK)/clocks/flat/func_ss \
+                    $(CLOCK_LIMITS) $(GRAY_LIMITS) --out $(CASE_CHECK)/clocks
+
+check-selftest-clocks:
+	$(call expect_failure,clocks,$(CASE_CHECK)/clocks/clock_report.txt,^lane_clk0 .*FAIL,^u_lane0 +write .*FAIL)
+
+# Four SLVT cells in ten
+SELFTEST_slvt = $(PYTHON) scripts/checks/slvt_share.py --limit 28 --netlist slvt_heavy=$(CHECK_CASES)/slvt_heavy.v
+
+check-selftest-slvt:
+	$(call expect_failure,slvt,$(CASE_CHECK)/slvt.log,^slvt_heavy .*40.0 .*FAIL)
+
+# One flop of chain 1 off scan_en
+SELFTEST_scan-shift = $(PYTHON) scripts/checks/scan_shift.py --top scan_case --sim "$(CHECK_SIM)" \
+                        --netlist $(CHECK_CASES)/scan_dead_enable.v $(foreach lib,$(call check_libs,SS),--liberty $(lib)) \
+                        $(foreach model,$(CHECK_MODELS),--model $(model)) --work $(CASE_CHECK)/scan_shift
+
+check-selftest-scan-shift: $(CHECK_CELLS)
+	$(call expect_failure,scan-shift,$(CASE_CHECK)/scan-shift.log,^ +1 +6 .*FAIL.*pattern did not arrive)
+
+# The register file with b_valid_q left out of its reset
+SELFTEST_xprop = $(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rdp_xprop_tb \
+                   --work $(CASE_CHECK)/xprop --run unreset_bvalid $(filter-out rtl/rdp_csr.sv,$(TOP_RTL)) \
+                   $(CHECK_CASES)/xprop_unreset_bvalid.sv $(XPROP_BENCH)
+
+check-selftest-xprop:
+	$(call expect_failure,xprop,$(CASE_CHECK)/xprop.log,axi_bvalid unknown)
