@@ -241,3 +241,5 @@ check-floorplan-selftest:
 	    > $(LANE_BUILD)/selftest/check.log; then \
 	  cat $(LANE_BUILD)/selftest/check.log; echo "check-floorplan-selftest: the moved pin passed"; exit 1; \
 	else grep FAIL $(LANE_BUILD)/selftest/check.log; echo "check-floorplan-selftest: the moved pin was found"; fi
+
+include scripts/checks.mk
