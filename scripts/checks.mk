@@ -43,18 +43,18 @@ $(CHECK_CELLS):
 # ============================================================================
 
 # CHECK_STAGE=final takes the netlist and SPEF of each level's routed flow.
-# CHECK_STAGE=placed writes them from each level's placed DEF, with
-# estimated wires, until the routed files exist. A missing input fails the
-# check.
+# CHECK_STAGE=placed writes them from each level's layout, its placed DEF
+# unless LANE_CHECK_LAYOUT or TOP_CHECK_LAYOUT names another, with estimated
+# wires, until the routed files exist. A missing input fails the check.
 CHECK_STAGE ?= final
 
 ifeq ($(CHECK_STAGE),placed)
 LANE_CHECK_LAYOUT  ?= $(LANE_BUILD)/place/rdp_lane.def
 TOP_CHECK_LAYOUT   ?= $(TOP_BUILD)/place/vostok_rdp.def
-LANE_CHECK_NETLIST ?= $(CHECK_BUILD)/placed/rdp_lane.v
-LANE_CHECK_SPEF    ?= $(CHECK_BUILD)/placed/rdp_lane.spef
-TOP_CHECK_NETLIST  ?= $(CHECK_BUILD)/placed/vostok_rdp.v
-TOP_CHECK_SPEF     ?= $(CHECK_BUILD)/placed/vostok_rdp.spef
+LANE_CHECK_NETLIST ?= $(CHECK_BUILD)/levels/rdp_lane.v
+LANE_CHECK_SPEF    ?= $(CHECK_BUILD)/levels/rdp_lane.spef
+TOP_CHECK_NETLIST  ?= $(CHECK_BUILD)/levels/vostok_rdp.v
+TOP_CHECK_SPEF     ?= $(CHECK_BUILD)/levels/vostok_rdp.spef
 CHECK_LEVEL_FILES   = $(LANE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 else
 LANE_CHECK_NETLIST ?= $(LANE_RESULTS)/6_final.v
@@ -64,22 +64,46 @@ TOP_CHECK_SPEF     ?= $(TOP_RESULTS)/6_final.spef
 CHECK_LEVEL_FILES   =
 endif
 
-# $(call check_level,LAYOUT,NETLIST,SPEF,LEFS,LIBS)
+# A routed DEF or database given as a level's layout can be extracted
+# instead of estimated, with LANE_CHECK_PARASITICS=extracted
+LANE_CHECK_PARASITICS ?= placement
+TOP_CHECK_PARASITICS  ?= placement
+
+# $(call check_level,LAYOUT,NETLIST,SPEF,LEFS,LIBS,PARASITICS)
 define check_level
 	@mkdir -p $(dir $(2))
-	env CHECK_LEFS="$(4)" CHECK_LIBS="$(5)" CHECK_LAYOUT=$(1) CHECK_PARASITICS=placement \
-	  CHECK_RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
+	env CHECK_LEFS="$(4)" CHECK_LIBS="$(5)" CHECK_LAYOUT=$(1) CHECK_PARASITICS=$(6) \
+	  CHECK_RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  CHECK_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
 	  $(CHECK_LAYOUT) scripts/checks/level_parasitics.tcl > $(basename $(2)).log 2>&1 \
 	  || { tail $(basename $(2)).log; exit 1; }
 endef
 
-$(CHECK_BUILD)/placed/rdp_lane.v $(CHECK_BUILD)/placed/rdp_lane.spef &: $(LANE_CHECK_LAYOUT) scripts/checks/level_parasitics.tcl
-	$(call check_level,$(LANE_CHECK_LAYOUT),$(CHECK_BUILD)/placed/rdp_lane.v,$(CHECK_BUILD)/placed/rdp_lane.spef,\
-	  $(CHECK_LEFS),$(call check_libs,SS))
+# The layout and parasitics each level was written from, rewritten only when
+# they change, so another layout of the same age is never taken for the last
+.PHONY: check-settings
+check-settings:
 
-$(CHECK_BUILD)/placed/vostok_rdp.v $(CHECK_BUILD)/placed/vostok_rdp.spef &: $(TOP_CHECK_LAYOUT) scripts/checks/level_parasitics.tcl
-	$(call check_level,$(TOP_CHECK_LAYOUT),$(CHECK_BUILD)/placed/vostok_rdp.v,$(CHECK_BUILD)/placed/vostok_rdp.spef,\
-	  $(CHECK_LEFS) $(LANE_VIEWS)/rdp_lane.lef,$(call check_libs,SS) $(LANE_VIEWS)/rdp_lane_slow.lib)
+check_level_name = $(if $(filter rdp_lane,$*),LANE,TOP)
+
+$(CHECK_BUILD)/levels/%.setting: check-settings
+	@mkdir -p $(dir $@)
+	@echo "$($(check_level_name)_CHECK_LAYOUT) $($(check_level_name)_CHECK_PARASITICS)" | cmp -s - $@ || \
+	  echo "$($(check_level_name)_CHECK_LAYOUT) $($(check_level_name)_CHECK_PARASITICS)" > $@
+
+$(CHECK_BUILD)/levels/rdp_lane.v $(CHECK_BUILD)/levels/rdp_lane.spef &: $(LANE_CHECK_LAYOUT) \
+    $(CHECK_BUILD)/levels/rdp_lane.setting scripts/checks/level_parasitics.tcl
+	$(call check_level,$(LANE_CHECK_LAYOUT),$(CHECK_BUILD)/levels/rdp_lane.v,$(CHECK_BUILD)/levels/rdp_lane.spef,\
+	  $(CHECK_LEFS),$(call check_libs,SS),$(LANE_CHECK_PARASITICS))
+
+# The top's layout holds each partition as its abstract and timing view
+CHECK_TOP_LEFS = $(CHECK_LEFS) $(LANE_VIEWS)/rdp_lane.lef
+CHECK_TOP_LIBS = $(call check_libs,SS) $(LANE_VIEWS)/rdp_lane_slow.lib
+
+$(CHECK_BUILD)/levels/vostok_rdp.v $(CHECK_BUILD)/levels/vostok_rdp.spef &: $(TOP_CHECK_LAYOUT) \
+    $(CHECK_BUILD)/levels/vostok_rdp.setting scripts/checks/level_parasitics.tcl
+	$(call check_level,$(TOP_CHECK_LAYOUT),$(CHECK_BUILD)/levels/vostok_rdp.v,$(CHECK_BUILD)/levels/vostok_rdp.spef,\
+	  $(CHECK_TOP_LEFS),$(CHECK_TOP_LIBS),$(TOP_CHECK_PARASITICS))
 
 # ============================================================================
 # Flat timing, clocks and Gray buses
