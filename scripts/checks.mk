@@ -43,12 +43,13 @@ $(CHECK_CELLS):
 # ============================================================================
 
 # CHECK_STAGE=final takes the netlist and SPEF of each level's routed flow.
-# CHECK_STAGE=placed writes them from each level's layout, its placed DEF
-# unless LANE_CHECK_LAYOUT or TOP_CHECK_LAYOUT names another, with estimated
-# wires, until the routed files exist. A missing input fails the check.
+# Any other stage name (placed) writes them from each level's layout, its
+# placed DEF unless LANE_CHECK_LAYOUT or TOP_CHECK_LAYOUT names another, with
+# estimated wires, until the routed files exist. Results are kept under the
+# stage name. A missing input fails the check.
 CHECK_STAGE ?= final
 
-ifeq ($(CHECK_STAGE),placed)
+ifneq ($(CHECK_STAGE),final)
 LANE_CHECK_LAYOUT  ?= $(LANE_BUILD)/place/rdp_lane.def
 TOP_CHECK_LAYOUT   ?= $(TOP_BUILD)/place/vostok_rdp.def
 LANE_CHECK_NETLIST ?= $(CHECK_BUILD)/levels/rdp_lane.v
