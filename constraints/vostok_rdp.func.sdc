@@ -83,7 +83,10 @@ set core_outside [at_mean_arrival core_clk]
 set_output_delay {*}$core_outside -max 450 [get_ports mc_*]
 set_output_delay {*}$core_outside -min   0 [get_ports mc_*]
 
-set_input_delay {*}$core_outside -max 500 [get_ports core_rst_n]
+# The core reset leaves the chip's reset synchronizer beside the west edge
+# and must reach the output valid flops across the strip within the cycle,
+# so 400 ps is budgeted outside and 600 ps inside.
+set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min   0 [get_ports core_rst_n]
 
 # ============================================================================

@@ -296,10 +296,10 @@ short as one cycle of its clock.
    * - ``core_rst_n``
      - All read sides, both alignment units, the output registers, the
        counters, the sticky status and the training state are cleared.
-       The reset is registered once beside the west port, because it cannot
-       cross the strip in one cycle. ``mc_rvalid_0`` and ``mc_rvalid_1``
-       are therefore low from the second edge of the reset, and stay low
-       until a new release. ``mc_rdata_d`` holds its last word. The lanes
+       ``mc_rvalid_0`` and ``mc_rvalid_1`` are low from the first edge of
+       the reset, and stay low until a new release. ``mc_rdata_d`` holds its
+       last word. The other units take the reset two edges after the port,
+       registered beside the west port and again beside each unit. The lanes
        keep writing with their configuration. The saved
        alignment references are kept. Commands written during the reset are
        lost. A capture-buffer read during the reset completes at once with

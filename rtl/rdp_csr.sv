@@ -407,16 +407,23 @@ module rdp_csr (
   // response data
   always_ff @(posedge csr_clk) begin
     case (read_state_q)
-      READ_LOOKUP: begin
-        r_data_q <= read_capture ? '0 : read_value;
-        r_resp_q <= (read_mapped & ~read_capture) ? OKAY : SLVERR;
-      end
-      READ_CAPTURE: begin
-        r_data_q <= core_reset_seen ? '0 : capture_data[ar_addr_q[13]];
-        r_resp_q <= core_reset_seen ? SLVERR : OKAY;
-      end
+      READ_LOOKUP: r_data_q <= read_capture ? '0 : read_value;
+      READ_CAPTURE: r_data_q <= core_reset_seen ? '0 : capture_data[ar_addr_q[13]];
       default: ;
     endcase
+  end
+
+  // response code, known from reset on
+  always_ff @(posedge csr_clk) begin
+    if (!csr_rst_n)
+      r_resp_q <= OKAY;
+    else begin
+      case (read_state_q)
+        READ_LOOKUP: r_resp_q <= (read_mapped & ~read_capture) ? OKAY : SLVERR;
+        READ_CAPTURE: r_resp_q <= core_reset_seen ? SLVERR : OKAY;
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge csr_clk) begin

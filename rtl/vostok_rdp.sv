@@ -213,17 +213,9 @@ module vostok_rdp (
     .crc_count       (crc_count)
   );
 
-  // Core reset at the west port
-  // The raw reset cannot cross the strip in one cycle, so every core-domain
-  // user takes it from this flop, which is placed beside the port.
-  logic core_rst_port_n;
-
-  always_ff @(posedge core_root_clk)
-    core_rst_port_n <= core_rst_n;
-
   rdp_cmd_pulse u_cmd (
     .clk               (core_root_clk),
-    .core_rst_n        (core_rst_port_n),
+    .core_rst_n        (core_rst_n),
     .csr_reset_n       (csr_reset_n_q),
     .cmd_toggle        (cmd_toggle),
     .sticky_toggle     (sticky_toggle),
@@ -633,7 +625,7 @@ module vostok_rdp (
 
   rdp_output_stage u_output_0 (
     .clk          (core_root_clk),
-    .core_rst_n   (core_rst_port_n),
+    .core_rst_n   (core_rst_n),
     .core_reset_n (core_reset_n),
     .scan_en      (scan_en),
     .rd_data      (rd_data[3:0]),
@@ -648,7 +640,7 @@ module vostok_rdp (
 
   rdp_output_stage u_output_1 (
     .clk          (core_root_clk),
-    .core_rst_n   (core_rst_port_n),
+    .core_rst_n   (core_rst_n),
     .core_reset_n (core_reset_n),
     .scan_en      (scan_en),
     .rd_data      (rd_data[7:4]),
