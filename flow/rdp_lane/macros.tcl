@@ -20,7 +20,6 @@ set width  [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 
 set core_left   [expr {double([$core xMin]) / $dbu}]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_width  [expr {double([$core dx]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 
@@ -29,11 +28,12 @@ set core_top    [expr {double([$core yMax]) / $dbu}]
 set channel [expr {($core_width - $count * $width) / ($count + 0.5)}]
 
 # The row keeps the north band free for the C1 register and the CRC. Corners
-# are held to the two-row and track grid of the M4 pins.
+# are held to the two-row grid and, counted from the die's origin as the
+# tracks are, to the M4 track pitch, so every SRAM pin lies on a track.
 set grid_x 0.432
 set grid_y 2.16
 set y [expr {$core_top - $::env(MACRO_NORTH_BAND) - $height}]
-set y [expr {$core_bottom + floor(($y - $core_bottom) / $grid_y) * $grid_y}]
+set y [expr {floor($y / $grid_y) * $grid_y}]
 
 # The halo keeps cells off the pin edge and the corners; the rows under it
 # are cut by the tap step with the same widths.

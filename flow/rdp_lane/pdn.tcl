@@ -29,7 +29,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # ============================================================================
 
-# The SRAMs' supply pins run on M4 across the macro and meet the core's M5
-# straps above it.
+# The SRAMs' supply pins run on M4 across the macro. The core's M5 straps
+# leave each SRAM one strap of each net and one via pair to M6, whose
+# cuts alone dropped 8 mV at 1.5 mW, so straps of their own cross the
+# macro every 1.08 um and meet every M6 strap above it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 1.08 2.0 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
