@@ -52,6 +52,9 @@ export SCAN_SYNC_FIRST_STAGE = *.stage1_q*
 # Buffer tree of scan_en, once the chains are stitched
 export SCAN_EN_TREE_TCL = $(PROJECT_DIR)/tools/scan_en_tree.tcl
 
+# Port buffer of the scan ports, with its input and output pins
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L A Y
+
 # ============================================================================
 # Placement
 # ============================================================================

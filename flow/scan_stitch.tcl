@@ -83,6 +83,55 @@ proc output_net {block inst} {
     return $net
 }
 
+# The ports were buffered before the chains existed, and the flow's port
+# buffering leaves out inputs under case analysis, so the scan ports get
+# their buffers here. Each stands just inside the core, under its pin.
+lassign $::env(SCAN_PORT_BUFFER) buffer_cell buffer_in buffer_out
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+
+proc place_at_port {inst bterm block} {
+    set pin    [$bterm getBBox]
+    set core   [$block getCoreArea]
+    set margin [$block getDbUnitsPerMicron]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $margin)}] \
+                      [expr {min(max($y, [$core yMin]), [$core yMax] - $margin)}]
+    $inst setPlacementStatus PLACED
+}
+
+# An input port's loads move behind a new buffer, unless a buffer alone
+# takes the port already
+proc buffer_input {block bterm master pin_in pin_out} {
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+    set inner [odb::dbNet_create $block "${name}_buffered"]
+    foreach iterm $loads {
+        $iterm connect $inner
+    }
+    [$buffer findITerm $pin_in] connect $net
+    [$buffer findITerm $pin_out] connect $inner
+    place_at_port $buffer $bterm $block
+}
+
+# An output port is taken off its net and driven by a new buffer
+proc buffer_output {block bterm master pin_in pin_out} {
+    set net [$bterm getNet]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+    set outer [odb::dbNet_create $block "${name}_buffered"]
+    $bterm disconnect
+    [$buffer findITerm $pin_in] connect $net
+    [$buffer findITerm $pin_out] connect $outer
+    $bterm connect $outer
+    place_at_port $buffer $bterm $block
+}
+
 # ============================================================================
 # Stitching
 # ============================================================================
@@ -147,11 +196,21 @@ foreach entry $::env(SCAN_DOMAINS) {
         }
         $out_port connect $net
 
+        buffer_input  $block $in_port  $buffer_master $buffer_in $buffer_out
+        buffer_output $block $out_port $buffer_master $buffer_in $buffer_out
+
         puts "scan_stitch: chain $chain on $clock, [llength $flops] flops"
         incr total [llength $flops]
     }
 }
 puts "scan_stitch: $total flops in chains"
+
+foreach port {scan_en scan_clk test_mode} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        buffer_input $block $bterm $buffer_master $buffer_in $buffer_out
+    }
+}
 
 # ============================================================================
 # scan_en tree
