@@ -90,16 +90,20 @@ set_output_delay {*}$core_outside -min   0 $top_outputs
 # ============================================================================
 
 # scan_en holds the scan inputs off in this mode, but the flops still check
-# them, so each chain keeps the budget of its own domain.
+# them, so each chain keeps the budget of its own domain. The lane chains
+# count from the mean arrival like the core ones, because only the PHY word
+# is timed against lane_clk at the pin.
 set lane_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set lane_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set core_scan_in  [get_ports {scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[6] scan_out[7]}]
 
-set_input_delay  -clock lane_clk -max 350 $lane_scan_in
-set_input_delay  -clock lane_clk -min  40 $lane_scan_in
-set_output_delay -clock lane_clk -max 500 $lane_scan_out
-set_output_delay -clock lane_clk -min   0 $lane_scan_out
+set lane_outside [at_mean_arrival lane_clk]
+
+set_input_delay  {*}$lane_outside -max 350 $lane_scan_in
+set_input_delay  {*}$lane_outside -min  40 $lane_scan_in
+set_output_delay {*}$lane_outside -max 500 $lane_scan_out
+set_output_delay {*}$lane_outside -min   0 $lane_scan_out
 
 set_input_delay  {*}$core_outside -max 500 $core_scan_in
 set_input_delay  {*}$core_outside -min   0 $core_scan_in
