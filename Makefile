@@ -66,7 +66,7 @@ LANE_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregf
 LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk $(LANE_BUILD)/outline.mk \
                         flow/rdp_lane/pins.tcl flow/rdp_lane/macros.tcl \
                         flow/rdp_lane/pdn.tcl flow/scan_swap.tcl
-LANE_PLACE_INPUTS     = flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl
+LANE_PLACE_INPUTS     = flow/rdp_lane/clock_mux.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl
 
 .PHONY: synth-rdp_lane place-rdp_lane
 
@@ -110,23 +110,92 @@ place-rdp_lane: $(LANE_RESULTS)/3_place.odb
 	$(call lane_script,flow/picture.tcl,3_place,PICTURE_RESOLUTION=0.08) OPENROAD_EXE=$(OPENROAD) > $(LANE_BUILD)/picture.log
 	@cat $(LANE_BUILD)/place/summary.txt
 
-# The placed partition as the top sees it: an abstract, and a timing view
-# per corner (typical too, for sign-off's power), each written in a session
-# of its own from constraints without drivers, which the top's cells replace.
-LANE_VIEWS = $(LANE_BUILD)/views
+# Clock trees, global route, detailed route, fill and GDS. Each stage keeps
+# its database, and a change of its settings or hooks makes it and the
+# stages behind it stale.
+LANE_CTS_INPUTS   = flow/rdp_lane/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_modes.tcl \
+                    constraints/rdp_lane.shift.sdc
+LANE_ROUTE_INPUTS = flow/rdp_lane/route.mk
 
-.PHONY: views-rdp_lane
+$(LANE_STAMPS)/cts.sha: $(LANE_STAMPS)/place.sha FORCE
+	$(call content_stamp,$@,$(LANE_CTS_INPUTS),$(LANE_RESULTS)/4_*.odb)
+
+$(LANE_STAMPS)/route.sha: $(LANE_STAMPS)/cts.sha FORCE
+	$(call content_stamp,$@,$(LANE_ROUTE_INPUTS),$(LANE_RESULTS)/[56]_*.odb)
+
+# $(call lane_report,STAGE,PARASITICS,FOLDER)
+lane_report = $(call lane_script,flow/report_timing.tcl,$(1),PARASITICS=$(2) REPORT_DIR=$(abspath $(LANE_BUILD))/$(3)) \
+                > $(LANE_BUILD)/report_$(3).log
+
+.PHONY: cts-rdp_lane groute-rdp_lane route-rdp_lane
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sha $(LANE_RESULTS)/3_place.odb FORCE
+	$(call lane_layout,cts)
+
+cts-rdp_lane: $(LANE_RESULTS)/4_cts.odb
+	$(call lane_report,4_cts,placement,cts)
+	@cat $(LANE_BUILD)/cts/summary.txt
+
+# Global routing is judged before the long detailed route
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_STAMPS)/route.sha $(LANE_RESULTS)/4_cts.odb FORCE
+	$(call lane_layout,$(abspath $(LANE_RESULTS))/5_1_grt.odb)
+
+groute-rdp_lane: $(LANE_RESULTS)/5_1_grt.odb
+	$(call lane_report,5_1_grt,global_routing,groute)
+	@cat $(LANE_BUILD)/groute/summary.txt
+	@grep -A3 "^Total" $(LANE_BUILD)/logs/asap7/rdp_lane/base/5_1_grt.log | tail -4
+
+# The final database as DEF, its netlist and the GDS
+LANE_FINAL = $(LANE_RESULTS)/6_final
+
+$(LANE_FINAL).gds: $(LANE_STAMPS)/route.sha $(LANE_RESULTS)/5_1_grt.odb FORCE
+	$(call lane_layout,finish)
+
+route-rdp_lane: $(LANE_FINAL).gds
+	$(call lane_report,6_final,extracted,route)
+	$(call lane_script,flow/picture.tcl,6_final,PICTURE_DEF=$(abspath $(LANE_FINAL)).def \
+	  PICTURE_FILE=$(abspath $(LANE_BUILD))/route/rdp_lane.png PICTURE_RESOLUTION=0.08) \
+	  OPENROAD_EXE=$(OPENROAD) > $(LANE_BUILD)/route/picture.log
+	@cat $(LANE_BUILD)/route/summary.txt
+	@grep -h "violations" $(LANE_BUILD)/logs/asap7/rdp_lane/base/5_2_route.log | tail -1
+
+# The partition as the top sees it: an abstract, and a timing view per
+# corner (typical too, for sign-off's power), each written in a session of
+# its own from constraints without drivers, which the top's cells replace.
+# views-rdp_lane takes the routed database, views-rdp_lane-placed the placed
+# one, for a top that starts before the partition is routed.
+LANE_VIEWS        = $(LANE_BUILD)/views
+LANE_PLACED_VIEWS = $(LANE_BUILD)/views_placed
+
+# $(call lane_views,STAGE,PARASITICS,FOLDER)
+define lane_views
+	@mkdir -p $(3)
+	grep -v "^set_driving_cell" $(LANE_SDC) > $(3)/rdp_lane.views.sdc
+	$(call lane_view,$(1),$(2),$(3),fast)
+	$(call lane_view,$(1),$(2),$(3),typical)
+	$(call lane_view,$(1),$(2),$(3),slow)
+endef
+lane_view = $(call lane_script,flow/write_views.tcl,$(1),VIEW_CORNER=$(4) VIEW_DIR=$(abspath $(3)) \
+              VIEW_SDC=$(abspath $(3))/rdp_lane.views.sdc PARASITICS=$(2)) > $(3)/$(4).log
+
+.PHONY: views-rdp_lane views-rdp_lane-placed
 views-rdp_lane: $(LANE_VIEWS)/rdp_lane.lef
+views-rdp_lane-placed: $(LANE_PLACED_VIEWS)/rdp_lane.lef
 
-$(LANE_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/write_views.tcl
-	@mkdir -p $(LANE_VIEWS)
-	grep -v "^set_driving_cell" $(LANE_SDC) > $(LANE_VIEWS)/rdp_lane.views.sdc
-	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=fast VIEW_DIR=$(abspath $(LANE_VIEWS)) \
-	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/fast.log
-	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=typical VIEW_DIR=$(abspath $(LANE_VIEWS)) \
-	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/typical.log
-	$(call lane_script,flow/write_views.tcl,3_place,VIEW_CORNER=slow VIEW_DIR=$(abspath $(LANE_VIEWS)) \
-	  VIEW_SDC=$(abspath $(LANE_VIEWS))/rdp_lane.views.sdc) > $(LANE_VIEWS)/slow.log
+$(LANE_VIEWS)/rdp_lane.lef: $(LANE_FINAL).gds $(LANE_SDC) flow/write_views.tcl
+	$(call lane_views,6_final,extracted,$(LANE_VIEWS))
+
+$(LANE_PLACED_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/write_views.tcl
+	$(call lane_views,3_place,placement,$(LANE_PLACED_VIEWS))
+
+# Sign-off of the routed partition. It reads the final DEF, GDS and the
+# synthesized netlist, takes about ten minutes and much memory, and runs
+# alone.
+SIGNOFF ?= signoff
+
+.PHONY: signoff-rdp_lane
+signoff-rdp_lane: $(LANE_FINAL).gds
+	$(SIGNOFF) run signoff/rdp_lane.toml --out build/signoff_lane
 
 # ============================================================================
 # Flow: vostok_rdp top

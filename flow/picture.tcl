@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl : image of a placed level from its DEF
+# picture.tcl : image of a placed or routed level from its DEF
 # ----------------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
@@ -7,9 +7,14 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_def $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME).def
+
+# The placed DEF unless another is named
+set name $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME)
+set def  [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$name.def"}]
+set png  [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$name.png"}]
+read_def $def
 
 # The supply straps would hide the cells
 save_image -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME).png
+    $png

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# write_views.tcl : abstract and timing view of a placed block
+# write_views.tcl : abstract and timing view of a placed or routed block
 # ----------------------------------------------------------------------------
 # One corner a session: with several loaded, every view would take the slow
 # clock-to-output and hide hold at the top.
@@ -11,12 +11,26 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+
+# Behind the clock tree the clocks are propagated, so the view carries the
+# block's own insertion delay, and the wires are extracted once routed
+if {$::env(PARASITICS) eq "extracted"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
+if {$::env(PARASITICS) eq "extracted"} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out_dir/$::env(DESIGN_NAME)_$corner.spef
+    read_spef $out_dir/$::env(DESIGN_NAME)_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
 
 # Every layer that the block uses is closed over its area, so the top routes

@@ -58,5 +58,15 @@ export SCAN_MAX_LENGTH = 320
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY                = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/clock_mux.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# Kept in files of their own, so a change there reruns only the stages
+# from the clock tree on
+include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/route.mk
