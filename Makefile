@@ -312,3 +312,4 @@ check-floorplan-selftest:
 	else grep FAIL $(LANE_BUILD)/selftest/check.log; echo "check-floorplan-selftest: the moved pin was found"; fi
 
 include scripts/checks.mk
+include ci.mk
