@@ -116,8 +116,10 @@ first burst symbol, so v is 0 when the burst starts at symbol 0 of that word
 and DQ0 needs D < 21, 1 when it starts later or D reaches 21, and 2 when
 both. Training finds s, b and v together.
 
-``FRAME_WINDOW`` is 21. The plan allows 14 to 28, and every value works with
-the group select.
+``FRAME_WINDOW`` is 28, which allows 21 symbols of skew between the pins of
+a byte. The plan allows 14 to 28, and every value works with the group
+select. The value was set at the first synthesis, where 28 gave the most
+cells, nearest the plan's 22,000 (run record R01, first synthesis).
 
 2.3 Decoder table
 -----------------

@@ -34,7 +34,7 @@ train_pattern.memh holds pairs of lines. The first line of a pair holds a
 33-bit training pattern in bits [32:0], zero above. The second is the
 burst line whose every pin, EDC included, carries that pattern.
 
-framing.memh holds one case per line for FRAME_WINDOW = 21, 152 bits, 38
+framing.memh holds one case per line for FRAME_WINDOW = 28, 152 bits, 38
 hex digits:
 
   [44:0]     expected cfg_shift, s of pin p at [5p+4 : 5p]
@@ -86,7 +86,7 @@ layout: 688 bits, 172 hex digits, MSB first
   [687:685]  zero"""
 
 FRAMING_LAYOUT = """\
-layout: 152 bits, 38 hex digits, MSB first, FRAME_WINDOW = 21
+layout: 152 bits, 38 hex digits, MSB first, FRAME_WINDOW = 28
   [44:0]     expected cfg_shift, s of pin p at [5p+4:5p]
   [47:45]    zero
   [65:48]    expected cfg_group, b of pin p at [48+2p+1:48+2p]

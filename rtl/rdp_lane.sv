@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rdp_lane #(
-  parameter int FRAME_WINDOW = 21
+  parameter int FRAME_WINDOW = 28
 ) (
   input  logic         lane_clk,
   input  logic         lane_rst_n,

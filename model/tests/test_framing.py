@@ -85,7 +85,7 @@ class Settings(unittest.TestCase):
 
     def test_wider_skew_can_fail(self):
         with self.assertRaises(ValueError):
-            model.frame_settings(1, [0, -15] + [0] * 7)
+            model.frame_settings(1, [0, -(model.FRAME_WINDOW - 6)] + [0] * 7)
 
 
 class Stream(unittest.TestCase):

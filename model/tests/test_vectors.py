@@ -87,7 +87,7 @@ class Files(unittest.TestCase):
             groups = [(line >> (48 + 2 * p)) & 3 for p in range(9)]
             vld_delay = (line >> 68) & 3
             assert (shifts, groups, vld_delay) == model.frame_settings(phase, skews)
-            assert max(skews) - min(skews) <= 14
+            assert max(skews) - min(skews) <= model.FRAME_WINDOW - 7
             starts = [phase + skew for skew in skews]
             crossing += min(starts) < 0 or max(starts) > 20
             phases.add(phase)
