@@ -212,6 +212,9 @@ foreach port {scan_en scan_clk test_mode} {
     }
 }
 
+# The new port buffers join the supply nets
+global_connect
+
 # ============================================================================
 # scan_en tree
 # ============================================================================
