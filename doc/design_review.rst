@@ -32,7 +32,8 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - A release loads each read pointer from the synchronized write
        pointer less the offset (plan 2.4). Overrun and underrun are flagged
        and the level saturates.
-     - bench ``release``: short and long gap, level and latency
+     - bench ``release``: short and long gap, level and latency, and
+       bench ``drift`` for overrun and underrun
    * - R2
      - Latency counted edge by edge came to 9 to 11 cycles plus the offset,
        against 9.
@@ -55,7 +56,7 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - minor
      - A 4-bit sequence tag per entry and a check of tag differences in the
        alignment unit (plan 3.1).
-     - bench ``errors``: forced slip in sustained traffic
+     - bench ``errors``: slip in sustained traffic
    * - R5
      - Before release and during a slip, the SRAM output holds an old word
        whose valid bit is 1.
@@ -68,14 +69,14 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - serious
      - Every release reloads all four read pointers, and mismatched words
        are flagged (plan 3.1).
-     - bench ``reset_lane``
+     - bench ``lane_reset``
    * - R7
      - A core or CSR reset alone restarts reading on stale entries, and the
        read pointer's jump is a multi-bit Gray change.
      - serious
      - Every reset and re-enable restarts from the release load. The read
        pointer never jumps while the lane side looks at it (plan 2.4).
-     - bench ``reset_core`` and ``reset_csr``, with an access in the first
+     - bench ``core_reset`` and ``csr_reset``, with an access in the first
        cycle after each reset
    * - R8
      - With 21 framing offsets, two pins one symbol apart across the word
@@ -90,14 +91,15 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - serious
      - The lane loads its configuration once when its reset status clears
        (plan 2.6).
-     - bench ``reset_lane``: reset after odd and even numbers of writes
+     - bench ``lane_cfg``: reset after odd and even numbers of loads
    * - R10
      - PHY input hold judged against the mean clock arrival hides a miss of
        about 130 ps at SS on every symbol input.
      - serious
      - PHY budgets count against the clock at the pin at both levels, with
        delay cells planned in the south band.
-     - placed partition hold report, then sign-off and flat timing
+     - hold report of the placed partition (run R06), then the
+       partition's sign-off and the flat timing check
    * - R11
      - 1,090 um of minimum-width wire with RVT buffers takes the core clock
        past 590 ps.
@@ -111,7 +113,7 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - minor
      - Outline includes hold cells and is recomputed from synthesis, with a
        north band and halos (plan 6.1).
-     - floorplan check in CI and placed utilization
+     - floorplan check in CI and the placed utilization of run R06
    * - R13
      - A partition fed at all its M6 pins hides the drop between the top's
        straps, and the split favoured the partitions.
@@ -127,7 +129,7 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - Training saves the tag differences. A later release holds bytes
        until the saved differences return, and only then delivers words. A
        lane reset clears the reference (plan 3.1).
-     - bench ``realign``
+     - bench ``rerelease``
    * - S2
      - The valid bit only passes the pipeline registers, so an isolated
        burst framed across a word boundary gives an extra or a lost word.
@@ -149,4 +151,4 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - serious
      - The lane holds its reset status, with writes stopped, until the core
        side has acknowledged it through a synchronizer (plan 2.5).
-     - bench ``reset_lane``: one-cycle lane reset
+     - bench ``lane_reset``: one-cycle lane reset
