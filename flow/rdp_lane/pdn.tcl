@@ -13,13 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # The M6 straps are the partition's supply pins, where the top's M7 straps
-# land on them.
+# land on them. The top feeds the partition only there, every 8.64 um, so
+# to keep the drop under 0.5% the M6 straps are widened, to an odd multiple
+# of the layer's least width as the deck asks, and the M5 straps stand at
+# half the M6 pitch, because the thin rails between them dropped the most.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.08
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
