@@ -31,8 +31,9 @@ export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/rdp_lane.func.sd
                                 shift=$(PROJECT_DIR)/constraints/rdp_lane.shift.sdc
 
 # Flat timing through the hierarchy reads hold inside the partition a few
-# ps worse than the partition alone
-export HOLD_SLACK_MARGIN = 6
+# ps worse than the partition alone, and detailed routing took up to 6 ps of
+# the margin that the repairs left
+export HOLD_SLACK_MARGIN = 10
 
 # The PHY inputs are held against lane_clk at the pin, and the SRAM inputs
 # need 50 ps of hold, so hold repair may use the delay cells that the
