@@ -22,7 +22,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.608 -spacing 0.096 -pitch 4.32 -offset 1.08
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -34,9 +34,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The SRAMs' supply pins run on M4 across the macro. The core's M5 straps
 # leave each SRAM one strap of each net and one via pair to M6, whose
-# cuts alone dropped 8 mV at 1.5 mW, so straps of their own cross the
-# macro every 1.08 um and meet every M6 strap above it.
+# cuts alone dropped 8 mV, so wide straps of their own cross the macro
+# every 1.08 um and meet every M6 strap above it. Sign-off gives each SRAM
+# 7 mW, its view's internal power beside the plan's 1.5 mW.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 1.08 2.0 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
