@@ -223,7 +223,9 @@ flag still in flight from before a release or a core reset is dropped.
 2.5 Lane reset
 --------------
 
-A lane reset sets a reset status register in the lane domain. While it is
+``lane_rst_n`` is registered once beside its pin, because it reaches flops
+across the whole partition, so a lane reset acts one lane cycle after it is
+sampled. It sets a reset status register in the lane domain. While it is
 set the lane pipeline is held clear, FIFO writes stop, and the tag is held
 at 0. The write pointer clears at the lane edge after the status rises, so
 the core side sees the status before the pointer jumps. The status crosses
@@ -321,14 +323,16 @@ all four bytes were read is checked: it matches when t_k - t_0 = e_k modulo
 fails the check is delivered with its four CRC flags forced, and the
 alignment error of the device is set in ``STICKY``.
 
-The first word after a release sets e. Without a valid reference in
+The first word after a release that is read and valid in all four bytes
+sets e, because the first reads after a lane restart can be stale entries
+(section 2.4) whose tags mean nothing. Without a valid reference in
 ``ALIGN_REFd``, e_k takes t_k - t_0 of that word and the unit is aligned
 from that word on. With a valid reference r_k, the unit computes for each
 byte the error f_k = (t_k - t_0 - r_k) mod 16, taken from -8 to 7, with
 f_0 = 0, and holds the read of byte k for h_k = f_k - min(f) cycles. When
 any h_k exceeds 3 the release fails: reading stops, the device is no
 longer released, and the alignment error is set. Otherwise e takes r, and the unit becomes aligned at the first
-word read in all four bytes after the holds that matches, and delivers from
+word read and valid in all four bytes after the holds that matches, and delivers from
 the word after it. A mismatch there also fails the release. A repeated release thus restores the alignment that
 training found, even when a synchronizer's lag has changed (section 2.4).
 

@@ -69,6 +69,7 @@ module rdp_align (
   logic            first_q;
   logic            first_d1;
   logic            first_d2;
+  logic            first_seen_q;
   logic            armed_q;
   logic            armed_d1;
   logic            armed_d2;
@@ -110,8 +111,11 @@ module rdp_align (
   assign all_valid    = &rd_valid;
   assign unrelease    = (|lane_reset) | (|lane_en_change) | ~csr_rst_q_n;
   assign release_ok   = (&lane_enabled) & ~(|lane_reset);
-  assign first_word   = (state_q == FIRST) & first_d2 & all_read;
-  assign wait_word    = (state_q == WAIT) & armed_d2 & all_read;
+  // The words that set and check e must be valid in all four bytes: the
+  // first reads after a release can be stale entries from before a lane
+  // restart, whose tags say nothing of the alignment.
+  assign first_word   = (state_q == FIRST) & (first_d2 | first_seen_q) & all_read & all_valid;
+  assign wait_word    = (state_q == WAIT) & armed_d2 & all_read & all_valid;
   assign aligned_word = (state_q == ALIGNED) & all_read;
 
   // Only the forced error flags of a word wait for its tag compare. The
@@ -281,6 +285,14 @@ module rdp_align (
       slip_d1  <= slip_q;
       slip_d2  <= slip_d1;
     end
+  end
+
+  // the first read word has arrived, and e waits for a valid one
+  always_ff @(posedge clk) begin
+    if (!core_rst_q_n || state_q != FIRST || (release_cmd && release_ok))
+      first_seen_q <= 1'b0;
+    else if (first_d2)
+      first_seen_q <= 1'b1;
   end
 
   assign released = (state_q != IDLE);

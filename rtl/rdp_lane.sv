@@ -61,9 +61,17 @@ module rdp_lane #(
     .clk_out   (lclk)
   );
 
+  // Lane reset input register
+  // The reset reaches flops across the whole partition, so it is registered
+  // once beside its pin, and the PHY keeps its full input budget on it.
+  logic lane_rst_q_n;
+
+  always_ff @(posedge lclk)
+    lane_rst_q_n <= lane_rst_n;
+
   rdp_lane_reset u_reset (
     .lane_clk    (lclk),
-    .lane_rst_n  (lane_rst_n),
+    .lane_rst_n  (lane_rst_q_n),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .hold_q      (hold),
@@ -100,7 +108,7 @@ module rdp_lane #(
     .busy           (sts_cfg_busy),
     .core_lane_en_q (lane_enabled),
     .lane_clk       (lclk),
-    .lane_rst_n     (lane_rst_n),
+    .lane_rst_n     (lane_rst_q_n),
     .hold           (hold),
     .reload         (reload),
     .shift_q        (shift),
