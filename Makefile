@@ -115,7 +115,7 @@ place-rdp_lane: $(LANE_RESULTS)/3_place.odb
 # stages behind it stale.
 LANE_CTS_INPUTS   = flow/rdp_lane/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_modes.tcl \
                     constraints/rdp_lane.shift.sdc
-LANE_ROUTE_INPUTS = flow/rdp_lane/route.mk
+LANE_ROUTE_INPUTS = flow/rdp_lane/route.mk flow/grt_prepare.tcl
 
 $(LANE_STAMPS)/cts.sha: $(LANE_STAMPS)/place.sha FORCE
 	$(call content_stamp,$@,$(LANE_CTS_INPUTS),$(LANE_RESULTS)/4_*.odb)

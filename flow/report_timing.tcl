@@ -4,31 +4,42 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
-source [file join [file dirname [info script]] timing_modes.tcl]
 
 set out_dir $::env(REPORT_DIR)
 file mkdir $out_dir
 
 # ============================================================================
-# Parasitics
+# Parasitics and modes
 # ============================================================================
 
 # The clock tree's wires are priced as M5 on a placement, as the tree
-# builder priced them. A routed stage is extracted.
-switch $::env(PARASITICS) {
-    placement {
-        set_wire_rc -clock -layer M5
-        estimate_parasitics -placement
-    }
-    global_routing {
-        estimate_parasitics -global_routing
-    }
-    extracted {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $out_dir/$::env(DESIGN_NAME).spef
-        read_spef $out_dir/$::env(DESIGN_NAME).spef
+# builder priced them. A routed stage is extracted. The modes' constraints
+# are read on these wires, as sign-off reads them, and the scenes that they
+# add get the same wires.
+proc load_parasitics {out_dir} {
+    switch $::env(PARASITICS) {
+        placement {
+            set_wire_rc -clock -layer M5
+            estimate_parasitics -placement
+        }
+        global_routing {
+            estimate_parasitics -global_routing
+        }
+        extracted {
+            set spef $out_dir/$::env(DESIGN_NAME).spef
+            if {![file exists $spef]} {
+                extract_parasitics -ext_model_file $::env(RCX_RULES)
+                write_spef $spef
+            }
+            read_spef $spef
+        }
     }
 }
+
+file delete $out_dir/$::env(DESIGN_NAME).spef
+load_parasitics $out_dir
+source [file join [file dirname [info script]] timing_modes.tcl]
+load_parasitics $out_dir
 
 # ============================================================================
 # Timing in each mode and corner

@@ -7,7 +7,7 @@
 # ============================================================================
 
 # Its repairs time both modes, as the clock tree's do
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/timing_modes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_prepare.tcl
 
 # ============================================================================
 # Finishing

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# grt_prepare.tcl : both timing modes before global routing
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. Sign-off chooses it on
+# extracted wires, so the clock wires are estimated here first, as the tree
+# builder priced them, rather than left out.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] timing_modes.tcl]
