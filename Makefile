@@ -212,13 +212,28 @@ TOP_SDC     = constraints/vostok_rdp.func.sdc
 TOP_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                 SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium SYNTH_BLACKBOXES=rdp_lane SYNTH_PARAMETERS=
 
+# The partition's views enter as copies, so that a top run never starts a
+# partition run. They come from the routed partition, or with
+# TOP_BLOCK_VIEWS=$(LANE_PLACED_VIEWS) from the placed one. A new abstract
+# restarts the top from its floorplan, new timing views from its placement
+# and a new GDS from the merge.
+TOP_BLOCK_VIEWS ?= $(LANE_VIEWS)
+TOP_BLOCK_GDS   ?= $(LANE_FINAL).gds
+TOP_BLOCKS       = $(TOP_BUILD)/blocks
+TOP_BLOCK_LEF    = $(TOP_BLOCKS)/rdp_lane.lef
+TOP_BLOCK_LIBS   = $(TOP_BLOCKS)/rdp_lane_slow.lib $(TOP_BLOCKS)/rdp_lane_fast.lib
+
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
-                       flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl \
-                       $(addprefix $(LANE_VIEWS)/rdp_lane,.lef _slow.lib _typical.lib _fast.lib)
-TOP_PLACE_INPUTS     = flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl
+                       flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl $(TOP_BLOCK_LEF)
+TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \
+                       $(TOP_BLOCK_LIBS)
+TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
+                       flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc
+TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl tools/clock_trunk_layers.tcl \
+                       flow/vostok_rdp/final_report.tcl
 
-.PHONY: synth-vostok_rdp place-vostok_rdp
+.PHONY: synth-vostok_rdp place-vostok_rdp cts-vostok_rdp groute-vostok_rdp route-vostok_rdp signoff-vostok_rdp
 
 synth-vostok_rdp: $(TOP_SYNTH)/vostok_rdp.v
 
@@ -228,23 +243,43 @@ $(TOP_STAMPS)/synth.sha: FORCE
 $(TOP_SYNTH)/vostok_rdp.v: $(TOP_STAMPS)/synth.sha
 	$(call tool_synthesize,vostok_rdp,$(TOP_SDC),$(TOP_RTL),$(TOP_SYNTH),$(TOP_SYNTH_ENV))
 
-$(TOP_BUILD)/outline.mk: $(LANE_VIEWS)/rdp_lane.lef scripts/flow_outline.py
-	$(PYTHON) scripts/flow_outline.py -o $@ top --block-lef $(LANE_VIEWS)/rdp_lane.lef
+$(TOP_STAMPS)/blocks: FORCE
+	@for view in $(TOP_BLOCK_VIEWS)/rdp_lane.lef $(TOP_BLOCK_VIEWS)/rdp_lane_slow.lib $(TOP_BLOCK_VIEWS)/rdp_lane_fast.lib; do \
+	  test -f $$view || { echo "$$view is missing: make views-rdp_lane or views-rdp_lane-placed first"; exit 1; }; done
+	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/rdp_lane.lef,$(TOP_BLOCK_LEF))
+	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/rdp_lane_slow.lib,$(TOP_BLOCKS)/rdp_lane_slow.lib)
+	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/rdp_lane_fast.lib,$(TOP_BLOCKS)/rdp_lane_fast.lib)
+	@if [ -f $(TOP_BLOCK_GDS) ]; then cmp -s $(TOP_BLOCK_GDS) $(TOP_BLOCKS)/rdp_lane.gds || \
+	  { cp $(TOP_BLOCK_GDS) $(TOP_BLOCKS)/rdp_lane.gds; rm -f $(TOP_RESULTS)/6_*.gds; echo "rdp_lane.gds: new"; }; fi
+	@touch $@
+
+$(TOP_BUILD)/outline.mk: $(TOP_STAMPS)/blocks scripts/flow_outline.py
+	$(PYTHON) scripts/flow_outline.py -o $@ top --block-lef $(TOP_BLOCK_LEF)
 
 $(TOP_STAMPS)/netlist: $(TOP_SYNTH)/vostok_rdp.v $(TOP_SDC)
-	$(call install_if_changed,$(TOP_SYNTH)/vostok_rdp.v,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/[123]_*.odb)
-	$(call install_if_changed,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_RESULTS)/[123]_*.odb)
+	$(call install_if_changed,$(TOP_SYNTH)/vostok_rdp.v,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/[123456]_*.odb $(TOP_RESULTS)/[56]_*)
+	$(call install_if_changed,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_RESULTS)/[123456]_*.odb $(TOP_RESULTS)/[56]_*)
 	@touch $@
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/netlist $(TOP_BUILD)/outline.mk FORCE
-	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_RESULTS)/[123]_*.odb)
+	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_RESULTS)/[23456]_*)
 
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha FORCE
-	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_RESULTS)/3_*.odb)
+	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_RESULTS)/[3456]_*)
+
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha FORCE
+	$(call content_stamp,$@,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/[456]_*)
+
+$(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha FORCE
+	$(call content_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/[56]_*)
 
 top_layout = $(call tool_layout,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(1),$(2))
 top_script = $(call top_layout,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(2),\
                LEVEL_BUILD=$(abspath $(TOP_BUILD)) SDC=$(abspath $(TOP_SDC)) STAGE=$(2) $(3))
+
+# $(call top_report,STAGE,PARASITICS,FOLDER)
+top_report = $(call top_script,flow/report_timing.tcl,$(1),PARASITICS=$(2) REPORT_DIR=$(abspath $(TOP_BUILD))/$(3)) \
+               > $(TOP_BUILD)/report_$(3).log
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha FORCE
 	$(call top_layout,place)
@@ -253,6 +288,42 @@ place-vostok_rdp: $(TOP_RESULTS)/3_place.odb
 	$(call top_script,flow/report_place.tcl,3_place) > $(TOP_BUILD)/report_place.log
 	$(call top_script,flow/picture.tcl,3_place,PICTURE_RESOLUTION=0.2) OPENROAD_EXE=$(OPENROAD) > $(TOP_BUILD)/picture.log
 	@cat $(TOP_BUILD)/place/summary.txt
+
+# Core trunk and taps, leaf trees, then repair of both modes
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb FORCE
+	$(call top_layout,cts)
+
+cts-vostok_rdp: $(TOP_RESULTS)/4_cts.odb
+	$(call top_report,4_cts,placement,cts)
+	@cat $(TOP_BUILD)/cts/summary.txt
+
+# Global routing is judged before the long detailed route
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call top_layout,$(abspath $(TOP_RESULTS))/5_1_grt.odb)
+
+groute-vostok_rdp: $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_report,5_1_grt,global_routing,groute)
+	@cat $(TOP_BUILD)/groute/summary.txt
+	@grep -A3 "^Total" $(TOP_BUILD)/logs/asap7/vostok_rdp/base/5_1_grt.log | tail -4
+
+# The final database as DEF, its netlist and SPEF, and the GDS with the
+# partitions' layout merged
+TOP_FINAL = $(TOP_RESULTS)/6_final
+
+$(TOP_FINAL).gds: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call top_layout,finish)
+
+route-vostok_rdp: $(TOP_FINAL).gds
+	$(call top_report,6_final,extracted,route)
+	$(call top_script,flow/picture.tcl,6_final,PICTURE_DEF=$(abspath $(TOP_FINAL)).def \
+	  PICTURE_FILE=$(abspath $(TOP_BUILD))/route/vostok_rdp.png PICTURE_RESOLUTION=0.2) \
+	  OPENROAD_EXE=$(OPENROAD) > $(TOP_BUILD)/route/picture.log
+	@cat $(TOP_BUILD)/route/summary.txt
+	@grep -h "violations" $(TOP_BUILD)/logs/asap7/vostok_rdp/base/5_2_route.log | tail -1
+
+# The partition's own sign-off run must stand before the top's
+signoff-vostok_rdp: route-vostok_rdp
+	$(SIGNOFF) run signoff/vostok_rdp.toml --out build/signoff_top
 
 # ============================================================================
 # Checks

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 # Units are ps and fF.
 
+source /opt/signoff/sdc.tcl
+
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -54,8 +56,11 @@ set_load 10 [all_outputs]
 # ============================================================================
 
 # The tester drives every input and samples every output on scan_clk, and
-# only the chains and scan_en change while it shifts.
-set_input_delay  -clock scan_clk -max 4000 $data_inputs
-set_input_delay  -clock scan_clk -min    0 $data_inputs
-set_output_delay -clock scan_clk -max 4000 [all_outputs]
-set_output_delay -clock scan_clk -min    0 [all_outputs]
+# only the chains and scan_en change while it shifts. Both count from the
+# mean arrival at the top's registers, which the core trunk sets.
+set scan_outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_outside -max 4000 $data_inputs
+set_input_delay  {*}$scan_outside -min    0 $data_inputs
+set_output_delay {*}$scan_outside -max 4000 [all_outputs]
+set_output_delay {*}$scan_outside -min    0 [all_outputs]

@@ -9,7 +9,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../platform.mk
 
 LEVEL_DIR   = $(PROJECT_DIR)/flow/vostok_rdp
 LEVEL_BUILD = $(PROJECT_DIR)/build/flow/vostok_rdp
-BLOCK_VIEWS = $(PROJECT_DIR)/build/flow/rdp_lane/views
+BLOCK_VIEWS = $(LEVEL_BUILD)/blocks
 
 # ============================================================================
 # Synthesis
@@ -18,7 +18,7 @@ BLOCK_VIEWS = $(PROJECT_DIR)/build/flow/rdp_lane/views
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/vostok_rdp.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/vostok_rdp.func.sdc
 
-# The partition enters as its placed abstract, with a timing view per corner
+# The partition enters as its abstract, with a timing view per corner
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BLOCK_VIEWS)/rdp_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(BLOCK_VIEWS)/rdp_lane_slow.lib
 export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -61,5 +61,15 @@ export SCAN_MAX_LENGTH = 320
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY                = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# Kept in files of their own, so a change there reruns only the stages
+# from the clock tree on
+include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/route.mk

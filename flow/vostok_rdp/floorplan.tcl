@@ -34,6 +34,16 @@ dict for {byte inst} $lanes {
     $inst setPlacementStatus FIRM
 }
 
+# The channels between partitions carry wires only. Cells there crowd the
+# few tracks that join the strip to the port band. The blockages are soft,
+# since the rows' end cells stand in them.
+for {set byte 0} {$byte < 7} {incr byte} {
+    set left  [[dict get $lanes $byte] getBBox]
+    set right [[dict get $lanes [expr {$byte + 1}]] getBBox]
+    set channel [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    $channel setSoft
+}
+
 # ============================================================================
 # South edge: each PHY port under its partition pin
 # ============================================================================

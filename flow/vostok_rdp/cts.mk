@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# cts.mk : clock tree settings of the vostok_rdp top
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Core trunk
+# ============================================================================
+
+# The hook builds the core trunk from the west port to a tap beside each
+# partition's core_clk pin, and a delay line on csr_clk to the same latency,
+# then hands the tap nets to the tree builder.
+export PRE_CTS_TCL  = $(LEVEL_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_finish.tcl
+
+export CLOCK_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPACING = 160
+export CLOCK_TAP_BUFFER    = BUFx16f_ASAP7_75t_SL
+export CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_SL
+export CLOCK_SRAM_BUFFER   = BUFx4_ASAP7_75t_SL
+
+# ============================================================================
+# Leaf trees
+# ============================================================================
+
+# The skew bound keeps the tree builder from spending skew on data paths.
+# The trunk carries its own rule, so the leaf trees take none.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -apply_ndr none \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                  -root_buf BUFx16f_ASAP7_75t_SL
+
+# ============================================================================
+# Repair behind the tree
+# ============================================================================
+
+# Port budgets follow the tree, so repair waits until the constraints of
+# both modes have been read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/vostok_rdp.func.sdc \
+                                shift=$(PROJECT_DIR)/constraints/vostok_rdp.shift.sdc
+
+export HOLD_SLACK_MARGIN = 5
+
+# Hold into the partitions and the capture SRAMs is mended with delay cells,
+# which the platform's fractional-drive rule otherwise bars
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# cts_finish.tcl : SRAM clock pins onto the leaf trees, then repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# Each partition's core_clk pin hangs straight on its tap, so the tap's
+# registers are clocked a little before the partition's own, by about the
+# partition's internal latency less the leaf tree's
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rdp_lane" && [regexp {u_lane(\d+)$} [$inst getName] -> byte]} {
+        [$inst findITerm core_clk] connect [[[$block findInst core_tap_$byte] findITerm Y] getNet]
+    }
+}
+
+# ============================================================================
+# Delay lines
+# ============================================================================
+
+# The capture SRAMs and the CSR registers are each fed by a delay line that
+# is lengthened until they are clocked, on average, with the top's core
+# registers. Each stage is a buffer beside the line's first cell.
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Puts a buffer between the first cell and the cells that it drives
+proc add_delay {block first name} {
+    set feed [[$first findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach iterm [$feed getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+proc balance {block first pins target prefix} {
+    set feed [[$first findITerm Y] getNet]
+    unset_dont_touch [get_nets [$feed getName]]
+    foreach iterm [$feed getITerms] {
+        unset_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+    set stages 0
+    estimate_parasitics -placement
+    while {[mean_latency $pins] < $target - 6.0 && $stages < 80} {
+        add_delay $block $first ${prefix}_$stages
+        incr stages
+        estimate_parasitics -placement
+    }
+    puts [format "cts_finish: %s at %.1f ps after %d delay buffers, against %.1f ps" \
+        $prefix [mean_latency $pins] $stages $target]
+}
+
+estimate_parasitics -placement
+set core_pins [register_clock_pins core_clk]
+set core_mean [mean_latency $core_pins]
+
+# ============================================================================
+# Capture SRAM clocks
+# ============================================================================
+
+# Each SRAM takes a buffer beside its clock pin and a delay line from the
+# tap of its column
+set sram_buffer [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
+set lane_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rdp_lane" && [regexp {u_lane(\d+)$} [$inst getName] -> byte]} {
+        dict set lane_edges $byte [[$inst getBBox] xMax]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set byte 0
+    while {$byte < 7 && $pin_x > [dict get $lane_edges $byte]} {
+        incr byte
+    }
+    set tap [$block findInst core_tap_$byte]
+
+    set name [string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]
+    set line [odb::dbInst_create $block $sram_buffer ${name}_clock_line]
+    [$line findITerm A] connect [[$tap findITerm Y] getNet]
+    [$line findITerm Y] connect [odb::dbNet_create $block ${name}_clock_line_out]
+    [[$line findITerm Y] getNet] setSigType CLOCK
+    $line setLocation {*}[$tap getLocation]
+    $line setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock]
+    [$buffer findITerm A] connect [[$line findITerm Y] getNet]
+    [$buffer findITerm Y] connect [odb::dbNet_create $block ${name}_clock_out]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    $pin connect [[$buffer findITerm Y] getNet]
+    $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth] - round(1.5 * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+
+    balance $block $line [get_pins -of_objects [get_nets ${name}_clock_out] -filter "direction == input"] \
+        $core_mean ${name}_delay
+}
+
+# ============================================================================
+# CSR balance
+# ============================================================================
+
+balance $block [$block findInst csr_trunk_start] [register_clock_pins csr_clk] $core_mean csr_delay
+detailed_placement
+
+# ============================================================================
+# Modes and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. cts_repair.tcl]
