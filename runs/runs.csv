@@ -6,3 +6,22 @@ R04,2026-12-20,rdp_lane,placement,3934e3d,43.9,0.0,-9.0,7,,6029,trial_placement
 R05,2026-12-20,vostok_rdp,placement,3934e3d,-29.1,-260.0,-10.0,166,,150707,trial_placement
 R06,2026-12-20,rdp_lane,placement,8d344c9,77.4,0.0,-8.2,0,,6140,trial_placement
 R07,2026-12-20,vostok_rdp,placement,8d344c9,-148.0,-1183.4,-10.1,112,,150707,trial_placement
+R08,2026-12-20,rdp_lane,clock tree,,-11.6,-22.7,6.4,,,6031,rdp_lane_clock_tree
+R09,2026-12-20,rdp_lane,clock tree,,-21.0,-59.9,6.3,,,6031,rdp_lane_clock_tree
+R10,2026-12-20,rdp_lane,clock tree,,-9.3,-14.2,6.4,,,6031,rdp_lane_clock_tree
+R11,2026-12-20,rdp_lane,pin access,,,,,,,6031,rdp_lane_first_route
+R12,2026-12-20,rdp_lane,global route,,12.3,0.0,6.2,0,,6031,rdp_lane_first_route
+R13,2026-12-20,rdp_lane,global route,,17.0,0.0,6.2,0,,6031,rdp_lane_clock_tree
+R14,2026-12-20,rdp_lane,global route,,36.4,0.0,6.1,0,,6031,rdp_lane_clock_tree
+R15,2026-12-20,rdp_lane,GDS,,43.7,0.0,2.7,0,0,6031,rdp_lane_first_route
+R16,2026-12-20,rdp_lane,GDS,,33.5,0.0,4.2,0,0,6031,rdp_lane_signoff
+R17,2026-12-20,rdp_lane,GDS,,25.7,0.0,6.4,0,0,6140,rdp_lane_signoff
+R18,2026-12-20,rdp_lane,GDS,,42.2,0.0,0.3,0,0,6140,rdp_lane_signoff
+R19,2026-12-20,rdp_lane,GDS,5a18cf3,42.4,0.0,3.5,0,0,6140,rdp_lane_signoff
+R20,2026-12-20,rdp_lane,GDS,171d9a7,26.9,0.0,5.3,0,0,6140,rdp_lane_signoff
+R21,2026-12-20,rdp_lane,GDS,a5764e8,75.7,0.0,6.6,0,0,6140,rdp_lane_signoff
+R40,2026-12-20,vostok_rdp,GDS,,-8.5,-10.0,-2.4,,53,150690,vostok_rdp_clock_tree
+R41,2026-12-20,vostok_rdp,GDS,,-106.0,-199.2,3.6,,0,150690,vostok_rdp_clock_tree
+R42,2026-12-20,vostok_rdp,global route,,,,,146906,,152272,vostok_rdp_route
+R43,2026-12-20,vostok_rdp,GDS,,43.4,0.0,4.1,235,0,152272,vostok_rdp_route
+R44,2026-12-20,vostok_rdp,GDS,1212a55,50.3,0.0,1.1,971,0,152272,vostok_rdp_route
