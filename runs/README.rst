@@ -16,4 +16,6 @@ global routing. A record explains each run that decided something.
    :header-rows: 1
 
 Placement figures are taken with ideal clocks, before the clock tree. Runs
-R01 to R05 were made at ``FRAME_WINDOW`` 21, before the window was set to 28.
+R01 to R05 and R08 to R16 were made at ``FRAME_WINDOW`` 21, before the
+window was set to 28. Runs R08 to R18 were made on working copies between
+commits, so their commit column is empty.
