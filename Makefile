@@ -230,7 +230,7 @@ TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/scan_stitch.tcl tools/sc
                        $(TOP_BLOCK_LIBS)
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
                        flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc
-TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl tools/clock_trunk_layers.tcl \
+TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \
                        flow/vostok_rdp/final_report.tcl
 
 .PHONY: synth-vostok_rdp place-vostok_rdp cts-vostok_rdp groute-vostok_rdp route-vostok_rdp signoff-vostok_rdp

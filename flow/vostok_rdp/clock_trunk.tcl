@@ -345,6 +345,69 @@ foreach iterm $csr_sinks {
 puts [format "clock_trunk: %d CSR sinks on a tap at %.1f %.1f" [llength $csr_sinks] {*}$csr_middle]
 
 # ============================================================================
+# Scan clock trunk
+# ============================================================================
+
+# In shift mode the partitions' lane registers take scan_clk at their own
+# scan_clk pin, and their core registers take it through the core trunk.
+# Held at 0 in functional mode, scan_clk is otherwise buffered as a plain
+# net, and reached the far partition some 450 ps after the core trunk, so
+# the lane side missed hold against the core side inside the partition. It
+# gets a trunk of the same shape from beside the core multiplexer, so each
+# partition sees scan_clk at both pins together.
+set scan_port [[$::trunk_block findBTerm scan_clk] getNet]
+set scan_loads [lsort -unique [lmap iterm [$scan_port getITerms] {$iterm getInst}]]
+if {[llength $scan_loads] != 1} {
+    error "clock_trunk: scan_clk reaches [llength $scan_loads] cells, not its port buffer alone"
+}
+set scan_root [output_net [lindex $scan_loads 0]]
+
+set scan_x {}
+foreach byte [lsort -integer [dict keys $lanes]] {
+    set pin [[dict get $lanes $byte] findITerm scan_clk]
+    lappend scan_x [lindex [iterm_centre $pin] 0]
+}
+set scan_pairs    [lmap {a b} $scan_x {expr {($a + $b) / 2.0}}]
+set scan_quarters [lmap {a b} $scan_pairs {expr {($a + $b) / 2.0}}]
+set scan_middle   [expr {([lindex $scan_quarters 0] + [lindex $scan_quarters 1]) / 2.0}]
+set scan_y        [expr {$tap_y + 2.0}]
+
+lappend ::trunk_nets $scan_root
+set scan_start  [add_buffer scan_trunk_start $::env(CLOCK_TRUNK_BUFFER) {*}$core_start $scan_root]
+set scan_centre [add_segment scan_trunk_root $core_start [list $scan_middle $scan_y] $scan_start]
+foreach quarter {0 1} {
+    set quarter_x   [lindex $scan_quarters $quarter]
+    set quarter_net [add_segment scan_trunk_q$quarter [list $scan_middle $scan_y] [list $quarter_x $scan_y] $scan_centre]
+    foreach half {0 1} {
+        set pair [expr {2 * $quarter + $half}]
+        set pair_x   [lindex $scan_pairs $pair]
+        set pair_net [add_segment scan_trunk_p$pair [list $quarter_x $scan_y] [list $pair_x $scan_y] $quarter_net]
+        foreach side {0 1} {
+            set byte [expr {2 * $pair + $side}]
+            lappend ::trunk_nets $pair_net
+            set tap_net [add_buffer scan_tap_$byte $::env(CLOCK_TAP_BUFFER) [lindex $scan_x $byte] $scan_y $pair_net]
+            set pin [[dict get $lanes $byte] findITerm scan_clk]
+            set old [$pin getNet]
+            $pin disconnect
+            $pin connect $tap_net
+
+            # Buffers of the old net that now drive nothing go
+            while {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+                set driver [[lindex [$old getITerms] 0] getInst]
+                if {![string match BUF* [[$driver getMaster] getName]]} {
+                    break
+                }
+                set input [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old
+                set old $input
+            }
+        }
+    }
+}
+puts "clock_trunk: scan_clk on a trunk of its own to the 8 partitions"
+
+# ============================================================================
 # Trunk rule and protection
 # ============================================================================
 

@@ -2,7 +2,7 @@
 # global_route.tcl : both modes and the trunk's layers before global routing
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. timing_modes.tcl]
+source [file join [file dirname [info script]] .. grt_prepare.tcl]
 
-# The core trunk runs on M6 with its drops on M7
+# The core, CSR and scan trunks run on M6 with their drops on M7
 source $::env(CLOCK_TRUNK_LAYERS_TCL)
