@@ -22,10 +22,22 @@ ci-model:
 # Bench and mutants on both levels
 # ============================================================================
 
-# SIGNOFF OPEN (exit 0) is accepted: its misses stand in the pending lists
+# SIGNOFF OPEN (exit 0) is accepted: its misses stand in the pending lists.
+# The two levels run side by side, since the top's mutants take longest.
+.PHONY: ci-bench-rdp_lane ci-bench-vostok_rdp
+
 ci-bench:
-	signoff run signoff/rdp_lane.toml --only lock,design,bench,mutants --out $(CI_BUILD)/bench_rdp_lane
-	signoff run signoff/vostok_rdp.toml --only lock,design,bench,mutants --out $(CI_BUILD)/bench_vostok_rdp
+	$(MAKE) --no-print-directory -j 2 ci-bench-rdp_lane ci-bench-vostok_rdp
+
+ci-bench-rdp_lane:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/rdp_lane.toml -j 6 --only lock,design,bench,mutants --out $(CI_BUILD)/bench_rdp_lane \
+	  > $(CI_BUILD)/bench_rdp_lane.log 2>&1; status=$$?; cat $(CI_BUILD)/bench_rdp_lane.log; exit $$status
+
+ci-bench-vostok_rdp:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/vostok_rdp.toml -j 8 --only lock,design,bench,mutants --out $(CI_BUILD)/bench_vostok_rdp \
+	  > $(CI_BUILD)/bench_vostok_rdp.log 2>&1; status=$$?; cat $(CI_BUILD)/bench_vostok_rdp.log; exit $$status
 
 # ============================================================================
 # Constraints and taps before routing
