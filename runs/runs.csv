@@ -20,3 +20,9 @@ R18,2026-12-20,rdp_lane,GDS,,42.2,0.0,0.3,0,0,6140,rdp_lane_signoff
 R19,2026-12-20,rdp_lane,GDS,5a18cf3,42.4,0.0,3.5,0,0,6140,rdp_lane_signoff
 R20,2026-12-20,rdp_lane,GDS,171d9a7,26.9,0.0,5.3,0,0,6140,rdp_lane_signoff
 R21,2026-12-20,rdp_lane,GDS,a5764e8,75.7,0.0,6.6,0,0,6140,rdp_lane_signoff
+R40,2026-12-20,vostok_rdp,GDS,,-8.5,-10.0,-2.4,,53,150690,vostok_rdp_clock_tree
+R41,2026-12-20,vostok_rdp,GDS,,-106.0,-199.2,3.6,,0,150690,vostok_rdp_clock_tree
+R42,2026-12-20,vostok_rdp,global route,,,,,146906,,152272,vostok_rdp_route
+R43,2026-12-20,vostok_rdp,GDS,,43.4,0.0,4.1,235,0,152272,vostok_rdp_route
+R44,2026-12-20,vostok_rdp,GDS,1212a55,50.3,0.0,1.1,971,0,152272,vostok_rdp_route
+R45,2026-12-20,vostok_rdp,GDS,c711d3e,22.2,0.0,3.1,397,0,152272,vostok_rdp_route
