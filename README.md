@@ -10,41 +10,50 @@ copies of one hardened byte-lane partition (`rdp_lane`, five two-clock SRAMs
 each) under a top level (`vostok_rdp`, two capture SRAMs and the AXI4-Lite
 registers).
 
-![rdp_lane placed](doc/images/rdp_lane_placed.png)
+![rdp_lane routed](doc/images/rdp_lane_routed.png)
 
-*The placed partition (run R06): PHY pins along the south edge, read data
-along the north edge, the five FIFO SRAMs in one row.*
+*The routed partition (run R21): PHY pins along the south edge, read data
+along the north edge, the five FIFO SRAMs in one row. The routed top is in
+[doc/images/vostok_rdp_routed.png](doc/images/vostok_rdp_routed.png).*
 
-**Status: not signed off.** The trial netlist of both levels is placed at
-1.0 GHz. The routed GDS and the sign-off runs of both levels are in
-progress and not yet landed. Figures below come from commit 8d344c9 unless a
-row names another.
+**Status: not signed off.** The partition `rdp_lane` gave SIGNOFF PASS on
+its routed layout (run R21, commit a5764e8). The top `vostok_rdp` is routed
+to GDS (run R45, commit c711d3e); its first whole sign-off run had not
+finished when these figures were written, so the top is not signed off. The
+figures below come from commit c711d3e and the runs they name. RTL freeze
+has not been declared.
 
 ## Targets and results
 
 The targets of the specification are listed below against the latest
 measured figure and the run that gave it. Runs are listed in
-[runs/README.rst](runs/README.rst).
+[runs/README.rst](runs/README.rst). Paths through the SRAMs rest on their
+typical-only timing views, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2,112 bits per core cycle | 2,112 | bench `workload` |
 | Latency less FIFO offset | at most 9 cycles | 6 | bench `workload` |
-| Setup at SS, partition, placed | no negative slack | +77.4 ps (ideal clocks) | R06 |
-| Setup at SS, top, placed | no negative slack | -148 ps on `lane_rst_n` of the partition view, all else met | R07 |
-| Hold, both levels, placed | no negative slack | -10.1 ps (ideal clocks, repaired after the tree) | R06, R07 |
-| Setup and hold, routed, both modes, SS and FF | no negative slack | not measured yet | |
-| core_clk insertion, skew | 590 ps, 100 ps | not measured yet (no top clock tree) | |
-| lane_clk insertion, skew | 350 ps, 80 ps | 222 to 240 ps, 18 ps (partition tree, placed top) | own clock report |
-| Gray buses: data path, bit spread | 800 ps, 120 ps | 134 ps, 21 ps (placed top) | own clock report |
-| SLVT share | at most 28% | 5.1% partition, 3.2% top | own SLVT check |
-| Partition utilization | 50% | 53.3% placed | R06 |
-| Top channels | at most 12 um | 4.3 um | R05 |
-| Static IR drop | 0.5% partition, 2.5% top | not measured yet | |
-| Cells | about 22,000 and 14,000 | 11,232 and 20,049 synthesized | R01, R05 |
+| Setup, SS, partition sign-off | no negative slack | +79.9 ps | R21, sign-off S5 |
+| Hold, both modes, partition sign-off | no negative slack | +6.6 ps | R21, sign-off S5 |
+| Setup, SS, top, extracted | no negative slack | +22.2 ps | R45, flow report |
+| Hold, FF, top, extracted | no negative slack | +3.1 ps functional, +10.4 ps shift | R45, flow report |
+| Flat timing, both levels | no negative slack | met in functional mode at SS and FF; shift hold at FF -12.2 ps on 20 `mc_rdata` outputs | R45, own flat timing |
+| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 512 to 560 ps, 48 ps | R45, own clock report |
+| lane_clk insertion, skew | 350 ps, 80 ps | 226 to 245 ps, 19 ps | R45, own clock report |
+| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 322 ps, 41 ps | R45, own clock report |
+| SLVT share | at most 28% | 7.5% partition, 13.8% top | R21, R45, own SLVT check |
+| Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 315, all shift | R45, own scan shift |
+| Partition utilization | 50% | 57% after routing (53% placed) | R21 |
+| Top channels | at most 12 um | 4.3 um | R45 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.35% partition; top not measured yet | R21, sign-off S5 |
+| Coverage, lines and branches | 90% | 100% and 97.2% top, 100% and 98.8% partition | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 28 and 19 top, 27 and 18 partition | sign-off mutants |
+| Cells | about 22,000 and 14,000 | 16,646 routed partition, 20,049 synthesized top | R21, R05 |
 
 The decoder table and the CRC stand in for the JESD239 definitions, which
-the project has not seen (specification, section 8).
+the project has not seen (specification, section 8). `FRAME_WINDOW` is 28
+(run record R01).
 
 ## What is closed and what is open
 
@@ -55,18 +64,24 @@ Closed:
   [doc/design_review.rst](doc/design_review.rst).
 - Reference model and its vectors ([model/](model/), [tests/cases/](tests/cases/)).
 - RTL of both levels at full size ([rtl/](rtl/)) and the self-checking
-  bench of twelve runs ([tb/](tb/)), all passing.
+  bench of twelve runs ([tb/](tb/)), all passing, with coverage and
+  mutants above their bars on both levels.
 - Constraints of both modes for both levels ([constraints/](constraints/)),
-  synthesis, floorplan, power grid, scan and placement ([flow/](flow/)).
+  and the flow of both levels from synthesis to GDS ([flow/](flow/)).
+- Sign-off of the partition (SIGNOFF PASS, run R21).
+- The hand-off report of clock insertion and Gray bus spread (own clock
+  report on R45), within every limit.
 
 Open:
 
-- Mutants: the partition's draw catches 25 of 30 (bar 26); the survivors
-  are being answered with better tests.
-- Coverage, clock trees, routing, GDS, the sign-off runs of both levels,
-  flat timing and the IR drop.
-- The top's placed timing on the partition's `lane_rst_n` view arc (R07).
-- RTL freeze has not been declared.
+- The top's whole sign-off run and its IR drop.
+- Flat shift-mode hold at FF, -12.2 ps on 20 `mc_rdata` outputs: the flat
+  session takes the mean `scan_clk` arrival over the partitions' registers
+  too (run record of the top routes).
+- `make signoff`, which rebuilds every level and runs every check in one
+  command, is not written yet; the levels have their own `make
+  signoff-rdp_lane` and `make signoff-vostok_rdp`.
+- RTL freeze.
 
 ## Building and testing
 
@@ -77,10 +92,12 @@ the RTL, the floorplan check and the self-tests of the project's own
 checks, the bench and mutants of both levels in the sign-off command, and
 the early sign-off of both levels.
 
-Other targets: `make place-rdp_lane`, `make place-vostok_rdp`,
+Layout: `make place-rdp_lane`, `make route-rdp_lane`, `make views-rdp_lane`,
+`make signoff-rdp_lane`, `make place-vostok_rdp`, `make route-vostok_rdp`
+and `make signoff-vostok_rdp`. Own checks:
 `make check-flat-timing`, `make check-clocks`, `make check-slvt`,
-`make check-scan-shift`, `make check-xprop`. The build folder `build/` is
-created by the first run.
+`make check-scan-shift`, `make check-xprop` and `make check-selftests`. The
+build folder `build/` is created by the first run.
 
 ## Tools
 
