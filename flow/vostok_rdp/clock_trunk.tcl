@@ -191,11 +191,21 @@ proc root_mux {port} {
     set pin  [[$::trunk_block findBTerm $port] getBBox]
     set core [$::trunk_block getCoreArea]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $::trunk_dbu}]
-    lassign [free_site [expr {[$core xMin] / double($::trunk_dbu) + 1.0}] $y [[$mux getMaster] getWidth]] left bottom orient
+    set x [expr {[$core xMin] / double($::trunk_dbu) + 1.0}]
+    lassign [free_site $x $y [[$mux getMaster] getWidth]] left bottom orient
     $mux setOrient $orient
     $mux setLocation $left $bottom
     $mux setPlacementStatus PLACED
     lappend ::trunk_keepouts [list $left $bottom [expr {$left + [[$mux getMaster] getWidth]}] [expr {$bottom + [[$mux getMaster] getHeight]}]]
+
+    # Sign-off wants a buffer between each switching port and its logic
+    set buffered [add_buffer ${port}_port_buffer $::env(CLOCK_TRUNK_BUFFER) $x $y $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $mux} {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+    }
     return $mux
 }
 
