@@ -135,7 +135,8 @@
   "model": "model/rdp_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rdp_lane"
   ],
   "platform": "asap7",
   "flow": {
