@@ -26,3 +26,4 @@ R42,2026-12-20,vostok_rdp,global route,,,,,146906,,152272,vostok_rdp_route
 R43,2026-12-20,vostok_rdp,GDS,,43.4,0.0,4.1,235,0,152272,vostok_rdp_route
 R44,2026-12-20,vostok_rdp,GDS,1212a55,50.3,0.0,1.1,971,0,152272,vostok_rdp_route
 R45,2026-12-20,vostok_rdp,GDS,c711d3e,22.2,0.0,3.1,397,0,152272,vostok_rdp_route
+R46,2026-12-20,vostok_rdp,GDS,e72ddfa,28.6,0.0,2.1,299,0,152272,vostok_rdp_signoff
