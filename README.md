@@ -18,8 +18,13 @@ along the north edge, the five FIFO SRAMs in one row. The routed top is in
 
 **Status: not signed off.** The partition `rdp_lane` gave SIGNOFF PASS on
 its routed layout (run R21, commit a5764e8). The top `vostok_rdp` is routed
-to GDS (run R45, commit c711d3e); its first whole sign-off run had not
-finished when these figures were written, so the top is not signed off. The
+to GDS (runs R45 and R46). Its first whole sign-off run, on R45, was
+stopped before its verdict with four checks failing: design (the partition
+missing from the design description's macros, since fixed), electrical
+(no port buffer ahead of the clock multiplexers), hold at FF (-12.6 ps, CSR
+to core registers) and static IR drop (6.1% against 2.5%). R46 (commit
+e72ddfa) answers the last three and has not been signed off, so the top is
+not signed off. The
 figures below come from commit c711d3e and the runs they name. RTL freeze
 has not been declared.
 
@@ -46,7 +51,7 @@ typical-only timing views, so those figures are estimates.
 | Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 315, all shift | R45, own scan shift |
 | Partition utilization | 50% | 57% after routing (53% placed) | R21 |
 | Top channels | at most 12 um | 4.3 um | R45 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.35% partition; top not measured yet | R21, sign-off S5 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.35% partition; 6.1% top on R45, R46 not measured | R21 and R45 sign-off |
 | Coverage, lines and branches | 90% | 100% and 97.2% top, 100% and 98.8% partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 and 19 top, 27 and 18 partition | sign-off mutants |
 | Cells | about 22,000 and 14,000 | 16,646 routed partition, 20,049 synthesized top | R21, R05 |
@@ -74,7 +79,7 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run and its IR drop.
+- The top's whole sign-off run on R46, with its IR drop (6.1% on R45).
 - Flat shift-mode hold at FF, -12.2 ps on 20 `mc_rdata` outputs: the flat
   session takes the mean `scan_clk` arrival over the partitions' registers
   too (run record of the top routes).
