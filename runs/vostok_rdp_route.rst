@@ -131,10 +131,10 @@ trunk takes 44 ps from the port through the multiplexer to its first
 buffer, and about 46 ps for each of the seven stages of up to 160 um after
 that.
 
-The remaining flat miss of R45 is the shift-mode hold of 20 ``mc_rdata``
-outputs, up to 12.2 ps at FF. The output budget counts from the mean
-arrival of ``scan_clk`` at the registers, and the flat session takes that
-mean over the partitions' lane registers too, which ``scan_clk`` reaches
+The remaining flat miss of R45 is the shift-mode hold of ``mc_rdata``
+outputs, up to 12.2 ps at FF (TNS -446 ps). The output budget counts from
+the mean arrival of ``scan_clk`` at the registers, and the flat session
+takes that mean over the partitions' lane registers too, which ``scan_clk`` reaches
 about 95 ps after the top's output registers. Sign-off, which reads the
 partitions as timing views, takes the mean over the top's registers and
 meets this hold. The flat and sign-off lines are in the sign-off record.

@@ -25,10 +25,10 @@ Equivalence, the bench on the netlist, crossings, LVS, routing, placement,
 power and the grid passed.
 
 The hold misses are CSR registers launching into core registers at FF. The
-CSR delay line is balanced to the core registers at SS, but its short
-wires speed up at FF more than the long wires of the core trunk, and the
-flow's hold repair reads the FF corner on one extraction, 14 ps more
-optimistic than sign-off. R46 repairs hold to a 20 ps margin. The two clock
+CSR delay line is balanced to the core registers at SS, but its delay is
+mostly in cells, which speed up at FF more than the wire-bound core trunk,
+and the flow's hold repair reads the FF corner on one extraction, 14 ps
+more optimistic than sign-off. R46 repairs hold to a 20 ps margin. The two clock
 ports now have a buffer ahead of their multiplexer.
 
 The drop is set by M8 and M9, which sign-off gives 0.4 ohm a square. The
@@ -36,3 +36,63 @@ partition row draws 8 x 44 mW in 1,000 x 54 um, about 6.5 W/mm2, four
 times the density at which 50 um bumps on one strap each read 1.3%. R46
 sets the M8 and M9 straps at a 5.4 um pitch instead of 21.6 um, so each
 16 um bump covers two or three straps of its net, and feeds each of them.
+
+Second run (R46)
+----------------
+
+The whole sign-off of R46 was started at commit e72ddfa. After 48 minutes
+these checks had reported:
+
+.. code-block:: text
+
+   FAIL  design  fail macros: 1 macros of the RTL are missing from "macros": rdp_lane
+   PASS  electrical  13 of 13 items passed
+   FAIL  slack   fail hold/func/FF: -0.016626 ns (at least 0), u_csr.w_data_q[31]$_DFFE_PP_/QN to
+                 g_device[0].u_align.ref_valid$_SDFFE_PP0P_/D; 2 of 13866 endpoints miss
+                 fail hold/shift/FF: -0.015667 ns, the same path; 2 of 15736 endpoints miss
+   PASS  ir      2 of 2 items passed (2.28% on VDD, 2.29% on VSS, against 2.5%)
+   PASS  lock, size, structure, placement, equiv, rtl, bench, coverage, parasitics,
+         corners, grid, crossings, macros, gatesim, power, mutants, lvs, routing
+
+The design description has listed ``rdp_lane`` among its macros since
+(``--only design`` passes). The hold repair to a 20 ps margin took the FF
+misses from 73 endpoints to 2, on one CSR register into the alignment
+unit. The drop fell from 6.1% to 2.3% with the M8 and M9 straps at 5.4 um.
+At that point drc, clocks, sdc, constrained, exceptions, levels, goals and
+record had not reported; the shift-mode audit of the constraints had run
+for 40 minutes at SS.
+
+The project's own checks on R46 gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R45
+     - R46
+   * - flat timing, functional SS setup and FF hold
+     - +22.2 ps, +3.1 ps
+     - +28.6 ps, +2.1 ps
+   * - flat timing, shift FF hold
+     - -12.2 ps, TNS -446 ps
+     - -9.6 ps, TNS -494 ps
+   * - core_clk insertion and skew, flat
+     - 512 to 560 ps, 48 ps
+     - 545 to 595 ps, 50 ps
+   * - lane_clk insertion and skew, flat
+     - 226 to 245 ps, 19 ps
+     - 226 to 245 ps, 19 ps
+   * - Gray buses, worst path and spread
+     - 322 ps, 41 ps
+     - 322 ps, 41 ps
+   * - SLVT share of the top
+     - 13.8%
+     - 11.4%
+   * - scan shift, 80 chains
+     - pass
+     - pass
+
+R46 misses the 590 ps insertion by 5 ps. The port buffers put 18 ps ahead
+of the trunk, and the trunk reached its taps 15 ps later under the denser
+M8 and M9 straps. The trunk's first segments, or the leaf trees' share of
+the latency, have to give back these 33 ps in the next run.
