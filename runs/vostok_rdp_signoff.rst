@@ -96,3 +96,21 @@ R46 misses the 590 ps insertion by 5 ps. The port buffers put 18 ps ahead
 of the trunk, and the trunk reached its taps 15 ps later under the denser
 M8 and M9 straps. The trunk's first segments, or the leaf trees' share of
 the latency, have to give back these 33 ps in the next run.
+
+The run ended after 59 minutes with this verdict:
+
+.. code-block:: text
+
+   FAIL  drc     fail rule/M4.W.3: 1676 of 'M4 vertical width may not be an even integer
+                 multiple of its minimum width' at (198.94, 14.14) in vostok_rdp ...; stock blocks have none
+   PASS  clocks, sdc, constrained, exceptions, levels, goals
+   ERROR record  runs/signoff.csv has no row for vostok_rdp
+   figures: setup_slack_ns=0.031702 hold_slack_ns=-0.016626 power_mw=383.65
+            die_area_um2=1.5227e+05 wire_length_um=8.4624e+05
+   SIGNOFF FAIL vostok_rdp (not signed off): 26 passed; failed: design, drc, slack, record
+
+Every M4.W.3 marker lies inside one of the eight partitions (y from 3.2 to
+54 um), none in the strip or the port band. The partition's own run checks
+a fifth of its windows and passed, so the markers belong to the
+partition's layout as merged. The design failure is answered by the design
+description, and ``--only design`` passes.
