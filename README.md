@@ -18,14 +18,14 @@ along the north edge, the five FIFO SRAMs in one row. The routed top is in
 
 **Status: not signed off.** The partition `rdp_lane` gave SIGNOFF PASS on
 its routed layout (run R21, commit a5764e8). The top `vostok_rdp` is routed
-to GDS (runs R45 and R46). Its first whole sign-off run, on R45, was
-stopped before its verdict with four checks failing: design (the partition
-missing from the design description's macros, since fixed), electrical
-(no port buffer ahead of the clock multiplexers), hold at FF (-12.6 ps, CSR
-to core registers) and static IR drop (6.1% against 2.5%). R46 (commit
-e72ddfa) answers the last three and has not been signed off, so the top is
-not signed off. The
-figures below come from commit c711d3e and the runs they name. RTL freeze
+to GDS (runs R45 and R46), and its whole sign-off run on R46 (commit
+e72ddfa) gave SIGNOFF FAIL: 26 checks passed, including IR drop (2.28% and
+2.29% against 2.5%), levels, clocks, crossings, LVS and routing. The misses
+are listed in `signoff/pending`: hold at FF of -16.6 ps (functional) and
+-15.7 ps (shift) on two CSR-to-alignment endpoints, 1,676 M4.W.3 DRC markers
+inside the partitions' area of the merged GDS, and the missing record row.
+The design-check miss of that run (the partition absent from the design's
+macros) is fixed. The top is not signed off. RTL freeze
 has not been declared.
 
 ## Targets and results
@@ -41,17 +41,17 @@ typical-only timing views, so those figures are estimates.
 | Latency less FIFO offset | at most 9 cycles | 6 | bench `workload` |
 | Setup, SS, partition sign-off | no negative slack | +79.9 ps | R21, sign-off S5 |
 | Hold, both modes, partition sign-off | no negative slack | +6.6 ps | R21, sign-off S5 |
-| Setup, SS, top, extracted | no negative slack | +22.2 ps | R45, flow report |
-| Hold, FF, top, extracted | no negative slack | +3.1 ps functional, +10.4 ps shift | R45, flow report |
-| Flat timing, both levels | no negative slack | met in functional mode at SS and FF; shift hold at FF -12.2 ps on 20 `mc_rdata` outputs | R45, own flat timing |
-| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 512 to 560 ps, 48 ps | R45, own clock report |
+| Setup, SS, top, extracted | no negative slack | +28.6 ps | R46, flow report |
+| Hold, FF, top | no negative slack | -16.6 ps functional, -15.7 ps shift, 2 endpoints | R46 sign-off |
+| Flat timing, both levels | no negative slack | shift hold at FF -9.6 ps on `mc_rdata` outputs | R46, own flat timing |
+| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 545 to 595 ps, 50 ps (5 ps over; 512 to 560 ps on R45) | R46, own clock report |
 | lane_clk insertion, skew | 350 ps, 80 ps | 226 to 245 ps, 19 ps | R45, own clock report |
 | Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 322 ps, 41 ps | R45, own clock report |
 | SLVT share | at most 28% | 7.5% partition, 13.8% top | R21, R45, own SLVT check |
 | Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 315, all shift | R45, own scan shift |
 | Partition utilization | 50% | 57% after routing (53% placed) | R21 |
 | Top channels | at most 12 um | 4.3 um | R45 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.35% partition; 6.1% top on R45, R46 not measured | R21 and R45 sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | 0.35% partition, 2.29% top | R21 and R46 sign-off |
 | Coverage, lines and branches | 90% | 100% and 97.2% top, 100% and 98.8% partition | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 and 19 top, 27 and 18 partition | sign-off mutants |
 | Cells | about 22,000 and 14,000 | 16,646 routed partition, 20,049 synthesized top | R21, R05 |
@@ -79,10 +79,11 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run on R46, with its IR drop (6.1% on R45).
-- Flat shift-mode hold at FF, -12.2 ps on 20 `mc_rdata` outputs: the flat
-  session takes the mean `scan_clk` arrival over the partitions' registers
-  too (run record of the top routes).
+- The top's sign-off misses in `signoff/pending`: FF hold on two CSR
+  endpoints, M4.W.3 markers inside the partitions' area, the record row;
+  core_clk insertion 595 ps against 590 ps, and flat shift-mode hold at FF
+  of -9.6 ps on `mc_rdata` outputs (the flat session takes the mean
+  `scan_clk` arrival over the partitions' registers too).
 - `make signoff`, which rebuilds every level and runs every check in one
   command, is not written yet; the levels have their own `make
   signoff-rdp_lane` and `make signoff-vostok_rdp`.
