@@ -25,8 +25,8 @@ are listed in `signoff/pending`: hold at FF of -16.6 ps (functional) and
 -15.7 ps (shift) on two CSR-to-alignment endpoints, 1,676 M4.W.3 DRC markers
 inside the partitions' area of the merged GDS, and the missing record row.
 The design-check miss of that run (the partition absent from the design's
-macros) is fixed. The top is not signed off. RTL freeze
-has not been declared.
+macros) is fixed. The top is not signed off, and RTL freeze has not been
+declared.
 
 ## Targets and results
 
@@ -75,7 +75,8 @@ Closed:
   and the flow of both levels from synthesis to GDS ([flow/](flow/)).
 - Sign-off of the partition (SIGNOFF PASS, run R21).
 - The hand-off report of clock insertion and Gray bus spread (own clock
-  report on R45), within every limit.
+  report): within every limit on R45; on R46 core_clk insertion is 595 ps,
+  5 ps over, and the Gray buses still pass.
 
 Open:
 
