@@ -65,7 +65,7 @@ LANE_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregf
 
 LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk $(LANE_BUILD)/outline.mk \
                         flow/rdp_lane/pins.tcl flow/rdp_lane/macros.tcl \
-                        flow/rdp_lane/pdn.tcl flow/scan_swap.tcl
+                        flow/rdp_lane/pdn.tcl flow/rdp_lane/pdn_vias.tcl flow/scan_swap.tcl
 LANE_PLACE_INPUTS     = flow/rdp_lane/clock_mux.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl
 
 .PHONY: synth-rdp_lane place-rdp_lane

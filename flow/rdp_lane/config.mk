@@ -45,6 +45,7 @@ export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 1.08
 
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/pdn_vias.tcl
 
 # ============================================================================
 # Scan
