@@ -114,7 +114,8 @@ place-rdp_lane: $(LANE_RESULTS)/3_place.odb
 # its database, and a change of its settings or hooks makes it and the
 # stages behind it stale.
 LANE_CTS_INPUTS   = flow/rdp_lane/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_modes.tcl \
-                    constraints/rdp_lane.shift.sdc
+                    constraints/rdp_lane.shift.sdc constraints/rdp_lane.shift_scan_late.sdc \
+                    constraints/rdp_lane.shift_core_late.sdc
 LANE_ROUTE_INPUTS = flow/rdp_lane/route.mk flow/grt_prepare.tcl
 
 $(LANE_STAMPS)/cts.sha: $(LANE_STAMPS)/place.sha FORCE

@@ -25,10 +25,14 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 # The stock repair would run before the port budgets follow the tree, so the
 # hook repairs once the constraints have been read again. Shift mode joins
 # the functional one there and in global routing, because its chains and
-# scan ports need hold repair that the functional mode leaves out.
+# scan ports need hold repair that the functional mode leaves out. Two more
+# shift modes, each with one clock pin late, keep a margin on the paths
+# between the lane and the core registers for the top's trunks.
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/rdp_lane.func.sdc \
-                                shift=$(PROJECT_DIR)/constraints/rdp_lane.shift.sdc
+                                shift=$(PROJECT_DIR)/constraints/rdp_lane.shift.sdc \
+                                shift_scan_late=$(PROJECT_DIR)/constraints/rdp_lane.shift_scan_late.sdc \
+                                shift_core_late=$(PROJECT_DIR)/constraints/rdp_lane.shift_core_late.sdc
 
 # Flat timing through the hierarchy reads hold inside the partition a few
 # ps worse than the partition alone, and detailed routing took up to 6 ps of
