@@ -31,7 +31,7 @@ CHECK_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 # Behavioural models of every cell, from Liberty, for four-state runs. The
 # clock gate has no function there and takes the model in scripts/sim.
 CHECK_CELLS  = $(CHECK_BUILD)/cells/asap7_cells.v
-CHECK_MODELS = $(CHECK_CELLS) scripts/sim/ICGx1_ASAP7_75t_R.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v
+CHECK_MODELS = $(CHECK_CELLS) scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v
 
 $(CHECK_CELLS):
 	@mkdir -p $(dir $@)
@@ -163,7 +163,7 @@ check-scan-shift: $(CHECK_LEVEL_FILES) $(CHECK_CELLS)
 # Unknown outputs after reset
 # ============================================================================
 
-XPROP_BENCH   = scripts/sim/ICGx1_ASAP7_75t_R.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v \
+XPROP_BENCH   = scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v \
                 scripts/sim/rdp_xprop_tb.sv
 XPROP_NETLIST = $(LANE_SYNTH)/rdp_lane.v $(TOP_SYNTH)/vostok_rdp.v
 

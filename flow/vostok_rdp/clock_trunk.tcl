@@ -100,8 +100,9 @@ proc add_buffer {name master x y input} {
 }
 
 # Repeaters at even steps from one point to another, the last one at the
-# end, in an L that runs north or south first. Returns the last net.
-proc add_segment {name from to input} {
+# end, in an L that runs north or south first, or east or west first with
+# a last argument of "across". Returns the last net.
+proc add_segment {name from to input {first upright}} {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -109,7 +110,15 @@ proc add_segment {name from to input} {
     set net $input
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set along [expr {$length * $stage / $stages}]
-        if {$along <= abs($y1 - $y0)} {
+        if {$first eq "across"} {
+            if {$along <= abs($x1 - $x0)} {
+                set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+            }
+        } elseif {$along <= abs($y1 - $y0)} {
             set x $x0
             set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
         } else {
@@ -165,6 +174,10 @@ foreach inst [$::trunk_block getInsts] {
             incr count
         }
     }
+    # The gate's own delay heads every register behind it, and the tree
+    # builder balances the tap's other registers to that branch, so the
+    # gate takes the fastest threshold and a stronger drive
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
     set master [$inst getMaster]
     lassign [free_site [expr {$sum_x / $count}] [expr {$sum_y / $count}] [$master getWidth]] left bottom orient
     $inst setOrient $orient
@@ -254,7 +267,10 @@ foreach byte [lsort -integer [dict keys $lanes]] {
 
 # A binary tree over the eight taps, with the two branches of every split
 # equally long and equally buffered, so all taps see the same delay. The
-# root segment runs from the multiplexer to the middle split.
+# root segment runs east from the multiplexer at its own height and turns
+# south at the middle split. Run along the taps' row instead, it shared the
+# west half's channel with the branches there, which came out 45% longer
+# and twice as coupled as their east twins, and the west taps 30 ps late.
 set pairs    [lmap {a b} $tap_x {expr {($a + $b) / 2.0}}]
 set quarters [lmap {a b} $pairs {expr {($a + $b) / 2.0}}]
 set middle   [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2.0}]
@@ -262,7 +278,7 @@ set middle   [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2.0}]
 # The multiplexer only drives the first buffer beside it
 lappend ::trunk_nets $core_root
 set start_net  [add_buffer core_trunk_start $::env(CLOCK_TRUNK_BUFFER) {*}$core_start $core_root]
-set middle_net [add_segment core_trunk_root $core_start [list $middle $tap_y] $start_net]
+set middle_net [add_segment core_trunk_root $core_start [list $middle $tap_y] $start_net across]
 
 set tap_nets {}
 foreach quarter {0 1} {
@@ -382,9 +398,19 @@ set scan_quarters [lmap {a b} $scan_pairs {expr {($a + $b) / 2.0}}]
 set scan_middle   [expr {([lindex $scan_quarters 0] + [lindex $scan_quarters 1]) / 2.0}]
 set scan_y        [expr {$tap_y + 2.0}]
 
-lappend ::trunk_nets $scan_root
-set scan_start  [add_buffer scan_trunk_start $::env(CLOCK_TRUNK_BUFFER) {*}$core_start $scan_root]
-set scan_centre [add_segment scan_trunk_root $core_start [list $scan_middle $scan_y] $scan_start]
+# Its root runs east in a row of its own, above the core trunk's root. The
+# core trunk takes scan_clk through the root multiplexer, so the scan trunk
+# starts behind delay buffers that stand in for it.
+lassign $core_start start_x start_y
+set scan_from [list $start_x [expr {$start_y + $::env(CLOCK_SCAN_ROOT_RISE)}]]
+set scan_feed $scan_root
+for {set stage 1} {$stage <= $::env(CLOCK_SCAN_DELAY_STAGES)} {incr stage} {
+    lappend ::trunk_nets $scan_feed
+    set scan_feed [add_buffer scan_trunk_delay_$stage $::env(CLOCK_DELAY_BUFFER) {*}$scan_from $scan_feed]
+}
+lappend ::trunk_nets $scan_feed
+set scan_start  [add_buffer scan_trunk_start $::env(CLOCK_TRUNK_BUFFER) {*}$scan_from $scan_feed]
+set scan_centre [add_segment scan_trunk_root $scan_from [list $scan_middle $scan_y] $scan_start across]
 foreach quarter {0 1} {
     set quarter_x   [lindex $scan_quarters $quarter]
     set quarter_net [add_segment scan_trunk_q$quarter [list $scan_middle $scan_y] [list $quarter_x $scan_y] $scan_centre]
@@ -421,8 +447,13 @@ puts "clock_trunk: scan_clk on a trunk of its own to the 8 partitions"
 # Trunk rule and protection
 # ============================================================================
 
-# Double width and spacing on the trunk, whose nets reach no register
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing on the trunk, whose nets reach no register. The kit's
+# width table allows 0.032, 0.16, 0.288 um and wider on M6 and M7, so
+# twice the least width is no legal width, and the router drew a double
+# width rule at the least width. A 0.16 um trunk was priced at the least
+# width by the global router's estimate, 230 ps late at the taps, and the
+# repair there buffered data paths for it.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net [lsort -unique $::trunk_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

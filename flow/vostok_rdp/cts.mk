@@ -18,6 +18,17 @@ export CLOCK_TAP_BUFFER    = BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_SL
 export CLOCK_SRAM_BUFFER   = BUFx4_ASAP7_75t_SL
 
+# The scan trunk's root runs 12 um above the core trunk's, and starts
+# behind one delay buffer, which stands in for the core trunk's root
+# multiplexer in shift mode
+export CLOCK_SCAN_ROOT_RISE    = 12
+export CLOCK_SCAN_DELAY_STAGES = 1
+
+# The RTL's clock gates are ICGx1 at RVT: 49, 88 and 152 ps from clock to
+# gated clock at SS under 4, 10 and 20 fF and a 40 ps input slew, where
+# ICGx4 at SLVT takes 24, 31 and 42 ps
+export CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_SL
+
 # ============================================================================
 # Leaf trees
 # ============================================================================

@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
 # The capture SRAMs and the CSR registers are each fed by a delay line that
 # is lengthened until they are clocked, on average, with the top's core
 # registers. Each stage is a buffer beside the line's first cell.
-proc mean_latency {pins} {
+# With both corners loaded, the late arrival is the slow corner's and the
+# early arrival the fast corner's.
+proc mean_latency {pins {arrival arrival_max_rise}} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        set sum [expr {$sum + [get_property $pin $arrival]}]
     }
     return [expr {$sum / [llength $pins]}]
 }
@@ -61,21 +63,24 @@ proc add_delay {block first name} {
     $buffer setPlacementStatus PLACED
 }
 
-proc balance {block first pins target prefix} {
+# Lengthens the line until its registers' mean arrival is within 6 ps below
+# the target, or, with an arrival of arrival_min_rise, at or above it
+proc balance {block first pins target prefix {arrival arrival_max_rise}} {
     set feed [[$first findITerm Y] getNet]
     unset_dont_touch [get_nets [$feed getName]]
     foreach iterm [$feed getITerms] {
         unset_dont_touch [get_cells [[$iterm getInst] getName]]
     }
+    set short [expr {$arrival eq "arrival_min_rise" ? 0.0 : 6.0}]
     set stages 0
     estimate_parasitics -placement
-    while {[mean_latency $pins] < $target - 6.0 && $stages < 80} {
+    while {[mean_latency $pins $arrival] < $target - $short && $stages < 80} {
         add_delay $block $first ${prefix}_$stages
         incr stages
         estimate_parasitics -placement
     }
-    puts [format "cts_finish: %s at %.1f ps after %d delay buffers, against %.1f ps" \
-        $prefix [mean_latency $pins] $stages $target]
+    puts [format "cts_finish: %s at %.1f ps (%s) after %d delay buffers, against %.1f ps" \
+        $prefix [mean_latency $pins $arrival] $arrival $stages $target]
 }
 
 estimate_parasitics -placement
@@ -133,7 +138,17 @@ foreach inst [$block getInsts] {
 # CSR balance
 # ============================================================================
 
-balance $block [$block findInst csr_trunk_start] [register_clock_pins csr_clk] $core_mean csr_delay
+# The line's delay is mostly in cells, which speed up at FF more than the
+# wire-bound core trunk: balanced at SS, the CSR registers were clocked
+# early at FF and their paths into the core registers missed hold there.
+# The line is balanced at FF instead, so that it is never early, and lies
+# late at SS by what the cells gain at FF.
+set csr_pins [register_clock_pins csr_clk]
+balance $block [$block findInst csr_trunk_start] $csr_pins [mean_latency $core_pins arrival_min_rise] \
+    csr_delay arrival_min_rise
+puts [format "cts_finish: CSR registers against core registers, %+.1f ps at the slow corner, %+.1f ps at the fast one" \
+    [expr {[mean_latency $csr_pins] - [mean_latency $core_pins]}] \
+    [expr {[mean_latency $csr_pins arrival_min_rise] - [mean_latency $core_pins arrival_min_rise]}]]
 detailed_placement
 
 # ============================================================================
