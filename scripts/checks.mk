@@ -118,13 +118,17 @@ CHECK_LANES   = 0 1 2 3 4 5 6 7
 # $(call check_flat,OUT,MODES,CORNERS,OPTIONS)
 check_flat = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" --top vostok_rdp \
                --netlist $(LANE_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) --spef $(TOP_CHECK_SPEF) \
-               $(foreach lane,$(CHECK_LANES),--block-spef u_lane$(lane)=$(LANE_CHECK_SPEF)) \
+               $(foreach lane,$(CHECK_LANES),--block-spef u_lane$(lane)=$(LANE_CHECK_SPEF)) $(CHECK_LEVEL_LIBS) \
                $(2) $(3) --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) --out $(1) $(4)
 
 CHECK_FUNC  = --mode func constraints/vostok_rdp.func.sdc scripts/checks/crossings.sdc
 CHECK_SHIFT = --mode shift constraints/vostok_rdp.shift.sdc
 CHECK_SS    = --corner ss $(call check_libs,SS)
 CHECK_FF    = --corner ff $(call check_libs,FF)
+
+# The top's SDC is first read on the top alone, with the partitions as their
+# timing views, so that its port budgets take the references sign-off takes
+CHECK_LEVEL_LIBS = --level-lib ss $(LANE_VIEWS)/rdp_lane_slow.lib --level-lib ff $(LANE_VIEWS)/rdp_lane_fast.lib
 
 check-flat-timing: $(CHECK_LEVEL_FILES)
 	$(call check_flat,$(CHECK_BUILD)/flat_timing/$(CHECK_STAGE),$(CHECK_FUNC) $(CHECK_SHIFT),$(CHECK_SS) $(CHECK_FF))
@@ -193,7 +197,8 @@ CASE_CHECK  = $(CHECK_BUILD)/selftests
 CASE_FLAT   = --top vostok_rdp --netlist $(CHECK_CASES)/flat_skew_lane.v --netlist $(CHECK_CASES)/flat_skew_top.v \
              --spef $(CHECK_CASES)/flat_skew_top.spef \
              $(foreach lane,$(CHECK_LANES),--block-spef u_lane$(lane)=$(CHECK_CASES)/flat_skew_lane.spef) \
-             --mode func $(CHECK_CASES)/flat_skew.sdc scripts/checks/crossings.sdc $(CHECK_SS)
+             --mode func $(CHECK_CASES)/flat_skew.sdc $(CHECK_CASES)/flat_skew_budget.sdc scripts/checks/crossings.sdc \
+             $(CHECK_SS) --level-lib ss $(CHECK_CASES)/flat_skew_lane_slow.lib
 
 check-selftests: check-selftest-flat-timing check-selftest-clocks check-selftest-slvt \
                  check-selftest-scan-shift check-selftest-xprop

@@ -17,6 +17,18 @@ foreach netlist $::env(CHECK_NETLISTS) {
 }
 link_design $::env(CHECK_TOP)
 
+# A partition with neither netlist nor view is linked as an empty box with a
+# warning only, so stop here instead
+set empty {}
+foreach cell [get_cells *] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "NULL"} {
+        lappend empty [get_full_name $cell]
+    }
+}
+if {[llength $empty]} {
+    error "no netlist or timing view for [join $empty {, }]"
+}
+
 # The top's file first, then each partition's under its instance
 foreach {path spef} $::env(CHECK_SPEFS) {
     if {$path eq "-"} {
@@ -34,6 +46,32 @@ foreach sdc $::env(CHECK_SDCS) {
 }
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Port budget references, level session only
+# ============================================================================
+
+# The words each at_mean_arrival call of the SDC returns at this level, with
+# the reference pin by name, for the flat session to read in its place
+if {[info exists ::env(CHECK_REFERENCES)]} {
+    set table [open $::env(CHECK_REFERENCES) w]
+    puts $table [join {clock corner reference_pin arrival_ps words} \t]
+    foreach clock $::env(CHECK_REFERENCE_CLOCKS) {
+        set words [at_mean_arrival $clock]
+        set name ""
+        set arrival ""
+        if {[dict exists $words -reference_pin]} {
+            set pin [dict get $words -reference_pin]
+            set name [get_full_name $pin]
+            dict set words -reference_pin $name
+            set arrival [format %.2f [expr {([get_property $pin arrival_min_rise]
+                                             + [get_property $pin arrival_max_rise]) / 2}]]
+        }
+        puts $table [join [list $clock $::env(CHECK_CORNER) $name $arrival [list $words]] \t]
+    }
+    close $table
+    exit
 }
 
 # ============================================================================
