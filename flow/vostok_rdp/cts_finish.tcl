@@ -63,8 +63,24 @@ proc add_delay {block first name} {
     $buffer setPlacementStatus PLACED
 }
 
+# Takes a delay buffer out of its line again
+proc remove_delay {block name} {
+    set buffer [$block findInst $name]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # Lengthens the line until its registers' mean arrival is within 6 ps below
-# the target, or, with an arrival of arrival_min_rise, at or above it
+# the target, or, with an arrival of arrival_min_rise, as near it as
+# a stage allows
 proc balance {block first pins target prefix {arrival arrival_max_rise}} {
     set feed [[$first findITerm Y] getNet]
     unset_dont_touch [get_nets [$feed getName]]
@@ -74,9 +90,19 @@ proc balance {block first pins target prefix {arrival arrival_max_rise}} {
     set short [expr {$arrival eq "arrival_min_rise" ? 0.0 : 6.0}]
     set stages 0
     estimate_parasitics -placement
-    while {[mean_latency $pins $arrival] < $target - $short && $stages < 80} {
+    set below 0.0
+    while {[set mean [mean_latency $pins $arrival]] < $target - $short && $stages < 80} {
+        set below [expr {$target - $mean}]
         add_delay $block $first ${prefix}_$stages
         incr stages
+        estimate_parasitics -placement
+    }
+
+    # Balanced at FF, the last stage goes again if the line came nearer
+    # the target without it
+    if {$arrival eq "arrival_min_rise" && $stages > 0 && [mean_latency $pins $arrival] - $target > $below} {
+        incr stages -1
+        remove_delay $block ${prefix}_$stages
         estimate_parasitics -placement
     }
     puts [format "cts_finish: %s at %.1f ps (%s) after %d delay buffers, against %.1f ps" \
@@ -141,11 +167,12 @@ foreach inst [$block getInsts] {
 # The line's delay is mostly in cells, which speed up at FF more than the
 # wire-bound core trunk: balanced at SS, the CSR registers were clocked
 # early at FF and their paths into the core registers missed hold there.
-# The line is balanced at FF instead, so that it is never early, and lies
-# late at SS by what the cells gain at FF.
+# The line is balanced at FF instead. The placement estimate reads the
+# core registers' clock later than extraction does, by 34 ps more than the
+# CSR registers' at FF (run R49), so the target is lowered by that much.
 set csr_pins [register_clock_pins csr_clk]
-balance $block [$block findInst csr_trunk_start] $csr_pins [mean_latency $core_pins arrival_min_rise] \
-    csr_delay arrival_min_rise
+balance $block [$block findInst csr_trunk_start] $csr_pins \
+    [expr {[mean_latency $core_pins arrival_min_rise] - $::env(CLOCK_CSR_TRIM)}] csr_delay arrival_min_rise
 puts [format "cts_finish: CSR registers against core registers, %+.1f ps at the slow corner, %+.1f ps at the fast one" \
     [expr {[mean_latency $csr_pins] - [mean_latency $core_pins]}] \
     [expr {[mean_latency $csr_pins arrival_min_rise] - [mean_latency $core_pins arrival_min_rise]}]]
