@@ -196,7 +196,7 @@ SIGNOFF ?= signoff
 
 .PHONY: signoff-rdp_lane
 signoff-rdp_lane: $(LANE_FINAL).gds
-	$(SIGNOFF) run signoff/rdp_lane.toml --out build/signoff_lane
+	$(SIGNOFF) run signoff/rdp_lane.toml $(SIGNOFF_FLAGS) --out build/signoff_lane
 
 # ============================================================================
 # Flow: vostok_rdp top
@@ -324,7 +324,36 @@ route-vostok_rdp: $(TOP_FINAL).gds
 
 # The partition's own sign-off run must stand before the top's
 signoff-vostok_rdp: route-vostok_rdp
-	$(SIGNOFF) run signoff/vostok_rdp.toml --out build/signoff_top
+	$(SIGNOFF) run signoff/vostok_rdp.toml $(SIGNOFF_FLAGS) --out build/signoff_top
+
+# ============================================================================
+# Every level, every check
+# ============================================================================
+
+# From a clean checkout: both levels to GDS, the partition's views, the
+# sign-off run of the partition and then of the top, and the project's own
+# checks on the routed layouts. Each check runs even when one before it has
+# failed, with its log in build/signoff; the target fails at the end if any
+# did, and lists each result, with sign-off's verdict line, in
+# build/signoff/summary.txt. Sign-off's runs take up to an hour at the top
+# and run one at a time. SIGNOFF_FLAGS=--record writes their figures to
+# runs/signoff.csv; only SIGNOFF PASS signs a level off.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp check-floorplan check-floorplan-vostok_rdp \
+                 check-flat-timing check-clocks check-slvt check-scan-shift check-xprop check-selftests
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory route-rdp_lane views-rdp_lane
+	$(MAKE) --no-print-directory route-vostok_rdp
+	@mkdir -p build/signoff; rm -f build/signoff/summary.txt; failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=ran; \
+	  else result=FAILED; failed=1; fi; \
+	  printf '%-28s %-7s %s\n' $$check $$result "$$(grep -h '^SIGNOFF ' build/signoff/$$check.log | tail -1)" \
+	    >> build/signoff/summary.txt; \
+	done; \
+	cat build/signoff/summary.txt; exit $$failed
 
 # ============================================================================
 # Checks
