@@ -19,7 +19,7 @@ ci-model:
 	$(PYTHON) model/gen_vectors.py --check
 
 # ============================================================================
-# Bench and mutants on both levels
+# Bench, coverage and mutants on both levels
 # ============================================================================
 
 # SIGNOFF OPEN (exit 0) is accepted: its misses stand in the pending lists.
@@ -31,12 +31,12 @@ ci-bench:
 
 ci-bench-rdp_lane:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/rdp_lane.toml -j 6 --only lock,design,bench,mutants --out $(CI_BUILD)/bench_rdp_lane \
+	signoff run signoff/rdp_lane.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench_rdp_lane \
 	  > $(CI_BUILD)/bench_rdp_lane.log 2>&1; status=$$?; cat $(CI_BUILD)/bench_rdp_lane.log; exit $$status
 
 ci-bench-vostok_rdp:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/vostok_rdp.toml -j 8 --only lock,design,bench,mutants --out $(CI_BUILD)/bench_vostok_rdp \
+	signoff run signoff/vostok_rdp.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench_vostok_rdp \
 	  > $(CI_BUILD)/bench_vostok_rdp.log 2>&1; status=$$?; cat $(CI_BUILD)/bench_vostok_rdp.log; exit $$status
 
 # ============================================================================
