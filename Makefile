@@ -146,10 +146,13 @@ groute-rdp_lane: $(LANE_RESULTS)/5_1_grt.odb
 	@cat $(LANE_BUILD)/groute/summary.txt
 	@grep -A3 "^Total" $(LANE_BUILD)/logs/asap7/rdp_lane/base/5_1_grt.log | tail -4
 
-# The final database as DEF, its netlist and the GDS
+# The final database as DEF, its netlist and the GDS. The flow merges the
+# GDS again on every call, with a new date inside, and the top's sign-off
+# takes only a partition GDS that the partition's own run judged, so the
+# flow is called only when the routing before it has changed.
 LANE_FINAL = $(LANE_RESULTS)/6_final
 
-$(LANE_FINAL).gds: $(LANE_STAMPS)/route.sha $(LANE_RESULTS)/5_1_grt.odb FORCE
+$(LANE_FINAL).gds: $(LANE_STAMPS)/route.sha $(LANE_RESULTS)/5_1_grt.odb
 	$(call lane_layout,finish)
 
 route-rdp_lane: $(LANE_FINAL).gds
@@ -311,7 +314,7 @@ groute-vostok_rdp: $(TOP_RESULTS)/5_1_grt.odb
 # partitions' layout merged
 TOP_FINAL = $(TOP_RESULTS)/6_final
 
-$(TOP_FINAL).gds: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_1_grt.odb FORCE
+$(TOP_FINAL).gds: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_layout,finish)
 
 route-vostok_rdp: $(TOP_FINAL).gds
