@@ -464,6 +464,7 @@ The clocks are listed below with their SDC names.
      - ``csr_clk``
      - 2.0 ns
      - synchronous 2:1 with ``core_clk``, balanced to the core tree
+       (section 6.2)
    * - scan clock
      - ``scan_clk``
      - 10 ns
@@ -475,7 +476,9 @@ and ``scan_en`` is a timed input. Resets are synchronous and active low,
 one per domain. Their effect is given in the interface specification,
 section 4.1. Clock gates (``rdp_clock_gate``, the kit's ICG with its test
 enable on ``scan_en``) cover the lane pipeline, the read pipeline, the
-output registers, the training compare and the register banks.
+output registers, the training compare and the register banks. The top's
+layout swaps its gates for the ICGx4 cell at SLVT, whose delay heads every
+register behind a gate.
 
 Every crossing between a lane clock and ``core_clk`` goes through
 ``rdp_sync`` (Gray pointers, status, acknowledges, toggles) or is a word
@@ -525,10 +528,18 @@ at the west end. The top routes signals on M1 to M7 and its supply on M8
 and M9, with M7 straps reaching the partitions' M6 supply pins.
 
 The core clock runs about 1,090 um from the west port to the farthest
-partition. It is planned as a tree on M6 with a double-width non-default
-rule and LVT or SLVT buffers, with at most 400 ps to the partition pins
-(the multiplexer included) and about 130 ps inside, against the 590 ps
-limit. Core-side hold is fixed with delay cells, not with clock latency.
+partition. It is a buffered tree on M6 and M7 with SLVT buffers, with at
+most 430 ps to the partition pins (the multiplexer included) and about
+130 ps inside, against the 590 ps limit. Its root runs east at the
+multiplexer's height and turns south at the middle split, clear of the
+branches, and ``scan_clk`` has a trunk of the same shape to the
+partitions' ``scan_clk`` pins in a row of its own. The plan's double-width
+rule is not drawn, because the kit's width table on M6 and M7 (0.032,
+0.16, 0.288 um and wider) has no width of twice the least. The trunk has
+double spacing at the least width instead. The ``csr_clk`` tree is
+balanced to the core tree at FF, and is about 30 ps later at SS, where its
+delay line of cells slows more than the trunk's wires. Core-side hold is
+fixed with delay cells, not with clock latency.
 
 6.3 Power
 ---------
@@ -586,3 +597,25 @@ The decoder table (section 2.3) and the CRC (section 2.7) stand in for the
 JESD239 definitions, which the project has not seen. Both are confined to
 ``rdp_decode_11b7s`` and ``rdp_crc_check`` and to the matching functions of
 the reference model.
+
+9. RTL freeze
+=============
+
+The RTL is frozen from commit 3092fdd on. Its last change before the
+freeze is commit 125ea3a, and the frozen RTL is what the sign-off runs of
+both levels read. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. The
+outline joins the targets at the freeze. It is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+   * - ``rdp_lane``
+     - 120.960 x 50.760 um (6,139.9 um2)
+     - 119.232 x 48.600 um (5,794.7 um2)
+   * - ``vostok_rdp``
+     - 1,014.336 x 150.120 um (152,272 um2)
+     - 997.920 x 149.040 um (148,730 um2)

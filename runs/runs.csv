@@ -27,3 +27,10 @@ R43,2026-12-20,vostok_rdp,GDS,,43.4,0.0,4.1,235,0,152272,vostok_rdp_route
 R44,2026-12-20,vostok_rdp,GDS,1212a55,50.3,0.0,1.1,971,0,152272,vostok_rdp_route
 R45,2026-12-20,vostok_rdp,GDS,c711d3e,22.2,0.0,3.1,397,0,152272,vostok_rdp_route
 R46,2026-12-20,vostok_rdp,GDS,e72ddfa,28.6,0.0,2.1,299,0,152272,vostok_rdp_signoff
+R22,2026-12-20,rdp_lane,GDS,57feb9c,68.7,0.0,5.5,0,0,6140,design_closure
+R23,2026-12-20,rdp_lane,GDS,ab43510,60.9,0.0,8.4,0,0,6140,design_closure
+R47,2026-12-20,vostok_rdp,GDS,,53.8,0.0,14.6,305,0,152272,design_closure
+R48,2026-12-20,vostok_rdp,GDS,,-122.7,-2733.5,4.8,332,0,152272,design_closure
+R49,2026-12-20,vostok_rdp,GDS,30e0ec6,49.4,0.0,9.7,230,0,152272,design_closure
+R50,2026-12-20,vostok_rdp,GDS,,51.5,0.0,6.8,,0,152272,design_closure
+R51,2026-12-20,vostok_rdp,GDS,3092fdd,63.8,0.0,12.7,269,0,152272,design_closure
