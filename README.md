@@ -128,7 +128,7 @@ command, and the early sign-off of both levels.
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the partition's views, runs the sign-off of the partition and then of the
 top, and the project's own checks, and lists each result in
-`build/signoff/summary.txt`. It takes about an hour and a half, most of it
+`build/signoff/summary.txt`. It takes under two hours on 15 cores, most of it
 in the top's sign-off run; `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`. Only SIGNOFF PASS signs a level off.
 
