@@ -9,6 +9,9 @@ LAYPNR  ?= $(shell command -v laypnr)
 POPPY   ?= $(shell command -v poppy)
 EQCHECK ?= $(shell command -v eqcheck)
 
+# The flow's own make runs its OpenROAD scripts in the layout tool
+export OPENROAD_EXE = $(LAYPNR)
+
 TOOL_THREADS ?= 4
 
 # ============================================================================
