@@ -362,7 +362,7 @@ signoff:
 # Checks
 # ============================================================================
 
-.PHONY: ci-flow ci-eqcheck check-floorplan check-floorplan-vostok_rdp check-floorplan-selftest
+.PHONY: ci-flow ci-equivalence check-floorplan check-floorplan-vostok_rdp check-floorplan-selftest
 
 # The flow through global placement of the partition, then the checks that
 # it must pass: constraints that match nothing, unconstrained endpoints,
@@ -381,7 +381,7 @@ LANE_EQ_LIB = $(wildcard $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
-ci-eqcheck: ci-flow
+ci-equivalence: ci-flow
 	@rm -rf $(LANE_EQ) && mkdir -p $(LANE_EQ)/in
 	$(call lane_script,flow/write_netlist.tcl,3_3_place_gp,STAGE_SDC=2_floorplan.sdc NETLIST=$(abspath $(LANE_EQ))/placed.v) > $(LANE_EQ)/write_netlist.log
 	$(PYTHON) scripts/flow_strip_ports.py $(LANE_EQ)/placed.v --top rdp_lane --port scan_out -o $(LANE_EQ)/in/net.v

@@ -7,7 +7,7 @@ CI_BUILD = build/ci
 .PHONY: ci ci-model ci-bench ci-early ci-floorplan ci-selftests
 
 # Order: quick checks first, then the flow, then the sign-off runs
-ci: ci-model ci-flow ci-eqcheck ci-floorplan ci-selftests ci-bench ci-early
+ci: ci-model ci-flow ci-equivalence ci-floorplan ci-selftests ci-bench ci-early
 	@echo "ci: every check passed"
 
 # ============================================================================

@@ -5,7 +5,6 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_DIR)/tools/tools.mk
 
-export OPENROAD_EXE = $(LAYPNR)
 export PLATFORM     = asap7
 
 # ============================================================================
