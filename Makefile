@@ -233,7 +233,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
 TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \
                        $(TOP_BLOCK_LIBS)
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
-                       flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc
+                       flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \
+                       tools/estimate_rules.tcl
 TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \
                        flow/vostok_rdp/final_report.tcl
 
@@ -407,13 +408,22 @@ check-floorplan-vostok_rdp: place-vostok_rdp
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 # A small DEF with one PHY pin on the north edge, made by its generator in
-# tests/cases, must fail the check
+# tests/cases, must fail the pin check, and the same DEF with an outline
+# sized for 40% the utilization check
+# $(call expect_floorplan_failure,SETTINGS,VERDICT)
+define expect_floorplan_failure
+	@if $(call check_lane_floorplan,tests/cases/floorplan_moved_pin.def,tests/cases/$(1).mk) \
+	    > $(LANE_BUILD)/selftest/$(1).log; then \
+	  cat $(LANE_BUILD)/selftest/$(1).log; echo "check-floorplan-selftest: $(1) passed"; exit 1; \
+	elif grep "FAIL *$(2)" $(LANE_BUILD)/selftest/$(1).log; then \
+	  echo "check-floorplan-selftest: $(1) was found"; \
+	else cat $(LANE_BUILD)/selftest/$(1).log; echo "check-floorplan-selftest: $(1) failed without $(2)"; exit 1; fi
+endef
+
 check-floorplan-selftest:
 	@mkdir -p $(LANE_BUILD)/selftest
-	@if $(call check_lane_floorplan,tests/cases/floorplan_moved_pin.def,tests/cases/floorplan_moved_pin.mk) \
-	    > $(LANE_BUILD)/selftest/check.log; then \
-	  cat $(LANE_BUILD)/selftest/check.log; echo "check-floorplan-selftest: the moved pin passed"; exit 1; \
-	else grep FAIL $(LANE_BUILD)/selftest/check.log; echo "check-floorplan-selftest: the moved pin was found"; fi
+	$(call expect_floorplan_failure,floorplan_moved_pin,pin)
+	$(call expect_floorplan_failure,floorplan_wide_core,utilization)
 
 include scripts/checks.mk
 include ci.mk

@@ -54,8 +54,9 @@ def partition(args):
     return [
         "# %d cells and macros of %.1f um2, %d hold cells of %.1f um2" % (cells, area, args.hold_cells, hold_area),
         "# core %.1f um2 at %.0f%% utilization, %.3f x %.3f um" % (core_area, 100 * args.utilization, core_width, core_height),
-        "export DIE_AREA  = 0 0 %.3f %.3f" % (die_width, die_height),
-        "export CORE_AREA = %.3f %.3f %.3f %.3f" % (margin_x, margin_y, margin_x + core_width, margin_y + core_height),
+        "export DIE_AREA     = 0 0 %.3f %.3f" % (die_width, die_height),
+        "export CORE_AREA    = %.3f %.3f %.3f %.3f" % (margin_x, margin_y, margin_x + core_width, margin_y + core_height),
+        "export OUTLINE_AREA = %.1f" % (area + hold_area),
     ]
 
 

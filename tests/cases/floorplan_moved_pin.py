@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 # Writes floorplan_moved_pin.def and floorplan_moved_pin.mk beside itself. The
 # layout meets every floorplan target but one: phy_sym[0] sits on the north
-# edge instead of the south edge.
+# edge instead of the south edge. floorplan_wide_core.mk sizes the same
+# layout's outline for 40% utilization.
 
 import argparse
 import os
@@ -57,8 +58,11 @@ def main():
         out.write("NETS %d ;\n%sEND NETS\n" % (len(nets), "".join(nets)))
         out.write("END DESIGN\n")
 
-    with open(os.path.join(args.output, "floorplan_moved_pin.mk"), "w") as out:
-        out.write("export CORE_AREA = %s\n" % " ".join("%.3f" % (value / DBU) for value in CORE))
+    core_area = (CORE[2] - CORE[0]) * (CORE[3] - CORE[1]) / DBU ** 2
+    for name, utilization in (("floorplan_moved_pin.mk", 0.50), ("floorplan_wide_core.mk", 0.40)):
+        with open(os.path.join(args.output, name), "w") as out:
+            out.write("export CORE_AREA    = %s\n" % " ".join("%.3f" % (value / DBU) for value in CORE))
+            out.write("export OUTLINE_AREA = %.1f\n" % (utilization * core_area))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,2 @@
+export CORE_AREA    = 0.864 1.080 16.524 31.320
+export OUTLINE_AREA = 189.4
