@@ -29,9 +29,7 @@ export CLOCK_SCAN_DELAY_STAGES = 1
 # ICGx4 at SLVT takes 24, 31 and 42 ps
 export CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_SL
 
-# The CSR line's target at FF lies this far (ps) below the core registers'
-# estimated mean clock arrival, for the estimate's error on the core trunk
-export CLOCK_CSR_TRIM      = 34
+export ESTIMATE_RULES_TCL  = $(PROJECT_DIR)/tools/estimate_rules.tcl
 
 # ============================================================================
 # Leaf trees

@@ -5,6 +5,10 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The delay lines are balanced on estimates that follow the extraction
+# rules; the platform's wire values read the core trunk tens of ps late
+source $::env(ESTIMATE_RULES_TCL)
+
 # ============================================================================
 # Partitions
 # ============================================================================
@@ -167,12 +171,10 @@ foreach inst [$block getInsts] {
 # The line's delay is mostly in cells, which speed up at FF more than the
 # wire-bound core trunk: balanced at SS, the CSR registers were clocked
 # early at FF and their paths into the core registers missed hold there.
-# The line is balanced at FF instead. The placement estimate reads the
-# core registers' clock later than extraction does, by 34 ps more than the
-# CSR registers' at FF (run R49), so the target is lowered by that much.
+# The line is balanced at FF instead.
 set csr_pins [register_clock_pins csr_clk]
 balance $block [$block findInst csr_trunk_start] $csr_pins \
-    [expr {[mean_latency $core_pins arrival_min_rise] - $::env(CLOCK_CSR_TRIM)}] csr_delay arrival_min_rise
+    [mean_latency $core_pins arrival_min_rise] csr_delay arrival_min_rise
 puts [format "cts_finish: CSR registers against core registers, %+.1f ps at the slow corner, %+.1f ps at the fast one" \
     [expr {[mean_latency $csr_pins] - [mean_latency $core_pins]}] \
     [expr {[mean_latency $csr_pins arrival_min_rise] - [mean_latency $core_pins arrival_min_rise]}]]
