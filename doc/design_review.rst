@@ -152,3 +152,27 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - The lane holds its reset status, with writes stopped, until the core
        side has acknowledged it through a synchronizer (plan 2.5).
      - bench ``lane_reset``: one-cycle lane reset
+   * - S5
+     - The top's static IR analysis counts only the top's own cells. The
+       eight partitions, which draw most of the block's current, then load
+       none of the top's M7 to M9 straps, and the top's drop reads low.
+     - serious
+     - The top's sign-off counts each partition instance with the power of
+       its own sign-off run, so the partitions' current loads the top's M7
+       to M9 straps, and holds the drop to the top's 2.5% share (plan 6.3).
+       The worst drop of each rail lies over a partition.
+     - top sign-off run R51, power check: "each rdp_lane counts with the
+       44.35 mW of its own run", and ir 2.28% VDD and 2.29% VSS against
+       2.5%
+   * - S6
+     - A core reset asserts while an accepted capture-buffer read waits for
+       a pending training write. The reset clears the training state, so a
+       read left waiting for that write would hold the register slave, which
+       keeps one read in flight.
+     - serious
+     - A capture read that still waits when the reset reaches the capture
+       buffer completes at once with SLVERR and data 0. A read whose write
+       was done first returns the new entry. Either way the read gets
+       exactly one response, and the slave is free for the next access
+       (interface 4.1 and 4.2, plan 3.3).
+     - bench run test=core_reset (S6 window line)

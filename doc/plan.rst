@@ -549,6 +549,68 @@ Static IR drop is shared out as 0.5% in a partition and 2.5% at the top,
 is fed where the top's M7 straps land on its M6 pins. For the analysis each
 two-clock SRAM takes 1.5 mW and each capture buffer 3 mW.
 
+6.4 Utilization and outline
+---------------------------
+
+The partition's 50% utilization is measured on the synthesized netlist, and
+the outline is computed from it at every synthesis. The cell area is the
+total of synthesis's cell report. It holds the standard cells and the five
+SRAMs, counted at the area of their Liberty view (229.3 um2 each, against
+8.36 x 28 um = 234.1 um2 in their LEF). To it are added 2,700 hold buffers
+(``HB1xp67_ASAP7_75t_R``, 0.216 x 0.27 um), because hold repair inserts them
+only in the layout. The core area is this sum divided by 0.50.
+
+The core is then shaped at an aspect ratio of 2.5. Its height is the square
+root of the core area over 2.5, rounded up to two rows (0.54 um). Its width
+is the core area over that height, rounded up to 0.432 um, the grid common to
+the sites and the M3 and M5 tracks. The die adds two grid steps on each side,
+0.864 um in x and 1.080 um in y. The frozen outline is derived below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Cells and SRAMs, synthesized
+     - 11,125 instances
+     - 2,734.4 um2
+   * - Hold buffers
+     - 2,700 x 0.0583 um2
+     - 157.5 um2
+   * - Core area at 50%
+     - (2,734.4 + 157.5) / 0.50
+     - 5,783.8 um2
+   * - Core height
+     - square root of 5,783.8 / 2.5 is 48.10 um, rounded up to 0.54 um
+     - 48.600 um
+   * - Core width
+     - 5,783.8 / 48.600 is 119.01 um, rounded up to 0.432 um
+     - 119.232 um
+   * - Core
+     - 119.232 x 48.600 um
+     - 5,794.7 um2
+   * - Die
+     - (119.232 + 2 x 0.864) x (48.600 + 2 x 1.080) um
+     - 120.960 x 50.760 um, 6,139.9 um2
+
+The rounding leaves the synthesized area at 49.9% of the core. The floorplan
+check holds the placed partition to the target. It sums the LEF area of every
+placed instance except fill and decap cells, with the SRAMs at 1,170.4 um2
+and the layout's buffers and tap cells included, over the same core area,
+and accepts 50% within 8 points. Run R23 placed at 53.3%, and its routed
+layout is at 57.0% by sign-off's count.
+
+The top's outline follows from the partition's abstract and from fixed
+margins, each rounded up to the same grid. Its width is two margins of
+8.208 um (8 um rounded up to 0.432 um), eight partitions of 120.960 um and
+seven channels of 4.320 um (4 um rounded up), which makes 1,014.336 um. Its
+height is a port band of 3.240 um (3 um rounded up to 0.54 um), the
+partition's 50.760 um and a strip of 96.120 um (96 um rounded up), which
+makes 150.120 um. The die is thus 1,014.336 x 150.120 um, or 152,272 um2.
+The core is inset by the margin in x and by two rows (0.540 um) in y, which
+gives 997.920 x 149.040 um (148,730 um2).
+
 7. Targets
 ==========
 
