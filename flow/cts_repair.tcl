@@ -6,6 +6,7 @@
 # Constraints behind the tree
 # ============================================================================
 
+set mode_parasitics {estimate_parasitics -placement}
 source [file join [file dirname [info script]] timing_modes.tcl]
 
 # ============================================================================

@@ -9,4 +9,5 @@
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+set mode_parasitics {estimate_parasitics -placement}
 source [file join [file dirname [info script]] timing_modes.tcl]

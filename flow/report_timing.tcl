@@ -38,6 +38,7 @@ proc load_parasitics {out_dir} {
 
 file delete $out_dir/$::env(DESIGN_NAME).spef
 load_parasitics $out_dir
+set mode_parasitics [list load_parasitics $out_dir]
 source [file join [file dirname [info script]] timing_modes.tcl]
 load_parasitics $out_dir
 

@@ -34,6 +34,12 @@ export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/rdp_lane.func.sd
                                 shift_scan_late=$(PROJECT_DIR)/constraints/rdp_lane.shift_scan_late.sdc \
                                 shift_core_late=$(PROJECT_DIR)/constraints/rdp_lane.shift_core_late.sdc
 
+# Shift-mode inputs count from the register that sign-off takes at FF, where
+# their hold binds. Chosen on unwired scenes of both corners, it was one
+# clocked 7 ps later there, and the repairs left the scan_in paths that much
+# short of the margin below.
+export MODE_REFERENCE_CORNER  = fast
+
 # Flat timing through the hierarchy reads hold inside the partition a few
 # ps worse than the partition alone, and detailed routing took up to 6 ps of
 # the margin that the repairs left
