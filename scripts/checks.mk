@@ -8,8 +8,8 @@ CHECK_BUILD = build/checks
 ASAP7_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF   = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: check-flat-timing check-clocks check-slvt check-scan-shift check-xprop check-selftests \
-        check-selftest-flat-timing check-selftest-clocks check-selftest-slvt check-selftest-scan-shift \
+.PHONY: check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-xprop check-selftests \
+        check-selftest-flat-timing check-selftest-worst-paths check-selftest-clocks check-selftest-slvt check-selftest-scan-shift \
         check-selftest-xprop
 
 # ============================================================================
@@ -115,10 +115,12 @@ $(CHECK_BUILD)/levels/vostok_rdp.v $(CHECK_BUILD)/levels/vostok_rdp.spef &: $(TO
 CHECK_CLOCKS ?= propagated
 CHECK_LANES   = 0 1 2 3 4 5 6 7
 
+CHECK_FLAT_DESIGN = --sta "$(CHECK_STA)" --top vostok_rdp \
+                    --netlist $(LANE_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) --spef $(TOP_CHECK_SPEF) \
+                    $(foreach lane,$(CHECK_LANES),--block-spef u_lane$(lane)=$(LANE_CHECK_SPEF)) $(CHECK_LEVEL_LIBS)
+
 # $(call check_flat,OUT,MODES,CORNERS,OPTIONS)
-check_flat = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" --top vostok_rdp \
-               --netlist $(LANE_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) --spef $(TOP_CHECK_SPEF) \
-               $(foreach lane,$(CHECK_LANES),--block-spef u_lane$(lane)=$(LANE_CHECK_SPEF)) $(CHECK_LEVEL_LIBS) \
+check_flat = $(PYTHON) scripts/checks/flat_timing.py $(CHECK_FLAT_DESIGN) \
                $(2) $(3) --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) --out $(1) $(4)
 
 CHECK_FUNC  = --mode func constraints/vostok_rdp.func.sdc scripts/checks/crossings.sdc
@@ -142,6 +144,21 @@ check-clocks: $(CHECK_LEVEL_FILES)
 	$(call check_flat,$(CHECK_BUILD)/clocks/$(CHECK_STAGE)/flat,$(CHECK_FUNC),$(CHECK_SS),--detail func:ss --tables-only)
 	$(PYTHON) scripts/checks/clock_report.py --session $(CHECK_BUILD)/clocks/$(CHECK_STAGE)/flat/func_ss \
 	  $(CLOCK_LIMITS) $(GRAY_LIMITS) --out $(CHECK_BUILD)/clocks/$(CHECK_STAGE)
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+
+# The ten worst setup and hold paths of the partition alone, with its own
+# constraints, and of the flat top, in both modes at SS and FF. It is a
+# report and fails only when a session does not load or a list is empty.
+CHECK_BLOCK = --block rdp_lane $(LANE_CHECK_NETLIST) $(LANE_CHECK_SPEF) \
+              --block-mode func constraints/rdp_lane.func.sdc --block-mode shift constraints/rdp_lane.shift.sdc
+
+check-worst-paths: $(CHECK_LEVEL_FILES)
+	$(PYTHON) scripts/checks/worst_paths.py $(CHECK_FLAT_DESIGN) $(CHECK_BLOCK) $(CHECK_FUNC) $(CHECK_SHIFT) \
+	  $(CHECK_SS) $(CHECK_FF) --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) \
+	  --out $(CHECK_BUILD)/worst_paths/$(CHECK_STAGE)
 
 # ============================================================================
 # SLVT share
@@ -200,7 +217,7 @@ CASE_FLAT   = --top vostok_rdp --netlist $(CHECK_CASES)/flat_skew_lane.v --netli
              --mode func $(CHECK_CASES)/flat_skew.sdc $(CHECK_CASES)/flat_skew_budget.sdc scripts/checks/crossings.sdc \
              $(CHECK_SS) --level-lib ss $(CHECK_CASES)/flat_skew_lane_slow.lib
 
-check-selftests: check-selftest-flat-timing check-selftest-clocks check-selftest-slvt \
+check-selftests: check-selftest-flat-timing check-selftest-worst-paths check-selftest-clocks check-selftest-slvt \
                  check-selftest-scan-shift check-selftest-xprop
 
 # 3 pF in the partition's SPEF on one core_clk path
@@ -209,6 +226,16 @@ SELFTEST_flat-timing = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_ST
 
 check-selftest-flat-timing:
 	$(call expect_failure,flat-timing,$(CASE_CHECK)/flat_timing/func_ss/setup.rpt,slow_dst/D .*VIOLATED)
+
+# The partition alone without a clock, so neither of its lists has a path
+SELFTEST_worst-paths = $(PYTHON) scripts/checks/worst_paths.py $(CASE_FLAT) --sta "$(CHECK_STA)" \
+                         --block rdp_lane $(CHECK_CASES)/flat_skew_lane.v $(CHECK_CASES)/flat_skew_lane.spef \
+                         --block-mode unclocked $(CHECK_CASES)/worst_paths_unclocked.sdc \
+                         --out $(CASE_CHECK)/worst_paths
+
+check-selftest-worst-paths:
+	$(call expect_failure,worst-paths,$(CASE_CHECK)/worst-paths.log,rdp_lane unclocked ss: no setup path,\
+	  rdp_lane unclocked ss: no hold path)
 
 # Lane clock skew and one slow Gray bit in every partition
 SELFTEST_clocks = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" $(CASE_FLAT) \

@@ -59,12 +59,12 @@ def missing_inputs(arguments):
     return problems
 
 
-def run_script(arguments, folder, log_name, settings):
+def run_script(arguments, folder, log_name, settings, script=SESSION_SCRIPT):
     environment = dict(os.environ)
     environment.update({"CHECK_OUT": str(folder), "CHECK_TOP": arguments.top,
                         "CHECK_CLOCKS": arguments.clocks, "CHECK_DETAIL": "0"})
     environment.update(settings)
-    command = shlex.split(arguments.sta) + [str(SESSION_SCRIPT)]
+    command = shlex.split(arguments.sta) + [str(script)]
     with open(folder / log_name, "w") as log:
         return subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
 
@@ -93,10 +93,8 @@ def resolve_constraints(sdcs, references, folder):
     return copies, unresolved
 
 
-def run_session(arguments, mode, corner):
-    folder = pathlib.Path(arguments.out) / f"{mode[0]}_{corner[0]}"
-    shutil.rmtree(folder, ignore_errors=True)
-    (folder / "sdc").mkdir(parents=True)
+def flat_constraints(arguments, mode, corner, folder):
+    (folder / "sdc").mkdir(parents=True, exist_ok=True)
 
     # The top alone, with each partition as its timing view, as sign-off reads
     # it. Its at_mean_arrival results replace the calls in the flat session's
@@ -119,15 +117,29 @@ def run_session(arguments, mode, corner):
     })
     references = read_references(folder / "references.tsv")
     if status != 0:
-        return folder, status, f"level session ended with {status}, see {folder}/level.log", references
+        return status, f"level session ended with {status}, see {folder}/level.log", sdcs, references
     sdcs, unresolved = resolve_constraints(sdcs, references, folder)
     if unresolved:
-        return folder, 1, f"budget left to the flat mean at {', '.join(unresolved)}", references
+        return 1, f"budget left to the flat mean at {', '.join(unresolved)}", sdcs, references
+    return 0, "", sdcs, references
 
+
+def flat_spefs(arguments):
     spefs = ["-", arguments.spef]
     for entry in arguments.block_spef:
         instance, spef = entry.split("=", 1)
         spefs += [instance, spef]
+    return spefs
+
+
+def run_session(arguments, mode, corner):
+    folder = pathlib.Path(arguments.out) / f"{mode[0]}_{corner[0]}"
+    shutil.rmtree(folder, ignore_errors=True)
+    status, note, sdcs, references = flat_constraints(arguments, mode, corner, folder)
+    if status != 0:
+        return folder, status, note, references
+
+    spefs = flat_spefs(arguments)
     status = run_script(arguments, folder, "session.log", {
         "CHECK_LIBS": " ".join(corner[1:]),
         "CHECK_NETLISTS": " ".join(arguments.netlist),
