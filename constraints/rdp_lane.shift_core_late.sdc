@@ -11,4 +11,11 @@
 # its clock. Sign-off times shift mode from the plain file alone.
 source [file join [file dirname [info script]] rdp_lane.shift.sdc]
 
+# The top's own repair sees the partition through its functional views
+# alone, so its delay from the scan_in ports into the chains goes unrepaired
+# there. Flat timing read that delay up to 8 ps short of the budget below
+# (scan_in[5] into u_lane0), so layout repairs the chains' inputs for an
+# arrival 15 ps earlier.
+set_input_delay {*}$scan_outside -min -15 [get_ports {scan_in[*]}]
+
 set_clock_latency -source 40 [get_ports core_clk]
