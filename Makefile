@@ -341,10 +341,12 @@ signoff-vostok_rdp: route-vostok_rdp
 # did, and lists each result, with sign-off's verdict line, in
 # build/signoff/summary.txt. Sign-off's runs take up to an hour at the top
 # and run one at a time. SIGNOFF_FLAGS=--record writes their figures to
-# runs/signoff.csv; only SIGNOFF PASS signs a level off.
+# runs/signoff.csv; only SIGNOFF PASS signs a level off. The worst-path
+# report and the formal runs on the surviving mutants come last.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp check-floorplan check-floorplan-vostok_rdp \
-                 check-flat-timing check-clocks check-slvt check-scan-shift check-xprop check-selftests
+                 check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-xprop check-selftests \
+                 formal-mutants formal-mutants-selftest
 
 .PHONY: signoff
 signoff:
@@ -426,4 +428,5 @@ check-floorplan-selftest:
 	$(call expect_floorplan_failure,floorplan_wide_core,utilization)
 
 include scripts/checks.mk
+include scripts/formal/formal.mk
 include ci.mk
