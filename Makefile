@@ -430,3 +430,4 @@ check-floorplan-selftest:
 include scripts/checks.mk
 include scripts/formal/formal.mk
 include ci.mk
+include handoff.mk

@@ -1,0 +1,314 @@
+# ----------------------------------------------------------------------------
+# handoff.mk : views of both levels for chip integration
+# ----------------------------------------------------------------------------
+
+HANDOFF         = build/handoff
+HANDOFF_WORK    = $(HANDOFF)/work
+HANDOFF_LANE    = $(HANDOFF)/rdp_lane
+HANDOFF_TOP     = $(HANDOFF)/vostok_rdp
+HANDOFF_SCRIPTS = scripts/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES   = func shift
+
+.PHONY: handoff handoff-views handoff-readback handoff-clocks handoff-selftest
+
+# Each run takes the layout tool's threads, so runs go one at a time
+.NOTPARALLEL: handoff-views handoff-readback handoff-clocks handoff-selftest
+
+# The routed layouts and the partition's views come first, each by its own
+# target, so that an up-to-date layout is left as it is. Read-back and clock
+# report both run and are listed even when one of them fails.
+handoff:
+	$(MAKE) --no-print-directory route-rdp_lane views-rdp_lane
+	$(MAKE) --no-print-directory route-vostok_rdp
+	$(MAKE) --no-print-directory handoff-views
+	@failed=0; \
+	$(MAKE) --no-print-directory handoff-readback || failed=1; \
+	$(MAKE) --no-print-directory handoff-clocks || failed=1; \
+	echo; cat $(HANDOFF)/views.txt; echo; \
+	grep -h "^handoff-" $(HANDOFF)/readback.txt $(HANDOFF)/clock_report.txt; exit $$failed
+
+# ============================================================================
+# Libraries and sessions
+# ============================================================================
+
+# Cells of every threshold at a corner, and a level's SRAM. The SRAMs have a
+# typical view only, which serves every corner.
+handoff_tag  = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+handoff_libs = $(call check_cell_libs,$(call handoff_tag,$(1))) $(addprefix $(ASAP7_LIB)/,$(2))
+
+LANE_SRAM_LIB = fakeregfile_64x64.lib
+TOP_SRAM_LIB  = fakeram_256x128.lib
+
+# Each corner's libraries, then the named levels' views of that corner
+# $(call handoff_lib_env,SRAM_LIBS,VIEW_STEMS)
+handoff_lib_env  = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
+                     HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(corner),$(1)) \
+                     $(foreach stem,$(2),$(abspath $(stem))_$(corner).lib)")
+handoff_spef_env = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(abspath $(1))_$(corner).spef)
+
+# A run of one of scripts/handoff in the layout tool, on the final database
+# of the partition (lane) or the top (top). It counts only if the script
+# printed its last line.
+# $(call handoff_session,lane|top,SCRIPT,LOG,ENV)
+handoff_session = echo "$(basename $(2)): $(3)" && mkdir -p $(dir $(3)) && \
+                  { { $(call $(1)_script,$(HANDOFF_SCRIPTS)/$(2),6_final,$(4)) > $(3) 2>&1 && \
+                      grep -q "^$(basename $(2)): done" $(3); } || \
+                    { tail -20 $(3); echo "$(3): the run did not finish"; false; }; }
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+LANE_HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).spef)
+LANE_HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).lib)
+LANE_HANDOFF_COPIES = $(HANDOFF_LANE)/rdp_lane.lef $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS)
+LANE_HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LANE)/rdp_lane.$(mode).sdc)
+LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_COPIES) $(LANE_HANDOFF_SDCS)
+
+# The abstract, timing views and parasitics are those of views-rdp_lane, which
+# the top was built with
+$(LANE_HANDOFF_COPIES): $(HANDOFF_LANE)/%: $(LANE_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_LANE)/rdp_lane.gds: $(LANE_FINAL).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_LANE)/rdp_lane.v: $(LANE_RESULTS)/6_final.odb $(HANDOFF_SCRIPTS)/level_layout.tcl
+	@mkdir -p $(dir $@)
+	@$(call handoff_session,lane,level_layout.tcl,$(HANDOFF_WORK)/rdp_lane/layout.log,\
+	  HANDOFF_NETLIST=$(abspath $@)) || { rm -f $@; exit 1; }
+
+$(HANDOFF_WORK)/rdp_lane.%.references: $(LANE_RESULTS)/6_final.odb constraints/rdp_lane.%.sdc $(LANE_HANDOFF_SPEFS) \
+    $(HANDOFF_SCRIPTS)/mean_arrival.tcl
+	@$(call handoff_session,lane,mean_arrival.tcl,$(HANDOFF_WORK)/rdp_lane/mean_arrival_$*.log,\
+	  HANDOFF_SDC=$(abspath constraints/rdp_lane.$*.sdc) HANDOFF_REFERENCES=$(abspath $@) \
+	  $(call handoff_lib_env,$(LANE_SRAM_LIB)) $(call handoff_spef_env,$(HANDOFF_LANE)/rdp_lane)) || { rm -f $@; exit 1; }
+
+$(HANDOFF_LANE)/rdp_lane.%.sdc: constraints/rdp_lane.%.sdc $(HANDOFF_WORK)/rdp_lane.%.references \
+    $(HANDOFF_SCRIPTS)/standalone_sdc.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc $< --references $(word 2,$^) \
+	  --level rdp_lane --mode $* --out $@
+
+# ============================================================================
+# Top
+# ============================================================================
+
+TOP_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).lib \
+                      $(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
+TOP_HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
+TOP_HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/vostok_rdp.$(mode).sdc)
+TOP_HANDOFF       = $(HANDOFF_TOP)/vostok_rdp.gds $(HANDOFF_TOP)/vostok_rdp.lef $(HANDOFF_TOP)/vostok_rdp.v \
+                    $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDCS)
+
+$(HANDOFF_TOP)/vostok_rdp.gds: $(TOP_FINAL).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_TOP)/vostok_rdp.v $(HANDOFF_TOP)/vostok_rdp.lef &: $(TOP_RESULTS)/6_final.odb \
+    $(HANDOFF_SCRIPTS)/level_layout.tcl
+	@mkdir -p $(HANDOFF_TOP)
+	@$(call handoff_session,top,level_layout.tcl,$(HANDOFF_WORK)/vostok_rdp/layout.log,\
+	  HANDOFF_NETLIST=$(abspath $(HANDOFF_TOP))/vostok_rdp.v HANDOFF_LEF=$(abspath $(HANDOFF_TOP))/vostok_rdp.lef) \
+	  || { rm -f $(HANDOFF_TOP)/vostok_rdp.v $(HANDOFF_TOP)/vostok_rdp.lef; exit 1; }
+
+# The partitions' drivers are the top's cells, and the top's own are the
+# chip's, so no port keeps one
+$(HANDOFF_WORK)/vostok_rdp.views.sdc: $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< > $@
+
+# One corner after another, each with the partition's view of that corner
+$(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(LANE_HANDOFF_LIBS) \
+    $(HANDOFF_SCRIPTS)/level_views.tcl
+	@mkdir -p $(HANDOFF_TOP)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,top,level_views.tcl,$(HANDOFF_WORK)/vostok_rdp/views_$$corner.log,\
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_TOP)) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/vostok_rdp.views.sdc \
+	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane)) || { rm -f $(TOP_HANDOFF_VIEWS); exit 1; }; \
+	done
+
+$(HANDOFF_WORK)/vostok_rdp.%.references: $(TOP_RESULTS)/6_final.odb constraints/vostok_rdp.%.sdc $(TOP_HANDOFF_SPEFS) \
+    $(LANE_HANDOFF_LIBS) $(HANDOFF_SCRIPTS)/mean_arrival.tcl
+	@$(call handoff_session,top,mean_arrival.tcl,$(HANDOFF_WORK)/vostok_rdp/mean_arrival_$*.log,\
+	  HANDOFF_SDC=$(abspath constraints/vostok_rdp.$*.sdc) HANDOFF_REFERENCES=$(abspath $@) \
+	  $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane) $(call handoff_spef_env,$(HANDOFF_TOP)/vostok_rdp)) \
+	  || { rm -f $@; exit 1; }
+
+$(HANDOFF_TOP)/vostok_rdp.%.sdc: constraints/vostok_rdp.%.sdc $(HANDOFF_WORK)/vostok_rdp.%.references \
+    $(HANDOFF_SCRIPTS)/standalone_sdc.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc $< --references $(word 2,$^) \
+	  --level vostok_rdp --mode $* --out $@
+
+HANDOFF_TABLES = $(foreach level,rdp_lane vostok_rdp,\
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level).$(mode).references))
+
+handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES)
+
+# ============================================================================
+# Read-back
+# ============================================================================
+
+# Each view is read as integration reads it: the abstracts and Liberty in
+# the timer, each netlist linked against them with its parasitics and the
+# constraints of each mode, and each GDS against its abstract. The verdict is
+# taken from the logs, so a run that stops early fails too.
+HANDOFF_READ = $(HANDOFF_WORK)/read
+HANDOFF_READ_LOGS = $(HANDOFF_READ)/views_rdp_lane.log $(HANDOFF_READ)/views_vostok_rdp.log \
+                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_READ)/netlist_rdp_lane_$(mode).log \
+                      $(HANDOFF_READ)/netlist_vostok_rdp_$(mode).log) \
+                    $(HANDOFF_READ)/gds_rdp_lane.log $(HANDOFF_READ)/gds_vostok_rdp.log
+
+lane_sram = $(LANE_SRAM_LIB)
+top_sram  = $(TOP_SRAM_LIB)
+
+# $(call handoff_read_views,lane|top,DESIGN,LEFS,VIEW_STEMS,LOG)
+handoff_read_views = $(call handoff_session,$(1),read_views.tcl,$(5),HANDOFF_DESIGN=$(2) \
+                       HANDOFF_LEFS="$(abspath $(3))" $(call handoff_lib_env,$($(1)_sram),$(4)))
+
+# $(call handoff_read_netlist,lane|top,DESIGN,LEFS,VIEW_STEMS,NETLIST,SPEF_STEM,SDC,LOG)
+handoff_read_netlist = $(call handoff_session,$(1),read_netlist.tcl,$(8),HANDOFF_DESIGN=$(2) \
+                         HANDOFF_LEFS="$(abspath $(3))" $(call handoff_lib_env,$($(1)_sram),$(4)) \
+                         HANDOFF_NETLIST=$(abspath $(5)) $(call handoff_spef_env,$(6)) HANDOFF_SDC=$(abspath $(7)))
+
+$(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_SCRIPTS)/read_views.tcl \
+    $(HANDOFF_SCRIPTS)/read_netlist.tcl $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SCRIPTS)/judge_readback.py
+	@rm -f $@ $(HANDOFF_READ_LOGS)
+	@-$(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef,\
+	  $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_READ)/views_rdp_lane.log)
+	@-$(call handoff_read_views,top,vostok_rdp,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef $(HANDOFF_TOP)/vostok_rdp.lef,\
+	  $(HANDOFF_LANE)/rdp_lane $(HANDOFF_TOP)/vostok_rdp,$(HANDOFF_READ)/views_vostok_rdp.log)
+	@-$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_netlist,lane,rdp_lane,$(CHECK_LEFS),,\
+	  $(HANDOFF_LANE)/rdp_lane.v,$(HANDOFF_LANE)/rdp_lane,$(HANDOFF_LANE)/rdp_lane.$(mode).sdc,\
+	  $(HANDOFF_READ)/netlist_rdp_lane_$(mode).log);)
+	@-$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_netlist,top,vostok_rdp,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef,\
+	  $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_TOP)/vostok_rdp.v,$(HANDOFF_TOP)/vostok_rdp,$(HANDOFF_TOP)/vostok_rdp.$(mode).sdc,\
+	  $(HANDOFF_READ)/netlist_vostok_rdp_$(mode).log);)
+	-$(PYTHON) $(HANDOFF_SCRIPTS)/check_gds.py --gds $(HANDOFF_LANE)/rdp_lane.gds --lef $(HANDOFF_LANE)/rdp_lane.lef \
+	  --top rdp_lane > $(HANDOFF_READ)/gds_rdp_lane.log 2>&1
+	-$(PYTHON) $(HANDOFF_SCRIPTS)/check_gds.py --gds $(HANDOFF_TOP)/vostok_rdp.gds --lef $(HANDOFF_TOP)/vostok_rdp.lef \
+	  --top vostok_rdp --block rdp_lane=$(HANDOFF_LANE)/rdp_lane.lef > $(HANDOFF_READ)/gds_vostok_rdp.log 2>&1
+	$(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py $(foreach view,$(LANE_HANDOFF) $(TOP_HANDOFF),--view $(view)) \
+	  $(foreach log,$(HANDOFF_READ_LOGS),--log $(log)) --views-table $(HANDOFF)/views.txt --report $(HANDOFF)/readback.txt
+	@touch $@
+
+handoff-readback: $(HANDOFF_WORK)/readback.ok
+
+# ============================================================================
+# Clock and Gray report
+# ============================================================================
+
+# The flat sessions and report of check-clocks on the routed layouts, at SS
+# for the limits, at FF for csr_clk against core_clk, and in shift mode for
+# scan_clk
+HANDOFF_CLOCKS = $(HANDOFF_WORK)/clocks
+
+$(HANDOFF_WORK)/clocks.ok: LANE_CHECK_NETLIST = $(LANE_RESULTS)/6_final.v
+$(HANDOFF_WORK)/clocks.ok: LANE_CHECK_SPEF    = $(LANE_RESULTS)/6_final.spef
+$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_NETLIST  = $(TOP_RESULTS)/6_final.v
+$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_SPEF     = $(TOP_RESULTS)/6_final.spef
+$(HANDOFF_WORK)/clocks.ok: CHECK_CLOCKS       = propagated
+
+$(HANDOFF_WORK)/clocks.ok: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/rdp_lane.lef \
+    constraints/vostok_rdp.func.sdc constraints/vostok_rdp.shift.sdc scripts/checks/crossings.sdc \
+    scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl scripts/checks/clock_report.py \
+    $(HANDOFF_SCRIPTS)/clock_handoff.py
+	@rm -f $@
+	$(call check_flat,$(HANDOFF_CLOCKS)/func_ss,$(CHECK_FUNC),$(CHECK_SS),--detail func:ss --tables-only)
+	$(call check_flat,$(HANDOFF_CLOCKS)/func_ff,$(CHECK_FUNC),$(CHECK_FF),--detail func:ff --tables-only)
+	$(call check_flat,$(HANDOFF_CLOCKS)/shift_ss,$(CHECK_SHIFT),$(CHECK_SS),--detail shift:ss --tables-only)
+	-$(PYTHON) scripts/checks/clock_report.py --session $(HANDOFF_CLOCKS)/func_ss/func_ss $(CLOCK_LIMITS) $(GRAY_LIMITS) \
+	  --label core-lane-gray --out $(HANDOFF_CLOCKS)/report > $(HANDOFF_CLOCKS)/clock_report.log
+	$(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_CLOCKS)/report/clock_report.txt \
+	  --base-label core-lane-gray --func ss $(HANDOFF_CLOCKS)/func_ss/func_ss --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff \
+	  --shift $(HANDOFF_CLOCKS)/shift_ss/shift_ss --csr-limits 590:100 --out $(HANDOFF)/clock_report.txt
+	@touch $@
+
+handoff-clocks: $(HANDOFF_WORK)/clocks.ok
+
+# ============================================================================
+# Self-test on bad views
+# ============================================================================
+
+# Each case runs on a copy of the partition's views or of the clock tables
+# with one fault, and must fail with the line that names it
+HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
+HANDOFF_BAD      = $(HANDOFF_SELFTEST)/bad
+HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_COPIES)) rdp_lane.v rdp_lane.func.sdc)
+
+# $(call handoff_expect_failure,NAME,PATTERN)
+define handoff_expect_failure
+	@if { $(HANDOFF_CASE_$(1)); } > $(HANDOFF_SELFTEST)/$(1).log 2>&1; then \
+	  tail -20 $(HANDOFF_SELFTEST)/$(1).log; echo "handoff-selftest: $(1) passed its bad input"; exit 1; \
+	elif grep -Eq '$(2)' $(HANDOFF_SELFTEST)/$(1).log; then \
+	  grep -Eh '$(2)' $(HANDOFF_SELFTEST)/$(1).log | head -3; echo "handoff-selftest: $(1) failed as expected"; \
+	else tail -20 $(HANDOFF_SELFTEST)/$(1).log; echo "handoff-selftest: $(1) failed for another reason"; exit 1; fi
+endef
+
+# A port that the netlist lacks, named in the functional SDC
+HANDOFF_CASE_missing-port = $(call handoff_read_netlist,lane,rdp_lane,$(CHECK_LEFS),,$(HANDOFF_LANE)/rdp_lane.v,\
+                              $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_BAD)/rdp_lane.func.sdc,$(HANDOFF_SELFTEST)/netlist.log); \
+                            $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py --log $(HANDOFF_SELFTEST)/netlist.log \
+                              --report $(HANDOFF_SELFTEST)/missing-port.txt
+
+# The typical timing view cut short
+HANDOFF_CASE_cut-liberty = $(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS) $(HANDOFF_BAD)/rdp_lane.lef,\
+                             $(HANDOFF_BAD)/rdp_lane,$(HANDOFF_SELFTEST)/views.log); \
+                           $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py --log $(HANDOFF_SELFTEST)/views.log \
+                             --report $(HANDOFF_SELFTEST)/cut-liberty.txt
+
+# An empty SPEF among the views
+HANDOFF_CASE_empty-spef = $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py $(foreach view,$(HANDOFF_BAD_LANE),--view $(view)) \
+                            --log $(HANDOFF_READ)/views_rdp_lane.log --report $(HANDOFF_SELFTEST)/empty-spef.txt
+
+# lane_clk0 120 ps later at every pin, over its insertion limit
+HANDOFF_CASE_late-lane-clock = $(PYTHON) scripts/checks/clock_report.py --session $(HANDOFF_BAD)/lane_ss $(CLOCK_LIMITS) \
+                                 $(GRAY_LIMITS) --label core-lane-gray --out $(HANDOFF_BAD)/report; \
+                               $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_BAD)/report/clock_report.txt \
+                                 --base-label core-lane-gray --func ss $(HANDOFF_CLOCKS)/func_ss/func_ss \
+                                 --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff --shift $(HANDOFF_CLOCKS)/shift_ss/shift_ss \
+                                 --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/late-lane-clock.txt
+
+# csr_clk 60 ps later at every pin at SS
+HANDOFF_CASE_late-csr = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_CLOCKS)/report/clock_report.txt \
+                          --base-label core-lane-gray --func ss $(HANDOFF_BAD)/func_ss \
+                          --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff --shift $(HANDOFF_CLOCKS)/shift_ss/shift_ss \
+                          --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/late-csr.txt
+
+# Functional constraints with the shift mode's references, which lack the
+# functional clocks
+HANDOFF_CASE_unresolved-reference = $(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc constraints/rdp_lane.func.sdc \
+                                      --references $(HANDOFF_WORK)/rdp_lane.shift.references --level rdp_lane \
+                                      --mode func --out $(HANDOFF_SELFTEST)/unresolved.sdc
+
+# One register clock pin that scan_clk does not reach
+HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_CLOCKS)/report/clock_report.txt \
+                                --base-label core-lane-gray --func ss $(HANDOFF_CLOCKS)/func_ss/func_ss \
+                                --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff --shift $(HANDOFF_BAD)/shift_ss \
+                                --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/scan-unreached.txt
+
+handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.references $(HANDOFF_WORK)/readback.ok \
+                  $(HANDOFF_WORK)/clocks.ok
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_BAD)/func_ss $(HANDOFF_BAD)/shift_ss $(HANDOFF_BAD)/lane_ss
+	@cp $(LANE_HANDOFF_COPIES) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
+	@{ cat $(HANDOFF_LANE)/rdp_lane.func.sdc; \
+	   echo "set_input_delay -clock core_clk -max 100 [get_ports cfg_missing]"; } > $(HANDOFF_BAD)/rdp_lane.func.sdc
+	@head -c 300000 $(HANDOFF_LANE)/rdp_lane_typical.lib > $(HANDOFF_BAD)/rdp_lane_typical.lib
+	@: > $(HANDOFF_BAD)/rdp_lane_fast.spef
+	@awk -F, -v OFS=, '$$1 == "csr_clk" { $$4 += 60; $$5 += 60 } { print }' \
+	  $(HANDOFF_CLOCKS)/func_ss/func_ss/clock_pins.csv > $(HANDOFF_BAD)/func_ss/clock_pins.csv
+	@awk -F, -v OFS=, '$$1 == "lane_clk0" { $$4 += 120; $$5 += 120 } { print }' \
+	  $(HANDOFF_CLOCKS)/func_ss/func_ss/clock_pins.csv > $(HANDOFF_BAD)/lane_ss/clock_pins.csv
+	@cp $(HANDOFF_CLOCKS)/func_ss/func_ss/gray_bits.csv $(HANDOFF_BAD)/lane_ss/
+	@awk -F, '$$1 == "scan_clk" && !dropped { dropped = 1; next } { print }' \
+	  $(HANDOFF_CLOCKS)/shift_ss/shift_ss/clock_pins.csv > $(HANDOFF_BAD)/shift_ss/clock_pins.csv
+	$(call handoff_expect_failure,missing-port,port .cfg_missing. not found)
+	$(call handoff_expect_failure,cut-liberty,rdp_lane_typical\.lib)
+	$(call handoff_expect_failure,empty-spef,rdp_lane_fast\.spef +0 +FAIL empty)
+	$(call handoff_expect_failure,unresolved-reference,no reference pin for core_clk)
+	$(call handoff_expect_failure,late-lane-clock,^handoff-clocks: FAIL .core)
+	$(call handoff_expect_failure,late-csr,^ +csr_clk .*FAIL)
+	$(call handoff_expect_failure,scan-unreached,^scan_clk .* 1  FAIL)

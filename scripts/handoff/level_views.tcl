@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# level_views.tcl : timing view and parasitics of a level at one corner
+# ----------------------------------------------------------------------------
+
+set corner $::env(HANDOFF_CORNER)
+set design $::env(DESIGN_NAME)
+set stem   $::env(HANDOFF_DIR)/${design}_$corner
+
+# One corner a session: with several loaded, every view would take the slow
+# clock-to-output and hide hold at the next level up
+foreach lib $::env(HANDOFF_LIBS_$corner) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+
+# The port budgets follow the built tree. The constraints come without
+# set_driving_cell, whose delay on the clock ports the model would count into
+# every arc.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stem.spef
+read_spef $stem.spef
+
+# Timing model
+write_timing_model -library_name ${design}_$corner $stem.lib
+
+puts "level_views: done"
