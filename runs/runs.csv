@@ -34,3 +34,7 @@ R48,2026-12-20,vostok_rdp,GDS,,-122.7,-2733.5,4.8,332,0,152272,design_closure
 R49,2026-12-20,vostok_rdp,GDS,30e0ec6,49.4,0.0,9.7,230,0,152272,design_closure
 R50,2026-12-20,vostok_rdp,GDS,,51.5,0.0,6.8,,0,152272,design_closure
 R51,2026-12-20,vostok_rdp,GDS,3092fdd,63.8,0.0,12.7,269,0,152272,design_closure
+R52,2026-12-20,vostok_rdp,GDS,ce41baf,72.2,0.0,16.6,,0,152272,one_commit_closure
+R53,2026-12-20,rdp_lane,GDS,af4c4b0,45.9,0.0,8.3,,0,6140,one_commit_closure
+R54,2026-12-20,vostok_rdp,GDS,01f07fa,53.0,0.0,13.4,,0,152272,one_commit_closure
+R55,2026-12-20,vostok_rdp,GDS,08227e8,38.6,0.0,19.7,,0,152272,one_commit_closure

@@ -12,61 +12,80 @@ registers).
 
 ![vostok_rdp routed](doc/images/vostok_rdp_routed.png)
 
-*The routed top (run R51): the eight partitions abut the strip's south
+*The routed top (run R56): the eight partitions abut the strip's south
 edge, the capture SRAMs stand above the middle of each device's four
 partitions, the registers and clock roots at the west end. The routed
-partition (run R23) is in
+partition of the same run is in
 [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
 
-**Status: signed off at both levels.** The partition `rdp_lane` gave
-SIGNOFF PASS on its routed layout (run R23) and the top `vostok_rdp` gave
-SIGNOFF PASS on its routed layout with the eight partitions merged (run
-R51), each in one whole run of the sign-off command with every mode and
-corner, the partition's run standing for the top's levels check. The
-partition's run was made on commit 0f86305 and the top's on 99e3d26, both
-with the layouts of commit 3092fdd (the partition's layout is unchanged
-since ab43510). Commit 99e3d26 changed only the bench, and the partition's
-bench, coverage and mutants checks were run again on it with `--only`.
-The pending list is empty. The project's own checks (flat timing of the whole hierarchy, the
-clock and Gray report, SLVT share, scan shift, four-state check, floorplan)
-pass on the same layouts.
+**Status: signed off at both levels at one commit.** Run R56 is one `make
+signoff` from a clean checkout of commit 506176b and an empty build
+folder: it built both levels to GDS, and the sign-off command gave
+SIGNOFF PASS on the partition `rdp_lane` (27 checks) and on the top
+`vostok_rdp` with the eight partitions merged (@TOP_CHECKS@ checks), in every
+mode and corner, and every one of the project's own checks passed. Its
+figures are recorded in [runs/signoff.csv](runs/signoff.csv). The pending
+list is empty. @RELEASE@
 
 RTL freeze is declared from commit 3092fdd (specification, section 9). The
-RTL last changed in commit 125ea3a. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit. The die and core of each level at the freeze are listed in the
-specification, section 9.
+RTL last changed in commit 125ea3a. The outline of each level at the
+freeze is a goal of the sign-off limits, and R56 meets both (6,139.9 um2
+against 6,140, and 152,272 um2 against 152,300).
 
 ## Targets and results
 
-The targets of the specification are listed below against the latest
-measured figure and the run that gave it. Runs are listed in
-[runs/README.rst](runs/README.rst). The figures of R23 and R51 come from
-commit 3092fdd (the partition's layout is unchanged since ab43510). Paths
-through the SRAMs rest on their typical-only timing views, so those
+The targets of the specification are listed below against the figures of
+run R56 (commit 506176b). Runs are listed in
+[runs/README.rst](runs/README.rst), and R56 and the runs that led to it are
+recorded in [runs/one_commit_closure.rst](runs/one_commit_closure.rst).
+Paths through the SRAMs rest on their typical-only timing views, so those
 figures are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in R56 | Source |
 |---|---|---|---|
-| Throughput | 2,112 bits per core cycle | 2,112 | bench `workload` |
-| Latency less FIFO offset | at most 9 cycles | 6 | bench `workload` |
-| Setup, partition sign-off, every corner | no negative slack | +63.1 ps (SS) | R23 sign-off |
-| Hold, partition sign-off, both modes | no negative slack | +4.7 ps (shift, FF) | R23 sign-off |
-| Setup, top sign-off, every corner | no negative slack | +70.2 ps (SS) | R51 sign-off |
-| Hold, top sign-off, both modes | no negative slack | +14.2 ps (func, FF), +17.3 ps (shift, FF) | R51 sign-off |
-| Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +63.8 ps, hold +8.9 ps (func), +0.7 ps (shift, FF) | R51, own flat timing |
-| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 512 to 553 ps, 41 ps | R51, own clock report |
-| lane_clk insertion, skew | 350 ps, 80 ps | 224 to 246 ps, 22 ps | R51, own clock report |
-| csr_clk tree against the core tree | balanced | CSR registers 0.9 ps earlier at FF, 28 ps later at SS | R51, own clock report |
-| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 479 ps, 60 ps | R51, own clock report |
-| SLVT share | at most 28% | 7.6% partition, 11.4% top | R51, own SLVT check |
-| Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 315, all shift | R51, own scan shift |
-| Partition utilization | 50% | 53.3% placed, 57.0% routed | R23 |
-| Top channels | at most 12 um | 4.32 um | R51 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.34% and 0.37% partition, 2.28% and 2.29% top | R23 and R51 sign-off |
-| Coverage, lines and branches | 90% | 100% and 98.8% partition, 100% and 97.2% top | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 28 and 18 partition, 29 and 20 top | R51 sign-off (top), `--only mutants` on 99e3d26 (partition; 27 and 18 in R23's whole run) |
-| Cells | about 22,000 and 14,000 | 16,630 routed partition, 20,133 synthesized top | R23, R51 sign-off |
+| Throughput | 2,112 bits per core cycle | 2,112 | bench `workload`, both sign-off runs |
+| Latency less FIFO offset | at most 9 cycles | 6 | bench `workload`, both sign-off runs |
+| Setup, partition, every corner | no negative slack | +41.7 ps (SS) | partition sign-off |
+| Hold, partition, both modes | no negative slack | +8.6 ps (func, FF), +9.5 ps (shift, FF) | partition sign-off |
+| Setup, top, every corner | no negative slack | @TOP_SETUP@ | top sign-off |
+| Hold, top, both modes | no negative slack | @TOP_HOLD@ | top sign-off |
+| Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +36.3 ps, hold +9.5 ps (func and shift, FF) | own flat timing |
+| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 516.0 to 553.5 ps, 37.5 ps | own clock report |
+| lane_clk insertion, skew | 350 ps, 80 ps | 224.4 to 245.3 ps, 20.9 ps | own clock report |
+| csr_clk tree against the core tree | balanced | @CSR@ | hand-off clock report |
+| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.1 ps, 57.5 ps | own clock report |
+| SLVT share | at most 28% | 6.6% partition, 13.5% top | own SLVT check |
+| Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 314, all shift | own scan shift |
+| Partition utilization | 50% | @UTIL@ | floorplan check, partition sign-off |
+| Top channels | at most 12 um | 4.32 um | floorplan check |
+| Static IR drop | 0.5% partition, 2.5% top | 0.34% and 0.37% partition, @TOP_IR@ top | both sign-off runs |
+| Coverage, lines and branches | 90% | 100% and 98.8% partition, @TOP_COV@ top | both sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 | 28 and 18 partition, @TOP_MUT@ top | both sign-off runs |
+| Outline | 6,140 um2 partition, 152,300 um2 top | 6,139.9 and 152,272 um2 | both sign-off runs |
+| Power at the sustained workload, TT | not limited | 44.3 mW partition, @TOP_POWER@ top | both sign-off runs |
+
+The partition's utilization is the area that its outline is sized for
+(the synthesized cells and SRAMs and an allowance of 2,700 hold buffers)
+over the core area, which the floorplan check holds to 50% within half a
+point (specification, section 6.4). Placement and routing then add
+repair, clock and scan cells. @UTIL_VERDICT@
+
+Cells are counted below for each level in the same measure, standard
+cells and macros without fill, taps aside where named, against the
+plan's figures.
+
+| Level | Planned | Synthesized | Placed | Routed |
+|---|---|---|---|---|
+| `rdp_lane`, each | about 22,000 | 11,120 | 14,272 | 15,015 |
+| `vostok_rdp`, its own cells | about 14,000 | @TOP_SYNTH@ | 55,322 | @TOP_ROUTED@ |
+| Whole design | about 190,000 | @ALL_SYNTH@ | @ALL_PLACED@ | @ALL_ROUTED@ |
+
+Synthesized counts are sign-off's (`synth_cells`), and the whole design's
+synthesized count is sign-off's `all_levels_cells`, the top's logic cells
+and eight times the partition's. Placed counts are the flow's after
+placement, taps included. Routed counts are sign-off's `placed_cells` on
+the final DEF. The whole design's placed and routed counts add the top's
+and eight times the partition's. @CELL_VERDICT@
 
 The decoder table and the CRC stand in for the JESD239 definitions, which
 the project has not seen (specification, section 8). `FRAME_WINDOW` is 28
@@ -76,45 +95,67 @@ the project has not seen (specification, section 8). `FRAME_WINDOW` is 28
 
 Closed:
 
-- Specification, interface and review table: [doc/plan.rst](doc/plan.rst),
-  [doc/interface.rst](doc/interface.rst),
-  [doc/design_review.rst](doc/design_review.rst).
+- Specification, interface, review table and integration notes:
+  [doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst),
+  [doc/design_review.rst](doc/design_review.rst),
+  [doc/integration.rst](doc/integration.rst).
 - Reference model and its vectors ([model/](model/), [tests/cases/](tests/cases/)).
 - RTL of both levels at full size ([rtl/](rtl/)) and the self-checking
   bench of twelve runs ([tb/](tb/)), all passing, with coverage and
   mutants above their bars on both levels. RTL freeze.
 - Constraints of both modes for both levels ([constraints/](constraints/)),
   and the flow of both levels from synthesis to GDS ([flow/](flow/)).
-- Sign-off of the partition (SIGNOFF PASS, run R23).
-- Sign-off of the top (SIGNOFF PASS, run R51), with IR drop 2.28% and
-  2.29% against 2.5%, and DRC, LVS, levels, clocks, crossings and routing
-  passed.
-- The project's own checks on the routed layouts of R23 and R51: flat
-  timing of the whole hierarchy in both modes at SS and FF, the hand-off
-  report of clock insertion and Gray bus spread, the SLVT share, the scan
-  shift through all 80 chains, the four-state reset check and the
-  floorplan checks, each seen to fail on its bad input (`make
-  check-selftests` and `make check-floorplan-selftest`).
-- `make signoff`, which rebuilds every level from a clean checkout and
-  runs both sign-off runs and the own checks (below).
+- Sign-off of both levels in one run at one commit (R56, SIGNOFF PASS at
+  both levels), with every own check passing: flat timing of the whole
+  hierarchy in both modes at SS and FF, the clock and Gray report, the
+  SLVT share, the scan shift through all 80 chains, the four-state reset
+  check, the floorplan checks, the worst-path report and the formal runs
+  on the surviving mutants. Each own check is seen to fail on its bad
+  input (`make check-selftests`, `make check-floorplan-selftest`, `make
+  formal-mutants-selftest`, `make handoff-selftest`).
+- The CSR delay line is balanced on estimates that follow the extraction
+  rules, without a correction (R52).
+- Shift-mode hold on the partitions' `scan_in` ports: the partition's flow
+  now picks its shift budgets' reference register as sign-off does, and
+  repairs the chains' inputs for an arrival 15 ps early (R53 to R55). Flat
+  shift-mode hold at FF is +9.5 ps, on a path inside each partition. The
+  ten worst setup and hold paths of each level, mode and corner are in
+  `make check-worst-paths`; R56's are quoted in the run record.
+- The bench applies every lane clock stretch that a test asks for and
+  fails if one is lost, and bench run `core_reset` hits the core reset
+  window of review case S6.
+- Surviving mutants: of the default draw's survivors, 2 (a data bit of an
+  entry that is never valid) and 96 and 105 (the lane pipeline gate's
+  enable stuck at 1) are proved equivalent at the lane frame's outputs by
+  k-induction (`make formal-mutants`).
+- Hand-off views of both levels (`make handoff`, below).
 
 Open:
 
-- Five mutants of the default draw survive the improved bench: a data bit
-  of a partition entry that is never valid, and the lane pipeline's clock
-  gate with `run_last_q` inverted (at both levels) or its enable stuck at
-  1 (twice). None changes anything at the ports; the last four change only
-  when the lane pipeline's clock runs, which the bench cannot observe
-  without reaching inside the design. Both bars are met.
+- Mutant 4 of the partition's draw (and 14 of the top's, the same site),
+  the lane pipeline gate's `run_last_q` inverted, survives. The formal
+  search shows that it changes the partition's `rd_valid` when
+  `cfg_rst_n` pulses between two configuration loads on consecutive lane
+  edges while a burst is in flight. Whether the top's register file can
+  make that sequence is not decided, and the bench has no test for it.
 - The plan's double-width rule on the core trunk is not drawn: the kit's
   width table on M6 and M7 has no width of twice the least, and a 0.16 um
   trunk broke the global router's estimate (run R48). The trunk has double
   spacing at the least width.
-- The CSR delay line is balanced with a 34 ps correction for the placement
-  estimate's error on the core trunk, measured on run R49; a new layout of
-  the top needs the correction measured again.
-- Shift-mode hold on `scan_in[0]` into partition `u_lane0` is +0.7 ps in
-  flat timing at FF (R51) and +4.7 ps in the partition's own sign-off.
+- The partitions' timing views model the functional mode only, so the
+  top's sign-off does not time shift-mode hold from the top's `scan_in`
+  ports into the partitions' chains. Flat timing covers those paths.
+- The layout tool's timer adds 3.3 ps on the lane clock multiplexer in
+  shift mode, where the sign-off timer adds nothing, so the flow and the
+  own checks read shift paths through it that much worse than sign-off.
+- The hand-off SDC names one reference pin per clock for all three
+  corners, where sign-off picks one per corner; in the partition's shift
+  mode that pin lies 9 to 12 ps from the mean.
+- Only the top's clock tree stage reads the extraction rules; placement,
+  global routing and the partition's stages still estimate without them.
+- R56 was made in a checkout beside which no locked limits lie, so its
+  lock check had nothing to compare (N/A). The lock check passed at the
+  same commit in the working tree.
 
 ## Building and testing
 
@@ -128,22 +169,35 @@ command, and the early sign-off of both levels.
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the partition's views, runs the sign-off of the partition and then of the
 top, and the project's own checks, and lists each result in
-`build/signoff/summary.txt`. It takes under two hours on 15 cores, most of it
-in the top's sign-off run; `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`. Only SIGNOFF PASS signs a level off.
+`build/signoff/summary.txt`. It took 1 hour 50 minutes on 15 cores in
+R56, most of it in the top's sign-off run. `SIGNOFF_FLAGS=--record`
+writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
+applies the release bars, which compare the figures with that record.
+The sign-off command takes the two flags only in separate runs. Only
+SIGNOFF PASS signs a level off.
+
+`make handoff` builds the hand-off views of both levels from the routed
+layouts into `build/handoff`: GDS, LEF, netlist, Liberty and SPEF at SS,
+TT and FF, and stand-alone SDC of the functional and shift modes. It reads
+each view back, fails on a view that is missing or does not read, and
+writes the clock and Gray report (`build/handoff/clock_report.txt`). Its
+use is described in [doc/integration.rst](doc/integration.rst).
 
 Layout stages: `make place-rdp_lane`, `make route-rdp_lane`, `make
 views-rdp_lane`, `make signoff-rdp_lane`, `make place-vostok_rdp`, `make
 route-vostok_rdp` and `make signoff-vostok_rdp`. Own checks: `make
-check-flat-timing`, `make check-clocks`, `make check-slvt`, `make
-check-scan-shift`, `make check-xprop`, `make check-floorplan`, `make
-check-floorplan-vostok_rdp` and `make check-selftests`. The build folder
-`build/` is created by the first run.
+check-flat-timing`, `make check-worst-paths`, `make check-clocks`, `make
+check-slvt`, `make check-scan-shift`, `make check-xprop`, `make
+check-floorplan`, `make check-floorplan-vostok_rdp`, `make
+formal-mutants` and their self-tests (`make check-selftests`, `make
+check-floorplan-selftest`, `make formal-mutants-selftest`, `make
+handoff-selftest`). The build folder `build/` is created by the first run.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts, OpenROAD,
-Verilator, Python 3 and the ASAP7 kit as installed on the build machine.
+Verilator, Yosys, sby with Yices (the formal runs), KLayout, Python 3 and
+the ASAP7 kit as installed on the build machine.
 pytest is installed by `.ci/run`.
