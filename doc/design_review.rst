@@ -161,8 +161,8 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
        its own sign-off run, so the partitions' current loads the top's M7
        to M9 straps, and holds the drop to the top's 2.5% share (plan 6.3).
        The worst drop of each rail lies over a partition.
-     - top sign-off run R51, power check: "each rdp_lane counts with the
-       44.35 mW of its own run", and ir 2.28% VDD and 2.29% VSS against
+     - top sign-off of run R56, power check: "each rdp_lane counts with
+       the 44.35 mW of its own run", and ir 2.28% VDD and 2.29% VSS against
        2.5%
    * - S6
      - A core reset asserts while an accepted capture-buffer read waits for
@@ -175,4 +175,8 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
        was done first returns the new entry. Either way the read gets
        exactly one response, and the slave is free for the next access
        (interface 4.1 and 4.2, plan 3.3).
-     - bench run test=core_reset (S6 window line)
+     - bench run ``core_reset``: sweeps ``core_rst_n`` across a capture
+       read that meets a training write in the same core cycle, prints
+       "S6 window: read accepted at ... ns, training write pending,
+       core_rst_n asserted at ... ns" for each turn that hits the window,
+       and fails if none does

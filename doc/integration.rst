@@ -30,25 +30,25 @@ section 6.4.
      - Run
    * - Die
      - 1,014.336 x 150.120 um (152,272 um2)
-     - R51
+     - R56
    * - Core
      - 997.920 x 149.040 um, inset 8.208 um at the west and east edges and
        0.540 um at the south and north edges
-     - R51
+     - R56
    * - Partitions
      - eight of 120.960 x 50.760 um, in byte order from the west, the first
        at x 8.208 um, all at y 3.240 um, with channels of 4.320 um
-     - R51
+     - R56
    * - Signal routing
      - M2 to M7
-     - R51
+     - R56
    * - Supply grid
      - rails and straps on M1, M2 and M5 to M9, with the supply pins on M9
-     - R51
+     - R56
    * - Pin edges
      - PHY on the south edge, controller on the north edge, registers,
        clocks, resets and scan on the west edge. The east edge has no pin.
-     - R51
+     - R56
 
 The block uses every routing layer of the kit, with M8 and M9 straps over
 the whole die. Routing of chip signals over the block, the spacing between
@@ -58,7 +58,7 @@ copies and any orientation other than R0 are not defined.
 =======
 
 The pins are listed below by interface. Positions are pin centres in um from
-the die's south-west corner, taken from the routed layout of R51. Every signal
+the die's south-west corner, taken from the routed layout of R56. Every signal
 pin is a 0.024 x 0.084 um shape at the die edge.
 
 .. list-table::
@@ -68,7 +68,7 @@ pin is a 0.024 x 0.084 um shape at the die edge.
    * - Interface
      - Ports
      - Edge, layer
-     - Position (R51)
+     - Position (R56)
    * - PHY, byte b (b = 0 to 7)
      - ``phy_sym_b[377:0]``, ``phy_vld[b]``, ``lane_clk[b]``,
        ``lane_rst_n[b]``
@@ -132,34 +132,38 @@ count from the pin.
      - Ports that count from it
    * - ``core_clk``
      - 1.0 ns
-     - 512.2 to 553.3 ps, skew 41.1 ps, limits 590 and 100 ps (R51, own
+     - 516.0 to 553.5 ps, skew 37.5 ps, limits 590 and 100 ps (R56, own
        clock report)
-     - 513.6, 416.2 and 365.8 ps (R51 sign-off)
+     - 513.8, 416.4 and 366.1 ps (R56, top sign-off)
      - ``mc_*``, ``core_rst_n``, core-domain scan chains
    * - ``csr_clk``
      - 2.0 ns
-     - balanced to the core tree, the CSR registers 0.9 ps earlier at FF and
-       28 ps later at SS than the core registers (R51)
-     - 532.5, 417.6 and 356.4 ps (R51 sign-off)
+     - 543.1 to 563.7 ps, skew 47.7 ps together with the ``core_clk``
+       pins, limits 590 and 100 ps (R56, hand-off clock report). The CSR
+       registers are on average 0.8 ps earlier at FF and 25 ps later at SS
+       than the top's core registers (R56, flat timing).
+     - 526.5, 414.4 and 354.7 ps (R56, top sign-off)
      - ``axi_*``, ``csr_rst_n``, CSR scan chains
    * - ``lane_clk[b]``
      - 1.0 ns
-     - 223.6 to 245.5 ps, skew 21.9 ps in every byte, limits 350 and 80 ps
-       (R51, own clock report)
-     - not used at the top. The partition's own mean is 209.5, 156.4 and
-       128.6 ps (R23 sign-off).
+     - 224.4 to 245.3 ps, skew 20.9 ps in every byte, limits 350 and 80 ps
+       (R56, own clock report)
+     - not used at the top. The partition's own mean is 208.8, 155.9 and
+       128.1 ps (R56, partition sign-off).
      - none, the PHY ports count from the pin
    * - ``scan_clk``
      - 10 ns
-     - not reported
-     - 530.5, 425.7 and 370.5 ps (R51 sign-off)
+     - 531.4 to 678.7 ps in shift mode, skew 147.4 ps, no limit (R56,
+       hand-off clock report)
+     - 528.9, 424.9 and 370.1 ps (R56, top sign-off)
      - every port in shift mode
 
 The controller and the register master are timed against the mean arrival.
 Their flops must therefore see each edge as long after the block's pin as
-that mean, which at SS is 513.6 ps for ``core_clk`` and 532.5 ps for
-``csr_clk`` (R51 sign-off). The registers that face the ports lie within
-27.2 ps of the core mean and 9.3 ps of the CSR mean at SS (R51 sign-off).
+that mean, which at SS is 513.8 ps for ``core_clk`` and 526.5 ps for
+``csr_clk`` (R56, top sign-off). The registers that face the ports lie within
+22.1 ps of the core mean and 9.4 ps of the CSR mean at SS (R56, top
+sign-off).
 
 The PHY is timed against ``lane_clk[b]`` at the pin, and the block's tree
 gives it no credit. The PHY therefore balances to the pin itself, and the
@@ -170,7 +174,11 @@ a release must then be repeated, are not defined.
 
 ``csr_clk`` must be ``core_clk`` divided by two, with the same rising edge at
 the two west pins. Both pins are timed as ideal, and the skew allowed between
-them is not defined. In shift mode every clock root selects ``scan_clk``, and
+them is not defined. The CSR delay line is balanced at FF to the mean arrival
+at the top's core registers, on placement estimates that follow the
+extraction rules, with no correction. Its delay lies mostly in cells, which
+slow down at SS more than the trunk's wires, so the CSR registers are later
+there. In shift mode every clock root selects ``scan_clk``, and
 ``core_clk``, ``csr_clk`` and ``lane_clk[7:0]`` must be held low.
 
 4. Port budgets
@@ -230,8 +238,8 @@ The PHY inputs are driven through ``BUFx2_ASAP7_75t_R`` and all other inputs
 through ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF. Every clock
 carries 30 ps of setup and 10 ps of hold uncertainty, and cells and wires are
 derated by 5% (10% for the SRAMs). Against these budgets the top's sign-off
-gives +133 ps of output setup at SS on ``mc_rcrc_err_0[3]`` and +68.5 ps of
-output hold at FF on ``mc_rdata_1[957]`` (R51).
+gives +97.4 ps of output setup at SS on ``mc_rvalid_1`` and +67.1 ps of
+output hold at FF on ``mc_rdata_1[973]`` (R56, top sign-off).
 
 4.2 Shift mode
 --------------
@@ -364,7 +372,7 @@ The FIFO offset (``LANE_CFG[5:0]``, 16 after reset) is the time in core
 cycles that an entry spends in the FIFO. Offsets from 4 to 56 keep the
 overrun and underrun flags clear with steady clocks. The latency to the
 controller pins is five cycles plus the offset plus under one cycle, and the
-bench measured it at 6 cycles plus the offset (R51 sign-off, bench run
+bench measured it at 6 cycles plus the offset (R56, top sign-off, bench run
 ``test=workload``). A release sooner than the offset less 2 lane writes after
 a lane restart gives a few invalid words, never old bursts (specification,
 section 2.4).
@@ -444,7 +452,7 @@ below.
 The supply pins are the M9 straps, each 1.6 um wide and running from y 0.531
 to 149.589 um. ``VDD`` has 184 straps with centres from x 15.128 to
 1003.328 um, and ``VSS`` has 185 from x 12.528 to 1006.128 um, each on a
-5.4 um pitch (R51).
+5.4 um pitch (R56).
 
 6.2 Bumps assumed by sign-off
 -----------------------------
@@ -495,12 +503,12 @@ drops are listed below.
      - 0.5%
      - 0.336%
      - 0.365%
-     - R23 sign-off
+     - R56, partition sign-off
    * - top
      - 2.5%
      - 2.28%, 16.0 mV, over ``u_lane1``
      - 2.29%, 16.0 mV, over ``u_lane4``
-     - R51 sign-off
+     - R56, top sign-off
    * - chip grid and package above the bumps
      - not defined
      -
@@ -525,25 +533,25 @@ devices stream without a gap. It is listed below by part.
      - Power
      - Run
    * - Block
-     - 383.2 mW
-     - R51 sign-off
+     - 383.0 mW
+     - R56, top sign-off
    * - Eight partitions, counted with the 44.35 mW of the partition's own
        run
      - 354.8 mW
-     - R23, counted in R51
+     - R56, partition sign-off, counted in the top sign-off
    * - Five FIFO SRAMs of one partition, within its 44.35 mW
      - 35.4 mW
-     - R23 sign-off
+     - R56, partition sign-off
    * - Two capture buffers
      - 11.6 mW
-     - R51 sign-off
+     - R56, top sign-off
    * - Top's own cells (clock 3.1, sequential 4.9 and combinational
-       8.8 mW)
-     - 16.8 mW
-     - R51 sign-off
+       8.5 mW)
+     - 16.5 mW
+     - R56, top sign-off
    * - Six blocks on the chip
-     - 2,299 mW
-     - six times R51
+     - 2,298 mW
+     - six times R56
 
 Glitch power is left out, because the activity comes from a simulation
 without cell delays. Idle power, leakage alone and shift-mode power are not
@@ -555,7 +563,7 @@ reported.
 ``test_mode`` at 1 makes every clock root, at the top and in each partition,
 select ``scan_clk``. ``scan_en`` at 1 shifts the chains and also enables
 every clock gate through its test enable. Both are 0 in functional mode. The
-80 chains are listed below with their lengths in the layout of R51, as the
+80 chains are listed below with their lengths in the layout of R56, as the
 project's scan shift check traced and shifted them.
 
 .. list-table::
@@ -592,19 +600,25 @@ project's scan shift check traced and shifted them.
      - true
 
 The chains hold 23,640 flops, and the longest has 315 against the limit of
-320 (R51). A chain with an odd number of flops delivers its data inverted,
+320 (R56). A chain with an odd number of flops delivers its data inverted,
 because each stage shifts from the inverted output of the kit's scan flop.
 The chains are stitched by location after the first global placement of
-each layout, so their order and lengths belong to the layout of R51.
+each layout, so their order and lengths belong to the layout of R56.
 
 ``scan_clk`` runs at 10 ns. ``scan_in`` and ``scan_en`` may change up to
 4.0 ns after the mean ``scan_clk`` arrival at the top's registers and must
 not change before it, and ``scan_out`` is sampled on the same reference
 (section 4.2). The functional clocks must be held low while the tester
-shifts. Shift-mode hold at FF is +17.3 ps in the top's sign-off (R51). In
-flat timing it is +0.7 ps at FF, on ``scan_in[0]`` into ``u_lane0`` (R51).
-No capture mode is constrained, and no fault model or fault coverage is
-defined.
+shifts. Shift-mode hold at FF is +17.9 ps in the top's sign-off (R56). In
+flat timing it is +9.5 ps at FF, on a chain step inside every partition from
+``u_config.shift_q[0]`` to ``u_frame.g_group[0].u_group.data_q[6]`` (R56),
+and no path from a ``scan_in`` port is among the ten worst. The top's own
+repair sees the partitions only through their timing views, so it leaves the
+delay from ``scan_in`` into the chains as it is. The partition's layout
+therefore repairs its chain inputs for a ``scan_in`` arrival 15 ps before the
+budget, in its two repair-only shift modes. Sign-off times shift mode from
+the plain constraints alone. No capture mode is constrained, and no fault
+model or fault coverage is defined.
 
 8. Estimates from typical-only SRAM views
 =========================================
@@ -625,22 +639,72 @@ they are listed below.
    * - Setup and hold of every path into or out of an SRAM, at SS and FF
      - the typical view at every corner, with the SRAM's cell derate
        doubled to 0.90 and 1.10
-     - R23 and R51 sign-off
+     - R56, both sign-offs
    * - FIFO SRAM power, 7.1 mW each
      - the view's internal power and 1.5 mW from the sign-off settings
-     - R23 sign-off
+     - R56, partition sign-off
    * - Capture buffer power, 5.8 mW each
      - the view's 2.8 mW and 3.0 mW from the sign-off settings
-     - R51 sign-off
-   * - Block power of 383.2 mW, of which the SRAMs draw 294.9 mW
+     - R56, top sign-off
+   * - Block power of 383.0 mW, of which the SRAMs draw 295.1 mW
      - the two SRAM figures above
-     - R51 sign-off
+     - R56, top sign-off
    * - Static IR drop at both levels
      - the power above
-     - R23 and R51 sign-off
+     - R56, both sign-offs
 
-9. Open items
-=============
+9. Hand-off views
+=================
+
+The views of both levels are built by ``make handoff`` (``handoff.mk``) into
+``build/handoff``, in one folder for each level. The target first makes
+the routed layouts and the partition's timing views by their own targets,
+which leave an up-to-date layout as it is. The views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - View
+     - Files of each level
+     - Notes
+   * - Layout
+     - ``<level>.gds``, ``<level>.lef``
+     - The partition's LEF is the abstract that the top was built with.
+   * - Netlist
+     - ``<level>.v``
+     - written from the routed layout
+   * - Timing
+     - ``<level>_slow.lib``, ``<level>_typical.lib``,
+       ``<level>_fast.lib``
+     - SS, TT and FF. The top's views are written one corner at a time,
+       with the partition's view of that corner and without driving cells.
+   * - Parasitics
+     - ``<level>_slow.spef``, ``<level>_typical.spef``,
+       ``<level>_fast.spef``
+     - SS, TT and FF
+   * - Constraints
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - Stand-alone, in ps and fF. Each budget that counts from a mean
+       arrival refers to the register clock pin nearest that mean, and the
+       mean and the pin's arrival at each corner are listed in the header.
+
+Every view is read back as integration reads it. The LEF and Liberty views
+are loaded in the timer, and each netlist is linked with its parasitics and
+the constraints of each mode, in which every named object must exist. The
+outline of each GDS is compared with its LEF. A missing or unread view
+fails the target.
+
+The clock and Gray report of the hand-off
+(``build/handoff/clock_report.txt``) repeats the own clock report of
+section 3 and adds two checks. The ``csr_clk`` pins are held to the
+``core_clk`` limits together with the ``core_clk`` pins at SS and FF,
+because the paths between the two clocks are timed. In shift mode
+``scan_clk`` must reach every register and SRAM clock pin that a functional
+clock reaches.
+
+10. Open items
+==============
 
 The items below are open, or are not defined in the project and must be
 settled by the chip team.
@@ -660,18 +724,11 @@ settled by the chip team.
      - Typical views only (section 8). The SRAMs have no layout and are
        checked in DRC and LVS as their LEF pins.
    * - DRC, LVS and antenna
-     - The top's DRC ran on 327 of the die's 1,632 windows (R51) and the
-       partition's on 36 of 78 (R23). Markers in rules that the kit's own
-       blocks also break are not judged. LVS traced the metal to the cell
-       pins, because the kit has no LVS deck, and the kit has no antenna
-       rules.
-   * - CSR clock line
-     - It is balanced with a 34 ps correction for the placement
-       estimate's error on the core trunk, measured on run R49. A new
-       layout of the top needs the correction measured again.
-   * - Shift-mode hold
-     - +0.7 ps at FF in flat timing on ``scan_in[0]`` into ``u_lane0``
-       (R51).
+     - The top's DRC ran on 327 of the die's 1,632 windows (R56, top
+       sign-off) and the partition's on 36 of 78 (R56, partition sign-off).
+       Markers in rules that the kit's own blocks also break are not
+       judged. LVS traced the metal to the cell pins, because the kit has no
+       LVS deck, and the kit has no antenna rules.
    * - Not defined
      - The skew allowed between the ``core_clk`` and ``csr_clk`` pins, the
        frequency offset allowed between the lane and core clocks, the order

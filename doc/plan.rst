@@ -537,8 +537,9 @@ partitions' ``scan_clk`` pins in a row of its own. The plan's double-width
 rule is not drawn, because the kit's width table on M6 and M7 (0.032,
 0.16, 0.288 um and wider) has no width of twice the least. The trunk has
 double spacing at the least width instead. The ``csr_clk`` tree is
-balanced to the core tree at FF, and is about 30 ps later at SS, where its
-delay line of cells slows more than the trunk's wires. Core-side hold is
+balanced to the core tree at FF, on estimates that follow the extraction
+rules, and is about 20 to 25 ps later at SS, where its delay line of cells
+slows more than the trunk's wires. Core-side hold is
 fixed with delay cells, not with clock latency.
 
 6.3 Power
@@ -595,11 +596,12 @@ the sites and the M3 and M5 tracks. The die adds two grid steps on each side,
      - 120.960 x 50.760 um, 6,139.9 um2
 
 The rounding leaves the synthesized area at 49.9% of the core. The floorplan
-check holds the placed partition to the target. It sums the LEF area of every
+check holds this sizing to 50% within half a point. It also reports the
+placed figure, which it does not hold. That figure sums the LEF area of every
 placed instance except fill and decap cells, with the SRAMs at 1,170.4 um2
-and the layout's buffers and tap cells included, over the same core area,
-and accepts 50% within 8 points. Run R23 placed at 53.3%, and its routed
-layout is at 57.0% by sign-off's count.
+and the layout's buffers and tap cells included, over the same core area.
+Run R56 placed the partition at 53.3%, and its routed layout is at 57.0% by
+the count of the partition's sign-off.
 
 The top's outline follows from the partition's abstract and from fixed
 margins, each rounded up to the same grid. Its width is two margins of

@@ -38,3 +38,5 @@ R52,2026-12-20,vostok_rdp,GDS,ce41baf,72.2,0.0,16.6,,0,152272,one_commit_closure
 R53,2026-12-20,rdp_lane,GDS,af4c4b0,45.9,0.0,8.3,,0,6140,one_commit_closure
 R54,2026-12-20,vostok_rdp,GDS,01f07fa,53.0,0.0,13.4,,0,152272,one_commit_closure
 R55,2026-12-20,vostok_rdp,GDS,08227e8,38.6,0.0,19.7,,0,152272,one_commit_closure
+R56,2026-12-20,rdp_lane,sign-off,506176b,36.3,0.0,8.7,,0,6140,one_commit_closure
+R56,2026-12-20,vostok_rdp,sign-off,506176b,38.6,0.0,19.7,,0,152272,one_commit_closure

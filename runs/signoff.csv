@@ -1,31 +1,31 @@
 name,figure,value
 rdp_lane,bench_latency_cycles,6
 rdp_lane,bench_stream_bits_per_cycle,2112
-rdp_lane,cell_area_um2,2085.04
+rdp_lane,cell_area_um2,2086.14
 rdp_lane,core_area_um2,5794.68
 rdp_lane,die_area_um2,6139.93
 rdp_lane,excepted_endpoints,172
 rdp_lane,exceptions,9
-rdp_lane,hold_slack_ns,0.004689
+rdp_lane,hold_slack_ns,0.008601
 rdp_lane,max_delays_ns,0.8
 rdp_lane,period_ns,1
-rdp_lane,power_mw,44.3457
-rdp_lane,setup_slack_ns,0.063105
+rdp_lane,power_mw,44.3496
+rdp_lane,setup_slack_ns,0.041656
 rdp_lane,synth_cells,11120
 rdp_lane,timed_endpoints,13141
-rdp_lane,wire_length_um,85064.4
+rdp_lane,wire_length_um,85153.1
 vostok_rdp,bench_latency_cycles,6
 vostok_rdp,bench_stream_bits_per_cycle,2112
-vostok_rdp,cell_area_um2,6395.81
+vostok_rdp,cell_area_um2,6503.34
 vostok_rdp,core_area_um2,148730
 vostok_rdp,die_area_um2,152272
 vostok_rdp,excepted_endpoints,320
 vostok_rdp,exceptions,9
-vostok_rdp,hold_slack_ns,0.014162
+vostok_rdp,hold_slack_ns,0.017882
 vostok_rdp,multicycles,15
 vostok_rdp,period_ns,1
-vostok_rdp,power_mw,383.205
-vostok_rdp,setup_slack_ns,0.070206
+vostok_rdp,power_mw,382.961
+vostok_rdp,setup_slack_ns,0.052001
 vostok_rdp,synth_cells,20133
 vostok_rdp,timed_endpoints,34040
-vostok_rdp,wire_length_um,842999
+vostok_rdp,wire_length_um,843737

@@ -22,10 +22,10 @@ partition of the same run is in
 signoff` from a clean checkout of commit 506176b and an empty build
 folder: it built both levels to GDS, and the sign-off command gave
 SIGNOFF PASS on the partition `rdp_lane` (27 checks) and on the top
-`vostok_rdp` with the eight partitions merged (@TOP_CHECKS@ checks), in every
+`vostok_rdp` with the eight partitions merged (28 checks), in every
 mode and corner, and every one of the project's own checks passed. Its
 figures are recorded in [runs/signoff.csv](runs/signoff.csv). The pending
-list is empty. @RELEASE@
+list is empty.
 
 RTL freeze is declared from commit 3092fdd (specification, section 9). The
 RTL last changed in commit 125ea3a. The outline of each level at the
@@ -47,45 +47,52 @@ figures are estimates.
 | Latency less FIFO offset | at most 9 cycles | 6 | bench `workload`, both sign-off runs |
 | Setup, partition, every corner | no negative slack | +41.7 ps (SS) | partition sign-off |
 | Hold, partition, both modes | no negative slack | +8.6 ps (func, FF), +9.5 ps (shift, FF) | partition sign-off |
-| Setup, top, every corner | no negative slack | @TOP_SETUP@ | top sign-off |
-| Hold, top, both modes | no negative slack | @TOP_HOLD@ | top sign-off |
+| Setup, top, every corner | no negative slack | +52.0 ps (SS) | top sign-off |
+| Hold, top, both modes | no negative slack | +18.6 ps (func, FF), +17.9 ps (shift, FF) | top sign-off |
 | Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +36.3 ps, hold +9.5 ps (func and shift, FF) | own flat timing |
 | core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 516.0 to 553.5 ps, 37.5 ps | own clock report |
 | lane_clk insertion, skew | 350 ps, 80 ps | 224.4 to 245.3 ps, 20.9 ps | own clock report |
-| csr_clk tree against the core tree | balanced | @CSR@ | hand-off clock report |
+| csr_clk tree against the core tree | balanced | CSR registers 2.2 ps earlier on average at FF, 20.5 ps later at SS; core and CSR pins together within 24.9 ps (FF) and 47.7 ps (SS) | hand-off clock report |
 | Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.1 ps, 57.5 ps | own clock report |
 | SLVT share | at most 28% | 6.6% partition, 13.5% top | own SLVT check |
 | Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 314, all shift | own scan shift |
-| Partition utilization | 50% | @UTIL@ | floorplan check, partition sign-off |
+| Partition utilization | 50% | 49.9% as sized, 53.3% placed, 57.0% routed | floorplan check, partition sign-off |
 | Top channels | at most 12 um | 4.32 um | floorplan check |
-| Static IR drop | 0.5% partition, 2.5% top | 0.34% and 0.37% partition, @TOP_IR@ top | both sign-off runs |
-| Coverage, lines and branches | 90% | 100% and 98.8% partition, @TOP_COV@ top | both sign-off runs |
-| Mutants caught | 26 of 30, 14 of 20 | 28 and 18 partition, @TOP_MUT@ top | both sign-off runs |
+| Static IR drop | 0.5% partition, 2.5% top | 0.34% and 0.37% partition, 2.28% and 2.29% top | both sign-off runs |
+| Coverage, lines and branches | 90% | 100% and 98.8% partition, 100% and 97.9% top | both sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 | 28 and 18 partition, 29 and 20 top | both sign-off runs |
 | Outline | 6,140 um2 partition, 152,300 um2 top | 6,139.9 and 152,272 um2 | both sign-off runs |
-| Power at the sustained workload, TT | not limited | 44.3 mW partition, @TOP_POWER@ top | both sign-off runs |
+| Power at the sustained workload, TT | none stated | 44.3 mW partition, 383.0 mW top | both sign-off runs |
 
 The partition's utilization is the area that its outline is sized for
 (the synthesized cells and SRAMs and an allowance of 2,700 hold buffers)
 over the core area, which the floorplan check holds to 50% within half a
 point (specification, section 6.4). Placement and routing then add
-repair, clock and scan cells. @UTIL_VERDICT@
+repair, clock and scan cells. The outline meets the 50% target as sized
+(49.9%). The placed partition fills 53.3% of the core and the routed one
+57.0%, 3.3 and 7.0 points above the target, from hold buffers beyond the
+allowance, clock and scan cells and taps.
 
-Cells are counted below for each level in the same measure, standard
-cells and macros without fill, taps aside where named, against the
-plan's figures.
+Cells are counted below for each level in one measure, standard cells
+without taps, fill, decap and macros, against the plan's figures.
 
 | Level | Planned | Synthesized | Placed | Routed |
 |---|---|---|---|---|
-| `rdp_lane`, each | about 22,000 | 11,120 | 14,272 | 15,015 |
-| `vostok_rdp`, its own cells | about 14,000 | @TOP_SYNTH@ | 55,322 | @TOP_ROUTED@ |
-| Whole design | about 190,000 | @ALL_SYNTH@ | @ALL_PLACED@ | @ALL_ROUTED@ |
+| `rdp_lane`, each | about 22,000 | 11,110 | 12,648 | 15,015 |
+| `vostok_rdp`, its own cells | about 14,000 | 20,117 | 43,847 | 61,005 |
+| Whole design | about 190,000 | 108,997 | 145,031 | 181,125 |
 
-Synthesized counts are sign-off's (`synth_cells`), and the whole design's
-synthesized count is sign-off's `all_levels_cells`, the top's logic cells
-and eight times the partition's. Placed counts are the flow's after
-placement, taps included. Routed counts are sign-off's `placed_cells` on
-the final DEF. The whole design's placed and routed counts add the top's
-and eight times the partition's. @CELL_VERDICT@
+Synthesized counts are sign-off's `logic_cells`, and the whole design's
+is sign-off's `all_levels_cells`, the top's and eight times the
+partition's. Placed counts are read from the placed DEF of each level.
+Routed counts are sign-off's `placed_cells` on the final DEF. The whole
+design's placed and routed counts add the top's and eight times the
+partition's. The whole design comes to 181,125 routed cells against the
+plan's 190,000, but the split differs from the plan: each partition has a
+third fewer cells than planned, and the top more than four times as many.
+Most of the top's cells are buffers and hold cells that repair added
+(34,386 buffers and 6,666 hold cells in the routed top). Nothing was added
+or removed to reach a size.
 
 The decoder table and the CRC stand in for the JESD239 definitions, which
 the project has not seen (specification, section 8). `FRAME_WINDOW` is 28
@@ -169,7 +176,7 @@ command, and the early sign-off of both levels.
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the partition's views, runs the sign-off of the partition and then of the
 top, and the project's own checks, and lists each result in
-`build/signoff/summary.txt`. It took 1 hour 50 minutes on 15 cores in
+`build/signoff/summary.txt`. It took 1 hour 40 minutes on 15 cores in
 R56, most of it in the top's sign-off run. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
 applies the release bars, which compare the figures with that record.
