@@ -21,6 +21,11 @@ and register file fill the strip above them. The outline of the signed-off
 layout is listed below. Its derivation is given in the specification,
 section 6.4.
 
+The figures in this guide come from run R56 (commit 506176b), the run that
+signed both levels off. Release 1.0 (commit 22aa400) was made by run R57,
+whose layouts and sign-off figures are the same, and its hand-off views and
+clock report are those that ``make handoff`` builds from that commit.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 56 20

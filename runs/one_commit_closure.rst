@@ -221,3 +221,41 @@ not reach within ten.
 ``make signoff`` took 1 hour 40 minutes on 15 cores: 22 minutes to build
 both levels to GDS, then 78 minutes for both sign-off runs and the own
 checks.
+
+Release run (R57)
+-----------------
+
+R57 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 22aa400, which adds R56's record, beside the locked limits and with
+an empty build folder, followed by ``make handoff``. Release 1.0 is that
+commit, tagged ``v1.0``.
+
+.. code-block:: text
+
+   SIGNOFF PASS rdp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vostok_rdp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed
+
+   check-floorplan .. formal-mutants-selftest   all thirteen own checks ran and passed
+   handoff-readback: PASS (22 views, 8 logs, 0 failing)
+   handoff-clocks: PASS (core, lane clocks and Gray buses: PASS, csr_clk: 0 corners failing, scan_clk: PASS)
+
+The hand-off clock report of R57:
+
+.. code-block:: text
+
+   clock        sinks  memories      min      max  limit    skew  limit  result
+   core_clk      7812        42    516.0    553.5    590    37.5    100  PASS
+   lane_clk0..7  1886         5    224.4    245.3    350    20.9     80  PASS
+   corner  clock       sinks      min      max     mean  csr-core  joint skew  limit  result
+   ss      csr_clk       822    543.1    563.7    560.0     +20.5        47.7    100  PASS
+   ff      csr_clk       822    363.6    378.4    374.4      -2.2        24.9    100  PASS
+   scan_clk    23722        82    531.4    678.7   147.4          0  PASS   (shift mode, no limit)
+   u_lane0..7  read       7       476.1    800    57.5    120  PASS   (Gray, worst of 8)
+   u_lane0..7  write      7       149.9    800    36.0    120  PASS
+
+``make signoff`` took 1 hour 34 minutes and ``make handoff`` 5.5 minutes.
+
+Both final DEFs equal R56's byte for byte, and every figure of both
+sign-off reports equals R56's but the simulator's run time (20.0 and
+20.2 s in R56, 22.4 and 21.4 s in R57).

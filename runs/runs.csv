@@ -40,3 +40,5 @@ R54,2026-12-20,vostok_rdp,GDS,01f07fa,53.0,0.0,13.4,,0,152272,one_commit_closure
 R55,2026-12-20,vostok_rdp,GDS,08227e8,38.6,0.0,19.7,,0,152272,one_commit_closure
 R56,2026-12-20,rdp_lane,sign-off,506176b,36.3,0.0,8.7,,0,6140,one_commit_closure
 R56,2026-12-20,vostok_rdp,sign-off,506176b,38.6,0.0,19.7,,0,152272,one_commit_closure
+R57,2026-12-20,rdp_lane,release,22aa400,36.3,0.0,8.7,,0,6140,one_commit_closure
+R57,2026-12-20,vostok_rdp,release,22aa400,38.6,0.0,19.7,,0,152272,one_commit_closure

@@ -12,20 +12,32 @@ registers).
 
 ![vostok_rdp routed](doc/images/vostok_rdp_routed.png)
 
-*The routed top (run R56): the eight partitions abut the strip's south
-edge, the capture SRAMs stand above the middle of each device's four
-partitions, the registers and clock roots at the west end. The routed
+*The routed top (runs R56 and R57): the eight partitions abut the
+strip's south edge, the capture SRAMs stand above the middle of each
+device's four partitions, the registers and clock roots at the west end. The routed
 partition of the same run is in
 [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
 
-**Status: signed off at both levels at one commit.** Run R56 is one `make
-signoff` from a clean checkout of commit 506176b and an empty build
-folder: it built both levels to GDS, and the sign-off command gave
-SIGNOFF PASS on the partition `rdp_lane` (27 checks) and on the top
-`vostok_rdp` with the eight partitions merged (28 checks), in every
-mode and corner, and every one of the project's own checks passed. Its
+**Status: signed off at both levels at one commit.** Run R56 is `make
+signoff` on a clean checkout of commit 506176b. It built both levels to
+GDS from an empty build folder (a first call with both `--record` and
+`--release` stopped at the sign-off command, which takes them only in
+separate runs, and the call with `--record` went on from the layouts it
+had built). The sign-off command gave SIGNOFF PASS on the partition
+`rdp_lane` (27 checks) and on the top `vostok_rdp` with the eight
+partitions merged (28 checks), in every mode and corner, and every one of
+the project's own checks passed. Its
 figures are recorded in [runs/signoff.csv](runs/signoff.csv). The pending
 list is empty.
+
+**Release 1.0** is commit 22aa400, tagged `v1.0`. Run R57 is `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit, beside
+the locked limits, and an empty build folder, followed by `make handoff`.
+Under the release bars both levels gave SIGNOFF PASS (29 checks for the
+partition and 30 for the top, the lock and the record among them), every
+own check passed, and every hand-off view was built and read back. R57's
+layouts equal R56's byte for byte, and every figure of its sign-off runs
+equals R56's record, bar the simulator's run time.
 
 RTL freeze is declared from commit 3092fdd (specification, section 9). The
 RTL last changed in commit 125ea3a. The outline of each level at the
@@ -35,13 +47,14 @@ against 6,140, and 152,272 um2 against 152,300).
 ## Targets and results
 
 The targets of the specification are listed below against the figures of
-run R56 (commit 506176b). Runs are listed in
-[runs/README.rst](runs/README.rst), and R56 and the runs that led to it are
-recorded in [runs/one_commit_closure.rst](runs/one_commit_closure.rst).
-Paths through the SRAMs rest on their typical-only timing views, so those
+the release run R57 (commit 22aa400), which are those of R56 (commit
+506176b) as well. Runs are listed in [runs/README.rst](runs/README.rst),
+and R56, R57 and the runs that led to them are recorded in
+[runs/one_commit_closure.rst](runs/one_commit_closure.rst). Paths through
+the SRAMs rest on their typical-only timing views, so those
 figures are estimates.
 
-| Target | Limit | Measured in R56 | Source |
+| Target | Limit | Measured in R57 | Source |
 |---|---|---|---|
 | Throughput | 2,112 bits per core cycle | 2,112 | bench `workload`, both sign-off runs |
 | Latency less FIFO offset | at most 9 cycles | 6 | bench `workload`, both sign-off runs |
@@ -161,8 +174,9 @@ Open:
 - Only the top's clock tree stage reads the extraction rules; placement,
   global routing and the partition's stages still estimate without them.
 - R56 was made in a checkout beside which no locked limits lie, so its
-  lock check had nothing to compare (N/A). The lock check passed at the
-  same commit in the working tree.
+  lock check had nothing to compare (N/A). The limits files have not
+  changed since commit 62e6e21, the lock check passes on them with `--only
+  lock` in the working tree, and R57 compared them and passed.
 
 ## Building and testing
 
