@@ -148,7 +148,8 @@ and all others on the north edge.
    * - ``cfg_rst_n``
      - in
      - core
-     - configuration reset, asserted by the top during a CSR reset
+     - configuration reset, asserted by the top during a CSR reset, low
+       for at least eight core cycles
    * - ``cfg_shift[44:0]``
      - in
      - core
@@ -237,6 +238,16 @@ and all others on the north edge.
 The ``rd_*`` outputs come from the partition's output register (stage C1).
 They change only on ``core_clk`` and are meaningful only with ``rd_valid``,
 except ``rd_tag``, which is also used with ``rd_valid`` low during a slip.
+
+A ``cfg_rst_n`` pulse shorter than eight core cycles is outside the
+partition's input rules (plan section 2.6). After such a pulse the request
+and acknowledge of the configuration load can be out of step, so
+``sts_cfg_busy`` can fall while a load is in flight and the lane can take
+two loads on consecutive lane edges. A burst in flight at those edges is
+then dropped or written one edge late. The outcome at the ports
+(``rd_valid``, the FIFO's contents and the framing) is not defined for such
+a pulse, because the handshake has no state that tells the cut load from
+the reset's own load. The top never makes one.
 
 3. PHY word
 ===========
@@ -349,6 +360,9 @@ listed below.
    * - Configuration write during the lane's reset status
      - Loaded when the status has cleared, after the load that ends the
        reset.
+   * - Configuration write in the first cycle after ``csr_rst_n`` ends
+     - Accepted. Loaded after the load that ends the reset, once the
+       partition's ``cfg_rst_n`` has ended eight core cycles later.
    * - ``LANE_EN`` bit of a released device changed
      - The device is no longer released and must be released again.
    * - Two commands in one ``CMD`` write

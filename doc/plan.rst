@@ -262,6 +262,19 @@ When the lane reset status clears, the lane side loads the core-side copy
 once without a request. The core side starts no load while it sees the
 status, so the copy is stable at that edge. ``cfg_rst_n`` sets the core-side
 copy to its reset values (lane disabled) and starts a load when it ends.
+
+A round trip of the request and acknowledge takes at least three core
+cycles, so after a ``cfg_update`` pulse that starts a load ``sts_cfg_busy``
+is high from the next cycle for at least three cycles. ``cfg_rst_n`` must be
+held low for at least eight core cycles while ``lane_clk`` runs. The request
+bit is cleared by the reset, so a load that is in flight when the reset
+starts is answered by the lane within that time, and the lane may load the
+copy once or twice more while it is being cleared. The load that ends the
+reset then gives every lane setting its reset value. After a shorter pulse
+the acknowledge of the cut load can return after the reset's own request,
+so ``sts_cfg_busy`` can fall while that load is still in flight and a
+following ``cfg_update`` can change the copy as the lane loads it. The top
+never makes a shorter pulse (section 3.4).
 ``core_rst_n`` does not touch the configuration, so the lanes keep writing
 through a core reset.
 
@@ -396,7 +409,12 @@ was stable for a whole core cycle.
 
 A write to a lane's configuration registers, or a change of its
 ``LANE_EN`` bit, gives that partition one ``cfg_update`` pulse. A CSR reset
-asserts ``cfg_rst_n`` of every partition.
+asserts ``cfg_rst_n`` of every partition and holds it low for eight core
+cycles after ``csr_rst_n`` has ended, because a CSR reset may be as short as
+one ``csr_clk`` cycle and the partition needs eight core cycles (section
+2.6). A configuration write in those cycles is accepted, and its
+``cfg_update`` pulse follows once ``cfg_rst_n`` has ended, so it is loaded
+after the load that ends the reset.
 
 3.5 Clock roots
 ---------------
@@ -661,6 +679,12 @@ The decoder table (section 2.3) and the CRC (section 2.7) stand in for the
 JESD239 definitions, which the project has not seen. Both are confined to
 ``rdp_decode_11b7s`` and ``rdp_crc_check`` and to the matching functions of
 the reference model.
+
+The frozen RTL (section 9) holds ``cfg_rst_n`` low only as long as
+``csr_rst_n``, so a CSR reset of one ``csr_clk`` cycle gives the partitions
+a pulse of two core cycles, shorter than section 2.6 allows. The
+eight-cycle hold of section 3.4 is a functional change to the frozen
+design, made as an ECO.
 
 9. RTL freeze
 =============
