@@ -21,3 +21,14 @@ window was set to 28. Runs R08 to R18 were made on working copies between
 commits, so their commit column is empty. R52 to R55 were made on working
 copies whose flow and constraints equal the commit named, and R53's
 figures are those of the partition's sign-off timing alone.
+
+Overflow is the total of the final congestion report of global routing
+(the last column of its ``Total`` line in the log of stage 5_1_grt). For
+R52 to R55 the logs were not kept, so each was rebuilt from its commit to
+global routing, with the partition routed first for the top: R52 at
+ce41baf (278), R53 at af4c4b0 (0), R54 at 01f07fa (286) and R55 at 08227e8
+(318). The rebuilt R55 top has the total wirelength of R56's log (920,935
+um), and its partition's routed DEF equals R57's byte for byte. R56 and
+R57 are read from R57's own logs. R40, R41 and R50 were made on working
+copies with no commit, so their overflow was not recorded and can't be
+rebuilt.

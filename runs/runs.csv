@@ -20,8 +20,8 @@ R18,2026-12-20,rdp_lane,GDS,,42.2,0.0,0.3,0,0,6140,rdp_lane_signoff
 R19,2026-12-20,rdp_lane,GDS,5a18cf3,42.4,0.0,3.5,0,0,6140,rdp_lane_signoff
 R20,2026-12-20,rdp_lane,GDS,171d9a7,26.9,0.0,5.3,0,0,6140,rdp_lane_signoff
 R21,2026-12-20,rdp_lane,GDS,a5764e8,75.7,0.0,6.6,0,0,6140,rdp_lane_signoff
-R40,2026-12-20,vostok_rdp,GDS,,-8.5,-10.0,-2.4,,53,150690,vostok_rdp_clock_tree
-R41,2026-12-20,vostok_rdp,GDS,,-106.0,-199.2,3.6,,0,150690,vostok_rdp_clock_tree
+R40,2026-12-20,vostok_rdp,GDS,,-8.5,-10.0,-2.4,not recorded,53,150690,vostok_rdp_clock_tree
+R41,2026-12-20,vostok_rdp,GDS,,-106.0,-199.2,3.6,not recorded,0,150690,vostok_rdp_clock_tree
 R42,2026-12-20,vostok_rdp,global route,,,,,146906,,152272,vostok_rdp_route
 R43,2026-12-20,vostok_rdp,GDS,,43.4,0.0,4.1,235,0,152272,vostok_rdp_route
 R44,2026-12-20,vostok_rdp,GDS,1212a55,50.3,0.0,1.1,971,0,152272,vostok_rdp_route
@@ -32,13 +32,13 @@ R23,2026-12-20,rdp_lane,GDS,ab43510,60.9,0.0,8.4,0,0,6140,design_closure
 R47,2026-12-20,vostok_rdp,GDS,,53.8,0.0,14.6,305,0,152272,design_closure
 R48,2026-12-20,vostok_rdp,GDS,,-122.7,-2733.5,4.8,332,0,152272,design_closure
 R49,2026-12-20,vostok_rdp,GDS,30e0ec6,49.4,0.0,9.7,230,0,152272,design_closure
-R50,2026-12-20,vostok_rdp,GDS,,51.5,0.0,6.8,,0,152272,design_closure
+R50,2026-12-20,vostok_rdp,GDS,,51.5,0.0,6.8,not recorded,0,152272,design_closure
 R51,2026-12-20,vostok_rdp,GDS,3092fdd,63.8,0.0,12.7,269,0,152272,design_closure
-R52,2026-12-20,vostok_rdp,GDS,ce41baf,72.2,0.0,16.6,,0,152272,one_commit_closure
-R53,2026-12-20,rdp_lane,GDS,af4c4b0,45.9,0.0,8.3,,0,6140,one_commit_closure
-R54,2026-12-20,vostok_rdp,GDS,01f07fa,53.0,0.0,13.4,,0,152272,one_commit_closure
-R55,2026-12-20,vostok_rdp,GDS,08227e8,38.6,0.0,19.7,,0,152272,one_commit_closure
-R56,2026-12-20,rdp_lane,sign-off,506176b,36.3,0.0,8.7,,0,6140,one_commit_closure
-R56,2026-12-20,vostok_rdp,sign-off,506176b,38.6,0.0,19.7,,0,152272,one_commit_closure
-R57,2026-12-20,rdp_lane,release,22aa400,36.3,0.0,8.7,,0,6140,one_commit_closure
-R57,2026-12-20,vostok_rdp,release,22aa400,38.6,0.0,19.7,,0,152272,one_commit_closure
+R52,2026-12-20,vostok_rdp,GDS,ce41baf,72.2,0.0,16.6,278,0,152272,one_commit_closure
+R53,2026-12-20,rdp_lane,GDS,af4c4b0,45.9,0.0,8.3,0,0,6140,one_commit_closure
+R54,2026-12-20,vostok_rdp,GDS,01f07fa,53.0,0.0,13.4,286,0,152272,one_commit_closure
+R55,2026-12-20,vostok_rdp,GDS,08227e8,38.6,0.0,19.7,318,0,152272,one_commit_closure
+R56,2026-12-20,rdp_lane,sign-off,506176b,36.3,0.0,8.7,0,0,6140,one_commit_closure
+R56,2026-12-20,vostok_rdp,sign-off,506176b,38.6,0.0,19.7,318,0,152272,one_commit_closure
+R57,2026-12-20,rdp_lane,release,22aa400,36.3,0.0,8.7,0,0,6140,one_commit_closure
+R57,2026-12-20,vostok_rdp,release,22aa400,38.6,0.0,19.7,318,0,152272,one_commit_closure
