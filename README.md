@@ -30,7 +30,17 @@ the project's own checks passed. Its
 figures are recorded in [runs/signoff.csv](runs/signoff.csv). The pending
 list is empty.
 
-**Release 1.0** is commit 22aa400, tagged `v1.0`. Run R57 is `make
+Releases are named by commit and run in the table below. A release is the
+commit named, and its run is `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of that commit, followed by `make handoff`. The commit may
+also carry a tag of the release's name, as a convenience only, since a
+checkout shows no tags unless they are fetched.
+
+| Release | Commit | Run | Date |
+|---|---|---|---|
+| 1.0 | 22aa400 | R57 | 2026-12-20 |
+
+**Release 1.0** is commit 22aa400. Run R57 is `make
 signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit, beside
 the locked limits, and an empty build folder, followed by `make handoff`.
 Under the release bars both levels gave SIGNOFF PASS (29 checks for the
