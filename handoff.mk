@@ -56,6 +56,36 @@ handoff_session = echo "$(basename $(2)): $(3)" && mkdir -p $(dir $(3)) && \
                       grep -q "^$(basename $(2)): done" $(3); } || \
                     { tail -20 $(3); echo "$(3): the run did not finish"; false; }; }
 
+# Each level as integration reads it, by its hand-off netlist, abstracts and
+# views
+lane_design  = rdp_lane
+lane_handoff = $(HANDOFF_LANE)/rdp_lane
+lane_lefs    = $(CHECK_LEFS)
+lane_blocks  =
+top_design   = vostok_rdp
+top_handoff  = $(HANDOFF_TOP)/vostok_rdp
+top_lefs     = $(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef
+top_blocks   = $(HANDOFF_LANE)/rdp_lane
+
+# Budget references are taken in the timer that sign-off runs, with the
+# helper's branch that sign-off takes. The layout tool's timer puts the means
+# some 2 ps higher on the same views, which is more than the read-back allows.
+# $(call handoff_timer,lane|top,CORNER,SDC,TABLE,LOG)
+handoff_timer = echo "mean_arrival: $(strip $(5))" && mkdir -p $(dir $(4)) $(dir $(5)) && \
+                { { env HANDOFF_DESIGN=$($(1)_design) HANDOFF_LEFS="$(abspath $($(1)_lefs))" HANDOFF_CORNER=$(2) \
+                      HANDOFF_LIBS="$(call handoff_libs,$(2),$($(1)_sram)) $(foreach stem,$($(1)_blocks),$(abspath $(stem))_$(2).lib)" \
+                      HANDOFF_NETLIST=$(abspath $($(1)_handoff)).v HANDOFF_SPEF=$(abspath $($(1)_handoff))_$(2).spef \
+                      HANDOFF_SDC=$(abspath $(3)) HANDOFF_REFERENCES=$(abspath $(4)) \
+                      $(OPENROAD) -exit -no_init -no_splash -threads 1 $(HANDOFF_SCRIPTS)/mean_arrival.tcl > $(5) 2>&1 && \
+                    grep -q "^mean_arrival: done" $(5); } || \
+                  { tail -20 $(5); echo "$(5): the run did not finish"; false; }; }
+
+# Constraints are resolved for one mode and corner at a time, named
+# LEVEL.MODE.CORNER
+handoff_mode   = $(word 1,$(subst ., ,$(1)))
+handoff_corner = $(word 2,$(subst ., ,$(1)))
+HANDOFF_SDC_STEMS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
 # ============================================================================
 # Partition
 # ============================================================================
@@ -63,7 +93,7 @@ handoff_session = echo "$(basename $(2)): $(3)" && mkdir -p $(dir $(3)) && \
 LANE_HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).spef)
 LANE_HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).lib)
 LANE_HANDOFF_COPIES = $(HANDOFF_LANE)/rdp_lane.lef $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS)
-LANE_HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LANE)/rdp_lane.$(mode).sdc)
+LANE_HANDOFF_SDCS   = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_LANE)/rdp_lane.$(stem).sdc)
 LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_COPIES) $(LANE_HANDOFF_SDCS)
 
 # The abstract, timing views and parasitics are those of views-rdp_lane, which
@@ -81,16 +111,15 @@ $(HANDOFF_LANE)/rdp_lane.v: $(LANE_RESULTS)/6_final.odb $(HANDOFF_SCRIPTS)/level
 	@$(call handoff_session,lane,level_layout.tcl,$(HANDOFF_WORK)/rdp_lane/layout.log,\
 	  HANDOFF_NETLIST=$(abspath $@)) || { rm -f $@; exit 1; }
 
-$(HANDOFF_WORK)/rdp_lane.%.references: $(LANE_RESULTS)/6_final.odb constraints/rdp_lane.%.sdc $(LANE_HANDOFF_SPEFS) \
-    $(HANDOFF_SCRIPTS)/mean_arrival.tcl
-	@$(call handoff_session,lane,mean_arrival.tcl,$(HANDOFF_WORK)/rdp_lane/mean_arrival_$*.log,\
-	  HANDOFF_SDC=$(abspath constraints/rdp_lane.$*.sdc) HANDOFF_REFERENCES=$(abspath $@) \
-	  $(call handoff_lib_env,$(LANE_SRAM_LIB)) $(call handoff_spef_env,$(HANDOFF_LANE)/rdp_lane)) || { rm -f $@; exit 1; }
+$(HANDOFF_WORK)/rdp_lane.%.references: $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS) \
+    $(foreach mode,$(HANDOFF_MODES),constraints/rdp_lane.$(mode).sdc) $(HANDOFF_SCRIPTS)/mean_arrival.tcl
+	@$(call handoff_timer,lane,$(call handoff_corner,$*),constraints/rdp_lane.$(call handoff_mode,$*).sdc,$@,\
+	  $(HANDOFF_WORK)/rdp_lane/mean_arrival_$*.log) || { rm -f $@; exit 1; }
 
-$(HANDOFF_LANE)/rdp_lane.%.sdc: constraints/rdp_lane.%.sdc $(HANDOFF_WORK)/rdp_lane.%.references \
-    $(HANDOFF_SCRIPTS)/standalone_sdc.py
-	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc $< --references $(word 2,$^) \
-	  --level rdp_lane --mode $* --out $@
+$(HANDOFF_LANE)/rdp_lane.%.sdc: $(HANDOFF_WORK)/rdp_lane.%.references \
+    $(foreach mode,$(HANDOFF_MODES),constraints/rdp_lane.$(mode).sdc) $(HANDOFF_SCRIPTS)/standalone_sdc.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc constraints/rdp_lane.$(call handoff_mode,$*).sdc \
+	  --references $< --level rdp_lane --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) --out $@
 
 # ============================================================================
 # Top
@@ -99,7 +128,7 @@ $(HANDOFF_LANE)/rdp_lane.%.sdc: constraints/rdp_lane.%.sdc $(HANDOFF_WORK)/rdp_l
 TOP_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).lib \
                       $(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
 TOP_HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
-TOP_HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/vostok_rdp.$(mode).sdc)
+TOP_HANDOFF_SDCS  = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_TOP)/vostok_rdp.$(stem).sdc)
 TOP_HANDOFF       = $(HANDOFF_TOP)/vostok_rdp.gds $(HANDOFF_TOP)/vostok_rdp.lef $(HANDOFF_TOP)/vostok_rdp.v \
                     $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDCS)
 
@@ -131,20 +160,18 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/vostok_rdp.vi
 	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane)) || { rm -f $(TOP_HANDOFF_VIEWS); exit 1; }; \
 	done
 
-$(HANDOFF_WORK)/vostok_rdp.%.references: $(TOP_RESULTS)/6_final.odb constraints/vostok_rdp.%.sdc $(TOP_HANDOFF_SPEFS) \
-    $(LANE_HANDOFF_LIBS) $(HANDOFF_SCRIPTS)/mean_arrival.tcl
-	@$(call handoff_session,top,mean_arrival.tcl,$(HANDOFF_WORK)/vostok_rdp/mean_arrival_$*.log,\
-	  HANDOFF_SDC=$(abspath constraints/vostok_rdp.$*.sdc) HANDOFF_REFERENCES=$(abspath $@) \
-	  $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane) $(call handoff_spef_env,$(HANDOFF_TOP)/vostok_rdp)) \
-	  || { rm -f $@; exit 1; }
+$(HANDOFF_WORK)/vostok_rdp.%.references: $(HANDOFF_TOP)/vostok_rdp.v $(HANDOFF_LANE)/rdp_lane.lef $(TOP_HANDOFF_SPEFS) \
+    $(LANE_HANDOFF_LIBS) $(foreach mode,$(HANDOFF_MODES),constraints/vostok_rdp.$(mode).sdc) $(HANDOFF_SCRIPTS)/mean_arrival.tcl
+	@$(call handoff_timer,top,$(call handoff_corner,$*),constraints/vostok_rdp.$(call handoff_mode,$*).sdc,$@,\
+	  $(HANDOFF_WORK)/vostok_rdp/mean_arrival_$*.log) || { rm -f $@; exit 1; }
 
-$(HANDOFF_TOP)/vostok_rdp.%.sdc: constraints/vostok_rdp.%.sdc $(HANDOFF_WORK)/vostok_rdp.%.references \
-    $(HANDOFF_SCRIPTS)/standalone_sdc.py
-	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc $< --references $(word 2,$^) \
-	  --level vostok_rdp --mode $* --out $@
+$(HANDOFF_TOP)/vostok_rdp.%.sdc: $(HANDOFF_WORK)/vostok_rdp.%.references \
+    $(foreach mode,$(HANDOFF_MODES),constraints/vostok_rdp.$(mode).sdc) $(HANDOFF_SCRIPTS)/standalone_sdc.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc constraints/vostok_rdp.$(call handoff_mode,$*).sdc \
+	  --references $< --level vostok_rdp --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) --out $@
 
 HANDOFF_TABLES = $(foreach level,rdp_lane vostok_rdp,\
-                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level).$(mode).references))
+                   $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_WORK)/$(level).$(stem).references))
 
 handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES)
 
@@ -154,12 +181,18 @@ handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES)
 
 # Each view is read as integration reads it: the abstracts and Liberty in
 # the timer, each netlist linked against them with its parasitics and the
-# constraints of each mode, and each GDS against its abstract. The verdict is
-# taken from the logs, so a run that stops early fails too.
+# constraints of each mode and corner, and each GDS against its abstract. The
+# verdict is taken from the logs, so a run that stops early fails too.
 HANDOFF_READ = $(HANDOFF_WORK)/read
-HANDOFF_READ_LOGS = $(HANDOFF_READ)/views_rdp_lane.log $(HANDOFF_READ)/views_vostok_rdp.log \
-                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_READ)/netlist_rdp_lane_$(mode).log \
-                      $(HANDOFF_READ)/netlist_vostok_rdp_$(mode).log) \
+
+# Each hand-off SDC is also read alone in the timer of its references, and
+# the reference of every budget is compared with sign-off's mean of that
+# corner, as the helper took it from the project's SDC
+HANDOFF_SDC_CASES = $(foreach level,rdp_lane vostok_rdp,$(foreach stem,$(HANDOFF_SDC_STEMS),$(level).$(stem)))
+HANDOFF_SDC_LOGS  = $(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF_READ)/netlist_$(case).log \
+                      $(HANDOFF_READ)/timer_$(case).log $(HANDOFF_READ)/references_$(case).log)
+
+HANDOFF_READ_LOGS = $(HANDOFF_READ)/views_rdp_lane.log $(HANDOFF_READ)/views_vostok_rdp.log $(HANDOFF_SDC_LOGS) \
                     $(HANDOFF_READ)/gds_rdp_lane.log $(HANDOFF_READ)/gds_vostok_rdp.log
 
 lane_sram = $(LANE_SRAM_LIB)
@@ -169,24 +202,39 @@ top_sram  = $(TOP_SRAM_LIB)
 handoff_read_views = $(call handoff_session,$(1),read_views.tcl,$(5),HANDOFF_DESIGN=$(2) \
                        HANDOFF_LEFS="$(abspath $(3))" $(call handoff_lib_env,$($(1)_sram),$(4)))
 
-# $(call handoff_read_netlist,lane|top,DESIGN,LEFS,VIEW_STEMS,NETLIST,SPEF_STEM,SDC,LOG)
-handoff_read_netlist = $(call handoff_session,$(1),read_netlist.tcl,$(8),HANDOFF_DESIGN=$(2) \
-                         HANDOFF_LEFS="$(abspath $(3))" $(call handoff_lib_env,$($(1)_sram),$(4)) \
-                         HANDOFF_NETLIST=$(abspath $(5)) $(call handoff_spef_env,$(6)) HANDOFF_SDC=$(abspath $(7)))
+# The level of LEVEL.MODE.CORNER, its corner and its hand-off SDC
+case_level  = $(if $(filter rdp_lane.%,$(1)),lane,top)
+case_corner = $(lastword $(subst ., ,$(1)))
+case_sdc    = $(HANDOFF)/$(firstword $(subst ., ,$(1)))/$(1).sdc
 
-$(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_SCRIPTS)/read_views.tcl \
-    $(HANDOFF_SCRIPTS)/read_netlist.tcl $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SCRIPTS)/judge_readback.py
+# HANDOFF_CORNERS follows the libraries of every corner, so the session
+# loads only the corner that the SDC was resolved for
+# $(call handoff_read_sdc,CASE,SDC,LOG)
+handoff_read_sdc = $(call handoff_session,$(call case_level,$(1)),read_netlist.tcl,$(strip $(3)),\
+                     HANDOFF_DESIGN=$($(call case_level,$(1))_design) \
+                     HANDOFF_LEFS="$(abspath $($(call case_level,$(1))_lefs))" \
+                     $(call handoff_lib_env,$($(call case_level,$(1))_sram),$($(call case_level,$(1))_blocks)) \
+                     HANDOFF_CORNERS=$(call case_corner,$(1)) HANDOFF_NETLIST=$(abspath $($(call case_level,$(1))_handoff)).v \
+                     $(call handoff_spef_env,$($(call case_level,$(1))_handoff)) HANDOFF_SDC=$(abspath $(2)))
+
+# $(call handoff_check_sdc,CASE,SDC,FOLDER)
+handoff_check_sdc = rm -f $(3)/$(1).references; \
+                    $(call handoff_timer,$(call case_level,$(1)),$(call case_corner,$(1)),$(2),\
+                      $(3)/$(1).references,$(3)/timer_$(1).log); \
+                    $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py --signoff $(HANDOFF_WORK)/$(1).references \
+                      --handoff $(3)/$(1).references --name $(notdir $(2)) > $(3)/references_$(1).log 2>&1
+
+$(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES) $(HANDOFF_SCRIPTS)/read_views.tcl \
+    $(HANDOFF_SCRIPTS)/read_netlist.tcl $(HANDOFF_SCRIPTS)/mean_arrival.tcl $(HANDOFF_SCRIPTS)/check_references.py \
+    $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SCRIPTS)/judge_readback.py
 	@rm -f $@ $(HANDOFF_READ_LOGS)
 	@-$(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef,\
 	  $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_READ)/views_rdp_lane.log)
 	@-$(call handoff_read_views,top,vostok_rdp,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef $(HANDOFF_TOP)/vostok_rdp.lef,\
 	  $(HANDOFF_LANE)/rdp_lane $(HANDOFF_TOP)/vostok_rdp,$(HANDOFF_READ)/views_vostok_rdp.log)
-	@-$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_netlist,lane,rdp_lane,$(CHECK_LEFS),,\
-	  $(HANDOFF_LANE)/rdp_lane.v,$(HANDOFF_LANE)/rdp_lane,$(HANDOFF_LANE)/rdp_lane.$(mode).sdc,\
-	  $(HANDOFF_READ)/netlist_rdp_lane_$(mode).log);)
-	@-$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_netlist,top,vostok_rdp,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef,\
-	  $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_TOP)/vostok_rdp.v,$(HANDOFF_TOP)/vostok_rdp,$(HANDOFF_TOP)/vostok_rdp.$(mode).sdc,\
-	  $(HANDOFF_READ)/netlist_vostok_rdp_$(mode).log);)
+	@-$(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_read_sdc,$(case),$(call case_sdc,$(case)),\
+	  $(HANDOFF_READ)/netlist_$(case).log);)
+	@-$(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_check_sdc,$(case),$(call case_sdc,$(case)),$(HANDOFF_READ));)
 	-$(PYTHON) $(HANDOFF_SCRIPTS)/check_gds.py --gds $(HANDOFF_LANE)/rdp_lane.gds --lef $(HANDOFF_LANE)/rdp_lane.lef \
 	  --top rdp_lane > $(HANDOFF_READ)/gds_rdp_lane.log 2>&1
 	-$(PYTHON) $(HANDOFF_SCRIPTS)/check_gds.py --gds $(HANDOFF_TOP)/vostok_rdp.gds --lef $(HANDOFF_TOP)/vostok_rdp.lef \
@@ -237,7 +285,7 @@ handoff-clocks: $(HANDOFF_WORK)/clocks.ok
 # with one fault, and must fail with the line that names it
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 HANDOFF_BAD      = $(HANDOFF_SELFTEST)/bad
-HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_COPIES)) rdp_lane.v rdp_lane.func.sdc)
+HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_COPIES)) rdp_lane.v rdp_lane.func.slow.sdc)
 
 # $(call handoff_expect_failure,NAME,PATTERN)
 define handoff_expect_failure
@@ -249,8 +297,8 @@ define handoff_expect_failure
 endef
 
 # A port that the netlist lacks, named in the functional SDC
-HANDOFF_CASE_missing-port = $(call handoff_read_netlist,lane,rdp_lane,$(CHECK_LEFS),,$(HANDOFF_LANE)/rdp_lane.v,\
-                              $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_BAD)/rdp_lane.func.sdc,$(HANDOFF_SELFTEST)/netlist.log); \
+HANDOFF_CASE_missing-port = $(call handoff_read_sdc,rdp_lane.func.slow,$(HANDOFF_BAD)/rdp_lane.func.slow.sdc,\
+                              $(HANDOFF_SELFTEST)/netlist.log); \
                             $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py --log $(HANDOFF_SELFTEST)/netlist.log \
                               --report $(HANDOFF_SELFTEST)/missing-port.txt
 
@@ -281,8 +329,18 @@ HANDOFF_CASE_late-csr = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(H
 # Functional constraints with the shift mode's references, which lack the
 # functional clocks
 HANDOFF_CASE_unresolved-reference = $(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc constraints/rdp_lane.func.sdc \
-                                      --references $(HANDOFF_WORK)/rdp_lane.shift.references --level rdp_lane \
-                                      --mode func --out $(HANDOFF_SELFTEST)/unresolved.sdc
+                                      --references $(HANDOFF_WORK)/rdp_lane.shift.slow.references --level rdp_lane \
+                                      --mode func --corner slow --out $(HANDOFF_SELFTEST)/unresolved.sdc
+
+# The partition's SS shift constraints read at FF
+HANDOFF_CASE_wrong-corner = $(call handoff_check_sdc,rdp_lane.shift.fast,$(HANDOFF_LANE)/rdp_lane.shift.slow.sdc,\
+                              $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.shift.fast.log; \
+                            ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.shift.fast.log
+
+# The scan_clk input budgets of the SS shift constraints 5 ps later
+HANDOFF_CASE_moved-reference = $(call handoff_check_sdc,rdp_lane.shift.slow,$(HANDOFF_BAD)/rdp_lane.shift.slow.sdc,\
+                                 $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log; \
+                               ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log
 
 # One register clock pin that scan_clk does not reach
 HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_CLOCKS)/report/clock_report.txt \
@@ -290,12 +348,16 @@ HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --ba
                                 --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff --shift $(HANDOFF_BAD)/shift_ss \
                                 --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/scan-unreached.txt
 
-handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.references $(HANDOFF_WORK)/readback.ok \
+handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references $(HANDOFF_WORK)/rdp_lane.shift.fast.references \
+                  $(HANDOFF_WORK)/readback.ok \
                   $(HANDOFF_WORK)/clocks.ok
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_BAD)/func_ss $(HANDOFF_BAD)/shift_ss $(HANDOFF_BAD)/lane_ss
 	@cp $(LANE_HANDOFF_COPIES) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
-	@{ cat $(HANDOFF_LANE)/rdp_lane.func.sdc; \
-	   echo "set_input_delay -clock core_clk -max 100 [get_ports cfg_missing]"; } > $(HANDOFF_BAD)/rdp_lane.func.sdc
+	@{ cat $(HANDOFF_LANE)/rdp_lane.func.slow.sdc; \
+	   echo "set_input_delay -clock core_clk -max 100 [get_ports cfg_missing]"; } > $(HANDOFF_BAD)/rdp_lane.func.slow.sdc
+	@awk '/^set_input_delay .*[$$]scan_outside -(max|min) / { for (field = 1; field < NF; field++) \
+	   if ($$field ~ /^-(max|min)$$/) { $$(field + 1) += 5; break } } { print }' \
+	  $(HANDOFF_LANE)/rdp_lane.shift.slow.sdc > $(HANDOFF_BAD)/rdp_lane.shift.slow.sdc
 	@head -c 300000 $(HANDOFF_LANE)/rdp_lane_typical.lib > $(HANDOFF_BAD)/rdp_lane_typical.lib
 	@: > $(HANDOFF_BAD)/rdp_lane_fast.spef
 	@awk -F, -v OFS=, '$$1 == "csr_clk" { $$4 += 60; $$5 += 60 } { print }' \
@@ -309,6 +371,8 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.references $(HA
 	$(call handoff_expect_failure,cut-liberty,rdp_lane_typical\.lib)
 	$(call handoff_expect_failure,empty-spef,rdp_lane_fast\.spef +0 +FAIL empty)
 	$(call handoff_expect_failure,unresolved-reference,no reference pin for core_clk)
+	$(call handoff_expect_failure,wrong-corner,^check_references: FAIL .*scan_clk: sign-off)
+	$(call handoff_expect_failure,moved-reference,^check_references: FAIL .*scan_clk: sign-off)
 	$(call handoff_expect_failure,late-lane-clock,^handoff-clocks: FAIL .core)
 	$(call handoff_expect_failure,late-csr,^ +csr_clk .*FAIL)
 	$(call handoff_expect_failure,scan-unreached,^scan_clk .* 1  FAIL)

@@ -689,16 +689,82 @@ which leave an up-to-date layout as it is. The views are listed below.
        ``<level>_fast.spef``
      - SS, TT and FF
    * - Constraints
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - Stand-alone, in ps and fF. Each budget that counts from a mean
-       arrival refers to the register clock pin nearest that mean, and the
-       mean and the pin's arrival at each corner are listed in the header.
+     - ``<level>.<mode>.<corner>.sdc``, for the modes ``func`` and
+       ``shift`` and the corners ``slow``, ``typical`` and ``fast``
+     - Stand-alone, in ps and fF. Each file holds the budget references of
+       its own corner and must be used with that corner's timing views and
+       parasitics only (SS, TT and FF).
+
+Sign-off times each corner in a session of its own. Its helper takes the
+mean clock arrival at the registers of that corner and refers each budget
+to the register on the port paths nearest that mean. Each hand-off SDC
+names the pin that the helper takes at that file's corner, found from the
+project's constraints on the hand-off netlist and parasitics in the timer
+that sign-off runs, so its budgets count from the same arrival as sign-off's
+at that corner. In the partition's shift mode the ``scan_clk`` mean lies
+between the core registers and the later lane registers, so the pin that
+sign-off takes lies 4 to 13 ps after the mean. The header of each file lists
+the mean and the pin's arrival. Both are listed below in ps for a run on the
+layouts of R57 (commit 22aa400), as mean and reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 21 21
+
+   * - Level and mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``rdp_lane``, func
+     - ``core_clk``
+     - 123.35, 123.36
+     - 90.74, 90.74
+     - 73.51, 73.52
+   * - ``rdp_lane``, func
+     - ``lane_clk``
+     - 210.01, 210.01
+     - 156.64, 156.64
+     - 128.61, 128.60
+   * - ``rdp_lane``, shift
+     - ``scan_clk``
+     - 199.14, 211.78
+     - 147.17, 154.91
+     - 119.20, 123.60
+   * - ``vostok_rdp``, func
+     - ``core_clk``
+     - 497.17, 498.41
+     - 400.89, 400.89
+     - 351.23, 351.23
+   * - ``vostok_rdp``, func
+     - ``csr_clk``
+     - 521.36, 521.36
+     - 409.10, 409.09
+     - 349.45, 349.45
+   * - ``vostok_rdp``, shift
+     - ``scan_clk``
+     - 514.16, 514.16
+     - 411.05, 411.06
+     - 356.83, 356.83
+
+The constraints of release 1.0 named one pin per clock for all three
+corners. Against the reference that sign-off takes at each corner, that pin
+lay 3.2 ps (TT) and 5.0 ps (FF) away in the partition's shift mode, and
+1.0 ps (TT and FF) in the top's functional mode.
+
+These means are taken on the hand-off parasitics. They lie up to 16.6 ps
+below the top's sign-off means of section 3 (``core_clk`` at SS), because
+sign-off extracts the layout again.
 
 Every view is read back as integration reads it. The LEF and Liberty views
 are loaded in the timer, and each netlist is linked with its parasitics and
-the constraints of each mode, in which every named object must exist. The
-outline of each GDS is compared with its LEF. A missing or unread view
-fails the target.
+the constraints of each mode at their own corner, in which every named
+object must exist. The outline of each GDS is compared with its LEF. Each
+SDC is also read alone in the timer that sign-off runs, and the reference
+of each of its budgets (the pin's arrival, moved by any change of the value
+against the project's constraints) is compared with the reference that the
+helper takes at that corner from the project's constraints. A reference
+more than 1 ps away fails, as does a missing or unread view.
 
 The clock and Gray report of the hand-off
 (``build/handoff/clock_report.txt``) repeats the own clock report of

@@ -22,7 +22,7 @@ EXPECTED_WARNINGS = [
 FAULT = re.compile(r"^(\[ERROR |Error: |Traceback |\w+: FAIL)")
 WARNING = re.compile(r"^\[WARNING ")
 FINISHED = re.compile(r"^[a-z_]+: done$")
-FIGURES = re.compile(r"^(read_views|read_netlist|check_gds): (?!done$)")
+FIGURES = re.compile(r"^(read_views|read_netlist|check_gds|check_references): (?!done$|FAIL)")
 
 
 def parse_arguments():

@@ -1,63 +1,84 @@
 # ----------------------------------------------------------------------------
-# mean_arrival.tcl : port budget references of one mode, every corner
+# mean_arrival.tcl : port budget references of one mode and corner
 # ----------------------------------------------------------------------------
 
-set corners $::env(HANDOFF_CORNERS)
-set sdc     $::env(HANDOFF_SDC)
+set corner $::env(HANDOFF_CORNER)
+set sdc    $::env(HANDOFF_SDC)
+set table  $::env(HANDOFF_REFERENCES)
 
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env(HANDOFF_LIBS_$corner) {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
-foreach corner $corners {
-    read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
-}
+# The kit's cell libraries give timing groups from outputs, which the timer
+# skips with a warning at every read
+suppress_message STA 1212
 
-# The helper measures the tree only once it is flagged as built, and picks
-# the register nearest the mean at every loaded corner at once
+# ============================================================================
+# Views of one corner
+# ============================================================================
+
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+define_corners $corner
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty -corner $corner $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_DESIGN)
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The parasitics are read before the constraints, because the helper measures
+# the tree while the SDC is read, and again after them, because a load set
+# after the first read is timed wrongly until the second
+read_spef -corner $corner $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc
+read_spef -corner $corner $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
 
-# Clocks
-set clocks {}
-set file [open $sdc]
+write_sdc -no_timestamp -digits 6 $table.sdc
+
+# ============================================================================
+# References
+# ============================================================================
+
+# Each clock's reference pins, from the budgets as the timer holds them
+set references {}
+set file [open $table.sdc]
 foreach line [split [read $file] \n] {
-    if {[string match "#*" [string trimleft $line]]} {
-        continue
-    }
-    foreach {call clock} [regexp -all -inline {\[\s*at_mean_arrival\s+([\w.-]+)\s*\]} $line] {
-        if {$clock ni $clocks} {
-            lappend clocks $clock
-        }
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+            $line -> direction clock pin]} {
+        dict set references $clock $pin 1
     }
 }
 close $file
 
-# References, each with the mean it stands for and its own arrival, midway
-# between early and late as the helper counts it
-set table [open $::env(HANDOFF_REFERENCES) w]
-puts $table [join {clock reference_pin corner mean_ps pin_ps} \t]
-foreach clock $clocks {
-    set words [at_mean_arrival $clock]
-    if {![dict exists $words -reference_pin]} {
-        error "$clock has no reference pin: is its tree built?"
+# The mean is the helper's, where the SDC sourced it. Each pin's arrival is
+# taken midway between early and late, as the helper counts it.
+set rows [list [join {clock reference_pin corner mean_ps pin_ps} \t]]
+dict for {clock pins} $references {
+    set mean -
+    if {[info commands mean_clock_arrival] ne ""} {
+        set mean [format %.2f [mean_clock_arrival $clock]]
     }
-    set pin [dict get $words -reference_pin]
-    foreach corner $corners {
-        set mean [mean_clock_arrival $clock $corner]
-        with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
+    foreach pin [dict keys $pins] {
+        with_output_to_variable report [list report_arrival -digits 3 [get_pins $pin]]
         if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]
             || ![string is double -strict $early] || ![string is double -strict $late]} {
-            error "no rising arrival of $clock at [get_full_name $pin] in $corner"
+            error "no rising arrival of $clock at $pin in $corner"
         }
-        set arrival [expr {($early + $late) / 2}]
-        puts $table [join [list $clock [get_full_name $pin] $corner [format %.1f $mean] [format %.1f $arrival]] \t]
+        lappend rows [join [list $clock $pin $corner $mean [format %.2f [expr {($early + $late) / 2}]]] \t]
     }
 }
-close $table
+if {[llength $rows] == 1} {
+    puts "mean_arrival: $sdc has no budget with a reference pin"
+}
 
+set file [open $table w]
+puts $file [join $rows \n]
+close $file
+
+puts "mean_arrival: $corner [expr {[llength $rows] - 1}] reference pins"
 puts "mean_arrival: done"

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# standalone_sdc.py : hand-off constraints with port budget references resolved
+# standalone_sdc.py : hand-off constraints of one corner, references resolved
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -18,49 +18,52 @@ RULE        = "# " + "-" * 76
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Write a level's SDC without the sign-off helper.")
+    parser = argparse.ArgumentParser(description="Write a level's SDC of one corner without the sign-off helper.")
     parser.add_argument("--sdc", required=True, help="the project's SDC of the level and mode")
-    parser.add_argument("--references", required=True, help="table of mean_arrival.tcl")
+    parser.add_argument("--references", required=True, help="table of mean_arrival.tcl for this corner")
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
 
-def read_references(path):
+def read_references(path, corner):
     references = {}
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            entry = references.setdefault(row["clock"], {"pin": row["reference_pin"], "means": {}})
-            if entry["pin"] != row["reference_pin"]:
+            if row["corner"] != corner:
+                raise ValueError(f"{path} holds corner {row['corner']}, not {corner}")
+            if row["clock"] in references:
                 raise ValueError(f"{row['clock']} has two reference pins in {path}")
-            entry["means"][row["corner"]] = (float(row["mean_ps"]), float(row["pin_ps"]))
+            references[row["clock"]] = {"pin": row["reference_pin"], "mean": float(row["mean_ps"]),
+                                        "arrival": float(row["pin_ps"])}
     return references
 
 
 def header(arguments, references):
     name = pathlib.Path(arguments.out).name
-    lines = [RULE, f"# {name} : {arguments.level} hand-off, {MODE_NAMES.get(arguments.mode, arguments.mode)}",
+    tag = CORNER_TAGS.get(arguments.corner, arguments.corner)
+    lines = [RULE, f"# {name} : {arguments.level} hand-off, {MODE_NAMES.get(arguments.mode, arguments.mode)}, {tag}",
              RULE, "# Units are ps and fF.", "#"]
     if not references:
         return lines[:-1] + [""]
-    lines += ["# Port budgets count from the mean clock arrival at this level's registers in",
-              "# the routed layout. Each clock's budgets refer to the register clock pin",
-              "# nearest that mean at every corner. The mean and that pin's arrival, midway",
-              "# between early and late, are listed below in ps."]
+    lines += [f"# For the {tag} corner ({arguments.corner}) alone. Each clock's port budgets",
+              "# refer to the register clock pin that sign-off's reference takes at this",
+              "# corner, in a session of this corner alone: the register on the port paths",
+              "# nearest the mean clock arrival of the routed layout. The mean and that",
+              "# pin's arrival, midway between early and late, are listed in ps.",
+              "#",
+              f"#   {'clock':<10}{'mean':>8}{'pin':>8}  reference pin"]
     for clock, entry in references.items():
-        corners = list(entry["means"])
-        lines += ["#", f"#   {clock} at {entry['pin']}",
-                  "#   " + " " * 8 + "".join(f"{CORNER_TAGS.get(corner, corner):>8}" for corner in corners),
-                  "#   " + f"{'mean':<8}" + "".join(f"{entry['means'][corner][0]:>8.1f}" for corner in corners),
-                  "#   " + f"{'pin':<8}" + "".join(f"{entry['means'][corner][1]:>8.1f}" for corner in corners)]
+        lines.append(f"#   {clock:<10}{entry['mean']:>8.1f}{entry['arrival']:>8.1f}  {entry['pin']}")
     return lines + [""]
 
 
 def main():
     arguments = parse_arguments()
     try:
-        references = read_references(arguments.references)
+        references = read_references(arguments.references, arguments.corner)
     except (OSError, KeyError, ValueError) as error:
         print(f"standalone_sdc: cannot read the references: {error}")
         return 1
