@@ -345,8 +345,8 @@ signoff-vostok_rdp: route-vostok_rdp
 # report and the formal runs on the surviving mutants come last.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp check-floorplan check-floorplan-vostok_rdp \
-                 check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-xprop check-selftests \
-                 formal-mutants formal-mutants-selftest
+                 check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
+                 check-xprop check-selftests formal-mutants formal-mutants-selftest
 
 .PHONY: signoff
 signoff:

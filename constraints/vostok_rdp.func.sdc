@@ -140,7 +140,12 @@ set_output_delay {*}$csr_outside -min   0 [chain_ports scan_out 77 79]
 
 # scan_in and scan_out carry data only while shifting, and the chains of the
 # strip reach the west edge from up to a millimetre away, so in this mode
-# their paths may take eight core cycles.
+# their paths may take eight core cycles. make check-scan-exceptions proves
+# on the routed netlists of both levels that, with scan_en and test_mode at
+# 0, scan_in reaches no register's next state or clock and no output, and
+# that each scan_out carries one scan flop's output through buffers and
+# inverters alone. That scan_out is sampled only in shift mode is the rule
+# of section 6 of the interface specification.
 set_multicycle_path -setup 8 -from [get_ports scan_in*]
 set_multicycle_path -hold  7 -from [get_ports scan_in*]
 set_multicycle_path -setup 8 -to   [get_ports scan_out*]

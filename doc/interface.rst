@@ -546,3 +546,13 @@ or holds more than 320 flops.
 
 Scan outputs are tied low in the RTL and connected when the chains are
 stitched.
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0. Every
+register then loads its functional input, and no ``scan_in`` bit reaches a
+register or an output, so the scan inputs may change at any time. Each
+``scan_out`` bit carries the last flop of its chain through buffers and
+changes on that flop's functional clock. The receiver must sample
+``scan_out`` only in shift mode, on ``scan_clk``, and must ignore it in
+functional mode. The same holds at the partition's scan ports. On these
+rules the top's functional constraints give every path from ``scan_in`` and
+to ``scan_out`` eight core cycles.

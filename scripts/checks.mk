@@ -8,9 +8,9 @@ CHECK_BUILD = build/checks
 ASAP7_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF   = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-xprop check-selftests \
-        check-selftest-flat-timing check-selftest-worst-paths check-selftest-clocks check-selftest-slvt check-selftest-scan-shift \
-        check-selftest-xprop
+.PHONY: check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions check-xprop \
+        check-selftests check-selftest-flat-timing check-selftest-worst-paths check-selftest-clocks check-selftest-slvt \
+        check-selftest-scan-shift check-selftest-scan-exceptions check-selftest-xprop
 
 # ============================================================================
 # Libraries
@@ -181,6 +181,25 @@ check-scan-shift: $(CHECK_LEVEL_FILES) $(CHECK_CELLS)
 	  --work $(CHECK_BUILD)/scan_shift/$(CHECK_STAGE)
 
 # ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+
+# With scan_en and test_mode at 0, no scan_in bit may reach the next state or
+# clock of a register, a pin of a clock gate or memory, or an output, and
+# every scan_out bit must be a scan flop's output through buffers and
+# inverters. This is the proof that the multicycle paths on the scan ports
+# rest on. The partition is proved alone, then flat in the top with its
+# eight instances.
+CHECK_SCAN_LIBS = $(foreach lib,$(call check_cell_libs,SS),--liberty $(lib)) \
+                  --macro-liberty $(ASAP7_LIB)/fakeregfile_64x64.lib --macro-liberty $(ASAP7_LIB)/fakeram_256x128.lib
+
+check-scan-exceptions: $(CHECK_LEVEL_FILES)
+	$(PYTHON) scripts/checks/scan_exceptions.py --top rdp_lane --netlist $(LANE_CHECK_NETLIST) $(CHECK_SCAN_LIBS) \
+	  --work $(CHECK_BUILD)/scan_exceptions/$(CHECK_STAGE)/rdp_lane
+	$(PYTHON) scripts/checks/scan_exceptions.py --top vostok_rdp --netlist $(LANE_CHECK_NETLIST) \
+	  --netlist $(TOP_CHECK_NETLIST) $(CHECK_SCAN_LIBS) --work $(CHECK_BUILD)/scan_exceptions/$(CHECK_STAGE)/vostok_rdp
+
+# ============================================================================
 # Unknown outputs after reset
 # ============================================================================
 
@@ -218,7 +237,7 @@ CASE_FLAT   = --top vostok_rdp --netlist $(CHECK_CASES)/flat_skew_lane.v --netli
              $(CHECK_SS) --level-lib ss $(CHECK_CASES)/flat_skew_lane_slow.lib
 
 check-selftests: check-selftest-flat-timing check-selftest-worst-paths check-selftest-clocks check-selftest-slvt \
-                 check-selftest-scan-shift check-selftest-xprop
+                 check-selftest-scan-shift check-selftest-scan-exceptions check-selftest-xprop
 
 # 3 pF in the partition's SPEF on one core_clk path
 SELFTEST_flat-timing = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" $(CASE_FLAT) \
@@ -259,6 +278,14 @@ SELFTEST_scan-shift = $(PYTHON) scripts/checks/scan_shift.py --top scan_case --s
 
 check-selftest-scan-shift: $(CHECK_CELLS)
 	$(call expect_failure,scan-shift,$(CASE_CHECK)/scan-shift.log,^ +1 +6 .*FAIL.*pattern did not arrive)
+
+# scan_in[1] into the D of a flop, and scan_out[0] through an OR gate
+SELFTEST_scan-exceptions = $(PYTHON) scripts/checks/scan_exceptions.py --top scan_case \
+                             --netlist $(CHECK_CASES)/scan_leak_data.v --work $(CASE_CHECK)/scan_exceptions \
+                             $(foreach lib,$(call check_cell_libs,SS),--liberty $(lib))
+
+check-selftest-scan-exceptions:
+	$(call expect_failure,scan-exceptions,$(CASE_CHECK)/scan-exceptions.log,^scan_in\[1\] reaches .*next state,^scan_out\[0\] .*FAIL)
 
 # The register file with b_valid_q left out of its reset
 SELFTEST_xprop = $(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rdp_xprop_tb \
