@@ -182,9 +182,17 @@ endef
 lane_view = $(call lane_script,flow/write_views.tcl,$(1),VIEW_CORNER=$(4) VIEW_DIR=$(abspath $(3)) \
               VIEW_SDC=$(abspath $(3))/rdp_lane.views.sdc PARASITICS=$(2)) > $(3)/$(4).log
 
-.PHONY: views-rdp_lane views-rdp_lane-placed
-views-rdp_lane: $(LANE_VIEWS)/rdp_lane.lef
+# The top's sign-off times both modes by one view a corner, so it reads the
+# routed partition's functional and shift-mode views of each corner merged
+# into one cell, each arc under test_mode at the value of its mode. Their
+# rule stands in handoff.mk beside the shift-mode views. The top's layout
+# reads the functional views alone.
+LANE_FUNC_SHIFT_VIEWS = $(foreach corner,slow typical fast,$(LANE_VIEWS)/rdp_lane_func_shift_$(corner).lib)
+
+.PHONY: views-rdp_lane views-rdp_lane-placed views-rdp_lane-func-shift
+views-rdp_lane: $(LANE_VIEWS)/rdp_lane.lef $(LANE_FUNC_SHIFT_VIEWS)
 views-rdp_lane-placed: $(LANE_PLACED_VIEWS)/rdp_lane.lef
+views-rdp_lane-func-shift: $(LANE_FUNC_SHIFT_VIEWS)
 
 $(LANE_VIEWS)/rdp_lane.lef: $(LANE_FINAL).gds $(LANE_SDC) flow/write_views.tcl
 	$(call lane_views,6_final,extracted,$(LANE_VIEWS))

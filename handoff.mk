@@ -94,13 +94,52 @@ LANE_HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_la
 LANE_HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).lib)
 LANE_HANDOFF_COPIES = $(HANDOFF_LANE)/rdp_lane.lef $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS)
 LANE_HANDOFF_SDCS   = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_LANE)/rdp_lane.$(stem).sdc)
-LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_COPIES) $(LANE_HANDOFF_SDCS)
+LANE_SHIFT_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_shift_$(corner).lib)
+LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_COPIES) $(LANE_SHIFT_LIBS) \
+                      $(LANE_HANDOFF_SDCS)
 
 # The abstract, timing views and parasitics are those of views-rdp_lane, which
 # the top was built with
 $(LANE_HANDOFF_COPIES): $(HANDOFF_LANE)/%: $(LANE_VIEWS)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# Shift-mode views on the parasitics of the functional ones, one corner a
+# session and without driving cells, as those are written
+$(HANDOFF_WORK)/%.shift.views.sdc: constraints/%.shift.sdc
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< > $@
+
+# With one clock on the scan_clk and core_clk ports, the timing model refers
+# every arc to the scan_clk pin, which the top reaches by another trunk than
+# core_clk. The core_clk port gets a clock of its own with the same
+# waveform, so the core chains are timed from their own pin.
+LANE_SHIFT_CLOCK = create_clock -name scan_clk \(.*\)
+LANE_CORE_CLOCK  = create_clock -name scan_clk_core \2 [get_ports core_clk]
+
+$(HANDOFF_WORK)/rdp_lane.shift.views.sdc: constraints/rdp_lane.shift.sdc
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< | \
+	  sed -e 's/^\($(LANE_SHIFT_CLOCK)\) \[get_ports {scan_clk core_clk}\]$$/\1 [get_ports scan_clk]\n$(LANE_CORE_CLOCK)/' > $@
+	@grep -q "^create_clock -name scan_clk_core .*core_clk" $@ || { echo "$@: no clock of its own on core_clk"; rm -f $@; exit 1; }
+
+$(LANE_SHIFT_LIBS) &: $(LANE_RESULTS)/6_final.odb $(HANDOFF_WORK)/rdp_lane.shift.views.sdc $(LANE_HANDOFF_SPEFS) \
+    $(HANDOFF_SCRIPTS)/level_views.tcl
+	@mkdir -p $(HANDOFF_LANE)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,lane,level_views.tcl,$(HANDOFF_WORK)/rdp_lane/views_shift_$$corner.log,\
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=shift HANDOFF_DIR=$(abspath $(HANDOFF_LANE)) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/rdp_lane.shift.views.sdc \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_LANE))/rdp_lane_$$corner.spef \
+	    $(call handoff_lib_env,$(LANE_SRAM_LIB))) || { rm -f $(LANE_SHIFT_LIBS); exit 1; }; \
+	done
+
+# Both modes' views of a corner in one cell, for the top's sign-off
+# (views-rdp_lane-func-shift)
+$(LANE_VIEWS)/rdp_lane_func_shift_%.lib: $(LANE_VIEWS)/rdp_lane.lef $(HANDOFF_LANE)/rdp_lane_shift_%.lib \
+    $(HANDOFF_SCRIPTS)/merge_views.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/merge_views.py --func $(LANE_VIEWS)/rdp_lane_$*.lib \
+	  --shift $(HANDOFF_LANE)/rdp_lane_shift_$*.lib --library rdp_lane_func_shift_$* --out $@
 
 $(HANDOFF_LANE)/rdp_lane.gds: $(LANE_FINAL).gds
 	@mkdir -p $(dir $@)
@@ -128,9 +167,10 @@ $(HANDOFF_LANE)/rdp_lane.%.sdc: $(HANDOFF_WORK)/rdp_lane.%.references \
 TOP_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).lib \
                       $(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
 TOP_HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
+TOP_SHIFT_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_shift_$(corner).lib)
 TOP_HANDOFF_SDCS  = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_TOP)/vostok_rdp.$(stem).sdc)
 TOP_HANDOFF       = $(HANDOFF_TOP)/vostok_rdp.gds $(HANDOFF_TOP)/vostok_rdp.lef $(HANDOFF_TOP)/vostok_rdp.v \
-                    $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDCS)
+                    $(TOP_HANDOFF_VIEWS) $(TOP_SHIFT_LIBS) $(TOP_HANDOFF_SDCS)
 
 $(HANDOFF_TOP)/vostok_rdp.gds: $(TOP_FINAL).gds
 	@mkdir -p $(dir $@)
@@ -158,6 +198,19 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/vostok_rdp.vi
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_TOP)) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/vostok_rdp.views.sdc \
 	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane)) || { rm -f $(TOP_HANDOFF_VIEWS); exit 1; }; \
+	done
+
+# Shift mode likewise, each corner with the partition's shift view of that
+# corner
+$(TOP_SHIFT_LIBS) &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/vostok_rdp.shift.views.sdc $(TOP_HANDOFF_SPEFS) \
+    $(LANE_SHIFT_LIBS) $(HANDOFF_SCRIPTS)/level_views.tcl
+	@mkdir -p $(HANDOFF_TOP)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,top,level_views.tcl,$(HANDOFF_WORK)/vostok_rdp/views_shift_$$corner.log,\
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=shift HANDOFF_DIR=$(abspath $(HANDOFF_TOP)) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/vostok_rdp.shift.views.sdc \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_TOP))/vostok_rdp_$$corner.spef \
+	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane_shift)) || { rm -f $(TOP_SHIFT_LIBS); exit 1; }; \
 	done
 
 $(HANDOFF_WORK)/vostok_rdp.%.references: $(HANDOFF_TOP)/vostok_rdp.v $(HANDOFF_LANE)/rdp_lane.lef $(TOP_HANDOFF_SPEFS) \
@@ -192,20 +245,36 @@ HANDOFF_SDC_CASES = $(foreach level,rdp_lane vostok_rdp,$(foreach stem,$(HANDOFF
 HANDOFF_SDC_LOGS  = $(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF_READ)/netlist_$(case).log \
                       $(HANDOFF_READ)/timer_$(case).log $(HANDOFF_READ)/references_$(case).log)
 
-HANDOFF_READ_LOGS = $(HANDOFF_READ)/views_rdp_lane.log $(HANDOFF_READ)/views_vostok_rdp.log $(HANDOFF_SDC_LOGS) \
+HANDOFF_READ_LOGS = $(HANDOFF_READ)/views_rdp_lane.log $(HANDOFF_READ)/views_vostok_rdp.log \
+                    $(HANDOFF_READ)/views_rdp_lane_shift.log $(HANDOFF_READ)/views_vostok_rdp_shift.log $(HANDOFF_SDC_LOGS) \
                     $(HANDOFF_READ)/gds_rdp_lane.log $(HANDOFF_READ)/gds_vostok_rdp.log
 
 lane_sram = $(LANE_SRAM_LIB)
 top_sram  = $(TOP_SRAM_LIB)
 
-# $(call handoff_read_views,lane|top,DESIGN,LEFS,VIEW_STEMS,LOG)
+# The partition's core_clk pin carries scan_clk in shift mode, so its core
+# chains are timed against that pin
+lane_scan_clocks = scan_clk core_clk
+top_scan_clocks  = scan_clk
+
+# A shift view must also give every scan_in pin setup and hold against a
+# scan clock pin, and every scan_out pin a clock-to-output arc from one.
+# $(call handoff_read_views,lane|top,DESIGN,LEFS,VIEW_STEMS,LOG[,shift])
 handoff_read_views = $(call handoff_session,$(1),read_views.tcl,$(5),HANDOFF_DESIGN=$(2) \
-                       HANDOFF_LEFS="$(abspath $(3))" $(call handoff_lib_env,$($(1)_sram),$(4)))
+                       HANDOFF_LEFS="$(abspath $(3))" $(call handoff_lib_env,$($(1)_sram),$(4)) \
+                       $(if $(6),HANDOFF_LIBRARY=$(2)_$(6) HANDOFF_SCAN_CLOCKS="$($(1)_scan_clocks)"))
+
+# The top's netlist links each mode's view of the partition, in the
+# read-back of each mode's constraints
+lane_view_func  = rdp_lane
+lane_view_shift = rdp_lane_shift
 
 # The level of LEVEL.MODE.CORNER, its corner and its hand-off SDC
 case_level  = $(if $(filter rdp_lane.%,$(1)),lane,top)
 case_corner = $(lastword $(subst ., ,$(1)))
 case_sdc    = $(HANDOFF)/$(firstword $(subst ., ,$(1)))/$(1).sdc
+case_mode   = $(word 2,$(subst ., ,$(1)))
+case_blocks = $(if $(filter lane,$(call case_level,$(1))),,$(HANDOFF_LANE)/$(lane_view_$(call case_mode,$(1))))
 
 # HANDOFF_CORNERS follows the libraries of every corner, so the session
 # loads only the corner that the SDC was resolved for
@@ -213,7 +282,7 @@ case_sdc    = $(HANDOFF)/$(firstword $(subst ., ,$(1)))/$(1).sdc
 handoff_read_sdc = $(call handoff_session,$(call case_level,$(1)),read_netlist.tcl,$(strip $(3)),\
                      HANDOFF_DESIGN=$($(call case_level,$(1))_design) \
                      HANDOFF_LEFS="$(abspath $($(call case_level,$(1))_lefs))" \
-                     $(call handoff_lib_env,$($(call case_level,$(1))_sram),$($(call case_level,$(1))_blocks)) \
+                     $(call handoff_lib_env,$($(call case_level,$(1))_sram),$(call case_blocks,$(1))) \
                      HANDOFF_CORNERS=$(call case_corner,$(1)) HANDOFF_NETLIST=$(abspath $($(call case_level,$(1))_handoff)).v \
                      $(call handoff_spef_env,$($(call case_level,$(1))_handoff)) HANDOFF_SDC=$(abspath $(2)))
 
@@ -232,6 +301,10 @@ $(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES) $(
 	  $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_READ)/views_rdp_lane.log)
 	@-$(call handoff_read_views,top,vostok_rdp,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef $(HANDOFF_TOP)/vostok_rdp.lef,\
 	  $(HANDOFF_LANE)/rdp_lane $(HANDOFF_TOP)/vostok_rdp,$(HANDOFF_READ)/views_vostok_rdp.log)
+	@-$(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef,\
+	  $(HANDOFF_LANE)/rdp_lane_shift,$(HANDOFF_READ)/views_rdp_lane_shift.log,shift)
+	@-$(call handoff_read_views,top,vostok_rdp,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef $(HANDOFF_TOP)/vostok_rdp.lef,\
+	  $(HANDOFF_LANE)/rdp_lane_shift $(HANDOFF_TOP)/vostok_rdp_shift,$(HANDOFF_READ)/views_vostok_rdp_shift.log,shift)
 	@-$(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_read_sdc,$(case),$(call case_sdc,$(case)),\
 	  $(HANDOFF_READ)/netlist_$(case).log);)
 	@-$(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_check_sdc,$(case),$(call case_sdc,$(case)),$(HANDOFF_READ));)
@@ -278,6 +351,22 @@ $(HANDOFF_WORK)/clocks.ok: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.od
 handoff-clocks: $(HANDOFF_WORK)/clocks.ok
 
 # ============================================================================
+# Scan inputs on the shift views against flat timing
+# ============================================================================
+
+# Shift-mode setup and hold from each scan_in port into the partitions, at
+# FF and SS, timed by the top on the partitions' shift views and by flat
+# timing on the netlists and parasitics that check-flat-timing reads. It is
+# a report and fails only when a session does not load or a list is empty.
+HANDOFF_SCAN_IN = $(HANDOFF_WORK)/scan_in
+
+.PHONY: handoff-scan-in
+handoff-scan-in: $(LANE_SHIFT_LIBS) $(CHECK_LEVEL_FILES)
+	$(PYTHON) scripts/checks/scan_in_paths.py $(CHECK_FLAT_DESIGN) $(CHECK_SHIFT) $(CHECK_FF) $(CHECK_SS) \
+	  --view-lib ff $(HANDOFF_LANE)/rdp_lane_shift_fast.lib --view-lib ss $(HANDOFF_LANE)/rdp_lane_shift_slow.lib \
+	  --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) --out $(HANDOFF_SCAN_IN)
+
+# ============================================================================
 # Self-test on bad views
 # ============================================================================
 
@@ -307,6 +396,17 @@ HANDOFF_CASE_cut-liberty = $(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS)
                              $(HANDOFF_BAD)/rdp_lane,$(HANDOFF_SELFTEST)/views.log); \
                            $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py --log $(HANDOFF_SELFTEST)/views.log \
                              --report $(HANDOFF_SELFTEST)/cut-liberty.txt
+
+# The typical shift view without the setup and hold arcs of scan_in[3]
+HANDOFF_CASE_lost-scan-arcs = $(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS) $(HANDOFF_BAD)/rdp_lane.lef,\
+                                $(HANDOFF_BAD)/rdp_lane_shift,$(HANDOFF_SELFTEST)/shift_views.log,shift); \
+                              $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py --log $(HANDOFF_SELFTEST)/shift_views.log \
+                                --report $(HANDOFF_SELFTEST)/lost-scan-arcs.txt
+
+# The top on the fast shift view without those arcs, against flat timing
+HANDOFF_CASE_scan-in-untimed = $(PYTHON) scripts/checks/scan_in_paths.py $(CHECK_FLAT_DESIGN) $(CHECK_SHIFT) $(CHECK_FF) \
+                                 --view-lib ff $(HANDOFF_BAD)/rdp_lane_shift_fast.lib --clocks $(CHECK_CLOCKS) \
+                                 --jobs $(CHECK_THREADS) --out $(HANDOFF_SELFTEST)/scan_in
 
 # An empty SPEF among the views
 HANDOFF_CASE_empty-spef = $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py $(foreach view,$(HANDOFF_BAD_LANE),--view $(view)) \
@@ -349,10 +449,15 @@ HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --ba
                                 --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/scan-unreached.txt
 
 handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references $(HANDOFF_WORK)/rdp_lane.shift.fast.references \
-                  $(HANDOFF_WORK)/readback.ok \
-                  $(HANDOFF_WORK)/clocks.ok
+                  $(HANDOFF_WORK)/readback.ok $(HANDOFF_WORK)/clocks.ok $(CHECK_LEVEL_FILES)
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_BAD)/func_ss $(HANDOFF_BAD)/shift_ss $(HANDOFF_BAD)/lane_ss
-	@cp $(LANE_HANDOFF_COPIES) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
+	@cp $(LANE_HANDOFF_COPIES) $(LANE_SHIFT_LIBS) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
+	@for corner in typical fast; do \
+	  awk '/^    pin\("scan_in\[3\]"\)/ { pin = 1 } pin && /^    }/ { pin = 0 } \
+	    pin && /^ *timing\(\)/ { skip = 1; depth = 0 } \
+	    skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+	    $(HANDOFF_LANE)/rdp_lane_shift_$$corner.lib > $(HANDOFF_BAD)/rdp_lane_shift_$$corner.lib; \
+	done
 	@{ cat $(HANDOFF_LANE)/rdp_lane.func.slow.sdc; \
 	   echo "set_input_delay -clock core_clk -max 100 [get_ports cfg_missing]"; } > $(HANDOFF_BAD)/rdp_lane.func.slow.sdc
 	@awk '/^set_input_delay .*[$$]scan_outside -(max|min) / { for (field = 1; field < NF; field++) \
@@ -369,6 +474,8 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	  $(HANDOFF_CLOCKS)/shift_ss/shift_ss/clock_pins.csv > $(HANDOFF_BAD)/shift_ss/clock_pins.csv
 	$(call handoff_expect_failure,missing-port,port .cfg_missing. not found)
 	$(call handoff_expect_failure,cut-liberty,rdp_lane_typical\.lib)
+	$(call handoff_expect_failure,lost-scan-arcs,typical view lacks scan arcs at scan_in.3. .setup$(comma) hold.)
+	$(call handoff_expect_failure,scan-in-untimed,times no path from scan_in.3.)
 	$(call handoff_expect_failure,empty-spef,rdp_lane_fast\.spef +0 +FAIL empty)
 	$(call handoff_expect_failure,unresolved-reference,no reference pin for core_clk)
 	$(call handoff_expect_failure,wrong-corner,^check_references: FAIL .*scan_clk: sign-off)

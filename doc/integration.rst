@@ -679,11 +679,14 @@ which leave an up-to-date layout as it is. The views are listed below.
    * - Netlist
      - ``<level>.v``
      - written from the routed layout
-   * - Timing
+   * - Timing, functional mode
      - ``<level>_slow.lib``, ``<level>_typical.lib``,
        ``<level>_fast.lib``
-     - SS, TT and FF. The top's views are written one corner at a time,
-       with the partition's view of that corner and without driving cells.
+     - SS, TT and FF, from the functional constraints
+   * - Timing, shift mode
+     - ``<level>_shift_slow.lib``, ``<level>_shift_typical.lib``,
+       ``<level>_shift_fast.lib``
+     - SS, TT and FF, from the shift-mode constraints
    * - Parasitics
      - ``<level>_slow.spef``, ``<level>_typical.spef``,
        ``<level>_fast.spef``
@@ -756,15 +759,76 @@ These means are taken on the hand-off parasitics. They lie up to 16.6 ps
 below the top's sign-off means of section 3 (``core_clk`` at SS), because
 sign-off extracts the layout again.
 
+Each timing view holds one mode, and the views that serve each mode are
+listed below. A chip times the block in one mode at a time, with the
+constraints and the timing views of that mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Constraints
+     - Timing views of the block
+     - Partition views read with the top's netlist
+   * - functional
+     - ``vostok_rdp.func.<corner>.sdc``
+     - ``vostok_rdp_<corner>.lib``
+     - ``rdp_lane_<corner>.lib``
+   * - shift
+     - ``vostok_rdp.shift.<corner>.sdc``
+     - ``vostok_rdp_shift_<corner>.lib``
+     - ``rdp_lane_shift_<corner>.lib``
+
+The functional views give the scan ports only their functional budgets,
+against the functional clocks, and no arc against ``scan_clk``. The
+shift views are written with ``test_mode`` at 1 and the functional clocks
+held low, and they give every ``scan_in`` pin setup and hold against
+``scan_clk`` and every ``scan_out`` pin a clock-to-output arc from it. Every
+view is written in a session of its own for each corner, from constraints
+without driving cells, and the top's views are written with the partition's
+view of the same mode and corner. In the partition's shift views the
+``core_clk`` pin, which carries ``scan_clk`` in shift mode, is a clock pin
+of its own, so the core chains (``scan_in[8b+6]``, ``scan_in[8b+7]``) are
+timed from the pin that clocks them.
+
 Every view is read back as integration reads it. The LEF and Liberty views
 are loaded in the timer, and each netlist is linked with its parasitics and
 the constraints of each mode at their own corner, in which every named
-object must exist. The outline of each GDS is compared with its LEF. Each
-SDC is also read alone in the timer that sign-off runs, and the reference
-of each of its budgets (the pin's arrival, moved by any change of the value
-against the project's constraints) is compared with the reference that the
-helper takes at that corner from the project's constraints. A reference
-more than 1 ps away fails, as does a missing or unread view.
+object must exist. The top's netlist is linked with the partition's views
+of the mode. Each shift view must also carry the scan arcs above at every
+corner. The outline of each GDS is compared with its LEF. Each SDC is also
+read alone in the timer that sign-off runs, and the reference of each of
+its budgets (the pin's arrival, moved by any change of the value against
+the project's constraints) is compared with the reference that the helper
+takes at that corner from the project's constraints. A reference more than
+1 ps away fails, as does a missing or unread view. ``make handoff-selftest``
+shows the read-back failing on a copy of
+the partition's typical shift view without the arcs of ``scan_in[3]``.
+
+The top on the partition's shift views times the paths from ``scan_in``
+into the partitions as flat timing does. ``make handoff-scan-in`` lists the
+worst setup and hold from each of the 64 ports at FF and SS in both
+analyses, and the two agree within 0.16 ps on every port. The least hold is
++10.4 ps at FF, on ``scan_in[4]`` into ``u_lane0`` (layouts of R57, both
+analyses in the layout tool's timer).
+
+The top's own sign-off times each partition by one timing view a corner in
+both modes. It reads ``build/flow/rdp_lane/views/rdp_lane_func_shift_<corner>.lib``
+(``make views-rdp_lane-func-shift``), which holds the partition's functional
+and shift views of that corner in one cell, each functional arc under
+``!test_mode`` and each shift arc under ``test_mode``. The timer drops the
+arcs whose condition the mode's ``test_mode`` value makes false. In a trial
+on the layouts of R57 this left every functional figure and worst path of
+the functional views as it was, and moved no functional path by more than
+0.07 ps, always tighter, through the slew at the partition's outputs. In
+shift mode it timed all 64 ``scan_in`` paths into the partitions, where the
+functional views had timed the 16 of the core chains. The shift-mode hold
+from ``scan_in`` into the partitions is therefore reported by the top's
+sign-off, under ``timing/shift/<corner>/`` of its output, at +12.9 ps at
+FF on ``scan_in[2]`` into ``u_lane0`` (layouts of R57, trial sign-off of the
+timing group). The merged view serves that
+sign-off alone, and a chip reads the views of the table above.
 
 The clock and Gray report of the hand-off
 (``build/handoff/clock_report.txt``) repeats the own clock report of

@@ -25,12 +25,15 @@ model = ["rtl/sim/fakeregfile_64x64.v"]
 name  = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.v"]
 
-# The hardened partition, with the views and the sign-off run of its own
+# The hardened partition, with the views and the sign-off run of its own.
+# One view a corner serves both modes, so each holds the functional and the
+# shift-mode arcs, each under test_mode at its mode's value
+# (make views-rdp_lane-func-shift).
 [[macro]]
 name   = "rdp_lane"
 lef    = "build/flow/rdp_lane/views/rdp_lane.lef"
 gds    = "build/flow/rdp_lane/results/asap7/rdp_lane/base/6_final.gds"
-lib    = { slow = "build/flow/rdp_lane/views/rdp_lane_slow.lib", typical = "build/flow/rdp_lane/views/rdp_lane_typical.lib", fast = "build/flow/rdp_lane/views/rdp_lane_fast.lib" }
+lib    = { slow = "build/flow/rdp_lane/views/rdp_lane_func_shift_slow.lib", typical = "build/flow/rdp_lane/views/rdp_lane_func_shift_typical.lib", fast = "build/flow/rdp_lane/views/rdp_lane_func_shift_fast.lib" }
 report = "build/signoff_lane/report.json"
 
 # ============================================================================

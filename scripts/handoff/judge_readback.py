@@ -15,9 +15,9 @@ EXPECTED_WARNINGS = [
      "the SRAMs have a typical view only, read once for each corner"),
     (re.compile(r"^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_\d+/X(N)?OR2\w+_ASAP7_75t_R A to Y: "),
      "the kit's FF library lacks some XOR and XNOR timing groups"),
-    (re.compile(r"^\[WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: "
-                r"(u_lane\d/lane_clk(, |\.$))+$"),
-     "shift mode holds the lane clocks at the partitions' functional-mode views"),
+    (re.compile(r"^\[WARNING STA-3792\] a model cannot know that these pins switch as one: "
+                r"(u_lane\d/(core|scan)_clk(, | and \d+ more\.$|\.$))+$"),
+     "in shift mode scan_clk reaches each partition's scan_clk and core_clk pins, which its shift view keeps apart"),
 ]
 FAULT = re.compile(r"^(\[ERROR |Error: |Traceback |\w+: FAIL)")
 WARNING = re.compile(r"^\[WARNING ")

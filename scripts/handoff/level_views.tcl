@@ -4,7 +4,8 @@
 
 set corner $::env(HANDOFF_CORNER)
 set design $::env(DESIGN_NAME)
-set stem   $::env(HANDOFF_DIR)/${design}_$corner
+set mode   [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set name   [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 
 # One corner a session: with several loaded, every view would take the slow
 # clock-to-output and hide hold at the next level up
@@ -21,12 +22,17 @@ read_sdc $::env(HANDOFF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stem.spef
-read_spef $stem.spef
+# Parasitics, extracted once for the functional view and read again for the
+# others
+if {[info exists ::env(HANDOFF_SPEF)]} {
+    read_spef $::env(HANDOFF_SPEF)
+} else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(HANDOFF_DIR)/${design}_$corner.spef
+    read_spef $::env(HANDOFF_DIR)/${design}_$corner.spef
+}
 
 # Timing model
-write_timing_model -library_name ${design}_$corner $stem.lib
+write_timing_model -library_name $name $::env(HANDOFF_DIR)/$name.lib
 
 puts "level_views: done"
