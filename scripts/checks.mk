@@ -10,7 +10,7 @@ ASAP7_LEF   = $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions check-xprop \
         check-selftests check-selftest-flat-timing check-selftest-worst-paths check-selftest-clocks check-selftest-slvt \
-        check-selftest-scan-shift check-selftest-scan-exceptions check-selftest-xprop
+        check-selftest-scan-shift check-selftest-scan-exceptions check-selftest-xprop check-cfg-reset check-selftest-cfg-reset
 
 # ============================================================================
 # Libraries
@@ -213,6 +213,23 @@ check-xprop: $(CHECK_CELLS)
 	  --run netlist $(CHECK_CELLS) $(XPROP_NETLIST) $(XPROP_BENCH)
 
 # ============================================================================
+# Configuration reset of the partitions
+# ============================================================================
+
+# CSR resets of one to three csr_clk cycles while a lane load is in flight,
+# each followed by a register write in the first cycle after csr_rst_n. The
+# testbench probes each partition's ports and lane copy. CFG_RESET_RTL names
+# the top's RTL: a folder, a list of files (.f) or the files themselves.
+CFG_RESET_RTL   ?= rtl
+CFG_RESET_BENCH  = scripts/checks/cfg_reset_tb.sv
+CFG_RESET_RUN    = $(PYTHON) scripts/checks/cfg_reset.py --sim "$(CHECK_SIM)" --bench $(CFG_RESET_BENCH) \
+                   $(foreach model,scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v,\
+                     --model $(model))
+
+check-cfg-reset:
+	$(CFG_RESET_RUN) --rtl $(CFG_RESET_RTL) --work $(CHECK_BUILD)/cfg_reset
+
+# ============================================================================
 # Self-tests on bad inputs
 # ============================================================================
 
@@ -237,7 +254,7 @@ CASE_FLAT   = --top vostok_rdp --netlist $(CHECK_CASES)/flat_skew_lane.v --netli
              $(CHECK_SS) --level-lib ss $(CHECK_CASES)/flat_skew_lane_slow.lib
 
 check-selftests: check-selftest-flat-timing check-selftest-worst-paths check-selftest-clocks check-selftest-slvt \
-                 check-selftest-scan-shift check-selftest-scan-exceptions check-selftest-xprop
+                 check-selftest-scan-shift check-selftest-scan-exceptions check-selftest-xprop check-selftest-cfg-reset
 
 # 3 pF in the partition's SPEF on one core_clk path
 SELFTEST_flat-timing = $(PYTHON) scripts/checks/flat_timing.py --sta "$(CHECK_STA)" $(CASE_FLAT) \
@@ -294,3 +311,11 @@ SELFTEST_xprop = $(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rd
 
 check-selftest-xprop:
 	$(call expect_failure,xprop,$(CASE_CHECK)/xprop.log,axi_bvalid unknown)
+
+# The top as frozen, whose cfg_rst_n is only as long as csr_rst_n
+SELFTEST_cfg-reset = $(CFG_RESET_RUN) --work $(CASE_CHECK)/cfg_reset \
+                       --rtl $(filter-out rtl/rdp_lane_ctrl.sv,$(TOP_RTL)) $(CHECK_CASES)/cfg_reset_short_hold.sv
+
+check-selftest-cfg-reset:
+	$(call expect_failure,cfg-reset,$(CASE_CHECK)/cfg-reset.log,u_lane0: cfg_rst_n low for 2 core cycles,\
+	  u_lane7: cfg_rst_n low for 6 core cycles)

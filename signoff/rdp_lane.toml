@@ -309,3 +309,16 @@ sources.VSS = [
     ["M6", 2.160, 45.360], ["M6", 10.800, 45.360], ["M6", 19.440, 45.360], ["M6", 28.080, 45.360], ["M6", 36.720, 45.360], ["M6", 45.360, 45.360], ["M6", 54.000, 45.360], ["M6", 62.640, 45.360], ["M6", 71.280, 45.360], ["M6", 79.920, 45.360], ["M6", 88.560, 45.360], ["M6", 97.200, 45.360], ["M6", 105.840, 45.360], ["M6", 114.480, 45.360],
     ["M6", 2.160, 49.680], ["M6", 10.800, 49.680], ["M6", 19.440, 49.680], ["M6", 28.080, 49.680], ["M6", 36.720, 49.680], ["M6", 45.360, 49.680], ["M6", 54.000, 49.680], ["M6", 62.640, 49.680], ["M6", 71.280, 49.680], ["M6", 79.920, 49.680], ["M6", 88.560, 49.680], ["M6", 97.200, 49.680], ["M6", 105.840, 49.680], ["M6", 114.480, 49.680],
 ]
+
+# ============================================================================
+# Partition bench
+# ============================================================================
+
+# Configuration loads cut by cfg_rst_n at the partition's own ports, with
+# the cases of tests/cases/cfg_reset_cases.txt
+[[extra_bench]]
+top       = "rdp_lane_tb"
+files     = ["tb/rdp_lane_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=sweep_mid", "+test=sweep_early", "+test=sweep_late", "+test=trace_short", "+test=trace_long"]

@@ -70,3 +70,76 @@ $(FORMAL_BUILD)/%.result: $(FORMAL_BUILD)/models/%.il FORCE
 	@{ echo "$*: $(call formal_expect,$*) as expected"; \
 	   grep -E "summary: +(successful|failed|counterexample)|summary: Elapsed clock" $(FORMAL_BUILD)/$*.log \
 	     | sed -e 's/^SBY [0-9:]* \[[^]]*\] summary: */  /'; } > $@
+
+# ============================================================================
+# Run pattern of the partition under input rules
+# ============================================================================
+
+# The partition alone, with both clocks at one rate and free inputs, is held
+# to the run pattern that the frame proof equal_4_writes assumes. Each run
+# takes a rule set: least cfg_rst_n length in core cycles, cycles without
+# cfg_update after cfg_rst_n rises, least cfg_update spacing (0 for none),
+# lane resets free, core resets free, and clocks (0 jittering phase, 2 a
+# fixed quarter-step phase). spaced_* take the eight-cycle reset with
+# cfg_update pulses three cycles apart, frozen_* the pulses that the frozen
+# top gives (2 to 6 cycles, the first cfg_update 5 cycles after the reset,
+# the next 6 later). pulses_offset allows pulses two cycles apart and finds
+# the pattern broken through lane resets; short_offset is the self-test.
+CFG_HOLD_BUILD  = $(FORMAL_BUILD)/cfg_hold
+CFG_HOLD_RTL   ?= rtl
+CFG_HOLD_PROOFS = spaced_offset spaced_jitter frozen_offset frozen_jitter
+CFG_HOLD_FAILS  = pulses_offset short_offset
+CFG_HOLD_COVERS = spaced_cover
+
+CFG_HOLD_spaced_offset = 8 0 3 1 1 2
+CFG_HOLD_spaced_jitter = 8 0 3 1 1 0
+CFG_HOLD_frozen_offset = 2 4 5 1 1 2
+CFG_HOLD_frozen_jitter = 2 4 5 1 1 0
+CFG_HOLD_pulses_offset = 8 0 2 1 1 2
+CFG_HOLD_short_offset  = 1 0 0 1 1 2
+CFG_HOLD_spaced_cover  = 8 0 3 1 1 2
+
+CFG_HOLD_INPUTS = $(wildcard scripts/formal/clock_*.v) scripts/formal/cfg_hold_check.sv \
+                  scripts/formal/cfg_hold_model.tcl $(wildcard $(CFG_HOLD_RTL)/rdp_*.sv) \
+                  scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v
+
+cfg_hold_expect = $(if $(filter $(1),$(CFG_HOLD_FAILS)),FAIL,PASS)
+
+.PHONY: formal-cfg-hold
+.PRECIOUS: $(CFG_HOLD_BUILD)/models/%.il
+
+formal-cfg-hold: $(foreach task,$(CFG_HOLD_PROOFS) $(CFG_HOLD_FAILS) $(CFG_HOLD_COVERS),$(CFG_HOLD_BUILD)/$(task).result)
+	@cat $^
+	@echo "formal-cfg-hold: every proof, search and cover gave its expected result"
+
+$(CFG_HOLD_BUILD)/models/%.il: $(CFG_HOLD_INPUTS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	yosys -q -l $(CFG_HOLD_BUILD)/models/$*.log \
+	  -p "tcl scripts/formal/cfg_hold_model.tcl $(CFG_HOLD_$*) $@.part $(CFG_HOLD_RTL)" > /dev/null 2>&1 \
+	  || { tail -n 20 $(CFG_HOLD_BUILD)/models/$*.log; exit 1; }
+	@mv $@.part $@
+
+# A proof must end in k-induction, a search in a trace, a cover in a reached
+# cover statement
+$(CFG_HOLD_BUILD)/%.result: $(CFG_HOLD_BUILD)/models/%.il FORCE
+	@rm -f $@
+	@echo "formal: $* (expects $(call cfg_hold_expect,$*))"
+	@timeout 1500 sby -f -d $(CFG_HOLD_BUILD)/$* scripts/formal/cfg_hold.sby $* > $(CFG_HOLD_BUILD)/$*.log 2>&1 \
+	  || { tail -n 15 $(CFG_HOLD_BUILD)/$*.log; echo "formal: $* did not give $(call cfg_hold_expect,$*)"; exit 1; }
+	@test -f $(CFG_HOLD_BUILD)/$*/$(call cfg_hold_expect,$*) \
+	  || { echo "formal: $* has no $(call cfg_hold_expect,$*) status"; exit 1; }
+	@if [ -n "$(filter $*,$(CFG_HOLD_PROOFS))" ]; then \
+	  grep -q "successful proof by k-induction" $(CFG_HOLD_BUILD)/$*.log || { echo "formal: $* has no induction"; exit 1; }; \
+	elif [ -n "$(filter $*,$(CFG_HOLD_COVERS))" ]; then \
+	  grep -q "reached cover statement" $(CFG_HOLD_BUILD)/$*.log || { echo "formal: $* reached no cover"; exit 1; }; \
+	else \
+	  test -f $(CFG_HOLD_BUILD)/$*/engine_0/trace.vcd || { echo "formal: $* has no trace"; exit 1; }; \
+	  $(PYTHON) scripts/formal/trace_table.py $(CFG_HOLD_BUILD)/$*/engine_0/trace.vcd lane_clk core_clk lane_rst_n \
+	    core_rst_n cfg_rst_n cfg_update cfg_lane_en u_lane.run u_lane.hold u_lane.u_reset.status_q \
+	    u_lane.u_config.request_q u_lane.u_config.ack_q u_lane.u_config.lane_en_q \
+	    > $(CFG_HOLD_BUILD)/$*/trace.txt || exit 1; \
+	fi
+	@{ echo "$*: $(call cfg_hold_expect,$*) as expected"; \
+	   grep -E "summary: +(successful|failed|counterexample|reached|cover trace)|summary: Elapsed clock" \
+	     $(CFG_HOLD_BUILD)/$*.log | sed -E 's/^SBY +[0-9:]+ \[[^]]*\] summary: */  /'; } > $@
