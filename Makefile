@@ -352,9 +352,11 @@ signoff-vostok_rdp: route-vostok_rdp
 # runs/signoff.csv; only SIGNOFF PASS signs a level off. The worst-path
 # report and the formal runs on the surviving mutants come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp check-floorplan check-floorplan-vostok_rdp \
-                 check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
-                 check-xprop check-selftests formal-mutants formal-mutants-selftest
+SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp signoff-vostok_rdp_eco equivalence-vostok_rdp_eco \
+                 equivalence-vostok_rdp_eco-selftest check-xprop-vostok_rdp_eco check-cfg-reset-vostok_rdp_eco \
+                 check-floorplan check-floorplan-vostok_rdp check-flat-timing check-worst-paths check-clocks check-slvt \
+                 check-scan-shift check-scan-exceptions check-xprop check-selftests formal-mutants formal-mutants-selftest \
+                 formal-cfg-hold
 
 .PHONY: signoff
 signoff:
@@ -436,6 +438,7 @@ check-floorplan-selftest:
 	$(call expect_floorplan_failure,floorplan_wide_core,utilization)
 
 include scripts/checks.mk
+include eco/eco.mk
 include scripts/formal/formal.mk
 include ci.mk
 include handoff.mk

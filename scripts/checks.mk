@@ -203,13 +203,15 @@ check-scan-exceptions: $(CHECK_LEVEL_FILES)
 # Unknown outputs after reset
 # ============================================================================
 
-XPROP_BENCH   = scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v \
-                scripts/sim/rdp_xprop_tb.sv
-XPROP_NETLIST = $(LANE_SYNTH)/rdp_lane.v $(TOP_SYNTH)/vostok_rdp.v
+# XPROP_RTL_DIR takes another copy of the RTL, such as a patched one
+XPROP_RTL_DIR ?= rtl
+XPROP_BENCH    = scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v \
+                 scripts/sim/rdp_xprop_tb.sv
+XPROP_NETLIST  = $(LANE_SYNTH)/rdp_lane.v $(TOP_SYNTH)/vostok_rdp.v
 
 check-xprop: $(CHECK_CELLS)
 	$(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rdp_xprop_tb --work $(CHECK_BUILD)/xprop \
-	  --run rtl $(TOP_RTL) $(XPROP_BENCH) \
+	  --run rtl $(sort $(wildcard $(XPROP_RTL_DIR)/*.sv)) $(XPROP_BENCH) \
 	  --run netlist $(CHECK_CELLS) $(XPROP_NETLIST) $(XPROP_BENCH)
 
 # ============================================================================
