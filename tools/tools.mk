@@ -57,6 +57,14 @@ define tool_reference
 	  $(foreach port,$(4),--remove-port $(port)) -I rtl $(3)
 endef
 
+# The same for a level with hardened partitions, which stay black boxes
+# $(call tool_reference_boxes,TOP,OUT,RTL_FILES,REMOVED_PORTS,LIBS,BLACK_BOXES)
+define tool_reference_boxes
+	$(GATESYN) ref --top $(1) -o $(2) --findings $(2).found \
+	  $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+	  $(foreach port,$(4),--remove-port $(port)) -I rtl $(3)
+endef
+
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with the reference, the netlist and the synthesis
 # stages in in/. Several clocks need the control rule off, which leaves
@@ -84,6 +92,9 @@ define tool_equivalence
 	} > job.yaml
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
+
+# The log line of a proven difference, which a self-test of a proof expects
+TOOL_EQUIVALENCE_DIFFERS = Verdict: NOT-EQUIVALENT
 
 comma := ,
 space := $(subst ,, )
