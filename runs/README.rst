@@ -32,3 +32,9 @@ um), and its partition's routed DEF equals R57's byte for byte. R56 and
 R57 are read from R57's own logs. R40, R41 and R50 were made on working
 copies with no commit, so their overflow was not recorded and can't be
 rebuilt.
+
+R59 and R60 are the ECO stage on the routed top, whose figures are those
+of the ECO's own timing report. R59 was made on a working copy of commit
+92d04e8 holding the ECO's files, on R57's layouts, and R60 at commit
+fb89610 on R58's top and R57's partition. The ECO routes incrementally,
+and its log gives no total overflow.

@@ -42,3 +42,7 @@ R56,2026-12-20,rdp_lane,sign-off,506176b,36.3,0.0,8.7,0,0,6140,one_commit_closur
 R56,2026-12-20,vostok_rdp,sign-off,506176b,38.6,0.0,19.7,318,0,152272,one_commit_closure
 R57,2026-12-20,rdp_lane,release,22aa400,36.3,0.0,8.7,0,0,6140,one_commit_closure
 R57,2026-12-20,vostok_rdp,release,22aa400,38.6,0.0,19.7,318,0,152272,one_commit_closure
+R58,2026-12-21,rdp_lane,GDS,7765fec,36.3,0.0,8.7,0,0,6140,cfg_reset_eco
+R58,2026-12-21,vostok_rdp,GDS,7765fec,38.6,0.0,19.7,318,0,152272,cfg_reset_eco
+R59,2026-12-21,vostok_rdp,ECO,,38.6,0.0,19.7,not recorded,0,152272,cfg_reset_eco
+R60,2026-12-21,vostok_rdp,ECO,fb89610,38.6,0.0,19.7,not recorded,0,152272,cfg_reset_eco

@@ -54,6 +54,21 @@ RTL last changed in commit 125ea3a. The outline of each level at the
 freeze is a goal of the sign-off limits, and R56 meets both (6,139.9 um2
 against 6,140, and 152,272 um2 against 152,300).
 
+**Since release 1.0 (not yet a release).** A fault of the frozen design
+was found: a CSR reset of one `csr_clk` cycle reaches the partitions as a
+`cfg_rst_n` pulse of two core cycles, which can cut a configuration load
+in flight, so that `sts_cfg_busy` falls while the load is still on its way
+and the next update changes the copy that the lane is loading. The
+specification now asks for eight core cycles, and a functional ECO on the
+routed top holds `cfg_rst_n` that long (run record
+[runs/cfg_reset_eco.rst](runs/cfg_reset_eco.rst)). The ECO's sign-off
+configuration, `signoff/vostok_rdp_eco.toml`, is part of `make signoff`.
+The hand-off now also holds shift-mode timing views and per-corner
+constraints, and the scan port exceptions are proved. No `make signoff
+SIGNOFF_FLAGS=--release` has yet been run at one commit with the ECO, so
+release 1.1 is not made, and release 1.0 (without the ECO) is the one
+signed off.
+
 ## Targets and results
 
 The targets of the specification are listed below against the figures of
@@ -158,29 +173,71 @@ Closed:
   entry that is never valid) and 96 and 105 (the lane pipeline gate's
   enable stuck at 1) are proved equivalent at the lane frame's outputs by
   k-induction (`make formal-mutants`).
-- Hand-off views of both levels (`make handoff`, below).
+- Hand-off views of both levels (`make handoff`, below), now with
+  shift-mode Liberty of both levels at SS, TT and FF, each read back with
+  its scan arcs, and constraints for each mode and corner whose budgets
+  refer to the register that sign-off takes at that corner, checked to
+  within 1 ps (R58, 36 views read back, eleven bad inputs seen to fail).
+- The top's sign-off times the partitions by one view a corner that holds
+  both modes' arcs, each under its `test_mode` value, so shift-mode hold
+  from the top's `scan_in` ports into the partitions is reported there. In
+  a trial on R57's layouts every functional figure and worst path stayed
+  as it was (no functional endpoint moved by more than 0.07 ps, always
+  tighter), and all 64 such ports were timed, with the least shift hold
+  +12.9 ps at FF. The top on the shift views agrees with flat timing within
+  0.16 ps on every port (`make handoff-scan-in`,
+  [runs/shift_mode_views.rst](runs/shift_mode_views.rst)).
+- The functional-mode multicycle paths on the scan ports are proved on the
+  routed netlists of both levels (`make check-scan-exceptions`): with
+  `scan_en` and `test_mode` at 0 no `scan_in` bit reaches a register, a
+  clock gate, a memory or an output, and each `scan_out` bit is one chain
+  flop through buffers. That `scan_out` is sampled only in shift mode is
+  an interface rule (interface specification, section 6). The partitions'
+  constraints hold no multicycle or false path inside one clock.
+- The configuration reset: the specification's eight-cycle rule, the
+  partition bench of five runs (with the formal trace's case), the check
+  of the top (`make check-cfg-reset`, which fails on the frozen RTL and
+  passes on the patched copy), the formal runs on the lane frame's run
+  pattern (`make formal-cfg-hold`), and the ECO on the routed top: 14
+  cells added and no frozen cell moved, resized or removed, the ECO
+  netlist proved equivalent to the patched RTL, and its sign-off
+  configuration with a `[frozen]` table and size goals (R59, R60).
+- The overflow column of the run table, rebuilt from each run's commit
+  where one exists (R52 to R55).
 
 Open:
 
+- Release 1.1 is not made: no `make signoff SIGNOFF_FLAGS=--release` has
+  been run at one commit with the ECO included. The ECO's own sign-off is
+  R60 (below); R59 finished 29 of its checks before its session ended.
+- The frozen RTL fails `make check-cfg-reset` (pulses of two core cycles
+  against the eight that the partition needs), which `signoff/pending`
+  lists. The fix is the ECO.
 - Mutant 4 of the partition's draw (and 14 of the top's, the same site),
-  the lane pipeline gate's `run_last_q` inverted, survives. The formal
-  search shows that it changes the partition's `rd_valid` when
-  `cfg_rst_n` pulses between two configuration loads on consecutive lane
-  edges while a burst is in flight. Whether the top's register file can
-  make that sequence is not decided, and the bench has no test for it.
+  the lane pipeline gate's `run_last_q` inverted, still survives. The top
+  cannot make the sequence that tells it apart (k-induction under the
+  frozen top's measured reset and write timing), so no top bench run can
+  catch mutant 14. At the partition's own ports, with updates two cycles
+  apart or two lane resets close together, the formal model breaks the run
+  pattern, but neither trace was reproduced in simulation and a comparison
+  at the ports ran out of time, so whether mutant 4 changes an output
+  under the partition's input rules is not decided.
+- The ECO moved wires of 37 neighbouring nets aside (two of them clock
+  leaf nets). Holding them as special nets was not done.
+- The hand-off parasitics and the partition's timing views are extracted
+  without the via resistances that sign-off sets, so their clock arrivals
+  lie up to 16.6 ps below sign-off's (top `core_clk` at SS). The hand-off
+  constraints take their references on the hand-off parasitics.
+- `runs/signoff.csv` still holds R56's top figures; the one-view partition
+  timing moves the top's shift-mode hold at FF from +17.9 to +12.9 ps
+  (trial), inside the record's tolerance, to be recorded at the release.
 - The plan's double-width rule on the core trunk is not drawn: the kit's
   width table on M6 and M7 has no width of twice the least, and a 0.16 um
   trunk broke the global router's estimate (run R48). The trunk has double
   spacing at the least width.
-- The partitions' timing views model the functional mode only, so the
-  top's sign-off does not time shift-mode hold from the top's `scan_in`
-  ports into the partitions' chains. Flat timing covers those paths.
 - The layout tool's timer adds 3.3 ps on the lane clock multiplexer in
   shift mode, where the sign-off timer adds nothing, so the flow and the
   own checks read shift paths through it that much worse than sign-off.
-- The hand-off SDC names one reference pin per clock for all three
-  corners, where sign-off picks one per corner; in the partition's shift
-  mode that pin lies 9 to 12 ps from the mean.
 - Only the top's clock tree stage reads the extraction rules; placement,
   global routing and the partition's stages still estimate without them.
 - R56 was made in a checkout beside which no locked limits lie, so its
@@ -208,19 +265,25 @@ The sign-off command takes the two flags only in separate runs. Only
 SIGNOFF PASS signs a level off.
 
 `make handoff` builds the hand-off views of both levels from the routed
-layouts into `build/handoff`: GDS, LEF, netlist, Liberty and SPEF at SS,
-TT and FF, and stand-alone SDC of the functional and shift modes. It reads
+layouts into `build/handoff`: GDS, LEF, netlist, Liberty of each mode and
+SPEF at SS, TT and FF, and stand-alone SDC of each mode and corner. It reads
 each view back, fails on a view that is missing or does not read, and
 writes the clock and Gray report (`build/handoff/clock_report.txt`). Its
 use is described in [doc/integration.rst](doc/integration.rst).
+
+The ECO: `make eco-rtl` applies `eco/*.patch` to a copy of the RTL, `make
+eco-vostok_rdp` builds the change into the routed top, `make
+equivalence-vostok_rdp_eco` proves it, and `make signoff-vostok_rdp_eco`
+signs it off; `make signoff` runs all of them.
 
 Layout stages: `make place-rdp_lane`, `make route-rdp_lane`, `make
 views-rdp_lane`, `make signoff-rdp_lane`, `make place-vostok_rdp`, `make
 route-vostok_rdp` and `make signoff-vostok_rdp`. Own checks: `make
 check-flat-timing`, `make check-worst-paths`, `make check-clocks`, `make
-check-slvt`, `make check-scan-shift`, `make check-xprop`, `make
+check-slvt`, `make check-scan-shift`, `make check-scan-exceptions`, `make
+check-cfg-reset`, `make check-xprop`, `make
 check-floorplan`, `make check-floorplan-vostok_rdp`, `make
-formal-mutants` and their self-tests (`make check-selftests`, `make
+formal-mutants`, `make formal-cfg-hold`, `make handoff-scan-in` and their self-tests (`make check-selftests`, `make
 check-floorplan-selftest`, `make formal-mutants-selftest`, `make
 handoff-selftest`). The build folder `build/` is created by the first run.
 
