@@ -10,6 +10,9 @@ HANDOFF_SCRIPTS = scripts/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 
+# The top is handed off as the ECO left it (eco/eco.mk)
+HANDOFF_TOP_LAYOUT = $(ECO_FINAL)
+
 .PHONY: handoff handoff-views handoff-readback handoff-clocks handoff-selftest
 
 # Each run takes the layout tool's threads, so runs go one at a time
@@ -20,7 +23,7 @@ HANDOFF_MODES   = func shift
 # report both run and are listed even when one of them fails.
 handoff:
 	$(MAKE) --no-print-directory route-rdp_lane views-rdp_lane
-	$(MAKE) --no-print-directory route-vostok_rdp
+	$(MAKE) --no-print-directory route-vostok_rdp eco-vostok_rdp
 	$(MAKE) --no-print-directory handoff-views
 	@failed=0; \
 	$(MAKE) --no-print-directory handoff-readback || failed=1; \
@@ -52,7 +55,8 @@ handoff_spef_env = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(
 # printed its last line.
 # $(call handoff_session,lane|top,SCRIPT,LOG,ENV)
 handoff_session = echo "$(basename $(2)): $(3)" && mkdir -p $(dir $(3)) && \
-                  { { $(call $(1)_script,$(HANDOFF_SCRIPTS)/$(2),6_final,$(4)) > $(3) 2>&1 && \
+                  { { $(call $(1)_script,$(HANDOFF_SCRIPTS)/$(2),6_final,$(4) \
+                        $(if $(filter top,$(1)),HANDOFF_DB=$(abspath $(HANDOFF_TOP_LAYOUT)).odb)) > $(3) 2>&1 && \
                       grep -q "^$(basename $(2)): done" $(3); } || \
                     { tail -20 $(3); echo "$(3): the run did not finish"; false; }; }
 
@@ -172,11 +176,11 @@ TOP_HANDOFF_SDCS  = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_TOP)/vostok_rd
 TOP_HANDOFF       = $(HANDOFF_TOP)/vostok_rdp.gds $(HANDOFF_TOP)/vostok_rdp.lef $(HANDOFF_TOP)/vostok_rdp.v \
                     $(TOP_HANDOFF_VIEWS) $(TOP_SHIFT_LIBS) $(TOP_HANDOFF_SDCS)
 
-$(HANDOFF_TOP)/vostok_rdp.gds: $(TOP_FINAL).gds
+$(HANDOFF_TOP)/vostok_rdp.gds: $(HANDOFF_TOP_LAYOUT).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_TOP)/vostok_rdp.v $(HANDOFF_TOP)/vostok_rdp.lef &: $(TOP_RESULTS)/6_final.odb \
+$(HANDOFF_TOP)/vostok_rdp.v $(HANDOFF_TOP)/vostok_rdp.lef &: $(HANDOFF_TOP_LAYOUT).odb \
     $(HANDOFF_SCRIPTS)/level_layout.tcl
 	@mkdir -p $(HANDOFF_TOP)
 	@$(call handoff_session,top,level_layout.tcl,$(HANDOFF_WORK)/vostok_rdp/layout.log,\
@@ -190,7 +194,7 @@ $(HANDOFF_WORK)/vostok_rdp.views.sdc: $(TOP_SDC)
 	grep -v "^set_driving_cell" $< > $@
 
 # One corner after another, each with the partition's view of that corner
-$(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(LANE_HANDOFF_LIBS) \
+$(TOP_HANDOFF_VIEWS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(LANE_HANDOFF_LIBS) \
     $(HANDOFF_SCRIPTS)/level_views.tcl
 	@mkdir -p $(HANDOFF_TOP)
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -202,7 +206,7 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/vostok_rdp.vi
 
 # Shift mode likewise, each corner with the partition's shift view of that
 # corner
-$(TOP_SHIFT_LIBS) &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/vostok_rdp.shift.views.sdc $(TOP_HANDOFF_SPEFS) \
+$(TOP_SHIFT_LIBS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.shift.views.sdc $(TOP_HANDOFF_SPEFS) \
     $(LANE_SHIFT_LIBS) $(HANDOFF_SCRIPTS)/level_views.tcl
 	@mkdir -p $(HANDOFF_TOP)
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -329,11 +333,11 @@ HANDOFF_CLOCKS = $(HANDOFF_WORK)/clocks
 
 $(HANDOFF_WORK)/clocks.ok: LANE_CHECK_NETLIST = $(LANE_RESULTS)/6_final.v
 $(HANDOFF_WORK)/clocks.ok: LANE_CHECK_SPEF    = $(LANE_RESULTS)/6_final.spef
-$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_NETLIST  = $(TOP_RESULTS)/6_final.v
-$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_SPEF     = $(TOP_RESULTS)/6_final.spef
+$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_NETLIST  = $(HANDOFF_TOP_LAYOUT).v
+$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_SPEF     = $(HANDOFF_TOP_LAYOUT).spef
 $(HANDOFF_WORK)/clocks.ok: CHECK_CLOCKS       = propagated
 
-$(HANDOFF_WORK)/clocks.ok: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/rdp_lane.lef \
+$(HANDOFF_WORK)/clocks.ok: $(LANE_RESULTS)/6_final.odb $(HANDOFF_TOP_LAYOUT).odb $(LANE_VIEWS)/rdp_lane.lef \
     constraints/vostok_rdp.func.sdc constraints/vostok_rdp.shift.sdc scripts/checks/crossings.sdc \
     scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl scripts/checks/clock_report.py \
     $(HANDOFF_SCRIPTS)/clock_handoff.py

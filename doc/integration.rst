@@ -316,7 +316,9 @@ interface specification, section 4.1.
      - Every register returns to its reset value, both devices are no
        longer released and every lane is loaded with its reset
        configuration, which disables it. The AXI ready and valid outputs are
-       low while the reset is asserted.
+       low while the reset is asserted. The partitions' configuration reset
+       is held eight core cycles after the port rises, so a lane write in
+       that time is loaded after the reset's own load.
      - The whole bring-up of section 5.2 is repeated.
 
 No burst written before a reset is delivered after it, because every read
@@ -663,8 +665,11 @@ they are listed below.
 
 The views of both levels are built by ``make handoff`` (``handoff.mk``) into
 ``build/handoff``, in one folder for each level. The target first makes
-the routed layouts and the partition's timing views by their own targets,
-which leave an up-to-date layout as it is. The views are listed below.
+the routed layouts, the partition's timing views and the top's ECO (the
+configuration reset hold of the specification, section 3.4) by their own
+targets, which leave an up-to-date layout as it is. The top's views are
+taken from the layout that the ECO leaves, and the partition's from its
+routed layout, which the ECO does not change. The views are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -70,6 +70,9 @@ $(ECO_FINAL).def: $(ECO_CONES) flow/eco/eco.tcl $(ECO_START).odb
 	  || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
 	@cat $(ECO_LAYOUT)/figures.txt $(ECO_LAYOUT)/timing.txt
 
+# The stage writes its database, netlist and parasitics with the DEF
+$(ECO_FINAL).odb $(ECO_FINAL).v $(ECO_FINAL).spef: $(ECO_FINAL).def ;
+
 # The partitions' layout is merged as the frozen flow merges it. The
 # technology file names its LEFs relative to the DEF, so the ECO's copy
 # names them by full path.

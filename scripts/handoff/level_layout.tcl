@@ -2,7 +2,12 @@
 # level_layout.tcl : final netlist and abstract of a routed level
 # ----------------------------------------------------------------------------
 
-read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+# The top's database is the ECO's, named by HANDOFF_DB
+if {[info exists ::env(HANDOFF_DB)]} {
+    read_db $::env(HANDOFF_DB)
+} else {
+    read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+}
 
 # Fill, taps and decaps have supply pins only and no timing view, so they
 # stay out of the netlist that integration links against Liberty

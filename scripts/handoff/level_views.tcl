@@ -12,7 +12,12 @@ set name   [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$co
 foreach lib $::env(HANDOFF_LIBS_$corner) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+# The top's database is the ECO's, named by HANDOFF_DB
+if {[info exists ::env(HANDOFF_DB)]} {
+    read_db $::env(HANDOFF_DB)
+} else {
+    read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+}
 
 # The port budgets follow the built tree. The constraints come without
 # set_driving_cell, whose delay on the clock ports the model would count into
