@@ -18,7 +18,7 @@ device's four partitions, the registers and clock roots at the west end. The rou
 partition of the same run is in
 [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
 
-**Status: signed off at both levels at one commit.** Run R56 is `make
+**Status: release 1.0 signed off at both levels at one commit.** Run R56 is `make
 signoff` on a clean checkout of commit 506176b. It built both levels to
 GDS from an empty build folder (a first call with both `--record` and
 `--release` stopped at the sign-off command, which takes them only in
@@ -28,7 +28,8 @@ had built). The sign-off command gave SIGNOFF PASS on the partition
 partitions merged (28 checks), in every mode and corner, and every one of
 the project's own checks passed. Its
 figures are recorded in [runs/signoff.csv](runs/signoff.csv). The pending
-list is empty.
+list was empty then. It now lists the frozen RTL's failing configuration
+reset check, which the ECO below answers.
 
 Releases are named by commit and run in the table below. A release is the
 commit named, and its run is `make signoff SIGNOFF_FLAGS=--release` on a
