@@ -174,3 +174,9 @@ R57's byte for byte, and the GDS of each differs only in the date fields
 of its records. ``make handoff`` on R58 (commit 4b372c5) built and read
 back 36 views (PASS), its clock report passed, ``make handoff-selftest``
 saw all eleven bad inputs fail, and ``make handoff-scan-in`` ran.
+
+Since commit 7e2e713 ``make handoff`` takes the top as the ECO leaves it.
+On R58's layouts it ran the ECO stage again, which gave R60's DEF and
+netlist byte for byte, and read back all 36 views (PASS). Its clock report
+passed, with ``core_clk`` at 516.0 to 553.7 ps and 37.7 ps of skew at SS
+(553.5 and 37.5 ps on the frozen top).
