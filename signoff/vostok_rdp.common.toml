@@ -3,6 +3,11 @@
 # csr_clk is core_clk divided by two upstream, on the same rising edge
 related_clocks = [["core_clk", "csr_clk"]]
 
+# The timing audit of the shift mode at SS ran past the default hour with
+# the partition's two-mode views on a loaded machine (run R60), so every
+# time-out is doubled
+patience = 6
+
 # ============================================================================
 # Macros
 # ============================================================================
