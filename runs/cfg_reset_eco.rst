@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. cfg_reset_eco.rst : runs R58 to R60, configuration reset hold ECO
+.. cfg_reset_eco.rst : runs R58 to R61, configuration reset hold ECO
 .. ==========================================================================
 
 ==========================================================
-R58 to R60: the configuration reset and its ECO at the top
+R58 to R61: the configuration reset and its ECO at the top
 ==========================================================
 
 These runs follow surviving mutant 4 of the partition (14 of the top,
@@ -180,3 +180,85 @@ On R58's layouts it ran the ECO stage again, which gave R60's DEF and
 netlist byte for byte, and read back all 36 views (PASS). Its clock report
 passed, with ``core_clk`` at 516.0 to 553.7 ps and 37.7 ps of skew at SS
 (553.5 and 37.5 ps on the frozen top).
+
+Sign-off of the ECO (R60)
+-------------------------
+
+R60 is ``make signoff-vostok_rdp_eco SIGNOFF_FLAGS=--record`` at commit
+fb89610, on R57's partition and R58's top, with the partition timed by its
+two-mode views. Its figures are those of the frozen top where the ECO does
+not reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen top (R56 record)
+     - ECO (R60)
+   * - Setup, SS
+     - +52.0 ps
+     - +52.0 ps
+   * - Hold, func FF
+     - +18.6 ps
+     - +18.6 ps
+   * - Hold, shift FF
+     - +17.9 ps (scan_in into the partitions untimed)
+     - +12.9 ps (timed)
+   * - Cells added, removed, resized, moved (sign-off's ``frozen``)
+     - 
+     - 14, 0, 0, 0
+   * - Nets rerouted (sign-off's count, goal at most 64)
+     - 
+     - 57
+   * - IR drop, power
+     - 2.29%, 383.0 mW
+     - 2.29%, 383.0 mW
+
+26 checks passed, ``frozen`` (8 of 8), ``goals`` (8 of 8), ``levels``,
+``drc``, ``lvs``, ``slack``, ``equiv``, ``rtl`` and ``mutants`` among them
+(the survivor is 14, as at the frozen top). ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` gave ERROR: the timing audit of the
+shift mode at SS had not finished after the sign-off command's hour
+(patience 3), on a machine that was also running CI, the hand-off and the
+partition's sign-off. The top's configurations now take patience 6
+(commit ce557cf), and the four checks were run again with ``--only`` and
+``--record``:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 3149 s
+   PASS  clocks       13 of 13 items passed, 3177 s
+   PASS  constrained  19 of 19 items passed, 3197 s
+   PASS  sdc          32 of 32 items passed, 3218 s
+
+Every check of the ECO's configuration has therefore passed on this
+layout, but in two runs, not in one whole run, so the ECO is not yet
+signed off by the rule of one SIGNOFF PASS. Its figures are in
+``runs/signoff.csv`` under ``vostok_rdp_eco``.
+
+The sign-off command counts 57 rerouted nets where the ECO's own
+comparison counts 43, since it also counts nets whose wires changed only
+where new wires cross them.
+
+Sign-off of both levels on the two-mode views (R61)
+---------------------------------------------------
+
+R61 is the sign-off of the frozen levels with ``--record`` on R58's
+layouts: the partition at commit 7e2e713 (SIGNOFF PASS, 28 checks, every
+recorded figure equal to R56's), and the top at commit ce557cf, with the
+partition timed by its two-mode views:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 3149 s
+   PASS  sdc          32 of 32 items passed, 3214 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS vostok_rdp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every functional figure is as in R56's record (setup +52.0 ps at SS,
+hold +18.6 ps at FF). The shift-mode hold at FF falls from +17.9 to
++12.9 ps, now on ``scan_in[2]`` into ``u_lane0``, which the functional
+views had left untimed, and the timed endpoints rise from 34,040 to
+37,184. Both figures are recorded in ``runs/signoff.csv``. The audit
+sessions took 53 minutes, under the doubled time-out.
+

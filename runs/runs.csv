@@ -46,3 +46,5 @@ R58,2026-12-21,rdp_lane,GDS,7765fec,36.3,0.0,8.7,0,0,6140,cfg_reset_eco
 R58,2026-12-21,vostok_rdp,GDS,7765fec,38.6,0.0,19.7,318,0,152272,cfg_reset_eco
 R59,2026-12-21,vostok_rdp,ECO,,38.6,0.0,19.7,not recorded,0,152272,cfg_reset_eco
 R60,2026-12-21,vostok_rdp,ECO,fb89610,38.6,0.0,19.7,not recorded,0,152272,cfg_reset_eco
+R61,2026-12-21,rdp_lane,sign-off,7e2e713,36.3,0.0,8.7,0,0,6140,cfg_reset_eco
+R61,2026-12-21,vostok_rdp,sign-off,ce557cf,38.6,0.0,19.7,318,0,152272,cfg_reset_eco

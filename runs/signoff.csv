@@ -21,11 +21,26 @@ vostok_rdp,core_area_um2,148730
 vostok_rdp,die_area_um2,152272
 vostok_rdp,excepted_endpoints,320
 vostok_rdp,exceptions,9
-vostok_rdp,hold_slack_ns,0.017882
+vostok_rdp,hold_slack_ns,0.012892
 vostok_rdp,multicycles,15
 vostok_rdp,period_ns,1
 vostok_rdp,power_mw,382.961
 vostok_rdp,setup_slack_ns,0.052001
 vostok_rdp,synth_cells,20133
-vostok_rdp,timed_endpoints,34040
+vostok_rdp,timed_endpoints,37184
 vostok_rdp,wire_length_um,843737
+vostok_rdp_eco,bench_latency_cycles,6
+vostok_rdp_eco,bench_stream_bits_per_cycle,2112
+vostok_rdp_eco,cell_area_um2,6505.45
+vostok_rdp_eco,core_area_um2,148730
+vostok_rdp_eco,die_area_um2,152272
+vostok_rdp_eco,excepted_endpoints,320
+vostok_rdp_eco,exceptions,9
+vostok_rdp_eco,hold_slack_ns,0.01293
+vostok_rdp_eco,multicycles,15
+vostok_rdp_eco,period_ns,1
+vostok_rdp_eco,power_mw,382.971
+vostok_rdp_eco,setup_slack_ns,0.052013
+vostok_rdp_eco,synth_cells,20098
+vostok_rdp_eco,timed_endpoints,37190
+vostok_rdp_eco,wire_length_um,844110

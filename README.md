@@ -209,8 +209,15 @@ Closed:
 Open:
 
 - Release 1.1 is not made: no `make signoff SIGNOFF_FLAGS=--release` has
-  been run at one commit with the ECO included. The ECO's own sign-off is
-  R60 (below); R59 finished 29 of its checks before its session ended.
+  been run at one commit with the ECO included. The ECO's own sign-off,
+  R60, passed 26 checks (frozen, goals, levels, DRC, LVS, slack, equiv and
+  mutants among them, setup +52.0 ps, hold +18.6 ps func and +12.9 ps shift
+  at FF); its clocks, sdc, constrained and exceptions checks stopped at the
+  sign-off command's hour in the shift-mode audit at SS, and passed when
+  run again with `--only` and twice the patience. So every check has
+  passed, but not in one whole run. The frozen top's sign-off on the
+  two-mode partition views (R61) gave SIGNOFF PASS (29 checks), with the
+  shift-mode hold at FF +12.9 ps, recorded in `runs/signoff.csv`.
 - The frozen RTL fails `make check-cfg-reset` (pulses of two core cycles
   against the eight that the partition needs), which `signoff/pending`
   lists. The fix is the ECO.
@@ -229,9 +236,6 @@ Open:
   without the via resistances that sign-off sets, so their clock arrivals
   lie up to 16.6 ps below sign-off's (top `core_clk` at SS). The hand-off
   constraints take their references on the hand-off parasitics.
-- `runs/signoff.csv` still holds R56's top figures; the one-view partition
-  timing moves the top's shift-mode hold at FF from +17.9 to +12.9 ps
-  (trial), inside the record's tolerance, to be recorded at the release.
 - The plan's double-width rule on the core trunk is not drawn: the kit's
   width table on M6 and M7 has no width of twice the least, and a 0.16 um
   trunk broke the global router's estimate (run R48). The trunk has double
