@@ -26,6 +26,18 @@ signed both levels off. Release 1.0 (commit 22aa400) was made by run R57,
 whose layouts and sign-off figures are the same, and its hand-off views and
 clock report are those that ``make handoff`` builds from that commit.
 
+Release 1.1 (commit 5e6d698) was made by run R62, whose layouts of both
+levels equal R56's byte for byte. Its hand-off takes the top as the
+functional ECO leaves it (section 9): 14 cells added, three of them
+registers, and no other cell moved (the configuration reset, section
+5.1). The ECO's sign-off at R62 gave the same setup, functional hold, drop
+and power figures as the frozen top's, and the hand-off clock report of
+R62 reads ``core_clk`` at 516.0 to 553.7 ps (skew 37.7 ps) with the ECO's
+three registers, against 553.5 and 37.5 ps without them. From release 1.1
+the top's sign-off also times the partitions' shift-mode arcs, and its
+shift-mode hold at FF is +12.9 ps, where R56 read +17.9 ps with the paths
+from ``scan_in`` into the partitions untimed (sections 7 and 9).
+
 .. list-table::
    :header-rows: 1
    :widths: 24 56 20
@@ -616,7 +628,9 @@ each layout, so their order and lengths belong to the layout of R56.
 4.0 ns after the mean ``scan_clk`` arrival at the top's registers and must
 not change before it, and ``scan_out`` is sampled on the same reference
 (section 4.2). The functional clocks must be held low while the tester
-shifts. Shift-mode hold at FF is +17.9 ps in the top's sign-off (R56). In
+shifts. Shift-mode hold at FF is +17.9 ps in the top's sign-off of R56,
+which timed the partitions by their functional views, and +12.9 ps in that
+of R62 (release 1.1), which times their shift-mode arcs too. In
 flat timing it is +9.5 ps at FF, on a chain step inside every partition from
 ``u_config.shift_q[0]`` to ``u_frame.g_group[0].u_group.data_q[6]`` (R56),
 and no path from a ``scan_in`` port is among the ten worst. The top's own
@@ -626,6 +640,11 @@ therefore repairs its chain inputs for a ``scan_in`` arrival 15 ps before the
 budget, in its two repair-only shift modes. Sign-off times shift mode from
 the plain constraints alone. No capture mode is constrained, and no fault
 model or fault coverage is defined.
+From release 1.1 the top holds three more registers, the ECO's counter
+that holds the partitions' configuration reset (section 5.1). They are
+plain flip-flops outside the chains, so the chains, their lengths and the
+``scan_en`` tree are those of release 1.0, and those three registers can't
+be loaded or observed by scan.
 
 8. Estimates from typical-only SRAM views
 =========================================

@@ -38,3 +38,9 @@ of the ECO's own timing report. R59 was made on a working copy of commit
 92d04e8 holding the ECO's files, on R57's layouts, and R60 at commit
 fb89610 on R58's top and R57's partition. The ECO routes incrementally,
 and its log gives no total overflow.
+
+R62 is the release run of release 1.1 (``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` on a clean checkout of
+commit 5e6d698). Its three rows are the partition, the frozen top and the
+ECO stage on the top; their figures are those of the flow's and the ECO's
+own reports, equal to R58's and R60's.

@@ -262,3 +262,12 @@ views had left untimed, and the timed endpoints rise from 34,040 to
 37,184. Both figures are recorded in ``runs/signoff.csv``. The audit
 sessions took 53 minutes, under the doubled time-out.
 
+
+Release run (R62)
+-----------------
+
+The release run of 1.1, R62, gave the ECO's configuration its first whole
+run with SIGNOFF PASS (31 checks, under the release bars, with the
+``frozen`` and ``goals`` figures above), on layouts and an ECO equal to
+R58's and R60's byte for byte. It is recorded in "R62: the release run of
+1.1".

@@ -48,3 +48,6 @@ R59,2026-12-21,vostok_rdp,ECO,,38.6,0.0,19.7,not recorded,0,152272,cfg_reset_eco
 R60,2026-12-21,vostok_rdp,ECO,fb89610,38.6,0.0,19.7,not recorded,0,152272,cfg_reset_eco
 R61,2026-12-21,rdp_lane,sign-off,7e2e713,36.3,0.0,8.7,0,0,6140,cfg_reset_eco
 R61,2026-12-21,vostok_rdp,sign-off,ce557cf,38.6,0.0,19.7,318,0,152272,cfg_reset_eco
+R62,2026-12-21,rdp_lane,release,5e6d698,36.3,0.0,8.7,0,0,6140,release_1_1
+R62,2026-12-21,vostok_rdp,release,5e6d698,38.6,0.0,19.7,318,0,152272,release_1_1
+R62,2026-12-21,vostok_rdp,ECO release,5e6d698,38.6,0.0,19.7,not recorded,0,152272,release_1_1

@@ -12,24 +12,27 @@ registers).
 
 ![vostok_rdp routed](doc/images/vostok_rdp_routed.png)
 
-*The routed top (runs R56 and R57): the eight partitions abut the
+*The routed top (runs R56, R57 and R62, whose layouts are the same; the
+ECO's 14 cells do not show at this scale): the eight partitions abut the
 strip's south edge, the capture SRAMs stand above the middle of each
 device's four partitions, the registers and clock roots at the west end. The routed
 partition of the same run is in
 [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
 
-**Status: release 1.0 signed off at both levels at one commit.** Run R56 is `make
-signoff` on a clean checkout of commit 506176b. It built both levels to
-GDS from an empty build folder (a first call with both `--record` and
-`--release` stopped at the sign-off command, which takes them only in
-separate runs, and the call with `--record` went on from the layouts it
-had built). The sign-off command gave SIGNOFF PASS on the partition
-`rdp_lane` (27 checks) and on the top `vostok_rdp` with the eight
-partitions merged (28 checks), in every mode and corner, and every one of
-the project's own checks passed. Its
-figures are recorded in [runs/signoff.csv](runs/signoff.csv). The pending
-list was empty then. It now lists the frozen RTL's failing configuration
-reset check, which the ECO below answers.
+**Status: release 1.1 signed off.** Release 1.1 is commit 5e6d698. Run
+R62 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that
+commit, beside the locked limits and with an empty build folder, followed
+by `make handoff`. Under the release bars the sign-off command gave SIGNOFF
+PASS on the partition `rdp_lane` (29 checks), on the frozen top
+`vostok_rdp` (30 checks) and on the top as the functional ECO leaves it,
+`vostok_rdp_eco` (31 checks, its `frozen` table and size goals among
+them), each with the lock and the record compared; every one of the
+project's own checks in `make signoff` passed, and `make handoff` built and
+read back all 36 views (run record [runs/release_1_1.rst](runs/release_1_1.rst)).
+The hand-off holds the top as the ECO leaves it. The pending list holds
+one row, the frozen RTL's failing configuration reset check (`make
+check-cfg-reset`), which the ECO answers and which `make signoff` does not
+run; the same check passes on the ECO's RTL.
 
 Releases are named by commit and run in the table below. A release is the
 commit named, and its run is `make signoff SIGNOFF_FLAGS=--release` on a
@@ -40,68 +43,67 @@ checkout shows no tags unless they are fetched.
 | Release | Commit | Run | Date |
 |---|---|---|---|
 | 1.0 | 22aa400 | R57 | 2026-12-20 |
+| 1.1 | 5e6d698 | R62 | 2026-12-21 |
 
-**Release 1.0** is commit 22aa400. Run R57 is `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit, beside
-the locked limits, and an empty build folder, followed by `make handoff`.
-Under the release bars both levels gave SIGNOFF PASS (29 checks for the
-partition and 30 for the top, the lock and the record among them), every
-own check passed, and every hand-off view was built and read back. R57's
-layouts equal R56's byte for byte, and every figure of its sign-off runs
-equals R56's record, bar the simulator's run time.
+**Release 1.0** is commit 22aa400, made by run R57 (both levels SIGNOFF
+PASS under the release bars, 29 and 30 checks; record
+[runs/one_commit_closure.rst](runs/one_commit_closure.rst)). Its layouts
+equal R56's, the first run to sign both levels off at one commit.
+
+**Release 1.1** adds to 1.0, with the same frozen RTL and layout scripts:
+a functional ECO on the routed top for a fault of the frozen design (a CSR
+reset of one `csr_clk` cycle reached the partitions as a `cfg_rst_n` pulse
+of two core cycles, which could cut a configuration load in flight; the
+specification now asks for eight core cycles, and the ECO holds
+`cfg_rst_n` that long; run record
+[runs/cfg_reset_eco.rst](runs/cfg_reset_eco.rst)); shift-mode timing views
+of both levels, and one view a corner holding both modes' arcs for the
+top's sign-off; hand-off constraints for each mode and corner whose
+references are sign-off's; the proof of the scan port exceptions; and the
+run table's overflow column. R62's layouts of both levels equal R57's, and
+the ECO's layout equals R60's, byte for byte.
 
 RTL freeze is declared from commit 3092fdd (specification, section 9). The
-RTL last changed in commit 125ea3a. The outline of each level at the
-freeze is a goal of the sign-off limits, and R56 meets both (6,139.9 um2
-against 6,140, and 152,272 um2 against 152,300).
-
-**Since release 1.0 (not yet a release).** A fault of the frozen design
-was found: a CSR reset of one `csr_clk` cycle reaches the partitions as a
-`cfg_rst_n` pulse of two core cycles, which can cut a configuration load
-in flight, so that `sts_cfg_busy` falls while the load is still on its way
-and the next update changes the copy that the lane is loading. The
-specification now asks for eight core cycles, and a functional ECO on the
-routed top holds `cfg_rst_n` that long (run record
-[runs/cfg_reset_eco.rst](runs/cfg_reset_eco.rst)). The ECO's sign-off
-configuration, `signoff/vostok_rdp_eco.toml`, is part of `make signoff`.
-The hand-off now also holds shift-mode timing views and per-corner
-constraints, and the scan port exceptions are proved. No `make signoff
-SIGNOFF_FLAGS=--release` has yet been run at one commit with the ECO, so
-release 1.1 is not made, and release 1.0 (without the ECO) is the one
-signed off.
+RTL last changed in commit 125ea3a; the ECO's change is a patch in `eco/`
+that `make` applies to a copy. The outline of each level at the freeze is
+a goal of the sign-off limits, and R62 meets both (6,139.9 um2 against
+6,140, and 152,272 um2 against 152,300).
 
 ## Targets and results
 
 The targets of the specification are listed below against the figures of
-the release run R57 (commit 22aa400), which are those of R56 (commit
-506176b) as well. Runs are listed in [runs/README.rst](runs/README.rst),
-and R56, R57 and the runs that led to them are recorded in
+the release run R62 (commit 5e6d698). Where the top after the ECO differs
+from the frozen top, both are given. Runs are listed in
+[runs/README.rst](runs/README.rst); R62 is recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst), and R56, R57 and the runs
+that led to them in
 [runs/one_commit_closure.rst](runs/one_commit_closure.rst). Paths through
 the SRAMs rest on their typical-only timing views, so those
 figures are estimates.
 
-| Target | Limit | Measured in R57 | Source |
+| Target | Limit | Measured in R62 | Source |
 |---|---|---|---|
-| Throughput | 2,112 bits per core cycle | 2,112 | bench `workload`, both sign-off runs |
-| Latency less FIFO offset | at most 9 cycles | 6 | bench `workload`, both sign-off runs |
+| Throughput | 2,112 bits per core cycle | 2,112 | bench `workload`, all three sign-off runs |
+| Latency less FIFO offset | at most 9 cycles | 6 | bench `workload`, all three sign-off runs |
 | Setup, partition, every corner | no negative slack | +41.7 ps (SS) | partition sign-off |
 | Hold, partition, both modes | no negative slack | +8.6 ps (func, FF), +9.5 ps (shift, FF) | partition sign-off |
-| Setup, top, every corner | no negative slack | +52.0 ps (SS) | top sign-off |
-| Hold, top, both modes | no negative slack | +18.6 ps (func, FF), +17.9 ps (shift, FF) | top sign-off |
-| Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +36.3 ps, hold +9.5 ps (func and shift, FF) | own flat timing |
-| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 516.0 to 553.5 ps, 37.5 ps | own clock report |
+| Setup, top, every corner | no negative slack | +52.0 ps (SS), the same after the ECO | top sign-off, frozen and ECO |
+| Hold, top, both modes | no negative slack | +18.6 ps (func, FF), +12.9 ps (shift, FF, `scan_in[2]` into `u_lane0`), the same after the ECO | top sign-off, frozen and ECO |
+| Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +36.3 ps, hold +9.5 ps (func and shift, FF) | own flat timing (frozen top) |
+| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 516.0 to 553.5 ps, 37.5 ps; after the ECO 516.0 to 553.7 ps, 37.7 ps | own clock report (frozen top), hand-off clock report (after the ECO) |
 | lane_clk insertion, skew | 350 ps, 80 ps | 224.4 to 245.3 ps, 20.9 ps | own clock report |
-| csr_clk tree against the core tree | balanced | CSR registers 2.2 ps earlier on average at FF, 20.5 ps later at SS; core and CSR pins together within 24.9 ps (FF) and 47.7 ps (SS) | hand-off clock report |
-| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.1 ps, 57.5 ps | own clock report |
+| csr_clk tree against the core tree | balanced | CSR registers 2.2 ps earlier on average at FF, 20.5 ps later at SS; core and CSR pins together within 25.0 ps (FF) and 47.8 ps (SS) | hand-off clock report (after the ECO) |
+| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.1 ps, 57.5 ps (476.2 ps after the ECO) | own and hand-off clock reports |
 | SLVT share | at most 28% | 6.6% partition, 13.5% top | own SLVT check |
 | Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 314, all shift | own scan shift |
 | Partition utilization | 50% | 49.9% as sized, 53.3% placed, 57.0% routed | floorplan check, partition sign-off |
 | Top channels | at most 12 um | 4.32 um | floorplan check |
-| Static IR drop | 0.5% partition, 2.5% top | 0.34% and 0.37% partition, 2.28% and 2.29% top | both sign-off runs |
-| Coverage, lines and branches | 90% | 100% and 98.8% partition, 100% and 97.9% top | both sign-off runs |
-| Mutants caught | 26 of 30, 14 of 20 | 28 and 18 partition, 29 and 20 top | both sign-off runs |
-| Outline | 6,140 um2 partition, 152,300 um2 top | 6,139.9 and 152,272 um2 | both sign-off runs |
-| Power at the sustained workload, TT | none stated | 44.3 mW partition, 383.0 mW top | both sign-off runs |
+| Static IR drop | 0.5% partition, 2.5% top | 0.34% and 0.37% partition, 2.28% and 2.29% top (frozen and ECO) | all three sign-off runs |
+| Coverage, lines and branches | 90% | 100% and 98.8% partition, 100% and 97.9% top (frozen and ECO) | all three sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 | 28 and 18 partition, 29 and 20 top (frozen and ECO) | all three sign-off runs |
+| Outline | 6,140 um2 partition, 152,300 um2 top | 6,139.9 and 152,272 um2 | all three sign-off runs |
+| Power at the sustained workload, TT | none stated | 44.3 mW partition, 383.0 mW top (frozen and ECO) | all three sign-off runs |
+| ECO size (the project's own goals, not the specification's) | at most 16 cells added, none removed, resized or moved, at most 64 nets rerouted | 14 added, 0, 0, 0, 57 nets | ECO sign-off |
 
 The partition's utilization is the area that its outline is sized for
 (the synthesized cells and SRAMs and an allowance of 2,700 hold buffers)
@@ -202,22 +204,18 @@ Closed:
   pattern (`make formal-cfg-hold`), and the ECO on the routed top: 14
   cells added and no frozen cell moved, resized or removed, the ECO
   netlist proved equivalent to the patched RTL, and its sign-off
-  configuration with a `[frozen]` table and size goals (R59, R60).
+  configuration with a `[frozen]` table and size goals (R59, R60). The
+  ECO's configuration gave SIGNOFF PASS in one whole run under the
+  release bars (R62, 31 checks).
 - The overflow column of the run table, rebuilt from each run's commit
   where one exists (R52 to R55).
+- Release 1.1 (commit 5e6d698, run R62): SIGNOFF PASS of the partition,
+  the frozen top and the top after the ECO under the release bars, every
+  own check in `make signoff` passing, and `make handoff` building and
+  reading back all 36 views.
 
 Open:
 
-- Release 1.1 is not made: no `make signoff SIGNOFF_FLAGS=--release` has
-  been run at one commit with the ECO included. The ECO's own sign-off,
-  R60, passed 26 checks (frozen, goals, levels, DRC, LVS, slack, equiv and
-  mutants among them, setup +52.0 ps, hold +18.6 ps func and +12.9 ps shift
-  at FF); its clocks, sdc, constrained and exceptions checks stopped at the
-  sign-off command's hour in the shift-mode audit at SS, and passed when
-  run again with `--only` and twice the patience. So every check has
-  passed, but not in one whole run. The frozen top's sign-off on the
-  two-mode partition views (R61) gave SIGNOFF PASS (29 checks), with the
-  shift-mode hold at FF +12.9 ps, recorded in `runs/signoff.csv`.
 - The frozen RTL fails `make check-cfg-reset` (pulses of two core cycles
   against the eight that the partition needs), which `signoff/pending`
   lists. The fix is the ECO.
@@ -245,10 +243,16 @@ Open:
   own checks read shift paths through it that much worse than sign-off.
 - Only the top's clock tree stage reads the extraction rules; placement,
   global routing and the partition's stages still estimate without them.
+- The ECO's three registers are plain flip-flops outside the scan
+  chains (3 of 23,643 flops), so that the chains keep their frozen
+  connections; they can't be loaded or observed by scan.
+- The own checks that read the layout (flat timing, the worst paths, the
+  own clock and Gray report, the SLVT share and the scan shift) read the
+  frozen top, not the top after the ECO. The top after the ECO is timed by
+  its sign-off run and by the hand-off clock report.
 - R56 was made in a checkout beside which no locked limits lie, so its
-  lock check had nothing to compare (N/A). The limits files have not
-  changed since commit 62e6e21, the lock check passes on them with `--only
-  lock` in the working tree, and R57 compared them and passed.
+  lock check had nothing to compare (N/A). R57 and R62 compared them and
+  passed.
 
 ## Building and testing
 
@@ -261,9 +265,12 @@ command, and the early sign-off of both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the partition's views, runs the sign-off of the partition and then of the
-top, and the project's own checks, and lists each result in
-`build/signoff/summary.txt`. It took 1 hour 40 minutes on 15 cores in
-R56, most of it in the top's sign-off run. `SIGNOFF_FLAGS=--record`
+frozen top, builds the ECO into the routed top and signs that off, runs
+the project's own checks, and lists each result in
+`build/signoff/summary.txt`. It took 2 hours 32 minutes on 15 cores in
+R62, most of it in the two sign-off runs of the top (58 and 55 minutes),
+which should run alone: on a loaded machine their timing audit has run
+past the sign-off command's time-out. `make handoff` took 25 minutes. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
 applies the release bars, which compare the figures with that record.
 The sign-off command takes the two flags only in separate runs. Only
