@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rdp_cmd_pulse.sv : register writes as core pulses, core reset status
+// rdp_cmd_pulse.sv : register writes as core pulses, reset status and hold
 // ----------------------------------------------------------------------------
 
 module rdp_cmd_pulse (
@@ -27,7 +27,10 @@ module rdp_cmd_pulse (
   // core reset toward the strip and as seen from csr_clk
   output logic        core_reset_n,
   output logic        core_reset_status,
-  output logic        core_reset_seen
+  output logic        core_reset_seen,
+
+  // configuration reset toward the partitions' slices
+  output logic        cfg_reset_n
 );
 
   logic        csr_rst_q_n;
@@ -107,5 +110,20 @@ module rdp_cmd_pulse (
   end
 
   assign core_reset_seen = core_reset_status | core_reset_d1 | core_reset_d2;
+
+  // A CSR reset can be one csr_clk cycle, and a partition needs cfg_rst_n
+  // low for eight core cycles. The hold follows csr_reset_n down at once and
+  // rises eight core cycles after it, one through csr_rst_q_n and seven of
+  // the count.
+  logic [2:0] cfg_hold_count;
+
+  always_ff @(posedge clk) begin
+    if (!csr_rst_q_n)
+      cfg_hold_count <= '0;
+    else if (cfg_hold_count != 3'd7)
+      cfg_hold_count <= cfg_hold_count + 3'd1;
+  end
+
+  assign cfg_reset_n = csr_reset_n & (&cfg_hold_count);
 
 endmodule

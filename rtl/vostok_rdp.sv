@@ -100,6 +100,7 @@ module vostok_rdp (
   logic                core_reset_n;
   logic                core_reset_seen;
   logic                core_reset_status;
+  logic                cfg_reset_n;
   logic [24:0]         status;
   logic [19:0]         sticky;
   logic [1:0][31:0]    align_ref;
@@ -232,7 +233,8 @@ module vostok_rdp (
     .ref_write         (ref_write),
     .core_reset_n      (core_reset_n),
     .core_reset_status (core_reset_status),
-    .core_reset_seen   (core_reset_seen)
+    .core_reset_seen   (core_reset_seen),
+    .cfg_reset_n       (cfg_reset_n)
   );
 
   // ==========================================================================
@@ -517,7 +519,7 @@ module vostok_rdp (
     rdp_lane_ctrl u_ctrl (
       .clk             (core_root_clk),
       .core_reset_n    (core_reset_n),
-      .csr_reset_n     (csr_reset_n_q),
+      .csr_reset_n     (cfg_reset_n),
       .scan_en         (scan_en),
       .lane_en         (lane_en[b]),
       .lane_offset     (lane_offset[b]),
