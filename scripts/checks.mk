@@ -203,7 +203,7 @@ check-scan-exceptions: $(CHECK_LEVEL_FILES)
 # Unknown outputs after reset
 # ============================================================================
 
-# XPROP_RTL_DIR takes another copy of the RTL, such as a patched one
+# XPROP_RTL_DIR takes another copy of the RTL
 XPROP_RTL_DIR ?= rtl
 XPROP_BENCH    = scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v \
                  scripts/sim/rdp_xprop_tb.sv
@@ -314,9 +314,9 @@ SELFTEST_xprop = $(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rd
 check-selftest-xprop:
 	$(call expect_failure,xprop,$(CASE_CHECK)/xprop.log,axi_bvalid unknown)
 
-# The top as frozen, whose cfg_rst_n is only as long as csr_rst_n
+# The top without the hold, whose cfg_rst_n is only as long as csr_rst_n
 SELFTEST_cfg-reset = $(CFG_RESET_RUN) --work $(CASE_CHECK)/cfg_reset \
-                       --rtl $(filter-out rtl/rdp_lane_ctrl.sv,$(TOP_RTL)) $(CHECK_CASES)/cfg_reset_short_hold.sv
+                       --rtl $(filter-out rtl/rdp_cmd_pulse.sv,$(TOP_RTL)) $(CHECK_CASES)/cfg_reset_no_hold.sv
 
 check-selftest-cfg-reset:
 	$(call expect_failure,cfg-reset,$(CASE_CHECK)/cfg-reset.log,u_lane0: cfg_rst_n low for 2 core cycles,\
