@@ -81,12 +81,13 @@ $(FORMAL_BUILD)/%.result: $(FORMAL_BUILD)/models/%.il FORCE
 # cfg_update after cfg_rst_n rises, least cfg_update spacing (0 for none),
 # lane resets free, core resets free, and clocks (0 jittering phase, 2 a
 # fixed quarter-step phase). spaced_* take the eight-cycle reset with
-# cfg_update pulses three cycles apart, frozen_* the pulses that the frozen
-# top gives (2 to 6 cycles, the first cfg_update 5 cycles after the reset,
-# the next 6 later). pulses_offset allows pulses two cycles apart and finds
-# the pattern broken through lane resets; short_offset is the self-test.
+# cfg_update pulses three cycles apart, frozen_* the pulses that the top gave
+# before the hold (2 to 6 cycles, the first cfg_update 5 cycles after the
+# reset, the next 6 later). pulses_offset allows pulses two cycles apart and
+# finds the pattern broken through lane resets; short_offset is the
+# self-test. Only the partition's RTL is read, and the rules stand in for
+# the top.
 CFG_HOLD_BUILD  = $(FORMAL_BUILD)/cfg_hold
-CFG_HOLD_RTL   ?= rtl
 CFG_HOLD_PROOFS = spaced_offset spaced_jitter frozen_offset frozen_jitter
 CFG_HOLD_FAILS  = pulses_offset short_offset
 CFG_HOLD_COVERS = spaced_cover
@@ -100,7 +101,7 @@ CFG_HOLD_short_offset  = 1 0 0 1 1 2
 CFG_HOLD_spaced_cover  = 8 0 3 1 1 2
 
 CFG_HOLD_INPUTS = $(wildcard scripts/formal/clock_*.v) scripts/formal/cfg_hold_check.sv \
-                  scripts/formal/cfg_hold_model.tcl $(wildcard $(CFG_HOLD_RTL)/rdp_*.sv) \
+                  scripts/formal/cfg_hold_model.tcl $(wildcard rtl/rdp_*.sv) \
                   scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v
 
 cfg_hold_expect = $(if $(filter $(1),$(CFG_HOLD_FAILS)),FAIL,PASS)
@@ -116,7 +117,7 @@ $(CFG_HOLD_BUILD)/models/%.il: $(CFG_HOLD_INPUTS)
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	yosys -q -l $(CFG_HOLD_BUILD)/models/$*.log \
-	  -p "tcl scripts/formal/cfg_hold_model.tcl $(CFG_HOLD_$*) $@.part $(CFG_HOLD_RTL)" > /dev/null 2>&1 \
+	  -p "tcl scripts/formal/cfg_hold_model.tcl $(CFG_HOLD_$*) $@.part rtl" > /dev/null 2>&1 \
 	  || { tail -n 20 $(CFG_HOLD_BUILD)/models/$*.log; exit 1; }
 	@mv $@.part $@
 
