@@ -352,11 +352,10 @@ signoff-vostok_rdp: route-vostok_rdp
 # runs/signoff.csv; only SIGNOFF PASS signs a level off. The worst-path
 # report and the formal runs on the surviving mutants come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp signoff-vostok_rdp_eco equivalence-vostok_rdp_eco \
-                 equivalence-vostok_rdp_eco-selftest check-xprop-vostok_rdp_eco check-cfg-reset-vostok_rdp_eco \
-                 check-floorplan check-floorplan-vostok_rdp check-flat-timing check-worst-paths check-clocks check-slvt \
-                 check-scan-shift check-scan-exceptions check-xprop check-selftests formal-mutants formal-mutants-selftest \
-                 formal-cfg-hold
+SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp equivalence-vostok_rdp equivalence-vostok_rdp-routed \
+                 equivalence-vostok_rdp-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp \
+                 check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
+                 check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold
 
 .PHONY: signoff
 signoff:
@@ -402,6 +401,52 @@ ci-equivalence: ci-flow
 	cp -r $(LANE_SYNTH)/stages $(LANE_EQ)/in/stages
 	$(call tool_equivalence,$(LANE_EQ),rdp_lane,$(LANE_EQ_LIB),lane_clk core_clk scan_clk)
 
+# The top's synthesized and routed netlists against the RTL, with the
+# partitions as black boxes. As above, the scan outputs are taken off both
+# sides, and scan_en is held at 0.
+TOP_EQ     = $(TOP_BUILD)/equivalence
+TOP_EQ_LIB = $(LANE_EQ_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# $(call top_equivalence,NETLIST,STAGES,FOLDER)
+define top_equivalence
+	@rm -rf $(3) && mkdir -p $(3)/in
+	$(PYTHON) scripts/flow_strip_ports.py $(1) --top vostok_rdp --port scan_out -o $(3)/in/net.v
+	$(call tool_reference_boxes,vostok_rdp,$(3)/in/ref.v,$(TOP_RTL),scan_out,$(TOP_EQ_LIB),rdp_lane) \
+	  > $(3)/reference.log 2>&1 || { tail $(3)/reference.log; exit 1; }
+	cp -r $(2) $(3)/in/stages
+	$(call tool_equivalence,$(3),vostok_rdp,$(TOP_EQ_LIB),core_clk csr_clk scan_clk)
+endef
+
+.PHONY: equivalence-vostok_rdp equivalence-vostok_rdp-routed equivalence-vostok_rdp-selftest equivalence-vostok_rdp-no-hold
+
+equivalence-vostok_rdp: $(TOP_SYNTH)/vostok_rdp.v
+	$(call top_equivalence,$<,$(TOP_SYNTH)/stages,$(TOP_EQ)/synth)
+
+# The routed netlist is taken as it stands and never starts a layout run
+equivalence-vostok_rdp-routed: $(TOP_SYNTH)/vostok_rdp.v
+	@test -f $(TOP_FINAL).v || { echo "$(TOP_FINAL).v is missing: make route-vostok_rdp first"; exit 1; }
+	$(call top_equivalence,$(TOP_FINAL).v,$(TOP_SYNTH)/stages,$(TOP_EQ)/routed)
+
+# The top synthesized without the configuration reset hold must differ from
+# the RTL
+TOP_EQ_BAD     = $(TOP_EQ)/no_hold
+TOP_EQ_BAD_RTL = $(filter-out rtl/rdp_cmd_pulse.sv,$(TOP_RTL)) tests/cases/cfg_reset_no_hold.sv
+
+$(TOP_EQ_BAD)/synth/vostok_rdp.v: $(TOP_EQ_BAD_RTL) $(TOP_SDC) tools/synth.tcl
+	$(call tool_synthesize,vostok_rdp,$(TOP_SDC),$(TOP_EQ_BAD_RTL),$(TOP_EQ_BAD)/synth,$(TOP_SYNTH_ENV))
+
+equivalence-vostok_rdp-no-hold: $(TOP_EQ_BAD)/synth/vostok_rdp.v
+	$(call top_equivalence,$<,$(TOP_EQ_BAD)/synth/stages,$(TOP_EQ_BAD)/proof)
+
+equivalence-vostok_rdp-selftest: $(TOP_EQ_BAD)/synth/vostok_rdp.v
+	@if $(MAKE) --no-print-directory equivalence-vostok_rdp-no-hold > $(TOP_EQ_BAD)/selftest.log 2>&1; then \
+	  tail -5 $(TOP_EQ_BAD)/selftest.log; echo "equivalence-vostok_rdp-selftest: the netlist without the hold passed"; exit 1; \
+	elif grep -q "$(TOOL_EQUIVALENCE_DIFFERS)" $(TOP_EQ_BAD)/selftest.log; then \
+	  grep -h "$(TOOL_EQUIVALENCE_DIFFERS)" $(TOP_EQ_BAD)/selftest.log | cut -c1-160; \
+	  echo "equivalence-vostok_rdp-selftest: the netlist without the hold failed as expected"; \
+	else tail -5 $(TOP_EQ_BAD)/selftest.log; \
+	  echo "equivalence-vostok_rdp-selftest: failed for another reason"; exit 1; fi
+
 LANE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 check_lane_floorplan = $(PYTHON) scripts/check_floorplan.py --level rdp_lane --def $(1) \
@@ -438,7 +483,6 @@ check-floorplan-selftest:
 	$(call expect_floorplan_failure,floorplan_wide_core,utilization)
 
 include scripts/checks.mk
-include eco/eco.mk
 include scripts/formal/formal.mk
 include ci.mk
 include handoff.mk

@@ -1,4 +1,4 @@
-# vostok_rdp.common: top-level settings shared by the frozen top and its ECO
+# vostok_rdp.common: top-level macros, modes, budgets and power sources
 
 # csr_clk is core_clk divided by two upstream, on the same rising edge
 related_clocks = [["core_clk", "csr_clk"]]
