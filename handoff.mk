@@ -10,8 +10,8 @@ HANDOFF_SCRIPTS = scripts/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 
-# The top is handed off as the ECO left it (eco/eco.mk)
-HANDOFF_TOP_LAYOUT = $(ECO_FINAL)
+# The top is handed off as its own flow routed it
+HANDOFF_TOP_LAYOUT = $(TOP_FINAL)
 
 .PHONY: handoff handoff-views handoff-readback handoff-clocks handoff-selftest
 
@@ -23,7 +23,7 @@ HANDOFF_TOP_LAYOUT = $(ECO_FINAL)
 # report both run and are listed even when one of them fails.
 handoff:
 	$(MAKE) --no-print-directory route-rdp_lane views-rdp_lane
-	$(MAKE) --no-print-directory route-vostok_rdp eco-vostok_rdp
+	$(MAKE) --no-print-directory route-vostok_rdp
 	$(MAKE) --no-print-directory handoff-views
 	@failed=0; \
 	$(MAKE) --no-print-directory handoff-readback || failed=1; \

@@ -2,7 +2,7 @@
 # level_layout.tcl : final netlist and abstract of a routed level
 # ----------------------------------------------------------------------------
 
-# The top's database is the ECO's, named by HANDOFF_DB
+# HANDOFF_DB can name another database of the level
 if {[info exists ::env(HANDOFF_DB)]} {
     read_db $::env(HANDOFF_DB)
 } else {

@@ -12,7 +12,7 @@ set name   [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$co
 foreach lib $::env(HANDOFF_LIBS_$corner) {
     read_liberty $lib
 }
-# The top's database is the ECO's, named by HANDOFF_DB
+# HANDOFF_DB can name another database of the level
 if {[info exists ::env(HANDOFF_DB)]} {
     read_db $::env(HANDOFF_DB)
 } else {
