@@ -238,7 +238,7 @@ TOP_BLOCK_LIBS   = $(TOP_BLOCKS)/rdp_lane_slow.lib $(TOP_BLOCKS)/rdp_lane_fast.l
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
                        flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl $(TOP_BLOCK_LEF)
-TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \
+TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \
                        $(TOP_BLOCK_LIBS)
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
                        flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \
@@ -267,7 +267,8 @@ $(TOP_STAMPS)/blocks: FORCE
 	@touch $@
 
 $(TOP_BUILD)/outline.mk: $(TOP_STAMPS)/blocks scripts/flow_outline.py
-	$(PYTHON) scripts/flow_outline.py -o $@ top --block-lef $(TOP_BLOCK_LEF)
+	$(PYTHON) scripts/flow_outline.py -o $@ top --block-lef $(TOP_BLOCK_LEF) \
+	  --buffer-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 $(TOP_STAMPS)/netlist: $(TOP_SYNTH)/vostok_rdp.v $(TOP_SDC)
 	$(call install_if_changed,$(TOP_SYNTH)/vostok_rdp.v,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/[123456]_*.odb $(TOP_RESULTS)/[56]_*)
@@ -353,7 +354,7 @@ signoff-vostok_rdp: route-vostok_rdp
 # report and the formal runs on the surviving mutants come last.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp equivalence-vostok_rdp equivalence-vostok_rdp-routed \
-                 equivalence-vostok_rdp-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp \
+                 equivalence-vostok_rdp-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp check-floorplan-vostok_rdp-selftest \
                  check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
                  check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold
 
@@ -458,11 +459,28 @@ check-floorplan: place-rdp_lane
 
 TOP_LEFS = $(LANE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LANE_VIEWS)/rdp_lane.lef
 
-check-floorplan-vostok_rdp: place-vostok_rdp
-	$(PYTHON) scripts/check_floorplan.py --level vostok_rdp --def $(TOP_BUILD)/place/vostok_rdp.def \
+check_top_floorplan = $(PYTHON) scripts/check_floorplan.py --level vostok_rdp --def $(1) \
 	  --settings flow/platform.mk --settings $(TOP_CONFIG) --settings $(TOP_BUILD)/outline.mk \
 	  --top-layer M7 --supply-layer M9 \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
+
+check-floorplan-vostok_rdp: place-vostok_rdp
+	$(call check_top_floorplan,$(TOP_BUILD)/place/vostok_rdp.def)
+
+# The placed top with device 0's buffer turned back to R0, its pins facing
+# the west edge, and one west port on M4 must fail both checks
+TOP_FLOORPLAN_CASE = $(TOP_BUILD)/selftest/buffer_turned.def
+
+check-floorplan-vostok_rdp-selftest: place-vostok_rdp
+	@mkdir -p $(dir $(TOP_FLOORPLAN_CASE))
+	sed -e '/g_device\\\[0\\\]\.u_error_map\.u_capture\.u_ram /s/) FN /) N /' \
+	    -e '/^ *- axi_awvalid /,/;/s/LAYER M6/LAYER M4/' \
+	    $(TOP_BUILD)/place/vostok_rdp.def > $(TOP_FLOORPLAN_CASE)
+	@if $(call check_top_floorplan,$(TOP_FLOORPLAN_CASE)) > $(TOP_FLOORPLAN_CASE:.def=.log); then \
+	  cat $(TOP_FLOORPLAN_CASE:.def=.log); echo "check-floorplan-vostok_rdp-selftest: the turned buffer passed"; exit 1; fi
+	@grep "FAIL buffer_orient device 0" $(TOP_FLOORPLAN_CASE:.def=.log) && grep "FAIL pin_layers" $(TOP_FLOORPLAN_CASE:.def=.log) \
+	  && echo "check-floorplan-vostok_rdp-selftest: the turned buffer and the port on M4 were found" \
+	  || { cat $(TOP_FLOORPLAN_CASE:.def=.log); echo "check-floorplan-vostok_rdp-selftest: failed without both findings"; exit 1; }
 
 # A small DEF with one PHY pin on the north edge, made by its generator in
 # tests/cases, must fail the pin check, and the same DEF with an outline

@@ -18,8 +18,18 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PIN_SIDES = {
     "rdp_lane": ([(r"phy_sym\[\d+\]|phy_vld|lane_clk|lane_rst_n", "south")], "north"),
     "vostok_rdp": ([(r"phy_sym_\d\[\d+\]|phy_vld\[\d\]|lane_clk\[\d\]|lane_rst_n\[\d\]", "south"),
-                    (r"mc_.*", "north")], "west"),
+                    (r"mc_.*|scan_(in|out)\[([0-9]|[1-5][0-9]|6[0-3])\]", "north")], "west"),
 }
+
+# Layer of the signal pins on each edge by level
+PIN_LAYERS = {
+    "rdp_lane": {"south": "M5", "north": "M5"},
+    "vostok_rdp": {"south": "M5", "north": "M5", "west": "M6"},
+}
+
+# Widest channel of the top, and its die area goal in um2
+CHANNEL_LIMIT = 12.0
+TOP_DIE_AREA = 110000.0
 
 
 def read_settings(files):
@@ -122,21 +132,27 @@ def check_pins(check, design, level):
             wrong.append("%s on %s, not %s" % (name, edge_of(pin, design["die"]), side))
     check.verdict("pin_sides", not wrong, "%d pins on the wrong edge %s" % (len(wrong), "; ".join(wrong[:5])))
 
-    layers = sorted({layer for pin in design["pins"].values() if not pin["special"] for layer in pin["layers"]})
-    check.verdict("pin_layers", layers == ["M5"] if level == "rdp_lane" else True, "signal pins on %s" % layers)
+    wrong = []
+    for name, pin in sorted(design["pins"].items()):
+        edge = edge_of(pin, design["die"])
+        if not pin["special"] and pin["layers"] != [PIN_LAYERS[level].get(edge)]:
+            wrong.append("%s on %s at the %s edge" % (name, "/".join(pin["layers"]), edge))
+    check.verdict("pin_layers", not wrong, "%d pins off their edge's layer %s %s"
+                  % (len(wrong), PIN_LAYERS[level], "; ".join(wrong[:5])))
 
 
 def check_macros(check, design, settings, sizes):
     dbu = design["dbu"]
-    orient = ORIENT_DEF[settings.get("MACRO_ORIENT", "R0")]
+    orients = [ORIENT_DEF[value] for value in settings.get("MACRO_ORIENT", "R0").split()]
     halo_x, halo_y = (round(float(value) * dbu) for value in settings.get("MACRO_PLACE_HALO", "0 0").split())
     macros = {name: item for name, item in design["components"].items()
               if item["master"].startswith(("fakeregfile", "fakeram"))}
     check.verdict("macros", len(macros) > 0, "%d SRAMs" % len(macros))
 
-    for name, item in sorted(macros.items()):
+    for index, (name, item) in enumerate(sorted(macros.items())):
+        orient = orients[min(index, len(orients) - 1)]
         check.verdict("macro_fixed", item["status"] == "FIXED", "%s is %s" % (name, item["status"]))
-        check.verdict("macro_orient", item["orient"] == orient, "%s faces %s" % (name, item["orient"]))
+        check.verdict("macro_orient", item["orient"] == orient, "%s faces %s, %s expected" % (name, item["orient"], orient))
         halo = item["halo"]
         check.verdict("macro_halo", halo is not None and min(halo[0], halo[2]) >= halo_x and min(halo[1], halo[3]) >= halo_y,
                       "%s halo %s" % (name, halo))
@@ -251,6 +267,50 @@ def check_partitions(check, design, settings):
                   "channels %.3f to %.3f um, at most %.0f" % (min(gaps), max(gaps), limit))
 
 
+def check_buffers(check, design, settings, sizes):
+    """Capture buffers at the row's ends, pin edges towards the partitions"""
+    dbu = design["dbu"]
+    lanes = {int(name[6:]): item for name, item in design["components"].items()
+             if re.fullmatch(r"u_lane\d", name) and item["master"] == "rdp_lane"}
+    buffers = {int(re.search(r"g_device\\?\[(\d)", name).group(1)): item
+               for name, item in design["components"].items() if item["master"] == "fakeram_256x128"}
+    check.verdict("buffers", sorted(buffers) == [0, 1] and len(lanes) == 8,
+                  "capture buffers of devices %s, %d partitions" % (sorted(buffers), len(lanes)))
+    if sorted(buffers) != [0, 1] or len(lanes) != 8:
+        return
+
+    lane_width, lane_height = (round(size * dbu) for size in sizes["rdp_lane"])
+    width, height = (round(size * dbu) for size in sizes["fakeram_256x128"])
+    row_y = round(float(settings["BLOCK_ROW_Y"]) * dbu)
+
+    # Device 0 west of byte 0 with its pins (west side as drawn) mirrored to
+    # the east, device 1 east of byte 7 as drawn
+    channels = {0: lanes[0]["x"] - (buffers[0]["x"] + width), 1: buffers[1]["x"] - (lanes[7]["x"] + lane_width)}
+    for device, facing in ((0, "FN"), (1, "N")):
+        item = buffers[device]
+        check.verdict("buffer_orient", item["orient"] == facing,
+                      "device %d's buffer faces %s, %s turns its pins to the partitions" % (device, item["orient"], facing))
+        check.verdict("buffer_row", item["y"] < row_y + lane_height and item["y"] + height > row_y + lane_height,
+                      "device %d's buffer from y %.3f to %.3f, partitions' top at %.3f"
+                      % (device, item["y"] / dbu, (item["y"] + height) / dbu, (row_y + lane_height) / dbu))
+        check.verdict("buffer_channel", 0 < channels[device] <= CHANNEL_LIMIT * dbu,
+                      "device %d's buffer channel %.3f um, at most %.0f" % (device, channels[device] / dbu, CHANNEL_LIMIT))
+
+    die = design["die"]
+    area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    check.verdict("die_area", area <= TOP_DIE_AREA, "die %.1f um2, at most %.0f" % (area, TOP_DIE_AREA))
+
+    # Each partition's chains come out above it
+    stray = []
+    for name, pin in design["pins"].items():
+        found = re.fullmatch(r"scan_(?:in|out)\\?\[(\d+)\\?\]", name)
+        if found and int(found.group(1)) < 64 and pin["x"] is not None:
+            lane = lanes[int(found.group(1)) // 8]
+            if not lane["x"] <= pin["x"] <= lane["x"] + lane_width:
+                stray.append(name)
+    check.verdict("scan_ports", not stray, "%d partition scan ports outside their partition's span %s" % (len(stray), stray[:4]))
+
+
 def check_layers(check, design, settings, top_layer, supply_layer):
     allowed = LAYERS[:LAYERS.index(supply_layer) + 1]
     check.verdict("routing_layer", settings.get("MAX_ROUTING_LAYER") == top_layer,
@@ -280,6 +340,7 @@ def main():
         check_utilization(check, design, settings, sizes, args.utilization, args.tolerance)
     else:
         check_partitions(check, design, settings)
+        check_buffers(check, design, settings, sizes)
     check_pins(check, design, args.level)
     check_macros(check, design, settings, sizes)
     check_scan(check, design, settings, args.level)

@@ -62,23 +62,35 @@ def partition(args):
 
 def top(args):
     block_width, block_height = lef_size(args.block_lef, args.block)
+    buffer_width, buffer_height = lef_size(args.buffer_lef, args.buffer)
     channel = snap_up(args.channel, GRID_X)
-    margin_x = snap_up(args.margin, GRID_X)
     band = snap_up(args.band, GRID_Y)
     strip = snap_up(args.strip, GRID_Y)
 
-    die_width = 2 * margin_x + args.blocks * block_width + (args.blocks - 1) * channel
+    # Each capture buffer stands at a row end, its halo on the core's edge,
+    # and the partitions start on the next grid line past its channel
+    core_x = 4 * ROW_HEIGHT
+    buffer_west = core_x + args.halo
+    row_x = snap_up(buffer_west + buffer_width + args.buffer_channel, GRID_X)
+    row_end = row_x + args.blocks * block_width + (args.blocks - 1) * channel
+    buffer_east = snap_up(row_end + args.buffer_channel, GRID_X)
+    die_width = buffer_east + buffer_width + args.halo + core_x
     die_height = band + block_height + strip
-    core_margin_y = 2 * ROW_HEIGHT
+    core_y = 2 * ROW_HEIGHT
 
     return [
         "# %d blocks of %.3f x %.3f um, channels of %.3f um" % (args.blocks, block_width, block_height, channel),
-        "# port band %.3f um below the blocks, strip %.3f um above" % (band, strip),
+        "# capture buffers of %.3f x %.3f um at the row ends, channels of %.3f and %.3f um"
+        % (buffer_width, buffer_height, row_x - buffer_west - buffer_width, buffer_east - row_end),
+        "# port band %.3f um below the blocks, strip %.3f um above, die %.1f um2"
+        % (band, strip, die_width * die_height),
         "export DIE_AREA      = 0 0 %.3f %.3f" % (die_width, die_height),
-        "export CORE_AREA     = %.3f %.3f %.3f %.3f" % (margin_x, core_margin_y, die_width - margin_x, die_height - core_margin_y),
+        "export CORE_AREA     = %.3f %.3f %.3f %.3f" % (core_x, core_y, die_width - core_x, die_height - core_y),
         "export BLOCK_ROW_Y   = %.3f" % band,
         "export BLOCK_CHANNEL = %.3f" % channel,
-        "export BLOCK_MARGIN  = %.3f" % margin_x,
+        "export BLOCK_MARGIN  = %.3f" % row_x,
+        "export BUFFER_X      = %.3f %.3f" % (buffer_west, buffer_east),
+        "export BUFFER_Y      = %.3f" % args.buffer_y,
     ]
 
 
@@ -98,10 +110,14 @@ def main():
     strip.add_argument("--block-lef", required=True)
     strip.add_argument("--block", default="rdp_lane")
     strip.add_argument("--blocks", type=int, default=8)
+    strip.add_argument("--buffer-lef", required=True)
+    strip.add_argument("--buffer", default="fakeram_256x128")
     strip.add_argument("--channel", type=float, default=4.0)
-    strip.add_argument("--margin", type=float, default=8.0)
+    strip.add_argument("--buffer-channel", type=float, default=10.8)
+    strip.add_argument("--buffer-y", type=float, default=2.16)
+    strip.add_argument("--halo", type=float, default=1.08)
     strip.add_argument("--band", type=float, default=3.0)
-    strip.add_argument("--strip", type=float, default=96.0)
+    strip.add_argument("--strip", type=float, default=43.2)
 
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()

@@ -38,10 +38,10 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
-# Partitions abut the strip's south edge, capture buffers above the middle
-# of each device's four partitions
+# Partitions abut the strip's south edge, and a capture buffer stands at
+# each end of their row, device 0's mirrored
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export MACRO_ORIENT        = R0
+export MACRO_ORIENT        = MY R0
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -64,6 +64,15 @@ export SCAN_MAX_LENGTH = 320
 export PLACE_DENSITY                = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Repair buffers at LVT and RVT in every stage that adds them
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/repair_cells.tcl
+export PRE_RESIZE_TCL       = $(LEVEL_DIR)/repair_cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_cells.tcl
+
+# Only outputs take port buffers. Each PHY input runs a few microns to its
+# partition pin, and its buffer added nothing but a cell.
+export BUFFER_PORTS_ARGS = -outputs
 
 # ============================================================================
 # Clock tree, routing and finishing

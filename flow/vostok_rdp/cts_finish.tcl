@@ -157,7 +157,12 @@ foreach inst [$block getInsts] {
     [$buffer findITerm Y] connect [odb::dbNet_create $block ${name}_clock_out]
     [[$buffer findITerm Y] getNet] setSigType CLOCK
     $pin connect [[$buffer findITerm Y] getNet]
-    $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth] - round(1.5 * $dbu)}] $pin_y
+    set macro [$inst getBBox]
+    if {2 * $pin_x > [$macro xMin] + [$macro xMax]} {
+        $buffer setLocation [expr {$pin_x + round(1.5 * $dbu)}] $pin_y
+    } else {
+        $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth] - round(1.5 * $dbu)}] $pin_y
+    }
     $buffer setPlacementStatus PLACED
 
     balance $block $line [get_pins -of_objects [get_nets ${name}_clock_out] -filter "direction == input"] \
@@ -184,4 +189,5 @@ detailed_placement
 # Modes and repair
 # ============================================================================
 
+source [file join [file dirname [info script]] repair_cells.tcl]
 source [file join [file dirname [info script]] .. cts_repair.tcl]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl : partition row and top pins over their partitions
+# floorplan.tcl : partition row, buffer channels and top pins
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -44,6 +44,19 @@ for {set byte 0} {$byte < 7} {incr byte} {
     $channel setSoft
 }
 
+# So do the capture buffers' channels beside the end partitions, up to the
+# strip
+set buffer_width [[[ord::get_db] findMaster fakeram_256x128] getWidth]
+lassign [lmap x $::env(BUFFER_X) {expr {round($x * $dbu)}}] west_buffer east_buffer
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+set first [[dict get $lanes 0] getBBox]
+set last  [[dict get $lanes 7] getBBox]
+foreach {left right} [list [expr {$west_buffer + $buffer_width + $halo}] [$first xMin] \
+                          [$last xMax] [expr {$east_buffer - $halo}]] {
+    set channel [odb::dbBlockage_create $block $left [[$block getCoreArea] yMin] $right [$first yMax]]
+    $channel setSoft
+}
+
 # ============================================================================
 # South edge: each PHY port under its partition pin
 # ============================================================================
@@ -67,27 +80,51 @@ dict for {byte inst} $lanes {
 }
 
 # ============================================================================
-# North edge: each byte's read stream above its partition
+# North edge: each byte's read stream and scan chains above its partition
 # ============================================================================
 
+# The byte's chains take the slots nearest their partition pins, the read
+# stream the rest in order
 set placed [dict create]
 dict for {byte inst} $lanes {
     set device [expr {$byte / 4}]
     set lane   [expr {$byte % 4}]
-    set ports {}
+    set stream {}
     for {set i 0} {$i < 264} {incr i} {
-        lappend ports "mc_rdata_$device\[[expr {264 * $lane + $i}]\]"
+        lappend stream "mc_rdata_$device\[[expr {264 * $lane + $i}]\]"
     }
-    lappend ports "mc_rcrc_err_$device\[$lane\]"
+    lappend stream "mc_rcrc_err_$device\[$lane\]"
+    set chains {}
+    for {set i 0} {$i < 8} {incr i} {
+        set chain [expr {8 * $byte + $i}]
+        lappend chains [list "scan_in\[$chain\]" "scan_in\[$i\]"] [list "scan_out\[$chain\]" "scan_out\[$i\]"]
+    }
 
     set left  [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
-    set pitch [expr {$lane_width / [llength $ports]}]
-    set x [expr {$left + $pitch / 2}]
-    foreach port $ports {
-        place_pin -pin_name $port -layer M5 -location [list $x $die_top] -force_to_die_boundary
-        set x [expr {$x + $pitch}]
+    set slots [expr {[llength $stream] + [llength $chains]}]
+    set pitch [expr {$lane_width / $slots}]
+    set taken {}
+    foreach chain $chains {
+        lassign $chain port pin
+        set slot [expr {int(([pin_x $inst $pin $dbu] - $left) / $pitch)}]
+        while {[dict exists $taken $slot]} {
+            incr slot
+        }
+        if {$slot >= $slots} {
+            error "floorplan: no slot left for $port above byte $byte"
+        }
+        dict set taken $slot $port
     }
-    foreach port $ports {
+    set next 0
+    for {set slot 0} {$slot < $slots} {incr slot} {
+        if {[dict exists $taken $slot]} {
+            set port [dict get $taken $slot]
+        } else {
+            set port [lindex $stream $next]
+            incr next
+        }
+        place_pin -pin_name $port -layer M5 -location [list [expr {$left + ($slot + 0.5) * $pitch}] $die_top] \
+            -force_to_die_boundary
         dict set placed $port 1
     }
 }
@@ -101,9 +138,13 @@ foreach device {0 1} {
 }
 
 # ============================================================================
-# West edge: registers, clocks, resets and scan along the strip
+# West edge: registers, clocks, resets and the top's scan chains
 # ============================================================================
 
+# Device 0's buffer blocks M1 to M4 along the west edge up to its top, so
+# the ports come in on M6 beside it, two tracks a pin, on the tracks that
+# the supply straps leave free (pdn.tcl: M6 pairs at a 4.32 um pitch and
+# 1.08 um from the core's edge, 0.288 um wide and 0.096 um apart).
 set west {}
 foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
     if {[dict exists $placed $port] || [regexp {^(phy_sym_|phy_vld|lane_clk|lane_rst_n)} $port]} {
@@ -112,10 +153,28 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
     lappend west $port
 }
 
-set bottom [expr {$lane_y + $lane_height}]
-set pitch  [expr {($die_top - $bottom) / [llength $west]}]
-set y [expr {$bottom + $pitch / 2}]
+set core_y       [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set strap_pitch  4.32
+set strap_centre [expr {$core_y + 1.08}]
+set strap_span   [expr {0.288 + 0.096 + 0.288}]
+set keep_clear   0.2
+set track_pitch  0.064
+set track_offset 0.016
+
+set y [expr {$lane_y + $lane_height + 1.0}]
+set y [expr {$track_offset + ceil(($y - $track_offset) / $track_pitch) * $track_pitch}]
 foreach port $west {
-    place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary
-    set y [expr {$y + $pitch}]
+    while 1 {
+        set phase [expr {fmod($y - $strap_centre + 0.144 + $keep_clear, $strap_pitch)}]
+        if {$phase < 0} {
+            set phase [expr {$phase + $strap_pitch}]
+        }
+        if {$phase > $strap_span + 2 * $keep_clear} {
+            break
+        }
+        set y [expr {$y + $track_pitch}]
+    }
+    place_pin -pin_name $port -layer M6 -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + 2 * $track_pitch}]
 }
+puts [format "floorplan: %d west ports on M6 up to %.3f um" [llength $west] $y]

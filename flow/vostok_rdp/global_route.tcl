@@ -6,3 +6,8 @@ source [file join [file dirname [info script]] .. grt_prepare.tcl]
 
 # The core, CSR and scan trunks run on M6 with their drops on M7
 source $::env(CLOCK_TRUNK_LAYERS_TCL)
+
+# Repair behind global routing takes LVT and RVT buffers, and mends hold
+# with delay cells sized to the delay needed rather than chains of buffers
+source [file join [file dirname [info script]] repair_cells.tcl]
+unset_dont_use $::env(HOLD_DELAY_CELLS)
