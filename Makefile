@@ -504,3 +504,5 @@ include scripts/checks.mk
 include scripts/formal/formal.mk
 include ci.mk
 include handoff.mk
+include scripts/floorplan/strip_terms.mk
+include scripts/repair/repair.mk
