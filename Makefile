@@ -235,7 +235,7 @@ TOP_BLOCKS       = $(TOP_BUILD)/blocks
 TOP_BLOCK_LEF    = $(TOP_BLOCKS)/rdp_lane.lef
 TOP_BLOCK_LIBS   = $(TOP_BLOCKS)/rdp_lane_slow.lib $(TOP_BLOCKS)/rdp_lane_fast.lib
 
-TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk $(TOP_BUILD)/outline.mk \
+TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk tools/top_layout.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
                        flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl $(TOP_BLOCK_LEF)
 TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \

@@ -6,6 +6,7 @@ export DESIGN_NAME     = vostok_rdp
 export DESIGN_NICKNAME = vostok_rdp
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../platform.mk
+include $(PROJECT_DIR)/tools/top_layout.mk
 
 LEVEL_DIR   = $(PROJECT_DIR)/flow/vostok_rdp
 LEVEL_BUILD = $(PROJECT_DIR)/build/flow/vostok_rdp
