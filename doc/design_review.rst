@@ -10,7 +10,8 @@ vostok-rdp design review table
 ===========
 
 The plan was reviewed twice by reviewers who had only the requirements and
-the plan, and who worked concrete cases through it. Each finding that held
+the plan, and who worked concrete cases through it. The compact top of
+release 1.2 (plan 6.2) was reviewed once more in the same way. Each finding that held
 is listed below with its failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
@@ -121,6 +122,39 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
      - 0.5% in a partition and 2.5% at the top, with the partition fed
        where the top's straps land (plan 6.3).
      - signoff ir at both levels
+   * - R14
+     - Device 0's capture buffer stands at the west end up to 87.2 um, so
+       a 40 um strip leaves about 6 um of west edge above it for some 150
+       ports (114 AXI4-Lite, seven clock, reset and test ports, 32 scan
+       ports of the top's chains), which need 11.6 um or more at two
+       tracks a pin. A port on M4 beside the buffer runs into its M1 to M4
+       obstruction.
+     - medium
+     - The west ports' span is a term of the strip height (plan 6.2). The
+       buffer is mirrored so that its pins face byte 0, and the west ports
+       stand beside it on M6, on tracks clear of the M6 straps.
+     - the top's floorplan check (pin sides and layers, with a self-test
+       on a port moved to M4), global route overflow at the west end
+   * - R15
+     - The compact die holds two of the bump array's rows where release
+       1.1's held three, so a third of the bumps go while the partitions
+       still draw 355 of 383 mW through the same M8 and M9 mesh. If the
+       drop scales with the current per bump, the top exceeds 2.5%.
+     - medium
+     - Static IR is run again on release 1.1's routed top with only the
+       bumps inside the compact outline before the layout, and the M8 and
+       M9 grid is strengthened first if the drop exceeds about 2.3%.
+     - the IR trial record (``runs/ir_trial.rst``) and signoff ir on the
+       compact top
+   * - R16
+     - The repair cells that the compact top removes are buffers and hold
+       cells, none of them SLVT, so the SLVT share of the cells that remain
+       rises, from 13.5% to about 18% at 45,000 top cells.
+     - low
+     - New buffers and delay cells are taken from RVT and LVT (SLVT
+       buffers are left to the clock trees), and the share is a target of
+       release 1.2.
+     - the own SLVT check (``make check-slvt``) on the compact top
    * - S1
      - A repeated release after a core reset, with one byte's synchronizer
        lag changed by one cycle, joins burst n of three bytes with burst
