@@ -8,6 +8,7 @@
 // after cfg_rst_n rises, and its pulses at least UPDATE_SPACING cycles
 // apart, as a top gives them.
 module cfg_hold_check #(
+  parameter int START_EDGES    = 2,
   parameter int LEAST_LOW      = 8,
   parameter int UPDATE_QUIET   = 0,
   parameter int UPDATE_SPACING = 0,
@@ -90,25 +91,30 @@ module cfg_hold_check #(
   // Power-up resets
   // ==========================================================================
 
-  // As in run_pattern_check.sv, every domain is reset for two edges of its
-  // clock, the lane until the core side is out of reset. Afterwards the
-  // lane and core resets are free, unless LANE_RESETS or CORE_RESETS is 0.
-  logic [1:0] lane_edges_q = '0;
-  logic [1:0] core_edges_q = '0;
-  logic       started;
+  // Every domain is reset for START_EDGES edges of its clock, the lane until
+  // the core side is out of reset. Two, as in run_pattern_check.sv, leave
+  // the reset and load handshakes in states that depend on the flops' start
+  // values. Twelve flush them, so that a simulation from unknown flops
+  // follows the trace. Afterwards the lane and core resets are free, unless
+  // LANE_RESETS or CORE_RESETS is 0.
+  localparam int EDGE_BITS = $clog2(START_EDGES + 2);
+
+  logic [EDGE_BITS-1:0] lane_edges_q = '0;
+  logic [EDGE_BITS-1:0] core_edges_q = '0;
+  logic                 started;
 
   always_ff @(posedge lane_clk)
-    if (lane_edges_q != 2'd3)
-      lane_edges_q <= lane_edges_q + 2'd1;
+    if (lane_edges_q != '1)
+      lane_edges_q <= lane_edges_q + 1'b1;
 
   always_ff @(posedge core_clk)
-    if (core_edges_q != 2'd3)
-      core_edges_q <= core_edges_q + 2'd1;
+    if (core_edges_q != '1)
+      core_edges_q <= core_edges_q + 1'b1;
 
-  assign started = (lane_edges_q >= 2'd2) && (core_edges_q >= 2'd2);
+  assign started = (lane_edges_q >= START_EDGES) && (core_edges_q >= START_EDGES);
 
   always_comb begin
-    if (core_edges_q < 2'd2)
+    if (core_edges_q < START_EDGES)
       assume (!core_rst_n && !cfg_rst_n);
     if (!started)
       assume (!lane_rst_n);

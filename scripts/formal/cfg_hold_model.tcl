@@ -2,7 +2,11 @@
 # cfg_hold_model.tcl : partition model under a least cfg_rst_n length
 # ----------------------------------------------------------------------------
 
-lassign $argv least quiet spacing lane_resets core_resets clocks model rtl
+# A seventh rule, when given, is the number of power-up reset edges
+lassign $argv least quiet spacing lane_resets core_resets clocks
+set model [lindex $argv end-1]
+set rtl   [lindex $argv end]
+set start [expr {[llength $argv] == 9 ? [lindex $argv 6] : 2}]
 set here  [file dirname [file normalize [info script]]]
 set root  [file dirname [file dirname $here]]
 
@@ -17,7 +21,7 @@ yosys read_verilog [file join $root scripts sim clock_gates.v] [file join $root 
 yosys read_verilog -formal [file join $here clock_alternate.v] [file join $here clock_pattern.v] \
   [file join $here clock_offset.v]
 yosys read_slang --top cfg_hold_check -GLEAST_LOW=$least -GUPDATE_QUIET=$quiet -GUPDATE_SPACING=$spacing \
-  -GLANE_RESETS=$lane_resets -GCORE_RESETS=$core_resets -GCLOCKS=$clocks \
+  -GLANE_RESETS=$lane_resets -GCORE_RESETS=$core_resets -GCLOCKS=$clocks -GSTART_EDGES=$start \
   {*}$lane_rtl [file join $here cfg_hold_check.sv]
 yosys hierarchy -top cfg_hold_check
 yosys proc

@@ -84,11 +84,16 @@ $(FORMAL_BUILD)/%.result: $(FORMAL_BUILD)/models/%.il FORCE
 # cfg_update pulses three cycles apart, frozen_* the pulses that the frozen
 # top gives (2 to 6 cycles, the first cfg_update 5 cycles after the reset,
 # the next 6 later). pulses_offset allows pulses two cycles apart and finds
-# the pattern broken through lane resets; short_offset is the self-test.
+# the pattern broken through lane and core resets; short_offset is the
+# self-test. A seventh rule sets the power-up reset edges (2 if not given).
+# pulses_quiet_core has no core reset after power-up, and its break rests on
+# the states that a two-edge power-up leaves. pulses_clean holds every reset
+# for twelve edges first and breaks the pattern through core resets during
+# a lane reset's handshake. Its trace drives the partition bench of mutant 4.
 CFG_HOLD_BUILD  = $(FORMAL_BUILD)/cfg_hold
 CFG_HOLD_RTL   ?= rtl
 CFG_HOLD_PROOFS = spaced_offset spaced_jitter frozen_offset frozen_jitter
-CFG_HOLD_FAILS  = pulses_offset short_offset
+CFG_HOLD_FAILS  = pulses_offset short_offset pulses_quiet_core pulses_clean
 CFG_HOLD_COVERS = spaced_cover
 
 CFG_HOLD_spaced_offset = 8 0 3 1 1 2
@@ -98,6 +103,9 @@ CFG_HOLD_frozen_jitter = 2 4 5 1 1 0
 CFG_HOLD_pulses_offset = 8 0 2 1 1 2
 CFG_HOLD_short_offset  = 1 0 0 1 1 2
 CFG_HOLD_spaced_cover  = 8 0 3 1 1 2
+
+CFG_HOLD_pulses_quiet_core = 8 0 2 1 0 2
+CFG_HOLD_pulses_clean      = 8 0 2 1 1 2 12
 
 CFG_HOLD_INPUTS = $(wildcard scripts/formal/clock_*.v) scripts/formal/cfg_hold_check.sv \
                   scripts/formal/cfg_hold_model.tcl $(wildcard $(CFG_HOLD_RTL)/rdp_*.sv) \
