@@ -151,3 +151,73 @@ $(CFG_HOLD_BUILD)/%.result: $(CFG_HOLD_BUILD)/models/%.il FORCE
 	@{ echo "$*: $(call cfg_hold_expect,$*) as expected"; \
 	   grep -E "summary: +(successful|failed|counterexample|reached|cover trace)|summary: Elapsed clock" \
 	     $(CFG_HOLD_BUILD)/$*.log | sed -E 's/^SBY +[0-9:]+ \[[^]]*\] summary: */  /'; } > $@
+
+# ============================================================================
+# Traces replayed in the simulator
+# ============================================================================
+
+# Each search's trace is replayed on the RTL from the trace's start state,
+# and every flop of the formal model is compared at every step. From unknown
+# flops, pulses_clean must still follow its trace after the twelve reset
+# edges, while pulses_offset and pulses_quiet_core, which rest on the
+# states that a two-edge power-up leaves, must leave theirs. The self-test
+# replays differs_4's mutant on the original frame, which must leave it.
+REPLAY_BUILD   = $(FORMAL_BUILD)/replay
+REPLAY_LANE    = rdp_sync rdp_clock_gate rdp_clock_mux rdp_symbol_shift rdp_decode_11b7s rdp_group_select \
+                 rdp_crc_check rdp_sram_2clk_64x64 rdp_lane_frame rdp_lane_reset rdp_lane_config rdp_fifo_write \
+                 rdp_fifo_read rdp_read_stage rdp_lane
+REPLAY_MODELS  = scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v
+REPLAY_RTL     = $(REPLAY_MODELS) $(foreach name,$(REPLAY_LANE),rtl/$(name).sv)
+REPLAY_MUTANT  = $(REPLAY_MODELS) $(foreach name,$(REPLAY_LANE),$(if $(filter rdp_lane_frame,$(name)),\
+                   $(REPLAY_BUILD)/mutant_4/rdp_lane_frame.sv,rtl/$(name).sv))
+
+# Run: trace, model, RTL, expected outcome, then options of replay_trace.py
+REPLAY_run_pattern        = run_pattern/engine_0/trace.vcd models/run_pattern.il RTL match --prefix=
+REPLAY_differs_4_gold     = differs_4/engine_0/trace.vcd models/differs_4.il RTL match --prefix=u_gold.
+REPLAY_differs_4_mutant   = differs_4/engine_0/trace.vcd models/differs_4.il MUTANT match --prefix=u_mutant. \
+                            --inverted u_frame.run_last_q
+REPLAY_pulses_offset      = cfg_hold/pulses_offset/engine_0/trace.vcd cfg_hold/models/pulses_offset.il RTL match
+REPLAY_short_offset       = cfg_hold/short_offset/engine_0/trace.vcd cfg_hold/models/short_offset.il RTL match
+REPLAY_pulses_quiet_core  = cfg_hold/pulses_quiet_core/engine_0/trace.vcd cfg_hold/models/pulses_quiet_core.il \
+                            RTL match
+REPLAY_pulses_clean       = cfg_hold/pulses_clean/engine_0/trace.vcd cfg_hold/models/pulses_clean.il RTL match
+REPLAY_spaced_cover       = cfg_hold/spaced_cover/engine_0/trace0.vcd cfg_hold/models/spaced_cover.il RTL match
+REPLAY_clean_unknown      = cfg_hold/pulses_clean/engine_0/trace.vcd cfg_hold/models/pulses_clean.il RTL match \
+                            --unknown-from 48
+REPLAY_offset_unknown     = cfg_hold/pulses_offset/engine_0/trace.vcd cfg_hold/models/pulses_offset.il RTL differ \
+                            --unknown-from 24
+REPLAY_quiet_core_unknown = cfg_hold/pulses_quiet_core/engine_0/trace.vcd cfg_hold/models/pulses_quiet_core.il \
+                            RTL differ --unknown-from 12
+REPLAY_selftest           = differs_4/engine_0/trace.vcd models/differs_4.il RTL differ --prefix=u_mutant. \
+                            --inverted u_frame.run_last_q
+
+REPLAY_RUNS = run_pattern differs_4_gold differs_4_mutant pulses_offset short_offset pulses_quiet_core pulses_clean \
+              spaced_cover clean_unknown offset_unknown quiet_core_unknown selftest
+
+.PHONY: formal-replay formal-traces
+
+# The searches whose traces are replayed
+formal-traces: $(FORMAL_BUILD)/run_pattern.result $(FORMAL_BUILD)/differs_4.result \
+               $(foreach task,pulses_offset short_offset pulses_quiet_core pulses_clean spaced_cover,\
+                 $(CFG_HOLD_BUILD)/$(task).result)
+
+formal-replay: formal-traces
+	@mkdir -p $(REPLAY_BUILD)/mutant_4
+	@sed 's/assign gate_enable = run | run_last_q | hold;/assign gate_enable = run | !run_last_q | hold;/' \
+	  rtl/rdp_lane_frame.sv > $(REPLAY_BUILD)/mutant_4/rdp_lane_frame.sv
+	@! cmp -s rtl/rdp_lane_frame.sv $(REPLAY_BUILD)/mutant_4/rdp_lane_frame.sv \
+	  || { echo "formal-replay: mutant 4 not made, gate_enable has changed in rdp_lane_frame.sv"; exit 1; }
+	@failed=0; for run in $(REPLAY_RUNS); do \
+	  $(MAKE) --no-print-directory -s replay-$$run > $(REPLAY_BUILD)/$$run.log 2>&1 || failed=1; \
+	  printf '%-20s %s\n' $$run "$$(grep -h '^replay: \(PASS\|FAIL\)' $(REPLAY_BUILD)/$$run.log | tail -1)"; \
+	  grep -h '^replay: [0-9]* steps' $(REPLAY_BUILD)/$$run.log | sed 's/^/                     /'; \
+	done; \
+	if [ $$failed = 0 ]; then echo "formal-replay: every replay gave its expected outcome"; \
+	else echo "formal-replay: FAIL"; exit 1; fi
+
+replay-%:
+	$(PYTHON) scripts/formal/replay_trace.py --vcd $(FORMAL_BUILD)/$(word 1,$(REPLAY_$*)) \
+	  --model $(FORMAL_BUILD)/$(word 2,$(REPLAY_$*)) --expect $(word 4,$(REPLAY_$*)) \
+	  $(foreach source,$(REPLAY_$(word 3,$(REPLAY_$*))),--source $(source)) \
+	  --sim "$(CHECK_SIM)" --work $(REPLAY_BUILD)/$* $(wordlist 5,99,$(REPLAY_$*))
+
