@@ -221,3 +221,43 @@ replay-%:
 	  $(foreach source,$(REPLAY_$(word 3,$(REPLAY_$*))),--source $(source)) \
 	  --sim "$(CHECK_SIM)" --work $(REPLAY_BUILD)/$* $(wordlist 5,99,$(REPLAY_$*))
 
+# ============================================================================
+# Partition bench of mutant 4
+# ============================================================================
+
+# tests/rdp_lane_reload_tb.sv replays the rows of pulses_clean's trace at
+# the partition's ports with a burst in every lane cycle, then releases the
+# read side and checks the tag of every word read. It must pass on the RTL
+# and fail on mutant 4, whose pipeline keeps two words over the single lane
+# edge with run low and writes them an edge late. The committed rows must
+# equal those that the trace gives now.
+RELOAD_BENCH = tests/rdp_lane_reload_tb.sv
+RELOAD_ROWS  = tests/cases/reload_rows.txt
+
+.PHONY: formal-reload-bench
+
+formal-reload-bench: $(CFG_HOLD_BUILD)/pulses_clean.result
+	@mkdir -p $(REPLAY_BUILD)/reload/mutant_4
+	@step=$$(sed -n 's/.*failed assertion.* step \([0-9]*\)$$/\1/p' $(CFG_HOLD_BUILD)/pulses_clean.log | head -1); \
+	  $(PYTHON) scripts/formal/trace_rows.py $(CFG_HOLD_BUILD)/pulses_clean/engine_0/trace.vcd --task pulses_clean \
+	    --until "$$step" -o $(REPLAY_BUILD)/reload/$(notdir $(RELOAD_ROWS)) || exit 1
+	@cmp -s $(REPLAY_BUILD)/reload/$(notdir $(RELOAD_ROWS)) $(RELOAD_ROWS) \
+	  || { echo "formal-reload-bench: $(RELOAD_ROWS) differs from the rows of the trace"; exit 1; }
+	@sed 's/assign gate_enable = run | run_last_q | hold;/assign gate_enable = run | !run_last_q | hold;/' \
+	  rtl/rdp_lane_frame.sv > $(REPLAY_BUILD)/reload/mutant_4/rdp_lane_frame.sv
+	@! cmp -s rtl/rdp_lane_frame.sv $(REPLAY_BUILD)/reload/mutant_4/rdp_lane_frame.sv \
+	  || { echo "formal-reload-bench: mutant 4 not made, gate_enable has changed in rdp_lane_frame.sv"; exit 1; }
+	@printf '%s\n' $(abspath $(REPLAY_RTL) $(RELOAD_BENCH)) > $(REPLAY_BUILD)/reload/rtl.f
+	@printf '%s\n' $(abspath $(subst $(REPLAY_BUILD)/mutant_4,$(REPLAY_BUILD)/reload/mutant_4,$(REPLAY_MUTANT)) \
+	  $(RELOAD_BENCH)) > $(REPLAY_BUILD)/reload/mutant_4.f
+	@$(CHECK_SIM) -f $(REPLAY_BUILD)/reload/rtl.f --top rdp_lane_reload_tb +period_ns=1 \
+	  > $(REPLAY_BUILD)/reload/rtl.log 2>&1; \
+	  grep -h "valid words\|BENCH" $(REPLAY_BUILD)/reload/rtl.log | sed 's/^/rtl:      /'; \
+	  test "$$(grep -h '^BENCH' $(REPLAY_BUILD)/reload/rtl.log | tail -1)" = "BENCH PASS" \
+	  || { echo "formal-reload-bench: FAIL, the bench fails on the RTL"; exit 1; }
+	@if $(CHECK_SIM) -f $(REPLAY_BUILD)/reload/mutant_4.f --top rdp_lane_reload_tb +period_ns=1 \
+	  > $(REPLAY_BUILD)/reload/mutant_4.log 2>&1; then result=0; else result=1; fi; \
+	  grep -h "valid words\|BENCH" $(REPLAY_BUILD)/reload/mutant_4.log | sed 's/^/mutant 4: /'; \
+	  test $$result = 1 && grep -q "^BENCH FAIL .*different tag spacings" $(REPLAY_BUILD)/reload/mutant_4.log \
+	  || { echo "formal-reload-bench: FAIL, the bench does not catch mutant 4"; exit 1; }
+	@echo "formal-reload-bench: the bench passes on the RTL and catches mutant 4"
