@@ -356,7 +356,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp equivalence-vostok_rdp equivalence-vostok_rdp-routed \
                  equivalence-vostok_rdp-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp check-floorplan-vostok_rdp-selftest \
                  check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
-                 check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold
+                 check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold \
+                 formal-replay formal-reload-bench
 
 .PHONY: signoff
 signoff:
