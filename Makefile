@@ -243,7 +243,7 @@ TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
                        flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \
                        tools/estimate_rules.tcl
-TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \
+TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl tools/repair_aim.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \
                        flow/vostok_rdp/final_report.tcl
 
 .PHONY: synth-vostok_rdp place-vostok_rdp cts-vostok_rdp groute-vostok_rdp route-vostok_rdp signoff-vostok_rdp

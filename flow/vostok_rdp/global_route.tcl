@@ -11,3 +11,6 @@ source $::env(CLOCK_TRUNK_LAYERS_TCL)
 # with delay cells sized to the delay needed rather than chains of buffers
 source [file join [file dirname [info script]] repair_cells.tcl]
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+
+# Nets into and over the partitions get no buffers for sharper edges
+source $::env(REPAIR_AIM_TCL)
