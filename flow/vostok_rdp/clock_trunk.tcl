@@ -345,30 +345,47 @@ puts "clock_trunk: $moved core clock sinks on 8 taps, $held partition and SRAM c
 # CSR trunk
 # ============================================================================
 
-# The CSR registers stand where placement put them, so the CSR tap goes to
-# their middle, with repeaters from the root. The delay that balances them
-# to the core registers is added once both trees stand.
+# The lane banks of the register file stand above their partitions, beside
+# the core registers that take their settings, so csr_clk gets a trunk of
+# the core trunk's shape in a row of its own, with a tap in each partition
+# column. Each CSR sink takes the tap of its column, and the delay that
+# balances the CSR registers to the core registers is added once both trees
+# stand.
 set csr_sinks {}
-set sum_x 0.0
-set sum_y 0.0
 foreach iterm [$csr_root getITerms] {
     if {![$iterm isOutputSignal]} {
         lappend csr_sinks $iterm
-        lassign [iterm_centre $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
     }
 }
-set csr_middle [list [expr {$sum_x / [llength $csr_sinks]}] [expr {$sum_y / [llength $csr_sinks]}]]
 
+set csr_y [expr {$tap_y + 4.0}]
 lappend ::trunk_nets $csr_root
 set csr_start_net [add_buffer csr_trunk_start $::env(CLOCK_TRUNK_BUFFER) {*}$csr_start $csr_root]
-set csr_tap [add_segment csr_trunk $csr_start $csr_middle $csr_start_net]
-foreach iterm $csr_sinks {
-    $iterm disconnect
-    $iterm connect $csr_tap
+set csr_centre [add_segment csr_trunk_root $csr_start [list $middle $csr_y] $csr_start_net across]
+set csr_taps {}
+foreach quarter {0 1} {
+    set quarter_x   [lindex $quarters $quarter]
+    set quarter_net [add_segment csr_trunk_q$quarter [list $middle $csr_y] [list $quarter_x $csr_y] $csr_centre]
+    foreach half {0 1} {
+        set pair [expr {2 * $quarter + $half}]
+        set pair_x   [lindex $pairs $pair]
+        set pair_net [add_segment csr_trunk_p$pair [list $quarter_x $csr_y] [list $pair_x $csr_y] $quarter_net]
+        foreach side {0 1} {
+            set byte [expr {2 * $pair + $side}]
+            lappend ::trunk_nets $pair_net
+            lappend csr_taps [add_buffer csr_tap_$byte $::env(CLOCK_TAP_BUFFER) [lindex $tap_x $byte] $csr_y $pair_net]
+        }
+    }
 }
-puts [format "clock_trunk: %d CSR sinks on a tap at %.1f %.1f" [llength $csr_sinks] {*}$csr_middle]
+
+set csr_counts [lrepeat 8 0]
+foreach iterm $csr_sinks {
+    set byte [column_of [lindex [iterm_centre $iterm] 0] $column_edges]
+    $iterm disconnect
+    $iterm connect [lindex $csr_taps $byte]
+    lset csr_counts $byte [expr {[lindex $csr_counts $byte] + 1}]
+}
+puts "clock_trunk: [llength $csr_sinks] CSR sinks on 8 taps, by column $csr_counts"
 
 # ============================================================================
 # Scan clock trunk
@@ -477,6 +494,6 @@ foreach inst [$::trunk_block getInsts] {
 }
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
 
-set leaf_nets [concat [lmap net $tap_nets {$net getName}] [$csr_tap getName]]
+set leaf_nets [lmap net [concat $tap_nets $csr_taps] {$net getName}]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$leaf_nets}"
 puts "clock_trunk: [llength $gated_nets] gated trees built, [llength $leaf_nets] tap nets for the tree builder"

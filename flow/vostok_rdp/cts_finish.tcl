@@ -190,4 +190,5 @@ detailed_placement
 # ============================================================================
 
 source [file join [file dirname [info script]] repair_cells.tcl]
+source $::env(REPAIR_AIM_TCL)
 source [file join [file dirname [info script]] .. cts_repair.tcl]
