@@ -25,6 +25,7 @@
     "rtl/rdp_compare_slice.sv",
     "rtl/rdp_error_map.sv",
     "rtl/rdp_output_stage.sv",
+    "rtl/rdp_lane_regs.sv",
     "rtl/rdp_csr.sv",
     "rtl/vostok_rdp.sv"
   ],

@@ -77,11 +77,6 @@ module vostok_rdp (
   // register file
   logic                csr_reset_n_q;
   logic [7:0]          lane_en;
-  logic [7:0][5:0]     lane_offset;
-  logic [7:0][1:0]     lane_vld_delay;
-  logic [7:0][44:0]    lane_shift;
-  logic [7:0][17:0]    lane_group;
-  logic [7:0]          lane_cfg_toggle;
   logic [1:0][32:0]    train_pattern;
   logic [1:0][19:0]    train_length;
   logic [1:0][7:0]     train_entry;
@@ -89,10 +84,14 @@ module vostok_rdp (
   logic                sticky_toggle;
   logic [1:0]          ref_toggle;
   // verilator lint_off UNUSEDSIGNAL
-  // no core-side register uses bits 30 to 20
+  // no register takes bit 30
   logic [31:0]         write_data;
   logic [31:0]         write_mask;
   // verilator lint_on UNUSEDSIGNAL
+  logic [7:0]          lane_write;
+  logic [1:0]          lane_write_index;
+  logic                read_lane;
+  logic [8:0][31:0]    lane_read;
   logic [11:2]         read_address;
   logic [1:0]          capture_request;
   logic [1:0]          capture_ack;
@@ -105,8 +104,6 @@ module vostok_rdp (
   logic [19:0]         sticky;
   logic [1:0][31:0]    align_ref;
   logic [1:0][31:0]    word_count;
-  logic [7:0][31:0]    illegal_count;
-  logic [7:0][31:0]    crc_count;
 
   // commands
   logic [1:0]          release_cmd;
@@ -141,6 +138,15 @@ module vostok_rdp (
   logic [7:0]          sts_lane_reset;
   logic [7:0]          sts_cfg_busy;
 
+  // byte registers and counters
+  logic [7:0][5:0]     lane_offset;
+  logic [7:0][1:0]     lane_vld_delay;
+  logic [7:0][44:0]    lane_shift;
+  logic [7:0][17:0]    lane_group;
+  logic [7:0]          lane_cfg_toggle;
+  logic [7:0][31:0]    illegal_count;
+  logic [7:0][31:0]    crc_count;
+
   // byte and device state
   logic [7:0]          lane_en_change;
   logic [7:0]          overrun_sticky;
@@ -165,53 +171,49 @@ module vostok_rdp (
   assign sticky = {release_error, align_error, underrun_sticky, overrun_sticky};
 
   rdp_csr u_csr (
-    .csr_clk         (csr_root_clk),
-    .csr_rst_n       (csr_rst_n),
-    .scan_en         (scan_en),
-    .axi_awaddr      (axi_awaddr),
-    .axi_awvalid     (axi_awvalid),
-    .axi_awready     (axi_awready),
-    .axi_wdata       (axi_wdata),
-    .axi_wstrb       (axi_wstrb),
-    .axi_wvalid      (axi_wvalid),
-    .axi_wready      (axi_wready),
-    .axi_bresp       (axi_bresp),
-    .axi_bvalid      (axi_bvalid),
-    .axi_bready      (axi_bready),
-    .axi_araddr      (axi_araddr),
-    .axi_arvalid     (axi_arvalid),
-    .axi_arready     (axi_arready),
-    .axi_rdata       (axi_rdata),
-    .axi_rresp       (axi_rresp),
-    .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
-    .csr_reset_n_q   (csr_reset_n_q),
-    .lane_en         (lane_en),
-    .lane_offset     (lane_offset),
-    .lane_vld_delay  (lane_vld_delay),
-    .lane_shift      (lane_shift),
-    .lane_group      (lane_group),
-    .lane_cfg_toggle (lane_cfg_toggle),
-    .train_pattern   (train_pattern),
-    .train_length    (train_length),
-    .train_entry     (train_entry),
-    .cmd_toggle      (cmd_toggle),
-    .sticky_toggle   (sticky_toggle),
-    .ref_toggle      (ref_toggle),
-    .write_data      (write_data),
-    .write_mask      (write_mask),
-    .read_address    (read_address),
-    .capture_request (capture_request),
-    .capture_ack     (capture_ack),
-    .capture_data    (capture_data),
-    .core_reset_seen (core_reset_seen),
-    .status          (status),
-    .sticky          (sticky),
-    .align_ref       (align_ref),
-    .word_count      (word_count),
-    .fifo_level      (fifo_level),
-    .illegal_count   (illegal_count),
-    .crc_count       (crc_count)
+    .csr_clk          (csr_root_clk),
+    .csr_rst_n        (csr_rst_n),
+    .scan_en          (scan_en),
+    .axi_awaddr       (axi_awaddr),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_bresp        (axi_bresp),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_araddr       (axi_araddr),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .csr_reset_n_q    (csr_reset_n_q),
+    .lane_en          (lane_en),
+    .train_pattern    (train_pattern),
+    .train_length     (train_length),
+    .train_entry      (train_entry),
+    .cmd_toggle       (cmd_toggle),
+    .sticky_toggle    (sticky_toggle),
+    .ref_toggle       (ref_toggle),
+    .write_data       (write_data),
+    .write_mask       (write_mask),
+    .lane_write       (lane_write),
+    .lane_write_index (lane_write_index),
+    .read_lane        (read_lane),
+    .lane_read_data   (lane_read[0]),
+    .read_address     (read_address),
+    .capture_request  (capture_request),
+    .capture_ack      (capture_ack),
+    .capture_data     (capture_data),
+    .core_reset_seen  (core_reset_seen),
+    .status           (status),
+    .sticky           (sticky),
+    .align_ref        (align_ref),
+    .word_count       (word_count)
   );
 
   rdp_cmd_pulse u_cmd (
@@ -514,8 +516,41 @@ module vostok_rdp (
 
   assign scan_out[79:64] = '0;
 
-  // configuration, counters and sticky errors of each byte
+  // The lane read bus is ORed along the strip from byte 7 to byte 0, where
+  // it enters the register file at the west end, so one word crosses each
+  // partition instead of one word a byte
+  assign lane_read[8] = '0;
+
+  // registers, configuration, counters and sticky errors of each byte
   for (genvar b = 0; b < 8; b++) begin : g_byte
+    logic [31:0] read_data;
+
+    rdp_lane_regs #(
+      .BYTE (b)
+    ) u_regs (
+      .csr_clk         (csr_root_clk),
+      .csr_rst_n       (csr_rst_n),
+      .scan_en         (scan_en),
+      .write_strobe    (lane_write[b]),
+      .write_index     (lane_write_index),
+      .write_data      (write_data),
+      .write_mask      (write_mask),
+      .read_lane       (read_lane),
+      .read_number     (read_address[7:5]),
+      .read_index      (read_address[4:2]),
+      .fifo_level      (fifo_level[b]),
+      .illegal_count   (illegal_count[b]),
+      .crc_count       (crc_count[b]),
+      .lane_offset     (lane_offset[b]),
+      .lane_vld_delay  (lane_vld_delay[b]),
+      .lane_shift      (lane_shift[b]),
+      .lane_group      (lane_group[b]),
+      .lane_cfg_toggle (lane_cfg_toggle[b]),
+      .read_data       (read_data)
+    );
+
+    assign lane_read[b] = lane_read[b + 1] | read_data;
+
     rdp_lane_ctrl u_ctrl (
       .clk             (core_root_clk),
       .core_reset_n    (core_reset_n),
