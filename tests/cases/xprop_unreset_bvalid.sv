@@ -32,11 +32,6 @@ module rdp_csr (
   // register values
   output logic              csr_reset_n_q,
   output logic [7:0]        lane_en,
-  output logic [7:0][5:0]   lane_offset,
-  output logic [7:0][1:0]   lane_vld_delay,
-  output logic [7:0][44:0]  lane_shift,
-  output logic [7:0][17:0]  lane_group,
-  output logic [7:0]        lane_cfg_toggle,
   output logic [1:0][32:0]  train_pattern,
   output logic [1:0][19:0]  train_length,
   output logic [1:0][7:0]   train_entry,
@@ -48,6 +43,12 @@ module rdp_csr (
   output logic [31:0]       write_data,
   output logic [31:0]       write_mask,
 
+  // byte registers above the partitions
+  output logic [7:0]        lane_write,
+  output logic [1:0]        lane_write_index,
+  output logic              read_lane,
+  input  logic [31:0]       lane_read_data,
+
   // reads of core-domain values
   output logic [11:2]       read_address,
   output logic [1:0]        capture_request,
@@ -57,10 +58,7 @@ module rdp_csr (
   input  logic [24:0]       status,
   input  logic [19:0]       sticky,
   input  logic [1:0][31:0]  align_ref,
-  input  logic [1:0][31:0]  word_count,
-  input  logic [7:0][6:0]   fifo_level,
-  input  logic [7:0][31:0]  illegal_count,
-  input  logic [7:0][31:0]  crc_count
+  input  logic [1:0][31:0]  word_count
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5244_5001;
@@ -165,11 +163,9 @@ module rdp_csr (
 
   logic       read_global;
   logic       read_train;
-  logic       read_lane;
   logic       read_capture;
   logic [2:0] read_index;
   logic       read_device;
-  logic [2:0] read_lane_number;
 
   assign read_index       = ar_addr_q[4:2];
   assign read_global      = (ar_addr_q[15:5] == '0);
@@ -177,7 +173,6 @@ module rdp_csr (
   assign read_lane        = (ar_addr_q[15:8] == 8'd1);
   assign read_capture     = (ar_addr_q[15:12] == 4'd1) | (ar_addr_q[15:12] == 4'd2);
   assign read_device      = ar_addr_q[5];
-  assign read_lane_number = ar_addr_q[7:5];
 
   // ==========================================================================
   // AXI state
@@ -278,51 +273,9 @@ module rdp_csr (
     end
   end
 
-  // lane banks
-  for (genvar b = 0; b < 8; b++) begin : g_lane_bank
-    logic        bank_clk;
-    logic [5:0]  offset_q;
-    logic [1:0]  vld_delay_q;
-    logic [44:0] shift_q;
-    logic [17:0] group_q;
-    logic        toggle_q;
-
-    rdp_clock_gate u_gate (
-      .clk       (csr_clk),
-      .enable    (write_lane_bank[b] | ~csr_rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
-      if (!csr_rst_n) begin
-        offset_q    <= 6'd16;
-        vld_delay_q <= 2'd0;
-        shift_q     <= '0;
-        group_q     <= '0;
-        toggle_q    <= 1'b0;
-      end else if (write_lane_bank[b]) begin
-        toggle_q <= ~toggle_q;
-        case (write_index[1:0])
-          2'd0: begin
-            if (w_strb_q[0])
-              offset_q <= w_data_q[5:0];
-            if (w_strb_q[1])
-              vld_delay_q <= w_data_q[9:8];
-          end
-          2'd1: shift_q[29:0]  <= (shift_q[29:0] & ~strobe_mask[29:0]) | (w_data_q[29:0] & strobe_mask[29:0]);
-          2'd2: shift_q[44:30] <= (shift_q[44:30] & ~strobe_mask[14:0]) | (w_data_q[14:0] & strobe_mask[14:0]);
-          default: group_q <= (group_q & ~strobe_mask[17:0]) | (w_data_q[17:0] & strobe_mask[17:0]);
-        endcase
-      end
-    end
-
-    assign lane_offset[b]     = offset_q;
-    assign lane_vld_delay[b]  = vld_delay_q;
-    assign lane_shift[b]      = shift_q;
-    assign lane_group[b]      = group_q;
-    assign lane_cfg_toggle[b] = toggle_q;
-  end
+  // lane banks, kept above each partition
+  assign lane_write       = write_lane_bank;
+  assign lane_write_index = write_index[1:0];
 
   // training banks
   for (genvar d = 0; d < 2; d++) begin : g_train_bank
@@ -390,32 +343,30 @@ module rdp_csr (
       endcase
     end else if (read_lane) begin
       read_mapped = (read_index != 3'd7);
-      case (read_index)
-        3'd0: read_value = {22'b0, lane_vld_delay[read_lane_number], 2'b0, lane_offset[read_lane_number]};
-        3'd1: read_value = {2'b0, lane_shift[read_lane_number][29:0]};
-        3'd2: read_value = {17'b0, lane_shift[read_lane_number][44:30]};
-        3'd3: read_value = {14'b0, lane_group[read_lane_number]};
-        3'd4: read_value = {25'b0, fifo_level[read_lane_number]};
-        3'd5: read_value = illegal_count[read_lane_number];
-        3'd6: read_value = crc_count[read_lane_number];
-        default: read_value = '0;
-      endcase
+      read_value  = lane_read_data;
     end
   end
 
   // response data
   always_ff @(posedge csr_clk) begin
     case (read_state_q)
-      READ_LOOKUP: begin
-        r_data_q <= read_capture ? '0 : read_value;
-        r_resp_q <= (read_mapped & ~read_capture) ? OKAY : SLVERR;
-      end
-      READ_CAPTURE: begin
-        r_data_q <= core_reset_seen ? '0 : capture_data[ar_addr_q[13]];
-        r_resp_q <= core_reset_seen ? SLVERR : OKAY;
-      end
+      READ_LOOKUP: r_data_q <= read_capture ? '0 : read_value;
+      READ_CAPTURE: r_data_q <= core_reset_seen ? '0 : capture_data[ar_addr_q[13]];
       default: ;
     endcase
+  end
+
+  // response code, known from reset on
+  always_ff @(posedge csr_clk) begin
+    if (!csr_rst_n)
+      r_resp_q <= OKAY;
+    else begin
+      case (read_state_q)
+        READ_LOOKUP: r_resp_q <= (read_mapped & ~read_capture) ? OKAY : SLVERR;
+        READ_CAPTURE: r_resp_q <= core_reset_seen ? SLVERR : OKAY;
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge csr_clk) begin
