@@ -447,6 +447,66 @@ equivalence-vostok_rdp-selftest: $(TOP_EQ_BAD)/synth/vostok_rdp.v
 	else tail -5 $(TOP_EQ_BAD)/selftest.log; \
 	  echo "equivalence-vostok_rdp-selftest: failed for another reason"; exit 1; fi
 
+# The top against an earlier revision of its RTL (TOP_EQ_REVISION=COMMIT),
+# for a change that moves registers between instances and so defeats the
+# pairing by name. Registers are free in these proofs and are paired by
+# their logic. The revision's RTL and constraints are synthesized as they
+# stood, then its netlist is proved against the current one both ways
+# round, and its RTL against the current netlist.
+TOP_EQ_REVISION ?=
+TOP_EQ_OLD       = $(TOP_EQ)/revision
+TOP_EQ_OLD_RTL   = $(sort $(wildcard $(TOP_EQ_OLD)/rtl/*.sv))
+TOP_EQ_OLD_SDC   = $(TOP_EQ_OLD)/constraints/vostok_rdp.func.sdc
+
+# $(call revision_equivalence,GOLDEN,CANDIDATE,FOLDER)
+define revision_equivalence
+	@rm -rf $(3) && mkdir -p $(3)/in/stages
+	cp $(1) $(3)/in/ref.v
+	cp $(2) $(3)/in/net.v
+	cp $(TOP_EQ_OLD)/ref.v.boxes $(3)/in/ref.v.boxes
+	$(call tool_equivalence,$(3),vostok_rdp,$(TOP_EQ_LIB),core_clk csr_clk scan_clk)
+endef
+
+.PHONY: equivalence-vostok_rdp-revision equivalence-vostok_rdp-revision-proof equivalence-vostok_rdp-revision-selftest
+
+equivalence-vostok_rdp-revision: $(TOP_SYNTH)/vostok_rdp.v
+	@test -n "$(TOP_EQ_REVISION)" || { echo "equivalence-vostok_rdp-revision: TOP_EQ_REVISION=COMMIT is missing"; exit 1; }
+	@rm -rf $(TOP_EQ_OLD) && mkdir -p $(TOP_EQ_OLD)
+	git archive $(TOP_EQ_REVISION) rtl constraints | tar -x -C $(TOP_EQ_OLD)
+	$(MAKE) --no-print-directory equivalence-vostok_rdp-revision-proof
+
+# Run by the target above once the revision's files stand in TOP_EQ_OLD.
+# Each netlist loses its scan outputs, and the revision's reference, written
+# without them, gives the partitions' pins to every proof.
+equivalence-vostok_rdp-revision-proof:
+	@test -f $(TOP_EQ_OLD)/rtl/vostok_rdp.sv || { echo "$(TOP_EQ_OLD)/rtl/vostok_rdp.sv is missing"; exit 1; }
+	$(call tool_synthesize,vostok_rdp,$(TOP_EQ_OLD_SDC),$(TOP_EQ_OLD_RTL),$(TOP_EQ_OLD)/synth,$(TOP_SYNTH_ENV))
+	$(call tool_reference_boxes,vostok_rdp,$(TOP_EQ_OLD)/ref.v,$(TOP_EQ_OLD_RTL),scan_out,$(TOP_EQ_LIB),rdp_lane) \
+	  > $(TOP_EQ_OLD)/reference.log 2>&1 || { tail $(TOP_EQ_OLD)/reference.log; exit 1; }
+	$(PYTHON) scripts/flow_strip_ports.py $(TOP_EQ_OLD)/synth/vostok_rdp.v --top vostok_rdp --port scan_out \
+	  -o $(TOP_EQ_OLD)/old.v
+	$(PYTHON) scripts/flow_strip_ports.py $(TOP_SYNTH)/vostok_rdp.v --top vostok_rdp --port scan_out \
+	  -o $(TOP_EQ_OLD)/new.v
+	$(call revision_equivalence,$(TOP_EQ_OLD)/old.v,$(TOP_EQ_OLD)/new.v,$(TOP_EQ_OLD)/old_to_new)
+	$(call revision_equivalence,$(TOP_EQ_OLD)/new.v,$(TOP_EQ_OLD)/old.v,$(TOP_EQ_OLD)/new_to_old)
+	$(call revision_equivalence,$(TOP_EQ_OLD)/ref.v,$(TOP_EQ_OLD)/new.v,$(TOP_EQ_OLD)/rtl_to_new)
+
+# The revision before the configuration reset hold must differ from the
+# current top
+TOP_EQ_REVISION_BAD = d69eaa7~
+
+equivalence-vostok_rdp-revision-selftest:
+	@mkdir -p $(TOP_EQ)
+	@if $(MAKE) --no-print-directory equivalence-vostok_rdp-revision TOP_EQ_REVISION=$(TOP_EQ_REVISION_BAD) \
+	    > $(TOP_EQ)/revision_selftest.log 2>&1; then \
+	  tail -5 $(TOP_EQ)/revision_selftest.log; \
+	  echo "equivalence-vostok_rdp-revision-selftest: the revision without the hold passed"; exit 1; \
+	elif grep -q "$(TOOL_EQUIVALENCE_DIFFERS)" $(TOP_EQ)/revision_selftest.log; then \
+	  grep -h "$(TOOL_EQUIVALENCE_DIFFERS)" $(TOP_EQ)/revision_selftest.log | cut -c1-160; \
+	  echo "equivalence-vostok_rdp-revision-selftest: the revision without the hold failed as expected"; \
+	else tail -5 $(TOP_EQ)/revision_selftest.log; \
+	  echo "equivalence-vostok_rdp-revision-selftest: failed for another reason"; exit 1; fi
+
 LANE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 check_lane_floorplan = $(PYTHON) scripts/check_floorplan.py --level rdp_lane --def $(1) \
