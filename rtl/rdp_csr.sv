@@ -274,7 +274,7 @@ module rdp_csr (
     end
   end
 
-  // lane banks, kept above each partition
+  // write bus of the lane banks, which stand in rdp_lane_regs above each byte
   assign lane_write       = write_lane_bank;
   assign lane_write_index = write_index[1:0];
 

@@ -34,6 +34,8 @@ module rdp_lane_regs #(
   output logic [44:0] lane_shift,
   output logic [17:0] lane_group,
   output logic        lane_cfg_toggle,
+
+  // read word of this byte
   output logic [31:0] read_data
 );
 
