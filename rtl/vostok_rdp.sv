@@ -91,6 +91,9 @@ module vostok_rdp (
   logic [7:0]          lane_write;
   logic [1:0]          lane_write_index;
   logic                read_lane;
+  // Synthesis would rebuild the flat OR of the lane read words as a tree
+  // that gathers the bytes' words in one place, so each link is kept
+  (* keep *)
   logic [8:0][31:0]    lane_read;
   logic [11:2]         read_address;
   logic [1:0]          capture_request;
