@@ -407,6 +407,18 @@ status and the alignment references live in the core domain and are read
 directly from ``csr_clk`` over timed paths, so a read returns a value that
 was stable for a whole core cycle.
 
+The register file is split. The AXI4-Lite slave, the address decode, the
+global and training registers and the read response stand at the west
+end. Each lane's configuration registers (72 bits) and its part of the read
+multiplexer stand above their partition in ``rdp_lane_regs``, beside the
+lane control that takes their settings and counts its errors. The west end
+drives a write bus along the strip (one write strobe for each lane, the
+register index, the write data and byte mask), and each lane drives its
+read word onto a 32-bit chain that runs from byte 7 to the west end, each
+lane's word ORed in when the read address selects it. The register map,
+the reset values and the read and write timing are those of a single
+register file.
+
 A write to a lane's configuration registers, or a change of its
 ``LANE_EN`` bit, gives that partition one ``cfg_update`` pulse. A CSR reset
 asserts ``cfg_rst_n`` of every partition and holds it low for eight core
