@@ -231,6 +231,11 @@ TOP_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_2
 # and a new GDS from the merge.
 TOP_BLOCK_VIEWS ?= $(LANE_VIEWS)
 TOP_BLOCK_GDS   ?= $(LANE_FINAL).gds
+
+# The routed partition's timing views hold both modes, so that the top's
+# repair sees the hold of the partitions' chain inputs in shift mode, which
+# the functional views lack. The placed partition has functional views only.
+TOP_BLOCK_LIB_STEM ?= $(if $(filter $(LANE_VIEWS),$(TOP_BLOCK_VIEWS)),rdp_lane_func_shift,rdp_lane)
 TOP_BLOCKS       = $(TOP_BUILD)/blocks
 TOP_BLOCK_LEF    = $(TOP_BLOCKS)/rdp_lane.lef
 TOP_BLOCK_LIBS   = $(TOP_BLOCKS)/rdp_lane_slow.lib $(TOP_BLOCKS)/rdp_lane_fast.lib
@@ -242,7 +247,7 @@ TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.
                        $(TOP_BLOCK_LIBS)
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
                        flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \
-                       tools/estimate_rules.tcl tools/repair_aim.tcl
+                       constraints/vostok_rdp.shift_scan_margin.sdc tools/estimate_rules.tcl tools/repair_aim.tcl
 TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl tools/repair_aim.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \
                        flow/vostok_rdp/final_report.tcl
 
@@ -257,11 +262,12 @@ $(TOP_SYNTH)/vostok_rdp.v: $(TOP_STAMPS)/synth.sha
 	$(call tool_synthesize,vostok_rdp,$(TOP_SDC),$(TOP_RTL),$(TOP_SYNTH),$(TOP_SYNTH_ENV))
 
 $(TOP_STAMPS)/blocks: FORCE
-	@for view in $(TOP_BLOCK_VIEWS)/rdp_lane.lef $(TOP_BLOCK_VIEWS)/rdp_lane_slow.lib $(TOP_BLOCK_VIEWS)/rdp_lane_fast.lib; do \
+	@for view in $(TOP_BLOCK_VIEWS)/rdp_lane.lef $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK_LIB_STEM)_slow.lib \
+	    $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK_LIB_STEM)_fast.lib; do \
 	  test -f $$view || { echo "$$view is missing: make views-rdp_lane or views-rdp_lane-placed first"; exit 1; }; done
 	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/rdp_lane.lef,$(TOP_BLOCK_LEF))
-	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/rdp_lane_slow.lib,$(TOP_BLOCKS)/rdp_lane_slow.lib)
-	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/rdp_lane_fast.lib,$(TOP_BLOCKS)/rdp_lane_fast.lib)
+	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/$(TOP_BLOCK_LIB_STEM)_slow.lib,$(TOP_BLOCKS)/rdp_lane_slow.lib)
+	$(call install_if_changed,$(TOP_BLOCK_VIEWS)/$(TOP_BLOCK_LIB_STEM)_fast.lib,$(TOP_BLOCKS)/rdp_lane_fast.lib)
 	@if [ -f $(TOP_BLOCK_GDS) ]; then cmp -s $(TOP_BLOCK_GDS) $(TOP_BLOCKS)/rdp_lane.gds || \
 	  { cp $(TOP_BLOCK_GDS) $(TOP_BLOCKS)/rdp_lane.gds; rm -f $(TOP_RESULTS)/6_*.gds; echo "rdp_lane.gds: new"; }; fi
 	@touch $@

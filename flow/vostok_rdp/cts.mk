@@ -49,7 +49,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -apply
 # both modes have been read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/vostok_rdp.func.sdc \
-                                shift=$(PROJECT_DIR)/constraints/vostok_rdp.shift.sdc
+                                shift=$(PROJECT_DIR)/constraints/vostok_rdp.shift_scan_margin.sdc
 
 # Hold repair pads only a few ps past zero. A margin of 20 ps put hold
 # cells on 3,377 ends of release 1.1's top that met hold without them.

@@ -56,6 +56,26 @@ foreach device {0 1} {
 }
 
 # ============================================================================
+# Lane banks
+# ============================================================================
+
+# Each lane's configuration bank sits above its partition, beside the lane
+# control that takes its 72 settings. Left alone, the placer drew the end
+# bytes' banks some 150 um towards the register file, along the write bus
+# that all eight share. The band lies below the alignment units' bands.
+set half_width [expr {round(20 * $dbu)}]
+set bottom     [expr {$strip_bottom + round(0.54 * $dbu)}]
+set top        [expr {$strip_bottom + round(7.56 * $dbu)}]
+dict for {byte inst} $lanes {
+    set box    [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set count [hold_in_region $block lane_regs_$byte \
+        [list [expr {$centre - $half_width}] $bottom [expr {$centre + $half_width}] $top] \
+        {^g_byte\\?\[(\d)\\?\]\.u_regs\.} $byte]
+    puts "regions: $count cells of byte $byte's lane bank above its partition"
+}
+
+# ============================================================================
 # Capture interfaces
 # ============================================================================
 

@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# vostok_rdp.shift_scan_margin.sdc : shift-mode repair with chain margin
+# ----------------------------------------------------------------------------
+
+# The partitions' chains enter from ports straight above each partition, so
+# only repair gives their first flops the hold they need. The top's repair
+# reads that hold from the partitions' two-mode views, and flat timing read
+# hold into the chains up to 10 ps short (run R65, scan_in[51] into
+# u_lane6, with the functional views alone), so layout repairs the chains'
+# inputs for an arrival 10 ps earlier. Sign-off times shift mode from the
+# plain file alone.
+source [file join [file dirname [info script]] vostok_rdp.shift.sdc]
+
+set partition_chains {}
+for {set chain 0} {$chain < 64} {incr chain} {
+    lappend partition_chains "scan_in\[$chain\]"
+}
+set_input_delay {*}$scan_outside -min -10 [get_ports $partition_chains]
