@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# vostok_rdp.shift_scan_margin.sdc : shift-mode repair with chain margin
+# vostok_rdp.shift_scan_margin.sdc : shift-mode repair budgets of the top
 # ----------------------------------------------------------------------------
 
 # The partitions' chains enter from ports straight above each partition, so
@@ -16,3 +16,11 @@ for {set chain 0} {$chain < 64} {incr chain} {
     lappend partition_chains "scan_in\[$chain\]"
 }
 set_input_delay {*}$scan_outside -min -10 [get_ports $partition_chains]
+
+# The PHY inputs reach their partition pins over a few microns, and on the
+# extracted wires of run R66 every one met shift-mode hold at FF by 20 ps
+# or more without repair cells. Global routing read them up to 22 ps short
+# (2,567 pins), and its repair put 6,152 buffers on them. Layout takes their
+# arrival 25 ps later, so that estimate no longer buys cells. Sign-off times
+# them from the plain file.
+set_input_delay {*}$scan_outside -min 25 [get_ports {phy_sym_* phy_vld[*] lane_rst_n[*]}]
