@@ -97,6 +97,11 @@ $(LANE_STAMPS)/place.sha: $(LANE_STAMPS)/floorplan.sha FORCE
 
 lane_layout = $(call tool_layout,$(LANE_CONFIG),$(LANE_BUILD),$(LANE_RESULTS),$(1),$(2))
 
+# A picture session can end normally with no image written (run R62), so
+# each picture is removed before its session and must exist after it
+# $(call picture_written,IMAGE,LOG)
+picture_written = test -s $(1) || { tail -5 $(2); echo "$(1): no image written"; false; }
+
 # The layout tool's run of a script of ours on a saved stage
 # $(call lane_script,SCRIPT,STAGE,ENV)
 lane_script = $(call lane_layout,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(2),\
@@ -107,7 +112,9 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha FORCE
 
 place-rdp_lane: $(LANE_RESULTS)/3_place.odb
 	$(call lane_script,flow/report_place.tcl,3_place) > $(LANE_BUILD)/report_place.log
+	@rm -f $(LANE_BUILD)/place/rdp_lane.png
 	$(call lane_script,flow/picture.tcl,3_place,PICTURE_RESOLUTION=0.08) OPENROAD_EXE=$(OPENROAD) > $(LANE_BUILD)/picture.log
+	@$(call picture_written,$(LANE_BUILD)/place/rdp_lane.png,$(LANE_BUILD)/picture.log)
 	@cat $(LANE_BUILD)/place/summary.txt
 
 # Clock trees, global route, detailed route, fill and GDS. Each stage keeps
@@ -157,9 +164,11 @@ $(LANE_FINAL).gds: $(LANE_STAMPS)/route.sha $(LANE_RESULTS)/5_1_grt.odb
 
 route-rdp_lane: $(LANE_FINAL).gds
 	$(call lane_report,6_final,extracted,route)
+	@rm -f $(LANE_BUILD)/route/rdp_lane.png
 	$(call lane_script,flow/picture.tcl,6_final,PICTURE_DEF=$(abspath $(LANE_FINAL)).def \
 	  PICTURE_FILE=$(abspath $(LANE_BUILD))/route/rdp_lane.png PICTURE_RESOLUTION=0.08) \
 	  OPENROAD_EXE=$(OPENROAD) > $(LANE_BUILD)/route/picture.log
+	@$(call picture_written,$(LANE_BUILD)/route/rdp_lane.png,$(LANE_BUILD)/route/picture.log)
 	@cat $(LANE_BUILD)/route/summary.txt
 	@grep -h "violations" $(LANE_BUILD)/logs/asap7/rdp_lane/base/5_2_route.log | tail -1
 
@@ -299,7 +308,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha FORCE
 
 place-vostok_rdp: $(TOP_RESULTS)/3_place.odb
 	$(call top_script,flow/report_place.tcl,3_place) > $(TOP_BUILD)/report_place.log
+	@rm -f $(TOP_BUILD)/place/vostok_rdp.png
 	$(call top_script,flow/picture.tcl,3_place,PICTURE_RESOLUTION=0.2) OPENROAD_EXE=$(OPENROAD) > $(TOP_BUILD)/picture.log
+	@$(call picture_written,$(TOP_BUILD)/place/vostok_rdp.png,$(TOP_BUILD)/picture.log)
 	@cat $(TOP_BUILD)/place/summary.txt
 
 # Core trunk and taps, leaf trees, then repair of both modes
@@ -328,9 +339,11 @@ $(TOP_FINAL).gds: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_1_grt.odb
 
 route-vostok_rdp: $(TOP_FINAL).gds
 	$(call top_report,6_final,extracted,route)
+	@rm -f $(TOP_BUILD)/route/vostok_rdp.png
 	$(call top_script,flow/picture.tcl,6_final,PICTURE_DEF=$(abspath $(TOP_FINAL)).def \
 	  PICTURE_FILE=$(abspath $(TOP_BUILD))/route/vostok_rdp.png PICTURE_RESOLUTION=0.2) \
 	  OPENROAD_EXE=$(OPENROAD) > $(TOP_BUILD)/route/picture.log
+	@$(call picture_written,$(TOP_BUILD)/route/vostok_rdp.png,$(TOP_BUILD)/route/picture.log)
 	@cat $(TOP_BUILD)/route/summary.txt
 	@grep -h "violations" $(TOP_BUILD)/logs/asap7/vostok_rdp/base/5_2_route.log | tail -1
 
