@@ -84,6 +84,21 @@ handoff_timer = echo "mean_arrival: $(strip $(5))" && mkdir -p $(dir $(4)) $(dir
                     grep -q "^mean_arrival: done" $(5); } || \
                   { tail -20 $(5); echo "$(5): the run did not finish"; false; }; }
 
+# Parasitics of a routed level as sign-off extracts them: its extractor, in
+# the open tool from the DEF, with sign-off's via resistances. The layout
+# tool's own extraction puts the same vias in, but cuts and loads long wires
+# otherwise, and read the top's core_clk mean 16.6 ps below sign-off's at SS.
+# ASAP7 has one set of rules, so the one file serves every corner.
+HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# $(call handoff_parasitics,DEF,LEFS,SPEF,LOG)
+handoff_parasitics = echo "parasitics: $(strip $(4))" && mkdir -p $(dir $(3)) $(dir $(4)) && \
+                     { { env HANDOFF_LEFS="$(abspath $(2))" HANDOFF_DEF=$(abspath $(1)) HANDOFF_RULES=$(HANDOFF_RULES) \
+                           HANDOFF_SPEF=$(abspath $(3)) \
+                           $(OPENROAD) -exit -no_init -no_splash -threads 1 $(HANDOFF_SCRIPTS)/parasitics.tcl > $(4) 2>&1 && \
+                         grep -q "^parasitics: done" $(4); } || \
+                       { tail -20 $(4); echo "$(4): the run did not finish"; false; }; }
+
 # Constraints are resolved for one mode and corner at a time, named
 # LEVEL.MODE.CORNER
 handoff_mode   = $(word 1,$(subst ., ,$(1)))
@@ -96,20 +111,46 @@ HANDOFF_SDC_STEMS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 
 LANE_HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).spef)
 LANE_HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).lib)
-LANE_HANDOFF_COPIES = $(HANDOFF_LANE)/rdp_lane.lef $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS)
+LANE_HANDOFF_FUNC   = $(HANDOFF_LANE)/rdp_lane.lef $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS)
+LANE_HANDOFF_VIEWS  = $(HANDOFF_WORK)/rdp_lane/views
 LANE_HANDOFF_SDCS   = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_LANE)/rdp_lane.$(stem).sdc)
 LANE_SHIFT_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_shift_$(corner).lib)
-LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_COPIES) $(LANE_SHIFT_LIBS) \
+LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_FUNC) $(LANE_SHIFT_LIBS) \
                       $(LANE_HANDOFF_SDCS)
 
-# The abstract, timing views and parasitics are those of views-rdp_lane, which
-# the top was built with
-$(LANE_HANDOFF_COPIES): $(HANDOFF_LANE)/%: $(LANE_VIEWS)/%
+# The abstract is that of views-rdp_lane, which the top was built with
+$(HANDOFF_LANE)/rdp_lane.lef: $(LANE_VIEWS)/rdp_lane.lef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# Shift-mode views on the parasitics of the functional ones, one corner a
-# session and without driving cells, as those are written
+$(HANDOFF_WORK)/rdp_lane.spef: $(LANE_FINAL).gds $(HANDOFF_SCRIPTS)/parasitics.tcl
+	@$(call handoff_parasitics,$(LANE_FINAL).def,$(CHECK_LEFS),$@,$(HANDOFF_WORK)/rdp_lane/parasitics.log) \
+	  || { rm -f $@; exit 1; }
+
+$(LANE_HANDOFF_SPEFS): $(HANDOFF_LANE)/rdp_lane_%.spef: $(HANDOFF_WORK)/rdp_lane.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_WORK)/rdp_lane.views.sdc: $(LANE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< > $@
+
+# The functional views are written as views-rdp_lane writes its own, one
+# corner a session, on those parasitics
+$(LANE_HANDOFF_LIBS) &: $(LANE_RESULTS)/6_final.odb $(HANDOFF_WORK)/rdp_lane.spef $(HANDOFF_WORK)/rdp_lane.views.sdc \
+    flow/write_views.tcl
+	@mkdir -p $(HANDOFF_LANE) $(LANE_HANDOFF_VIEWS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "write_views: $(LANE_HANDOFF_VIEWS)/$$corner.log"; \
+	  $(call lane_script,flow/write_views.tcl,6_final,VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(LANE_HANDOFF_VIEWS)) \
+	    VIEW_SDC=$(abspath $(HANDOFF_WORK))/rdp_lane.views.sdc VIEW_SPEF=$(abspath $(HANDOFF_WORK))/rdp_lane.spef \
+	    PARASITICS=extracted) > $(LANE_HANDOFF_VIEWS)/$$corner.log 2>&1 && \
+	  cp $(LANE_HANDOFF_VIEWS)/rdp_lane_$$corner.lib $(HANDOFF_LANE)/ || \
+	  { tail -20 $(LANE_HANDOFF_VIEWS)/$$corner.log; rm -f $(LANE_HANDOFF_LIBS); exit 1; }; \
+	done
+
+# Shift-mode views on the same parasitics, one corner a session and without
+# driving cells, as the functional ones are written
 $(HANDOFF_WORK)/%.shift.views.sdc: constraints/%.shift.sdc
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $< > $@
@@ -138,11 +179,11 @@ $(LANE_SHIFT_LIBS) &: $(LANE_RESULTS)/6_final.odb $(HANDOFF_WORK)/rdp_lane.shift
 	    $(call handoff_lib_env,$(LANE_SRAM_LIB))) || { rm -f $(LANE_SHIFT_LIBS); exit 1; }; \
 	done
 
-# Both modes' views of a corner in one cell, for the top's sign-off
+# Both modes' hand-off views of a corner in one cell, for the top's sign-off
 # (views-rdp_lane-func-shift)
-$(LANE_VIEWS)/rdp_lane_func_shift_%.lib: $(LANE_VIEWS)/rdp_lane.lef $(HANDOFF_LANE)/rdp_lane_shift_%.lib \
-    $(HANDOFF_SCRIPTS)/merge_views.py
-	$(PYTHON) $(HANDOFF_SCRIPTS)/merge_views.py --func $(LANE_VIEWS)/rdp_lane_$*.lib \
+$(LANE_VIEWS)/rdp_lane_func_shift_%.lib: $(LANE_VIEWS)/rdp_lane.lef $(HANDOFF_LANE)/rdp_lane_%.lib \
+    $(HANDOFF_LANE)/rdp_lane_shift_%.lib $(HANDOFF_SCRIPTS)/merge_views.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/merge_views.py --func $(HANDOFF_LANE)/rdp_lane_$*.lib \
 	  --shift $(HANDOFF_LANE)/rdp_lane_shift_$*.lib --library rdp_lane_func_shift_$* --out $@
 
 $(HANDOFF_LANE)/rdp_lane.gds: $(LANE_FINAL).gds
@@ -168,9 +209,9 @@ $(HANDOFF_LANE)/rdp_lane.%.sdc: $(HANDOFF_WORK)/rdp_lane.%.references \
 # Top
 # ============================================================================
 
-TOP_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).lib \
-                      $(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
+TOP_HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).lib)
 TOP_HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
+TOP_HANDOFF_VIEWS = $(TOP_HANDOFF_LIBS) $(TOP_HANDOFF_SPEFS)
 TOP_SHIFT_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_shift_$(corner).lib)
 TOP_HANDOFF_SDCS  = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_TOP)/vostok_rdp.$(stem).sdc)
 TOP_HANDOFF       = $(HANDOFF_TOP)/vostok_rdp.gds $(HANDOFF_TOP)/vostok_rdp.lef $(HANDOFF_TOP)/vostok_rdp.v \
@@ -193,15 +234,24 @@ $(HANDOFF_WORK)/vostok_rdp.views.sdc: $(TOP_SDC)
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $< > $@
 
+$(HANDOFF_WORK)/vostok_rdp.spef: $(HANDOFF_TOP_LAYOUT).def $(LANE_VIEWS)/rdp_lane.lef $(HANDOFF_SCRIPTS)/parasitics.tcl
+	@$(call handoff_parasitics,$(HANDOFF_TOP_LAYOUT).def,$(CHECK_LEFS) $(LANE_VIEWS)/rdp_lane.lef,$@,\
+	  $(HANDOFF_WORK)/vostok_rdp/parasitics.log) || { rm -f $@; exit 1; }
+
+$(TOP_HANDOFF_SPEFS): $(HANDOFF_TOP)/vostok_rdp_%.spef: $(HANDOFF_WORK)/vostok_rdp.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # One corner after another, each with the partition's view of that corner
-$(TOP_HANDOFF_VIEWS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(LANE_HANDOFF_LIBS) \
-    $(HANDOFF_SCRIPTS)/level_views.tcl
+$(TOP_HANDOFF_LIBS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(HANDOFF_WORK)/vostok_rdp.spef \
+    $(LANE_HANDOFF_LIBS) $(HANDOFF_SCRIPTS)/level_views.tcl
 	@mkdir -p $(HANDOFF_TOP)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,top,level_views.tcl,$(HANDOFF_WORK)/vostok_rdp/views_$$corner.log,\
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_TOP)) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/vostok_rdp.views.sdc \
-	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane)) || { rm -f $(TOP_HANDOFF_VIEWS); exit 1; }; \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_WORK))/vostok_rdp.spef \
+	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane)) || { rm -f $(TOP_HANDOFF_LIBS); exit 1; }; \
 	done
 
 # Shift mode likewise, each corner with the partition's shift view of that
@@ -378,7 +428,7 @@ handoff-scan-in: $(LANE_SHIFT_LIBS) $(CHECK_LEVEL_FILES)
 # with one fault, and must fail with the line that names it
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 HANDOFF_BAD      = $(HANDOFF_SELFTEST)/bad
-HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_COPIES)) rdp_lane.v rdp_lane.func.slow.sdc)
+HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_FUNC)) rdp_lane.v rdp_lane.func.slow.sdc)
 
 # $(call handoff_expect_failure,NAME,PATTERN)
 define handoff_expect_failure
@@ -436,10 +486,12 @@ HANDOFF_CASE_unresolved-reference = $(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.
                                       --references $(HANDOFF_WORK)/rdp_lane.shift.slow.references --level rdp_lane \
                                       --mode func --corner slow --out $(HANDOFF_SELFTEST)/unresolved.sdc
 
-# The partition's SS shift constraints read at FF
-HANDOFF_CASE_wrong-corner = $(call handoff_check_sdc,rdp_lane.shift.fast,$(HANDOFF_LANE)/rdp_lane.shift.slow.sdc,\
-                              $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.shift.fast.log; \
-                            ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.shift.fast.log
+# The partition's FF functional constraints read at SS. On sign-off's
+# parasitics the shift mode takes one reference register at every corner,
+# so its files of two corners would not tell.
+HANDOFF_CASE_wrong-corner = $(call handoff_check_sdc,rdp_lane.func.slow,$(HANDOFF_LANE)/rdp_lane.func.fast.sdc,\
+                              $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.func.slow.log; \
+                            ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.func.slow.log
 
 # The scan_clk input budgets of the SS shift constraints 5 ps later
 HANDOFF_CASE_moved-reference = $(call handoff_check_sdc,rdp_lane.shift.slow,$(HANDOFF_BAD)/rdp_lane.shift.slow.sdc,\
@@ -452,10 +504,10 @@ HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --ba
                                 --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff --shift $(HANDOFF_BAD)/shift_ss \
                                 --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/scan-unreached.txt
 
-handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references $(HANDOFF_WORK)/rdp_lane.shift.fast.references \
+handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references $(HANDOFF_WORK)/rdp_lane.func.slow.references \
                   $(HANDOFF_WORK)/readback.ok $(HANDOFF_WORK)/clocks.ok $(CHECK_LEVEL_FILES)
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_BAD)/func_ss $(HANDOFF_BAD)/shift_ss $(HANDOFF_BAD)/lane_ss
-	@cp $(LANE_HANDOFF_COPIES) $(LANE_SHIFT_LIBS) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
+	@cp $(LANE_HANDOFF_FUNC) $(LANE_SHIFT_LIBS) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
 	@for corner in typical fast; do \
 	  awk '/^    pin\("scan_in\[3\]"\)/ { pin = 1 } pin && /^    }/ { pin = 0 } \
 	    pin && /^ *timing\(\)/ { skip = 1; depth = 0 } \
@@ -482,7 +534,7 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	$(call handoff_expect_failure,scan-in-untimed,times no path from scan_in.3.)
 	$(call handoff_expect_failure,empty-spef,rdp_lane_fast\.spef +0 +FAIL empty)
 	$(call handoff_expect_failure,unresolved-reference,no reference pin for core_clk)
-	$(call handoff_expect_failure,wrong-corner,^check_references: FAIL .*scan_clk: sign-off)
+	$(call handoff_expect_failure,wrong-corner,^check_references: FAIL .*lane_clk: sign-off)
 	$(call handoff_expect_failure,moved-reference,^check_references: FAIL .*scan_clk: sign-off)
 	$(call handoff_expect_failure,late-lane-clock,^handoff-clocks: FAIL .core)
 	$(call handoff_expect_failure,late-csr,^ +csr_clk .*FAIL)

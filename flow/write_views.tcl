@@ -22,11 +22,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
+
+# The hand-off's views read the parasitics of sign-off's extractor, named by
+# VIEW_SPEF. The layout's own views keep the layout tool's extraction, which
+# the frozen top was placed and routed against.
 if {$::env(PARASITICS) eq "extracted"} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out_dir/$::env(DESIGN_NAME)_$corner.spef
-    read_spef $out_dir/$::env(DESIGN_NAME)_$corner.spef
+    if {[info exists ::env(VIEW_SPEF)]} {
+        read_spef $::env(VIEW_SPEF)
+    } else {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $out_dir/$::env(DESIGN_NAME)_$corner.spef
+        read_spef $out_dir/$::env(DESIGN_NAME)_$corner.spef
+    }
 } else {
     estimate_parasitics -placement
 }

@@ -27,15 +27,8 @@ read_sdc $::env(HANDOFF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Parasitics, extracted once for the functional view and read again for the
-# others
-if {[info exists ::env(HANDOFF_SPEF)]} {
-    read_spef $::env(HANDOFF_SPEF)
-} else {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(HANDOFF_DIR)/${design}_$corner.spef
-    read_spef $::env(HANDOFF_DIR)/${design}_$corner.spef
-}
+# Parasitics of sign-off's extractor
+read_spef $::env(HANDOFF_SPEF)
 
 # Timing model
 write_timing_model -library_name $name $::env(HANDOFF_DIR)/$name.lib
