@@ -293,8 +293,10 @@ handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES)
 HANDOFF_READ = $(HANDOFF_WORK)/read
 
 # Each hand-off SDC is also read alone in the timer of its references, and
-# the reference of every budget is compared with sign-off's mean of that
-# corner, as the helper took it from the project's SDC
+# the reference of every budget is compared with the helper's mean of that
+# corner, as it took it from the project's SDC. That mean is compared in turn
+# with sign-off's run on the same layout, mode and corner, each clock's within
+# 1 ps. A missing run fails the read-back.
 HANDOFF_SDC_CASES = $(foreach level,rdp_lane vostok_rdp,$(foreach stem,$(HANDOFF_SDC_STEMS),$(level).$(stem)))
 HANDOFF_SDC_LOGS  = $(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF_READ)/netlist_$(case).log \
                       $(HANDOFF_READ)/timer_$(case).log $(HANDOFF_READ)/references_$(case).log)
@@ -323,12 +325,18 @@ handoff_read_views = $(call handoff_session,$(1),read_views.tcl,$(5),HANDOFF_DES
 lane_view_func  = rdp_lane
 lane_view_shift = rdp_lane_shift
 
-# The level of LEVEL.MODE.CORNER, its corner and its hand-off SDC
+# Sign-off's runs of the levels as handed off, the top's as the ECO left it
+lane_signoff_run = build/signoff_lane
+top_signoff_run  = build/signoff_eco
+
+# The level of LEVEL.MODE.CORNER, its corner, its hand-off SDC and sign-off's
+# facts of that mode and corner
 case_level  = $(if $(filter rdp_lane.%,$(1)),lane,top)
 case_corner = $(lastword $(subst ., ,$(1)))
 case_sdc    = $(HANDOFF)/$(firstword $(subst ., ,$(1)))/$(1).sdc
 case_mode   = $(word 2,$(subst ., ,$(1)))
 case_blocks = $(if $(filter lane,$(call case_level,$(1))),,$(HANDOFF_LANE)/$(lane_view_$(call case_mode,$(1))))
+case_facts  = $($(call case_level,$(1))_signoff_run)/timing/$(call case_mode,$(1))/$(call handoff_tag,$(call case_corner,$(1)))/sta.tsv
 
 # HANDOFF_CORNERS follows the libraries of every corner, so the session
 # loads only the corner that the SDC was resolved for
@@ -345,11 +353,14 @@ handoff_check_sdc = rm -f $(3)/$(1).references; \
                     $(call handoff_timer,$(call case_level,$(1)),$(call case_corner,$(1)),$(2),\
                       $(3)/$(1).references,$(3)/timer_$(1).log); \
                     $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py --signoff $(HANDOFF_WORK)/$(1).references \
-                      --handoff $(3)/$(1).references --name $(notdir $(2)) > $(3)/references_$(1).log 2>&1
+                      --handoff $(3)/$(1).references --name $(notdir $(2)) \
+                      --signoff-run $(call case_facts,$(1)) > $(3)/references_$(1).log 2>&1
 
-$(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES) $(HANDOFF_SCRIPTS)/read_views.tcl \
-    $(HANDOFF_SCRIPTS)/read_netlist.tcl $(HANDOFF_SCRIPTS)/mean_arrival.tcl $(HANDOFF_SCRIPTS)/check_references.py \
-    $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SCRIPTS)/judge_readback.py
+HANDOFF_FACTS = $(foreach case,$(HANDOFF_SDC_CASES),$(call case_facts,$(case)))
+
+$(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES) $(wildcard $(HANDOFF_FACTS)) \
+    $(HANDOFF_SCRIPTS)/read_views.tcl $(HANDOFF_SCRIPTS)/read_netlist.tcl $(HANDOFF_SCRIPTS)/mean_arrival.tcl \
+    $(HANDOFF_SCRIPTS)/check_references.py $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SCRIPTS)/judge_readback.py
 	@rm -f $@ $(HANDOFF_READ_LOGS)
 	@-$(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef,\
 	  $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_READ)/views_rdp_lane.log)
@@ -498,6 +509,12 @@ HANDOFF_CASE_moved-reference = $(call handoff_check_sdc,rdp_lane.shift.slow,$(HA
                                  $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log; \
                                ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log
 
+# Sign-off's run with core_clk 2 ps later at every register of the partition
+HANDOFF_CASE_late-signoff-run = $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py \
+                                  --signoff $(HANDOFF_WORK)/rdp_lane.func.slow.references \
+                                  --handoff $(HANDOFF_READ)/rdp_lane.func.slow.references --name rdp_lane.func.slow.sdc \
+                                  --signoff-run $(HANDOFF_BAD)/signoff_func_SS.tsv
+
 # One register clock pin that scan_clk does not reach
 HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_CLOCKS)/report/clock_report.txt \
                                 --base-label core-lane-gray --func ss $(HANDOFF_CLOCKS)/func_ss/func_ss \
@@ -528,6 +545,8 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	@cp $(HANDOFF_CLOCKS)/func_ss/func_ss/gray_bits.csv $(HANDOFF_BAD)/lane_ss/
 	@awk -F, '$$1 == "scan_clk" && !dropped { dropped = 1; next } { print }' \
 	  $(HANDOFF_CLOCKS)/shift_ss/shift_ss/clock_pins.csv > $(HANDOFF_BAD)/shift_ss/clock_pins.csv
+	@awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$2 == "core_clk" { $$4 += 0.002 } { print }' \
+	  $(call case_facts,rdp_lane.func.slow) > $(HANDOFF_BAD)/signoff_func_SS.tsv
 	$(call handoff_expect_failure,missing-port,port .cfg_missing. not found)
 	$(call handoff_expect_failure,cut-liberty,rdp_lane_typical\.lib)
 	$(call handoff_expect_failure,lost-scan-arcs,typical view lacks scan arcs at scan_in.3. .setup$(comma) hold.)
@@ -539,3 +558,4 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	$(call handoff_expect_failure,late-lane-clock,^handoff-clocks: FAIL .core)
 	$(call handoff_expect_failure,late-csr,^ +csr_clk .*FAIL)
 	$(call handoff_expect_failure,scan-unreached,^scan_clk .* 1  FAIL)
+	$(call handoff_expect_failure,late-signoff-run,^check_references: FAIL .*core_clk: mean arrival)

@@ -19,6 +19,8 @@ def parse_arguments():
     parser.add_argument("--signoff", required=True, help="mean_arrival.tcl table of the project's SDC")
     parser.add_argument("--handoff", required=True, help="mean_arrival.tcl table of the hand-off SDC")
     parser.add_argument("--name", required=True, help="the hand-off SDC, for the report")
+    parser.add_argument("--signoff-run", help="sta.tsv of sign-off's run at this mode and corner, whose means "
+                        "the project's SDC must meet here")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     return parser.parse_args()
 
@@ -30,6 +32,20 @@ def read_table(path):
     means = {row["clock"]: float(row["mean_ps"]) for row in rows if row["mean_ps"] != "-"}
     corners = {row["corner"] for row in rows}
     return arrivals, means, corners, rows
+
+
+# Each clock's mean arrival in sign-off's run, in ps, over the registers that
+# its facts list as the clock's sinks: {clock: (mean, sinks)}
+def read_run_means(path):
+    arrivals = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sink":
+                if len(fields) < 4:
+                    raise ValueError(f"{path}: cannot parse: {line.strip()[:120]}")
+                arrivals.setdefault(fields[1], []).append(float(fields[3]) * 1000)
+    return {clock: (sum(times) / len(times), len(times)) for clock, times in arrivals.items()}
 
 
 # Input and output delays as the timer wrote them back: {(direction, port,
@@ -112,6 +128,32 @@ def main():
             faults.append(f"{line}, over {arguments.tolerance_ps} ps")
     for clock in sorted(set(means) - {clock for clock, _ in references}):
         faults.append(f"{clock} has budgets in the project's constraints and none with a reference here")
+
+    # The parasitics here against sign-off's: each clock's mean arrival, as
+    # the helper takes it for the project's constraints, against sign-off's
+    # run on the same layout
+    if arguments.signoff_run:
+        try:
+            run_means = read_run_means(arguments.signoff_run)
+        except (OSError, ValueError) as error:
+            run_means = {}
+            faults.append(f"cannot read sign-off's run: {error}")
+        else:
+            if not run_means:
+                faults.append(f"{arguments.signoff_run} lists no clock sinks")
+        clocks = sorted(set(means) | set(run_means)) if run_means else []
+        for clock in clocks:
+            if clock not in means or clock not in run_means:
+                faults.append(f"{clock}: a mean arrival {'here' if clock in means else 'in sign-off'} only")
+                continue
+            run_mean, sinks = run_means[clock]
+            offset = means[clock] - run_mean
+            line = (f"{arguments.name} {corner} {clock}: mean arrival {means[clock]:.2f} here, {run_mean:.2f} "
+                    f"in sign-off's run over {sinks} sinks, off by {offset:+.2f} ps")
+            if abs(offset) <= arguments.tolerance_ps:
+                figures.append(line)
+            else:
+                faults.append(f"{line}, over {arguments.tolerance_ps} ps")
 
     for figure in figures:
         print(f"check_references: {figure}")
