@@ -432,6 +432,23 @@ handoff-scan-in: $(LANE_SHIFT_LIBS) $(CHECK_LEVEL_FILES)
 	  --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) --out $(HANDOFF_SCAN_IN)
 
 # ============================================================================
+# Partition pins in the top's timing audit
+# ============================================================================
+
+# The top's audit counts a partition pin as unconstrained where the merged
+# view's arcs of the other mode start at a clock pin that this mode holds.
+# Each such pin must end setup and hold paths at the top at every corner,
+# and its port must have a clocked budget in the partition's own run. It
+# reads sign-off's runs, and fails on a pin untimed on either side or a run
+# that is missing.
+HANDOFF_BLOCK_PINS = $(HANDOFF_WORK)/block_pins.txt
+
+.PHONY: handoff-block-pins
+handoff-block-pins:
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check_block_pins.py --top $(top_signoff_run) --block $(lane_signoff_run) \
+	  --out $(HANDOFF_BLOCK_PINS)
+
+# ============================================================================
 # Self-test on bad views
 # ============================================================================
 
@@ -515,6 +532,10 @@ HANDOFF_CASE_late-signoff-run = $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py
                                   --handoff $(HANDOFF_READ)/rdp_lane.func.slow.references --name rdp_lane.func.slow.sdc \
                                   --signoff-run $(HANDOFF_BAD)/signoff_func_SS.tsv
 
+# The top's run without the paths that end at u_lane3/phy_vld at FF
+HANDOFF_CASE_block-pin-untimed = $(PYTHON) $(HANDOFF_SCRIPTS)/check_block_pins.py --top $(HANDOFF_BAD)/top_run \
+                                   --block $(lane_signoff_run) --out $(HANDOFF_SELFTEST)/block-pin-untimed.txt
+
 # One register clock pin that scan_clk does not reach
 HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_CLOCKS)/report/clock_report.txt \
                                 --base-label core-lane-gray --func ss $(HANDOFF_CLOCKS)/func_ss/func_ss \
@@ -547,6 +568,10 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	  $(HANDOFF_CLOCKS)/shift_ss/shift_ss/clock_pins.csv > $(HANDOFF_BAD)/shift_ss/clock_pins.csv
 	@awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$2 == "core_clk" { $$4 += 0.002 } { print }' \
 	  $(call case_facts,rdp_lane.func.slow) > $(HANDOFF_BAD)/signoff_func_SS.tsv
+	@mkdir -p $(HANDOFF_BAD)/top_run && cp -rs $(abspath $(top_signoff_run))/timing $(HANDOFF_BAD)/top_run/
+	@rm $(HANDOFF_BAD)/top_run/timing/func/FF/sta.tsv
+	@awk -F'\t' '!($$1 == "slack" && $$6 == "u_lane3/phy_vld")' $(top_signoff_run)/timing/func/FF/sta.tsv \
+	  > $(HANDOFF_BAD)/top_run/timing/func/FF/sta.tsv
 	$(call handoff_expect_failure,missing-port,port .cfg_missing. not found)
 	$(call handoff_expect_failure,cut-liberty,rdp_lane_typical\.lib)
 	$(call handoff_expect_failure,lost-scan-arcs,typical view lacks scan arcs at scan_in.3. .setup$(comma) hold.)
@@ -559,3 +584,4 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	$(call handoff_expect_failure,late-csr,^ +csr_clk .*FAIL)
 	$(call handoff_expect_failure,scan-unreached,^scan_clk .* 1  FAIL)
 	$(call handoff_expect_failure,late-signoff-run,^check_references: FAIL .*core_clk: mean arrival)
+	$(call handoff_expect_failure,block-pin-untimed,FAIL func FF: u_lane3/phy_vld has no max or min path)
