@@ -84,6 +84,21 @@ handoff_timer = echo "mean_arrival: $(strip $(5))" && mkdir -p $(dir $(4)) $(dir
                     grep -q "^mean_arrival: done" $(5); } || \
                   { tail -20 $(5); echo "$(5): the run did not finish"; false; }; }
 
+# Parasitics of a routed level as sign-off extracts them: its extractor, in
+# the open tool from the DEF, with sign-off's via resistances. The layout
+# tool's own extraction puts the same vias in, but cuts and loads long wires
+# otherwise, and read the top's core_clk mean 16.6 ps below sign-off's at SS.
+# ASAP7 has one set of rules, so the one file serves every corner.
+HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# $(call handoff_parasitics,DEF,LEFS,SPEF,LOG)
+handoff_parasitics = echo "parasitics: $(strip $(4))" && mkdir -p $(dir $(3)) $(dir $(4)) && \
+                     { { env HANDOFF_LEFS="$(abspath $(2))" HANDOFF_DEF=$(abspath $(1)) HANDOFF_RULES=$(HANDOFF_RULES) \
+                           HANDOFF_SPEF=$(abspath $(3)) \
+                           $(OPENROAD) -exit -no_init -no_splash -threads 1 $(HANDOFF_SCRIPTS)/parasitics.tcl > $(4) 2>&1 && \
+                         grep -q "^parasitics: done" $(4); } || \
+                       { tail -20 $(4); echo "$(4): the run did not finish"; false; }; }
+
 # Constraints are resolved for one mode and corner at a time, named
 # LEVEL.MODE.CORNER
 handoff_mode   = $(word 1,$(subst ., ,$(1)))
@@ -96,20 +111,46 @@ HANDOFF_SDC_STEMS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 
 LANE_HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).spef)
 LANE_HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_$(corner).lib)
-LANE_HANDOFF_COPIES = $(HANDOFF_LANE)/rdp_lane.lef $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS)
+LANE_HANDOFF_FUNC   = $(HANDOFF_LANE)/rdp_lane.lef $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS)
+LANE_HANDOFF_VIEWS  = $(HANDOFF_WORK)/rdp_lane/views
 LANE_HANDOFF_SDCS   = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_LANE)/rdp_lane.$(stem).sdc)
 LANE_SHIFT_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/rdp_lane_shift_$(corner).lib)
-LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_COPIES) $(LANE_SHIFT_LIBS) \
+LANE_HANDOFF        = $(HANDOFF_LANE)/rdp_lane.gds $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_FUNC) $(LANE_SHIFT_LIBS) \
                       $(LANE_HANDOFF_SDCS)
 
-# The abstract, timing views and parasitics are those of views-rdp_lane, which
-# the top was built with
-$(LANE_HANDOFF_COPIES): $(HANDOFF_LANE)/%: $(LANE_VIEWS)/%
+# The abstract is that of views-rdp_lane, which the top was built with
+$(HANDOFF_LANE)/rdp_lane.lef: $(LANE_VIEWS)/rdp_lane.lef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# Shift-mode views on the parasitics of the functional ones, one corner a
-# session and without driving cells, as those are written
+$(HANDOFF_WORK)/rdp_lane.spef: $(LANE_FINAL).gds $(HANDOFF_SCRIPTS)/parasitics.tcl
+	@$(call handoff_parasitics,$(LANE_FINAL).def,$(CHECK_LEFS),$@,$(HANDOFF_WORK)/rdp_lane/parasitics.log) \
+	  || { rm -f $@; exit 1; }
+
+$(LANE_HANDOFF_SPEFS): $(HANDOFF_LANE)/rdp_lane_%.spef: $(HANDOFF_WORK)/rdp_lane.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_WORK)/rdp_lane.views.sdc: $(LANE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< > $@
+
+# The functional views are written as views-rdp_lane writes its own, one
+# corner a session, on those parasitics
+$(LANE_HANDOFF_LIBS) &: $(LANE_RESULTS)/6_final.odb $(HANDOFF_WORK)/rdp_lane.spef $(HANDOFF_WORK)/rdp_lane.views.sdc \
+    flow/write_views.tcl
+	@mkdir -p $(HANDOFF_LANE) $(LANE_HANDOFF_VIEWS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "write_views: $(LANE_HANDOFF_VIEWS)/$$corner.log"; \
+	  $(call lane_script,flow/write_views.tcl,6_final,VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(LANE_HANDOFF_VIEWS)) \
+	    VIEW_SDC=$(abspath $(HANDOFF_WORK))/rdp_lane.views.sdc VIEW_SPEF=$(abspath $(HANDOFF_WORK))/rdp_lane.spef \
+	    PARASITICS=extracted) > $(LANE_HANDOFF_VIEWS)/$$corner.log 2>&1 && \
+	  cp $(LANE_HANDOFF_VIEWS)/rdp_lane_$$corner.lib $(HANDOFF_LANE)/ || \
+	  { tail -20 $(LANE_HANDOFF_VIEWS)/$$corner.log; rm -f $(LANE_HANDOFF_LIBS); exit 1; }; \
+	done
+
+# Shift-mode views on the same parasitics, one corner a session and without
+# driving cells, as the functional ones are written
 $(HANDOFF_WORK)/%.shift.views.sdc: constraints/%.shift.sdc
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $< > $@
@@ -138,11 +179,11 @@ $(LANE_SHIFT_LIBS) &: $(LANE_RESULTS)/6_final.odb $(HANDOFF_WORK)/rdp_lane.shift
 	    $(call handoff_lib_env,$(LANE_SRAM_LIB))) || { rm -f $(LANE_SHIFT_LIBS); exit 1; }; \
 	done
 
-# Both modes' views of a corner in one cell, for the top's sign-off
+# Both modes' hand-off views of a corner in one cell, for the top's sign-off
 # (views-rdp_lane-func-shift)
-$(LANE_VIEWS)/rdp_lane_func_shift_%.lib: $(LANE_VIEWS)/rdp_lane.lef $(HANDOFF_LANE)/rdp_lane_shift_%.lib \
-    $(HANDOFF_SCRIPTS)/merge_views.py
-	$(PYTHON) $(HANDOFF_SCRIPTS)/merge_views.py --func $(LANE_VIEWS)/rdp_lane_$*.lib \
+$(LANE_VIEWS)/rdp_lane_func_shift_%.lib: $(LANE_VIEWS)/rdp_lane.lef $(HANDOFF_LANE)/rdp_lane_%.lib \
+    $(HANDOFF_LANE)/rdp_lane_shift_%.lib $(HANDOFF_SCRIPTS)/merge_views.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/merge_views.py --func $(HANDOFF_LANE)/rdp_lane_$*.lib \
 	  --shift $(HANDOFF_LANE)/rdp_lane_shift_$*.lib --library rdp_lane_func_shift_$* --out $@
 
 $(HANDOFF_LANE)/rdp_lane.gds: $(LANE_FINAL).gds
@@ -168,9 +209,9 @@ $(HANDOFF_LANE)/rdp_lane.%.sdc: $(HANDOFF_WORK)/rdp_lane.%.references \
 # Top
 # ============================================================================
 
-TOP_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).lib \
-                      $(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
+TOP_HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).lib)
 TOP_HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_$(corner).spef)
+TOP_HANDOFF_VIEWS = $(TOP_HANDOFF_LIBS) $(TOP_HANDOFF_SPEFS)
 TOP_SHIFT_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_shift_$(corner).lib)
 TOP_HANDOFF_SDCS  = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_TOP)/vostok_rdp.$(stem).sdc)
 TOP_HANDOFF       = $(HANDOFF_TOP)/vostok_rdp.gds $(HANDOFF_TOP)/vostok_rdp.lef $(HANDOFF_TOP)/vostok_rdp.v \
@@ -193,15 +234,24 @@ $(HANDOFF_WORK)/vostok_rdp.views.sdc: $(TOP_SDC)
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $< > $@
 
+$(HANDOFF_WORK)/vostok_rdp.spef: $(HANDOFF_TOP_LAYOUT).def $(LANE_VIEWS)/rdp_lane.lef $(HANDOFF_SCRIPTS)/parasitics.tcl
+	@$(call handoff_parasitics,$(HANDOFF_TOP_LAYOUT).def,$(CHECK_LEFS) $(LANE_VIEWS)/rdp_lane.lef,$@,\
+	  $(HANDOFF_WORK)/vostok_rdp/parasitics.log) || { rm -f $@; exit 1; }
+
+$(TOP_HANDOFF_SPEFS): $(HANDOFF_TOP)/vostok_rdp_%.spef: $(HANDOFF_WORK)/vostok_rdp.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # One corner after another, each with the partition's view of that corner
-$(TOP_HANDOFF_VIEWS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(LANE_HANDOFF_LIBS) \
-    $(HANDOFF_SCRIPTS)/level_views.tcl
+$(TOP_HANDOFF_LIBS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(HANDOFF_WORK)/vostok_rdp.spef \
+    $(LANE_HANDOFF_LIBS) $(HANDOFF_SCRIPTS)/level_views.tcl
 	@mkdir -p $(HANDOFF_TOP)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,top,level_views.tcl,$(HANDOFF_WORK)/vostok_rdp/views_$$corner.log,\
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_TOP)) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/vostok_rdp.views.sdc \
-	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane)) || { rm -f $(TOP_HANDOFF_VIEWS); exit 1; }; \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_WORK))/vostok_rdp.spef \
+	    $(call handoff_lib_env,$(TOP_SRAM_LIB),$(HANDOFF_LANE)/rdp_lane)) || { rm -f $(TOP_HANDOFF_LIBS); exit 1; }; \
 	done
 
 # Shift mode likewise, each corner with the partition's shift view of that
@@ -243,8 +293,10 @@ handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES)
 HANDOFF_READ = $(HANDOFF_WORK)/read
 
 # Each hand-off SDC is also read alone in the timer of its references, and
-# the reference of every budget is compared with sign-off's mean of that
-# corner, as the helper took it from the project's SDC
+# the reference of every budget is compared with the helper's mean of that
+# corner, as it took it from the project's SDC. That mean is compared in turn
+# with sign-off's run on the same layout, mode and corner, each clock's within
+# 1 ps. A missing run fails the read-back.
 HANDOFF_SDC_CASES = $(foreach level,rdp_lane vostok_rdp,$(foreach stem,$(HANDOFF_SDC_STEMS),$(level).$(stem)))
 HANDOFF_SDC_LOGS  = $(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF_READ)/netlist_$(case).log \
                       $(HANDOFF_READ)/timer_$(case).log $(HANDOFF_READ)/references_$(case).log)
@@ -273,12 +325,18 @@ handoff_read_views = $(call handoff_session,$(1),read_views.tcl,$(5),HANDOFF_DES
 lane_view_func  = rdp_lane
 lane_view_shift = rdp_lane_shift
 
-# The level of LEVEL.MODE.CORNER, its corner and its hand-off SDC
+# Sign-off's runs of the levels as handed off, the top's as the ECO left it
+lane_signoff_run = build/signoff_lane
+top_signoff_run  = build/signoff_eco
+
+# The level of LEVEL.MODE.CORNER, its corner, its hand-off SDC and sign-off's
+# facts of that mode and corner
 case_level  = $(if $(filter rdp_lane.%,$(1)),lane,top)
 case_corner = $(lastword $(subst ., ,$(1)))
 case_sdc    = $(HANDOFF)/$(firstword $(subst ., ,$(1)))/$(1).sdc
 case_mode   = $(word 2,$(subst ., ,$(1)))
 case_blocks = $(if $(filter lane,$(call case_level,$(1))),,$(HANDOFF_LANE)/$(lane_view_$(call case_mode,$(1))))
+case_facts  = $($(call case_level,$(1))_signoff_run)/timing/$(call case_mode,$(1))/$(call handoff_tag,$(call case_corner,$(1)))/sta.tsv
 
 # HANDOFF_CORNERS follows the libraries of every corner, so the session
 # loads only the corner that the SDC was resolved for
@@ -295,11 +353,14 @@ handoff_check_sdc = rm -f $(3)/$(1).references; \
                     $(call handoff_timer,$(call case_level,$(1)),$(call case_corner,$(1)),$(2),\
                       $(3)/$(1).references,$(3)/timer_$(1).log); \
                     $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py --signoff $(HANDOFF_WORK)/$(1).references \
-                      --handoff $(3)/$(1).references --name $(notdir $(2)) > $(3)/references_$(1).log 2>&1
+                      --handoff $(3)/$(1).references --name $(notdir $(2)) \
+                      --signoff-run $(call case_facts,$(1)) > $(3)/references_$(1).log 2>&1
 
-$(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES) $(HANDOFF_SCRIPTS)/read_views.tcl \
-    $(HANDOFF_SCRIPTS)/read_netlist.tcl $(HANDOFF_SCRIPTS)/mean_arrival.tcl $(HANDOFF_SCRIPTS)/check_references.py \
-    $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SCRIPTS)/judge_readback.py
+HANDOFF_FACTS = $(foreach case,$(HANDOFF_SDC_CASES),$(call case_facts,$(case)))
+
+$(HANDOFF_WORK)/readback.ok: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES) $(wildcard $(HANDOFF_FACTS)) \
+    $(HANDOFF_SCRIPTS)/read_views.tcl $(HANDOFF_SCRIPTS)/read_netlist.tcl $(HANDOFF_SCRIPTS)/mean_arrival.tcl \
+    $(HANDOFF_SCRIPTS)/check_references.py $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SCRIPTS)/judge_readback.py
 	@rm -f $@ $(HANDOFF_READ_LOGS)
 	@-$(call handoff_read_views,lane,rdp_lane,$(CHECK_LEFS) $(HANDOFF_LANE)/rdp_lane.lef,\
 	  $(HANDOFF_LANE)/rdp_lane,$(HANDOFF_READ)/views_rdp_lane.log)
@@ -371,6 +432,23 @@ handoff-scan-in: $(LANE_SHIFT_LIBS) $(CHECK_LEVEL_FILES)
 	  --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) --out $(HANDOFF_SCAN_IN)
 
 # ============================================================================
+# Partition pins in the top's timing audit
+# ============================================================================
+
+# The top's audit counts a partition pin as unconstrained where the merged
+# view's arcs of the other mode start at a clock pin that this mode holds.
+# Each such pin must end setup and hold paths at the top at every corner,
+# and its port must have a clocked budget in the partition's own run. It
+# reads sign-off's runs, and fails on a pin untimed on either side or a run
+# that is missing.
+HANDOFF_BLOCK_PINS = $(HANDOFF_WORK)/block_pins.txt
+
+.PHONY: handoff-block-pins
+handoff-block-pins:
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check_block_pins.py --top $(top_signoff_run) --block $(lane_signoff_run) \
+	  --out $(HANDOFF_BLOCK_PINS)
+
+# ============================================================================
 # Self-test on bad views
 # ============================================================================
 
@@ -378,7 +456,7 @@ handoff-scan-in: $(LANE_SHIFT_LIBS) $(CHECK_LEVEL_FILES)
 # with one fault, and must fail with the line that names it
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 HANDOFF_BAD      = $(HANDOFF_SELFTEST)/bad
-HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_COPIES)) rdp_lane.v rdp_lane.func.slow.sdc)
+HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_FUNC)) rdp_lane.v rdp_lane.func.slow.sdc)
 
 # $(call handoff_expect_failure,NAME,PATTERN)
 define handoff_expect_failure
@@ -436,15 +514,27 @@ HANDOFF_CASE_unresolved-reference = $(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.
                                       --references $(HANDOFF_WORK)/rdp_lane.shift.slow.references --level rdp_lane \
                                       --mode func --corner slow --out $(HANDOFF_SELFTEST)/unresolved.sdc
 
-# The partition's SS shift constraints read at FF
-HANDOFF_CASE_wrong-corner = $(call handoff_check_sdc,rdp_lane.shift.fast,$(HANDOFF_LANE)/rdp_lane.shift.slow.sdc,\
-                              $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.shift.fast.log; \
-                            ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.shift.fast.log
+# The partition's FF functional constraints read at SS. On sign-off's
+# parasitics the shift mode takes one reference register at every corner,
+# so its files of two corners would not tell.
+HANDOFF_CASE_wrong-corner = $(call handoff_check_sdc,rdp_lane.func.slow,$(HANDOFF_LANE)/rdp_lane.func.fast.sdc,\
+                              $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.func.slow.log; \
+                            ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.func.slow.log
 
 # The scan_clk input budgets of the SS shift constraints 5 ps later
 HANDOFF_CASE_moved-reference = $(call handoff_check_sdc,rdp_lane.shift.slow,$(HANDOFF_BAD)/rdp_lane.shift.slow.sdc,\
                                  $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log; \
                                ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log
+
+# Sign-off's run with core_clk 2 ps later at every register of the partition
+HANDOFF_CASE_late-signoff-run = $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py \
+                                  --signoff $(HANDOFF_WORK)/rdp_lane.func.slow.references \
+                                  --handoff $(HANDOFF_READ)/rdp_lane.func.slow.references --name rdp_lane.func.slow.sdc \
+                                  --signoff-run $(HANDOFF_BAD)/signoff_func_SS.tsv
+
+# The top's run without the paths that end at u_lane3/phy_vld at FF
+HANDOFF_CASE_block-pin-untimed = $(PYTHON) $(HANDOFF_SCRIPTS)/check_block_pins.py --top $(HANDOFF_BAD)/top_run \
+                                   --block $(lane_signoff_run) --out $(HANDOFF_SELFTEST)/block-pin-untimed.txt
 
 # One register clock pin that scan_clk does not reach
 HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(HANDOFF_CLOCKS)/report/clock_report.txt \
@@ -452,10 +542,10 @@ HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --ba
                                 --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff --shift $(HANDOFF_BAD)/shift_ss \
                                 --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/scan-unreached.txt
 
-handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references $(HANDOFF_WORK)/rdp_lane.shift.fast.references \
+handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references $(HANDOFF_WORK)/rdp_lane.func.slow.references \
                   $(HANDOFF_WORK)/readback.ok $(HANDOFF_WORK)/clocks.ok $(CHECK_LEVEL_FILES)
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_BAD)/func_ss $(HANDOFF_BAD)/shift_ss $(HANDOFF_BAD)/lane_ss
-	@cp $(LANE_HANDOFF_COPIES) $(LANE_SHIFT_LIBS) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
+	@cp $(LANE_HANDOFF_FUNC) $(LANE_SHIFT_LIBS) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
 	@for corner in typical fast; do \
 	  awk '/^    pin\("scan_in\[3\]"\)/ { pin = 1 } pin && /^    }/ { pin = 0 } \
 	    pin && /^ *timing\(\)/ { skip = 1; depth = 0 } \
@@ -476,14 +566,22 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	@cp $(HANDOFF_CLOCKS)/func_ss/func_ss/gray_bits.csv $(HANDOFF_BAD)/lane_ss/
 	@awk -F, '$$1 == "scan_clk" && !dropped { dropped = 1; next } { print }' \
 	  $(HANDOFF_CLOCKS)/shift_ss/shift_ss/clock_pins.csv > $(HANDOFF_BAD)/shift_ss/clock_pins.csv
+	@awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$2 == "core_clk" { $$4 += 0.002 } { print }' \
+	  $(call case_facts,rdp_lane.func.slow) > $(HANDOFF_BAD)/signoff_func_SS.tsv
+	@mkdir -p $(HANDOFF_BAD)/top_run && cp -rs $(abspath $(top_signoff_run))/timing $(HANDOFF_BAD)/top_run/
+	@rm $(HANDOFF_BAD)/top_run/timing/func/FF/sta.tsv
+	@awk -F'\t' '!($$1 == "slack" && $$6 == "u_lane3/phy_vld")' $(top_signoff_run)/timing/func/FF/sta.tsv \
+	  > $(HANDOFF_BAD)/top_run/timing/func/FF/sta.tsv
 	$(call handoff_expect_failure,missing-port,port .cfg_missing. not found)
 	$(call handoff_expect_failure,cut-liberty,rdp_lane_typical\.lib)
 	$(call handoff_expect_failure,lost-scan-arcs,typical view lacks scan arcs at scan_in.3. .setup$(comma) hold.)
 	$(call handoff_expect_failure,scan-in-untimed,times no path from scan_in.3.)
 	$(call handoff_expect_failure,empty-spef,rdp_lane_fast\.spef +0 +FAIL empty)
 	$(call handoff_expect_failure,unresolved-reference,no reference pin for core_clk)
-	$(call handoff_expect_failure,wrong-corner,^check_references: FAIL .*scan_clk: sign-off)
+	$(call handoff_expect_failure,wrong-corner,^check_references: FAIL .*lane_clk: sign-off)
 	$(call handoff_expect_failure,moved-reference,^check_references: FAIL .*scan_clk: sign-off)
 	$(call handoff_expect_failure,late-lane-clock,^handoff-clocks: FAIL .core)
 	$(call handoff_expect_failure,late-csr,^ +csr_clk .*FAIL)
 	$(call handoff_expect_failure,scan-unreached,^scan_clk .* 1  FAIL)
+	$(call handoff_expect_failure,late-signoff-run,^check_references: FAIL .*core_clk: mean arrival)
+	$(call handoff_expect_failure,block-pin-untimed,FAIL func FF: u_lane3/phy_vld has no max or min path)
