@@ -28,6 +28,7 @@ handoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory handoff-readback || failed=1; \
 	$(MAKE) --no-print-directory handoff-clocks || failed=1; \
+	$(MAKE) --no-print-directory handoff-block-pins || failed=1; \
 	echo; cat $(HANDOFF)/views.txt; echo; \
 	grep -h "^handoff-" $(HANDOFF)/readback.txt $(HANDOFF)/clock_report.txt; exit $$failed
 
