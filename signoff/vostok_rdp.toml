@@ -1,5 +1,5 @@
 # vostok_rdp: top level, sign-off settings that follow the implementation
-include = ["signoff/vostok_rdp.limits.toml", "signoff/vostok_rdp.common.toml"]
+include = ["signoff/vostok_rdp.limits.toml", "signoff/vostok_rdp.common.toml", "signoff/vostok_rdp.bumps.toml"]
 design  = "designs/vostok_rdp.json"
 
 [files]

@@ -64,14 +64,18 @@ def strap_centres(core_x0, core_x1, pitch, offset, width, spacing):
     return centres
 
 
-def pad_rows(die_width, die_height, pad, step, row_pitch):
-    # Rows share the die's height evenly, one for each row pitch that fits.
+def pad_rows(die_width, die_height, pad, step, row_pitch, exact):
+    # Rows share the die's height evenly, one for each row pitch that fits,
+    # or with exact rows stand one row pitch apart about the die's middle
     rows = int(round(die_height / row_pitch))
     if rows < 1:
         fail("a die %s um high holds no row of bumps on a %s um pitch" % (microns(die_height), microns(row_pitch)))
     pads = []
     for row in range(rows):
-        y = int(round((2 * row + 1) * die_height / (2 * rows)))
+        if exact:
+            y = int(round(die_height / 2 + (row - (rows - 1) / 2) * row_pitch))
+        else:
+            y = int(round((2 * row + 1) * die_height / (2 * rows)))
         x = step // 2
         column = 0
         while x + pad // 2 <= die_width:
@@ -117,6 +121,8 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="pad size in um")
     parser.add_argument("--pad-step", type=float, default=25.0, help="pad step along a row in um")
     parser.add_argument("--row-pitch", type=float, default=50.0, help="nominal row pitch in um")
+    parser.add_argument("--exact-rows", action="store_true",
+                        help="rows exactly one row pitch apart about the die's middle, not spread over its height")
     parser.add_argument("--points", type=int, default=5, help="feed points on each strap under a pad")
     parser.add_argument("--point-step", type=float, default=3.0)
     parser.add_argument("-o", "--output", required=True)
@@ -145,7 +151,7 @@ def main():
     # Straps and pads
     straps = strap_centres(core_x0, core_x1, pitch, nanometres(args.strap_offset), width,
                            nanometres(args.strap_spacing))
-    pads = pad_rows(die_width, die_height, pad, nanometres(args.pad_step), nanometres(args.row_pitch))
+    pads = pad_rows(die_width, die_height, pad, nanometres(args.pad_step), nanometres(args.row_pitch), args.exact_rows)
     if args.inside:
         inside_width, inside_height = nanometres(args.inside[0]), nanometres(args.inside[1])
         pads = [one for one in pads if one[1] + pad // 2 <= inside_width and one[2] + pad // 2 <= inside_height]
