@@ -324,6 +324,8 @@ proc reason_of {name stage} {
         csr_delay*        -
         core_tap*         -
         scan_tap*         -
+        csr_tap*          -
+        *_ram_delay_*     -
         *_clock           -
         *_clock_line      -
         *_clk_port_buffer {return clock_tree}
