@@ -545,32 +545,84 @@ north band.
 -------
 
 The top is a strip above the row of partitions, which abut its south edge
-in byte order with channels of at most 12 um between them. Eight partitions
-of about 144 um and seven channels give about 1,190 um of width. The strip
-is set by the 84 um capture buffers, so the die is about 1,190 x 155 um. A
-band of a few rows along the south edge holds the top's port buffers for
-the PHY ports. Each byte's output register slice and compare slice sit
-directly above its partition, so that each device's stream converges
-vertically, and the controller ports of byte b lie on the north edge above
-partition b. Each device's alignment unit and capture buffer sit above the
-middle of its four partitions. The CSRs, clock roots and reset inputs sit
-at the west end. The top routes signals on M1 to M7 and its supply on M8
-and M9, with M7 straps reaching the partitions' M6 supply pins.
+in byte order with channels of 4.32 um between them. A capture buffer
+stands at each end of the row: device 0's west of byte 0, mirrored so that
+its pin edge faces the byte, and device 1's east of byte 7 as drawn. Each
+buffer's pins (M4, along one long side) face a channel of at most 12 um
+that leads straight up into the strip. Only the pins below the partitions'
+top need the channel: 128 read data and 44 write data pins, 172 wires that
+run north on M5 and M7. At 60% of the 32.2 tracks per um that the straps
+leave on those layers, they take 8.9 um, and with the buffer's halo the
+channel is 10.8 um (10.9 um at the west end, where partition 0 stands on the
+0.432 um grid). The buffer's interface registers (entry and read address,
+write strobe, read request and read data) stand in the strip directly above
+its channel. A band of a few rows along the south edge holds the top's
+cells for the PHY ports.
 
-The core clock runs about 1,090 um from the west port to the farthest
-partition. It is a buffered tree on M6 and M7 with SLVT buffers, with at
-most 430 ps to the partition pins (the multiplexer included) and about
-130 ps inside, against the 590 ps limit. Its root runs east at the
-multiplexer's height and turns south at the middle split, clear of the
-branches, and ``scan_clk`` has a trunk of the same shape to the
-partitions' ``scan_clk`` pins in a row of its own. The plan's double-width
-rule is not drawn, because the kit's width table on M6 and M7 (0.032,
-0.16, 0.288 um and wider) has no width of twice the least. The trunk has
-double spacing at the least width instead. The ``csr_clk`` tree is
-balanced to the core tree at FF, on estimates that follow the extraction
-rules, and is about 20 to 25 ps later at SS, where its delay line of cells
-slows more than the trunk's wires. Core-side hold is
-fixed with delay cells, not with clock latency.
+Each byte's output register slice, compare slice, lane control and lane
+bank sit directly above its partition, so that each device's stream
+converges vertically, and the controller ports and the partition's eight
+scan chain ports of byte b lie on the north edge above partition b. Each
+device's alignment unit sits above the middle of its four partitions. The
+rest of the register file, the clock roots and the reset inputs sit at the
+west end. The AXI4-Lite, clock, reset and test ports and the top chains'
+scan ports enter on the west edge beside device 0's buffer, on M6 tracks
+clear of the M6 straps, two tracks a pin, since the buffer blocks M1 to M4
+there. The top routes signals on M1 to M7 and its supply on M8 and M9, with
+M7 straps reaching the partitions' M6 supply pins.
+
+The strip's height is the largest of four terms, derived below. The routing
+and cell terms are measured on a placed top by ``make strip-terms``; the
+figures are those of run R68 (section 6.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Arithmetic
+     - Height
+   * - Buffer overhang
+     - buffer from 2.16 um, 84.0 um tall, halo 1.08 um, less the partitions'
+       top at 54.0 um
+     - 33.24 um
+   * - Routing at the densest vertical cut
+     - 840 nets at x = 348 um on the placement (866 routed), against the
+       20.8 M4 and 13.0 M6 tracks per um that the straps leave, at 60%
+       use (20.29 nets per um)
+     - 41.40 um (42.68 routed)
+   * - Cell density
+     - 622.5 um2 of placed cells in the densest 50 um window, at 50% of
+       the rows
+     - 24.90 um
+   * - West edge ports
+     - 153 ports at two M6 tracks a pin, less the straps' tracks, from
+       55.0 um up beside device 0's buffer
+     - 23.56 um of edge, up to 80.7 um
+
+The routing term sets the height. The densest cut of release 1.1's
+placement moved by 5% between its placement stages and routing, so the
+strip is the routing term with 4% added, 43.06 um, rounded up to two rows:
+43.20 um. The densest cut lies in the middle of the device 0 half, where
+the register read chain, the lane configuration and the alignment unit's
+buses cross. Before the lane banks moved above their partitions, release
+1.1's densest cut held 1,142 nets, which would have needed 56.4 um.
+
+The core clock runs about 1,040 um from the west port to the farthest
+capture buffer pin. It is a buffered tree on M6 and M7 with SLVT buffers:
+a binary trunk from the west port to eight equal taps beside the
+partitions' ``core_clk`` pins, and leaf trees from each tap to the
+registers of its partition column. Each capture buffer's clock pin takes a
+buffer beside it and a delay line from the tap of its column, lengthened
+until it is clocked with the core registers on average. ``scan_clk`` has a
+trunk of the same shape to the partitions' ``scan_clk`` pins in a row of
+its own, and ``csr_clk`` has one to a tap in each partition column, since
+the lane banks stand above their partitions beside the core registers that
+take their settings. The ``csr_clk`` tree is balanced to the core tree at
+FF on estimates that follow the extraction rules. The plan's double-width
+rule is not drawn, because the kit's width table on M6 and M7 (0.032, 0.16,
+0.288 um and wider) has no width of twice the least. The trunk has double
+spacing at the least width instead. Core-side hold is fixed with delay
+cells, not with clock latency.
 
 6.3 Power
 ---------
@@ -633,15 +685,19 @@ and the layout's buffers and tap cells included, over the same core area.
 Run R56 placed the partition at 53.3%, and its routed layout is at 57.0% by
 the count of the partition's sign-off.
 
-The top's outline follows from the partition's abstract and from fixed
-margins, each rounded up to the same grid. Its width is two margins of
-8.208 um (8 um rounded up to 0.432 um), eight partitions of 120.960 um and
-seven channels of 4.320 um (4 um rounded up), which makes 1,014.336 um. Its
-height is a port band of 3.240 um (3 um rounded up to 0.54 um), the
-partition's 50.760 um and a strip of 96.120 um (96 um rounded up), which
-makes 150.120 um. The die is thus 1,014.336 x 150.120 um, or 152,272 um2.
-The core is inset by the margin in x and by two rows (0.540 um) in y, which
-gives 997.920 x 149.040 um (148,730 um2).
+The top's outline follows from the partition's abstract, the capture
+buffer and fixed margins, each rounded up to the same grid
+(``scripts/flow_outline.py``). The core is inset by 1.080 um in x and by
+two rows (0.540 um) in y. Each buffer's halo touches the core's edge, so
+the west buffer stands at x = 2.160 um. Partition 0 starts at 29.808 um,
+where the buffer (16.720 um) and a 10.8 um channel end, rounded up to
+0.432 um. Eight partitions of 120.960 um and seven channels of 4.320 um
+end at 1,027.728 um. The east buffer starts 10.8 um later, rounded up to
+1,038.528 um, and the die ends its width and halo and the core's margin
+later, at 1,057.408 um. The height is the port band of 3.240 um, the
+partition's 50.760 um and the strip of 43.200 um, 97.200 um in all. The
+die is thus 1,057.408 x 97.200 um, or 102,780 um2, against 152,272 um2 in
+release 1.1 and the goal of 110,000 um2.
 
 7. Targets
 ==========

@@ -71,9 +71,6 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/repair_cells.tcl
 export PRE_RESIZE_TCL       = $(LEVEL_DIR)/repair_cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_cells.tcl
 
-# Only outputs take port buffers. Each PHY input runs a few microns to its
-# partition pin, and its buffer added nothing but a cell.
-export BUFFER_PORTS_ARGS = -outputs
 
 # ============================================================================
 # Clock tree, routing and finishing
