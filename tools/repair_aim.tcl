@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# repair_aim.tcl : no crosstalk cures and no hold padding in top repair
+# repair_aim.tcl : what the top's placement and repair spend cells on
 # ----------------------------------------------------------------------------
 
 # laypnr's repair behind global routing buffers nets into the partitions and
@@ -18,3 +18,9 @@ if {[info procs ::repair_timing_helper_stock] eq ""} {
         ::repair_timing_helper_stock {*}$args -hold_missed_only
     }
 }
+
+# Timed placement and setup repair spent 8,900 buffers before the clock
+# tree on release 1.2's first compact layouts, which then met setup by 50
+# to 100 ps at SS. With -spend_slack 1 slack past the target goes back to
+# area. The setting is kept in the database from the first stage on.
+set_opt_config -spend_slack 1
