@@ -252,7 +252,7 @@ TOP_BLOCK_LIBS   = $(TOP_BLOCKS)/rdp_lane_slow.lib $(TOP_BLOCKS)/rdp_lane_fast.l
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk tools/top_layout.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
                        flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl $(TOP_BLOCK_LEF)
-TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \
+TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.tcl tools/repair_aim.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \
                        $(TOP_BLOCK_LIBS)
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
                        flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \

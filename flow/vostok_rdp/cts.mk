@@ -55,6 +55,10 @@ export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/vostok_rdp.func.
 # cells on 3,377 ends of release 1.1's top that met hold without them.
 export HOLD_SLACK_MARGIN = 5
 
+# Repair gives setup slack past 20 ps back to area, which leaves room for
+# sign-off's extraction
+export SETUP_SLACK_MARGIN = 20
+
 # Hold into the partitions and the capture SRAMs is mended with delay cells,
 # which the platform's fractional-drive rule otherwise bars
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
