@@ -12,31 +12,37 @@ vostok-rdp integration guide
 ``vostok_rdp`` is a hard block that realigns the read data of two GDDR7 x32
 devices for one memory controller. It takes the PAM3 symbols of 64 DQ and 8
 EDC pins from the PHY on its south edge and delivers two 1,056-bit read
-streams to the controller on its north edge. Registers, clocks, resets and
-scan enter on its west edge. Six copies serve twelve devices.
+streams to the controller on its north edge. Registers, clocks, resets,
+test controls and the top's scan chains enter on its west edge, and the
+partitions' scan chains on its north edge. Six copies serve twelve
+devices.
 
 The block holds eight copies of the byte-lane partition ``rdp_lane`` in a row
-along its south edge. The capture buffers, alignment units, output registers
-and register file fill the strip above them. The outline of the signed-off
-layout is listed below. Its derivation is given in the specification,
-section 6.4.
+along its south edge, with a capture buffer at each end of the row. The
+alignment units, output registers and register file fill the strip above
+the partitions. The register file is split. Its AXI4-Lite slave, decode and
+global registers stand at the west end, and each byte's lane registers (72
+bits) stand above the byte's partition, fed by a write bus along the strip
+and read over a 32-bit chain to the west end. The register map and its read
+and write timing are the same as for a single register file (the
+specification, section 3.4).
 
-The figures in this guide come from run R56 (commit 506176b), the run that
-signed both levels off. Release 1.0 (commit 22aa400) was made by run R57,
-whose layouts and sign-off figures are the same, and its hand-off views and
-clock report are those that ``make handoff`` builds from that commit.
+Release 1.2 is the compact top. Its capture buffers stand at the ends of
+the partition row instead of in the strip, so the die is 97.2 um high where
+release 1.1's was 150.1 um. The partitions' scan chains enter on the north
+edge above their partitions, and the west ports are on M6. The configuration
+reset hold of section 5.1 is part of the RTL, and its counter is scanned
+like every other flop. Release 1.1 carried it as an ECO, and that release's
+hand-off is rebuilt from its commit 5e6d698. The partition is unchanged from
+release 1.1.
 
-Release 1.1 (commit 5e6d698) was made by run R62, whose layouts of both
-levels equal R56's byte for byte. Its hand-off takes the top as the
-functional ECO leaves it (section 9): 14 cells added, three of them
-registers, and no other cell moved (the configuration reset, section
-5.1). The ECO's sign-off at R62 gave the same setup, functional hold, drop
-and power figures as the frozen top's, and the hand-off clock report of
-R62 reads ``core_clk`` at 516.0 to 553.7 ps (skew 37.7 ps) with the ECO's
-three registers, against 553.5 and 37.5 ps without them. From release 1.1
-the top's sign-off also times the partitions' shift-mode arcs, and its
-shift-mode hold at FF is +12.9 ps, where R56 read +17.9 ps with the paths
-from ``scan_in`` into the partitions untimed (sections 7 and 9).
+The layout figures in this guide come from run R70, the layout of release
+1.2's top. The sign-off figures (port timing, IR drop, power and DRC) are
+those of release 1.1, made by run R62 of commit 5e6d698, and are marked so.
+Release 1.2's sign-off figures come from its own sign-off run. The layouts
+of R62 equal those of run R56, which first signed both levels off, byte for
+byte. The outline of R70 is listed below, and its derivation is given in
+the specification, section 6.4.
 
 .. list-table::
    :header-rows: 1
@@ -46,37 +52,46 @@ from ``scan_in`` into the partitions untimed (sections 7 and 9).
      - Value
      - Run
    * - Die
-     - 1,014.336 x 150.120 um (152,272 um2)
-     - R56
+     - 1,057.408 x 97.200 um (102,780 um2, against 152,272 um2 in release
+       1.1)
+     - R70
    * - Core
-     - 997.920 x 149.040 um, inset 8.208 um at the west and east edges and
+     - 1,055.248 x 96.120 um, inset 1.080 um at the west and east edges and
        0.540 um at the south and north edges
-     - R56
+     - R70
    * - Partitions
      - eight of 120.960 x 50.760 um, in byte order from the west, the first
-       at x 8.208 um, all at y 3.240 um, with channels of 4.320 um
-     - R56
+       at x 29.808 um, all at y 3.240 um, with channels of 4.320 um
+     - R70
+   * - Capture buffers
+     - two ``fakeram_256x128`` of 16.720 x 84.000 um at y 2.160 um. Device
+       0's stands at x 2.160 um, mirrored (MY), 10.928 um west of byte 0.
+       Device 1's stands at x 1,038.528 um (R0), 10.800 um east of byte 7.
+     - R70
    * - Signal routing
      - M2 to M7
-     - R56
+     - R70
    * - Supply grid
      - rails and straps on M1, M2 and M5 to M9, with the supply pins on M9
-     - R56
+     - R70
    * - Pin edges
-     - PHY on the south edge, controller on the north edge, registers,
-       clocks, resets and scan on the west edge. The east edge has no pin.
-     - R56
+     - PHY on the south edge. Controller and the partitions' scan chains on
+       the north edge. Registers, clocks, resets, test controls and the
+       top's scan chains on the west edge. The east edge has no pin.
+     - R70
 
 The block uses every routing layer of the kit, with M8 and M9 straps over
-the whole die. Routing of chip signals over the block, the spacing between
-copies and any orientation other than R0 are not defined.
+the whole die. Each capture buffer obstructs M1 to M4 over its outline, up
+to y 86.160 um. Routing of chip signals over the block, the spacing
+between copies and any orientation other than R0 are not defined.
 
 2. Pins
 =======
 
 The pins are listed below by interface. Positions are pin centres in um from
-the die's south-west corner, taken from the routed layout of R56. Every signal
-pin is a 0.024 x 0.084 um shape at the die edge.
+the die's south-west corner, taken from the routed layout of R70. Every pin
+on the south and north edges is a 0.024 x 0.084 um M5 shape at the die edge,
+and every pin on the west edge a 0.070 x 0.032 um M6 shape.
 
 .. list-table::
    :header-rows: 1
@@ -85,49 +100,59 @@ pin is a 0.024 x 0.084 um shape at the die edge.
    * - Interface
      - Ports
      - Edge, layer
-     - Position (R56)
+     - Position (R70)
    * - PHY, byte b (b = 0 to 7)
      - ``phy_sym_b[377:0]``, ``phy_vld[b]``, ``lane_clk[b]``,
        ``lane_rst_n[b]``
      - south, M5
-     - x from 9.228 + 125.28b to 128.172 + 125.28b. From west to east the
+     - x from 30.828 + 125.28b to 149.772 + 125.28b. From west to east the
        order is ``phy_vld[b]``, ``phy_sym_b[0]`` to ``phy_sym_b[188]``,
-       ``lane_clk[b]`` (x 68.700 + 125.28b), ``lane_rst_n[b]`` and
+       ``lane_clk[b]`` (x 90.300 + 125.28b), ``lane_rst_n[b]`` and
        ``phy_sym_b[189]`` to ``phy_sym_b[377]``.
    * - Controller, device d (d = 0, 1)
      - ``mc_rdata_d[1055:0]``, ``mc_rcrc_err_d[3:0]``
      - north, M5
      - Byte k of device d lies over partition b = 4d + k. Its 264 data bits
-       in ascending order and then ``mc_rcrc_err_d[k]`` are spread evenly
-       over the partition's width, from x 8.460 + 125.28b.
+       in ascending order and then ``mc_rcrc_err_d[k]`` stand about 0.43 um
+       apart from x 30.012 + 125.28b to 150.540 + 125.28b, with the
+       partition's scan ports between data bits 264k + 162 and 264k + 163.
    * - Controller, device d
      - ``mc_rvalid_d``
      - north, M5
-     - over the channel between the device's two middle bytes, x 256.620
-       (d = 0) and 757.740 (d = 1)
+     - over the channel between the device's two middle bytes, x 278.220
+       (d = 0) and 779.340 (d = 1)
+   * - Partition scan, byte b
+     - ``scan_in[8b+7:8b]``, ``scan_out[8b+7:8b]``
+     - north, M5
+     - x from 100.188 + 125.28b to 106.668 + 125.28b, 0.432 um apart, in
+       the order ``scan_in[8b]`` to ``scan_in[8b+5]``, ``scan_out[8b]`` to
+       ``scan_out[8b+5]``, then ``scan_in`` and ``scan_out`` of 8b + 6 and
+       of 8b + 7
    * - Registers
      - ``axi_*``, 114 bits
-     - west, M4
-     - y 54.156 to 92.844
+     - west, M6
+     - y 55.056 to 73.552
    * - Clocks and resets
      - ``core_clk``, ``core_rst_n``, ``csr_clk``, ``csr_rst_n``
-     - west, M4
-     - y 93.180, 93.516, 93.852 and 94.188
+     - west, M6
+     - y 73.680, 73.808, 73.936 and 74.064
    * - Test
-     - ``scan_clk``, ``scan_en``, ``scan_in[79:0]``, ``scan_out[79:0]``,
-       ``test_mode``
-     - west, M4
-     - y 94.524, 94.860, 95.196 to 122.220, 122.604 to 149.628 and 149.964
+     - ``scan_clk``, ``scan_en``, ``scan_in[79:64]``,
+       ``scan_out[79:64]``, ``test_mode``
+     - west, M6
+     - y 74.192, 74.320, 74.448 to 77.328, 77.456 to 80.400 and 80.528
    * - Supply
      - ``VDD``, ``VSS``
      - M9
      - straps over the whole die (section 6.1)
 
-The west pins stand in name order, about 0.34 um apart, from just above the
-partitions to the north edge. Each PHY pin stands directly under the
-matching pin of its partition, so the PHY wiring of byte b stays within the
-partition's 120.96 um. The functions, clocks and bit order of every port are
-given in the interface specification, sections 1 to 3.
+The 153 west pins stand in name order beside device 0's capture buffer, two
+M6 tracks (0.128 um) apart, on the tracks that the M6 straps leave free.
+Each PHY pin stands directly under the matching pin of its partition, so the
+PHY wiring of byte b stays within the partition's 120.96 um. Each partition
+scan port stands within 3.9 um in x of the matching pin of its partition.
+The functions, clocks and bit order of every port are given in the interface
+specification, sections 1 to 3.
 
 3. Clocks
 =========
@@ -149,38 +174,40 @@ count from the pin.
      - Ports that count from it
    * - ``core_clk``
      - 1.0 ns
-     - 516.0 to 553.5 ps, skew 37.5 ps, limits 590 and 100 ps (R56, own
+     - 533.8 to 562.6 ps, skew 28.8 ps, limits 590 and 100 ps (R70, own
        clock report)
-     - 513.8, 416.4 and 366.1 ps (R56, top sign-off)
+     - 513.8, 416.4 and 366.1 ps (release 1.1, R62, top sign-off)
      - ``mc_*``, ``core_rst_n``, core-domain scan chains
    * - ``csr_clk``
      - 2.0 ns
-     - 543.1 to 563.7 ps, skew 47.7 ps together with the ``core_clk``
-       pins, limits 590 and 100 ps (R56, hand-off clock report). The CSR
-       registers are on average 0.8 ps earlier at FF and 25 ps later at SS
-       than the top's core registers (R56, flat timing).
-     - 526.5, 414.4 and 354.7 ps (R56, top sign-off)
+     - 547.5 to 580.1 ps, skew 46.3 ps together with the ``core_clk``
+       pins, limits 590 and 100 ps (R70, flat timing). The CSR registers
+       are on average 15.0 ps later at SS than the top's core registers
+       (R70, flat timing).
+     - 526.5, 414.4 and 354.7 ps (release 1.1, R62, top sign-off)
      - ``axi_*``, ``csr_rst_n``, CSR scan chains
    * - ``lane_clk[b]``
      - 1.0 ns
-     - 224.4 to 245.3 ps, skew 20.9 ps in every byte, limits 350 and 80 ps
-       (R56, own clock report)
+     - 224.4 to 245.4 ps, skew 20.9 ps in every byte, limits 350 and 80 ps
+       (R70, own clock report)
      - not used at the top. The partition's own mean is 208.8, 155.9 and
-       128.1 ps (R56, partition sign-off).
+       128.1 ps (release 1.1, R62, partition sign-off).
      - none, the PHY ports count from the pin
    * - ``scan_clk``
      - 10 ns
-     - 531.4 to 678.7 ps in shift mode, skew 147.4 ps, no limit (R56,
-       hand-off clock report)
-     - 528.9, 424.9 and 370.1 ps (R56, top sign-off)
+     - 531.4 to 678.7 ps in shift mode, skew 147.4 ps, no limit (release
+       1.1, R62, hand-off clock report)
+     - 528.9, 424.9 and 370.1 ps (release 1.1, R62, top sign-off)
      - every port in shift mode
 
+The mean arrivals, the ``csr_clk`` figures at FF and the ``scan_clk``
+figures of release 1.2 come from its sign-off run and hand-off clock report.
 The controller and the register master are timed against the mean arrival.
 Their flops must therefore see each edge as long after the block's pin as
-that mean, which at SS is 513.8 ps for ``core_clk`` and 526.5 ps for
-``csr_clk`` (R56, top sign-off). The registers that face the ports lie within
-22.1 ps of the core mean and 9.4 ps of the CSR mean at SS (R56, top
-sign-off).
+that mean, which at SS was 513.8 ps for ``core_clk`` and 526.5 ps for
+``csr_clk`` in release 1.1 (R62, top sign-off). The registers that face the
+ports lay within 22.1 ps of the core mean and 9.4 ps of the CSR mean at SS
+(R62, top sign-off).
 
 The PHY is timed against ``lane_clk[b]`` at the pin, and the block's tree
 gives it no credit. The PHY therefore balances to the pin itself, and the
@@ -189,14 +216,21 @@ lane and core clocks must run at the same rate, because the FIFO never
 stalls the PHY. The frequency offset that the FIFO tolerates, and how often
 a release must then be repeated, are not defined.
 
+The core tree is a buffered trunk from the west pin to eight equal taps, one
+beside each partition's ``core_clk`` pin, with leaf trees from each tap to
+the registers of its partition column. Each capture buffer's clock takes a
+delay line from the tap of its column. ``scan_clk`` has a trunk of the same
+shape to the partitions' ``scan_clk`` pins, and ``csr_clk`` one with a tap
+in each partition column, so the lane registers above each partition are
+clocked with the core registers of their column.
+
 ``csr_clk`` must be ``core_clk`` divided by two, with the same rising edge at
 the two west pins. Both pins are timed as ideal, and the skew allowed between
-them is not defined. The CSR delay line is balanced at FF to the mean arrival
-at the top's core registers, on placement estimates that follow the
-extraction rules, with no correction. Its delay lies mostly in cells, which
-slow down at SS more than the trunk's wires, so the CSR registers are later
-there. In shift mode every clock root selects ``scan_clk``, and
-``core_clk``, ``csr_clk`` and ``lane_clk[7:0]`` must be held low.
+them is not defined. The ``csr_clk`` tree is balanced to the core tree at
+FF only, on placement estimates that follow the extraction rules and with no
+correction, and at SS the CSR registers are later (R70, table above). In
+shift mode every clock root selects ``scan_clk``, and ``core_clk``,
+``csr_clk`` and ``lane_clk[7:0]`` must be held low.
 
 4. Port budgets
 ===============
@@ -255,8 +289,9 @@ The PHY inputs are driven through ``BUFx2_ASAP7_75t_R`` and all other inputs
 through ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF. Every clock
 carries 30 ps of setup and 10 ps of hold uncertainty, and cells and wires are
 derated by 5% (10% for the SRAMs). Against these budgets the top's sign-off
-gives +97.4 ps of output setup at SS on ``mc_rvalid_1`` and +67.1 ps of
-output hold at FF on ``mc_rdata_1[973]`` (R56, top sign-off).
+of release 1.1 gave +97.4 ps of output setup at SS on ``mc_rvalid_1`` and
++67.1 ps of output hold at FF on ``mc_rdata_1[973]`` (R62, top sign-off).
+Release 1.2's margins come from its sign-off run.
 
 4.2 Shift mode
 --------------
@@ -328,9 +363,10 @@ interface specification, section 4.1.
      - Every register returns to its reset value, both devices are no
        longer released and every lane is loaded with its reset
        configuration, which disables it. The AXI ready and valid outputs are
-       low while the reset is asserted. The partitions' configuration reset
-       is held eight core cycles after the port rises, so a lane write in
-       that time is loaded after the reset's own load.
+       low while the reset is asserted. A 3-bit counter on ``core_clk``
+       holds the partitions' configuration reset for eight core cycles
+       after the port rises, so a lane write in that time is loaded after
+       the reset's own load.
      - The whole bring-up of section 5.2 is repeated.
 
 No burst written before a reset is delivered after it, because every read
@@ -391,7 +427,7 @@ The FIFO offset (``LANE_CFG[5:0]``, 16 after reset) is the time in core
 cycles that an entry spends in the FIFO. Offsets from 4 to 56 keep the
 overrun and underrun flags clear with steady clocks. The latency to the
 controller pins is five cycles plus the offset plus under one cycle, and the
-bench measured it at 6 cycles plus the offset (R56, top sign-off, bench run
+bench measured it at 6 cycles plus the offset (R62, top sign-off, bench run
 ``test=workload``). A release sooner than the offset less 2 lane writes after
 a lane restart gives a few invalid words, never old bursts (specification,
 section 2.4).
@@ -469,17 +505,20 @@ below.
      - the whole die, as the supply pins
 
 The supply pins are the M9 straps, each 1.6 um wide and running from y 0.531
-to 149.589 um. ``VDD`` has 184 straps with centres from x 15.128 to
-1003.328 um, and ``VSS`` has 185 from x 12.528 to 1006.128 um, each on a
-5.4 um pitch (R56).
+to 96.669 um. ``VDD`` has 195 straps with centres from x 8.000 to
+1,055.600 um, and ``VSS`` has 195 from x 5.400 to 1,053.000 um, each on a
+5.4 um pitch (R70).
 
 6.2 Bumps assumed by sign-off
 -----------------------------
 
 The top's sign-off feeds the grid with ideal supplies from a bump array over
 the block, given as feed points in ``power.sources`` of its settings. The
-pattern is listed below. A chip whose bumps differ from it must analyse the
-block's IR drop again.
+list is generated from the top's outline by
+``scripts/power/bump_sources.py --exact-rows`` and committed beside its
+generator, and ``make check-bumps`` fails when it no longer matches the
+outline. The pattern is listed below. A chip whose bumps differ from it
+must analyse the block's IR drop again.
 
 .. list-table::
    :header-rows: 1
@@ -488,26 +527,33 @@ block's IR drop again.
    * - Item
      - Value
    * - Pads
-     - 16 um, three rows centred at y 25.02, 75.06 and 125.10 um
+     - 16 um, two rows 50 um apart about the die's middle, centred at
+       y 23.6 and 73.6 um
    * - Pads in a row
-     - 40, centred at x = 12.5 + 25k um (k = 0 to 39), as the feed points
-       imply
+     - 42, centred at x = 12.5 + 25k um (k = 0 to 41)
    * - Nets
-     - ``VDD`` and ``VSS`` by turns along each row. The south and north rows
-       start with ``VDD`` at the west end, and the middle row with ``VSS``.
+     - ``VDD`` and ``VSS`` by turns along each row. The south row starts
+       with ``VDD`` at the west end, and the north row with ``VSS``.
    * - Pads of each rail
-     - 60, one every 50 um along each row
+     - 42, one every 50 um along each row
    * - Feed
      - Each pad feeds every M9 strap of its net that it covers, at five
-       points 3 um apart along the pad. This gives 780 ``VDD`` and 790
+       points 3 um apart along the pad. This gives 555 ``VDD`` and 560
        ``VSS`` points.
+
+Release 1.1's die held three such rows (60 pads of each rail). Before the
+compact layout, the top's static IR analysis was run on release 1.1's
+routed top fed by only two of its three rows, as case R15 of the design
+review asks. It gave a worst drop of 2.287%, the same as with three rows,
+so the grid of section 6.1 was kept.
 
 6.3 IR drop
 -----------
 
 Static IR drop is shared out as 3% of each rail, 0.5% in a partition and
-2.5% at the top (specification, section 6.3). The shares and the measured
-drops are listed below.
+2.5% at the top (specification, section 6.3). The shares and the drops
+measured in release 1.1 are listed below. Release 1.2's drops come from its
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -522,12 +568,12 @@ drops are listed below.
      - 0.5%
      - 0.336%
      - 0.365%
-     - R56, partition sign-off
-   * - top
+     - R62, partition sign-off
+   * - top, three rows of bumps
      - 2.5%
      - 2.28%, 16.0 mV, over ``u_lane1``
      - 2.29%, 16.0 mV, over ``u_lane4``
-     - R56, top sign-off
+     - R62, top sign-off
    * - chip grid and package above the bumps
      - not defined
      -
@@ -542,7 +588,8 @@ the worst drop of each rail lies over a partition.
 -----------------------------------
 
 Power is given at TT for the bench run ``test=workload``, in which both
-devices stream without a gap. It is listed below by part.
+devices stream without a gap. The figures of release 1.1 are listed below
+by part. Release 1.2's come from its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -553,24 +600,24 @@ devices stream without a gap. It is listed below by part.
      - Run
    * - Block
      - 383.0 mW
-     - R56, top sign-off
+     - R62, top sign-off
    * - Eight partitions, counted with the 44.35 mW of the partition's own
        run
      - 354.8 mW
-     - R56, partition sign-off, counted in the top sign-off
+     - R62, partition sign-off, counted in the top sign-off
    * - Five FIFO SRAMs of one partition, within its 44.35 mW
      - 35.4 mW
-     - R56, partition sign-off
+     - R62, partition sign-off
    * - Two capture buffers
      - 11.6 mW
-     - R56, top sign-off
+     - R62, top sign-off
    * - Top's own cells (clock 3.1, sequential 4.9 and combinational
        8.5 mW)
      - 16.5 mW
-     - R56, top sign-off
+     - R62, top sign-off
    * - Six blocks on the chip
      - 2,298 mW
-     - six times R56
+     - six times R62
 
 Glitch power is left out, because the activity comes from a simulation
 without cell delays. Idle power, leakage alone and shift-mode power are not
@@ -582,8 +629,11 @@ reported.
 ``test_mode`` at 1 makes every clock root, at the top and in each partition,
 select ``scan_clk``. ``scan_en`` at 1 shifts the chains and also enables
 every clock gate through its test enable. Both are 0 in functional mode. The
-80 chains are listed below with their lengths in the layout of R56, as the
-project's scan shift check traced and shifted them.
+80 chains are listed below with their lengths in the layout of R70, as the
+project's scan shift check traced and shifted them. Chains 0 to 63 lie in
+the partitions, and their ports stand on the north edge above their
+partition. Chains 64 to 79 lie in the top, and their ports stand on the west
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -611,40 +661,41 @@ project's scan shift check traced and shifted them.
      - inverted
    * - ``scan_in[76]``
      - ``core_clk``, top
-     - 310
-     - true
+     - 313
+     - inverted
    * - ``scan_in[77]`` to ``scan_in[79]``
      - ``csr_clk``, top
      - 274
      - true
 
-The chains hold 23,640 flops, and the longest has 315 against the limit of
-320 (R56). A chain with an odd number of flops delivers its data inverted,
+The chains hold 23,643 flops, and the longest has 315 against the limit of
+320 (R70). Every register of the block is in a chain, the three flops of the
+configuration hold counter (section 5.1) among the top's ``core_clk``
+chains. A chain with an odd number of flops delivers its data inverted,
 because each stage shifts from the inverted output of the kit's scan flop.
-The chains are stitched by location after the first global placement of
-each layout, so their order and lengths belong to the layout of R56.
+The top's chains are stitched by location after the first global placement
+of each layout, so their order and lengths belong to the layout of R70. The
+partitions' chains are those of release 1.1.
 
 ``scan_clk`` runs at 10 ns. ``scan_in`` and ``scan_en`` may change up to
 4.0 ns after the mean ``scan_clk`` arrival at the top's registers and must
 not change before it, and ``scan_out`` is sampled on the same reference
 (section 4.2). The functional clocks must be held low while the tester
-shifts. Shift-mode hold at FF is +17.9 ps in the top's sign-off of R56,
-which timed the partitions by their functional views, and +12.9 ps in that
-of R62 (release 1.1), which times their shift-mode arcs too. In
-flat timing it is +9.5 ps at FF, on a chain step inside every partition from
-``u_config.shift_q[0]`` to ``u_frame.g_group[0].u_group.data_q[6]`` (R56),
-and no path from a ``scan_in`` port is among the ten worst. The top's own
-repair sees the partitions only through their timing views, so it leaves the
-delay from ``scan_in`` into the chains as it is. The partition's layout
-therefore repairs its chain inputs for a ``scan_in`` arrival 15 ps before the
-budget, in its two repair-only shift modes. Sign-off times shift mode from
-the plain constraints alone. No capture mode is constrained, and no fault
-model or fault coverage is defined.
-From release 1.1 the top holds three more registers, the ECO's counter
-that holds the partitions' configuration reset (section 5.1). They are
-plain flip-flops outside the chains, so the chains, their lengths and the
-``scan_en`` tree are those of release 1.0, and those three registers can't
-be loaded or observed by scan.
+shifts.
+
+A partition's chain port stands straight above the partition's own pin,
+43.2 um away across the strip, so the delay from ``scan_in`` to the chain's
+first flop is short. The
+top's layout reads the partition's timing views of both modes and repairs
+the inputs of chains 0 to 63 in shift mode for a ``scan_in`` arrival 10 ps
+before the budget. The partition's own layout repairs them for an arrival
+15 ps before it. Sign-off times shift mode from the plain constraints alone.
+In flat timing of R70, shift-mode hold at FF is +4.9 ps, at the write data
+of device 1's capture buffer, and no chain's first flop in a partition is
+among the 20 worst ends. The top's sign-off of release 1.1 gave +12.9 ps at
+FF, on ``scan_in[2]`` into ``u_lane0`` (R62), and release 1.2's figure comes
+from its sign-off run. No capture mode is constrained, and no fault model or
+fault coverage is defined.
 
 8. Estimates from typical-only SRAM views
 =========================================
@@ -653,7 +704,8 @@ The FIFO SRAM (``fakeregfile_64x64``, five in each partition) and the
 capture buffer (``fakeram_256x128``, two at the top) are the kit's SRAM
 macros. Each has a typical timing and power view only, which also serves the
 SS and FF corners. The figures that rest on these views are estimates, and
-they are listed below.
+they are listed below with release 1.1's values. Release 1.2's sign-off
+rests on the same views.
 
 .. list-table::
    :header-rows: 1
@@ -665,30 +717,28 @@ they are listed below.
    * - Setup and hold of every path into or out of an SRAM, at SS and FF
      - the typical view at every corner, with the SRAM's cell derate
        doubled to 0.90 and 1.10
-     - R56, both sign-offs
+     - R62, both sign-offs
    * - FIFO SRAM power, 7.1 mW each
      - the view's internal power and 1.5 mW from the sign-off settings
-     - R56, partition sign-off
+     - R62, partition sign-off
    * - Capture buffer power, 5.8 mW each
      - the view's 2.8 mW and 3.0 mW from the sign-off settings
-     - R56, top sign-off
+     - R62, top sign-off
    * - Block power of 383.0 mW, of which the SRAMs draw 295.1 mW
      - the two SRAM figures above
-     - R56, top sign-off
+     - R62, top sign-off
    * - Static IR drop at both levels
      - the power above
-     - R56, both sign-offs
+     - R62, both sign-offs
 
 9. Hand-off views
 =================
 
 The views of both levels are built by ``make handoff`` (``handoff.mk``) into
 ``build/handoff``, in one folder for each level. The target first makes
-the routed layouts, the partition's timing views and the top's ECO (the
-configuration reset hold of the specification, section 3.4) by their own
-targets, which leave an up-to-date layout as it is. The top's views are
-taken from the layout that the ECO leaves, and the partition's from its
-routed layout, which the ECO does not change. The views are listed below.
+the routed layouts and the partition's timing views by their own targets,
+which leave an up-to-date layout as it is, and takes each level's views from
+its routed layout. The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +764,8 @@ routed layout, which the ECO does not change. The views are listed below.
    * - Parasitics
      - ``<level>_slow.spef``, ``<level>_typical.spef``,
        ``<level>_fast.spef``
-     - SS, TT and FF
+     - SS, TT and FF, the same extraction in each, since the kit has one
+       set of extraction rules
    * - Constraints
      - ``<level>.<mode>.<corner>.sdc``, for the modes ``func`` and
        ``shift`` and the corners ``slow``, ``typical`` and ``fast``
@@ -722,66 +773,22 @@ routed layout, which the ECO does not change. The views are listed below.
        its own corner and must be used with that corner's timing views and
        parasitics only (SS, TT and FF).
 
+The parasitics are extracted as sign-off extracts them, by the open tool's
+extractor from the routed DEF with sign-off's via resistances, and every
+timing view of both levels is written on them. The layout tool's own
+extraction, which the hand-off used up to release 1.1, put the top's
+``core_clk`` mean at SS 16.6 ps below sign-off's. On the layouts of release
+1.1 the new parasitics give every clock's mean within 0.07 ps of sign-off's
+at every mode and corner (``runs/handoff_corrections.rst``).
+
 Sign-off times each corner in a session of its own. Its helper takes the
 mean clock arrival at the registers of that corner and refers each budget
 to the register on the port paths nearest that mean. Each hand-off SDC
 names the pin that the helper takes at that file's corner, found from the
 project's constraints on the hand-off netlist and parasitics in the timer
 that sign-off runs, so its budgets count from the same arrival as sign-off's
-at that corner. In the partition's shift mode the ``scan_clk`` mean lies
-between the core registers and the later lane registers, so the pin that
-sign-off takes lies 4 to 13 ps after the mean. The header of each file lists
-the mean and the pin's arrival. Both are listed below in ps for a run on the
-layouts of R57 (commit 22aa400), as mean and reference.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 22 21 21
-
-   * - Level and mode
-     - Clock
-     - SS
-     - TT
-     - FF
-   * - ``rdp_lane``, func
-     - ``core_clk``
-     - 123.35, 123.36
-     - 90.74, 90.74
-     - 73.51, 73.52
-   * - ``rdp_lane``, func
-     - ``lane_clk``
-     - 210.01, 210.01
-     - 156.64, 156.64
-     - 128.61, 128.60
-   * - ``rdp_lane``, shift
-     - ``scan_clk``
-     - 199.14, 211.78
-     - 147.17, 154.91
-     - 119.20, 123.60
-   * - ``vostok_rdp``, func
-     - ``core_clk``
-     - 497.17, 498.41
-     - 400.89, 400.89
-     - 351.23, 351.23
-   * - ``vostok_rdp``, func
-     - ``csr_clk``
-     - 521.36, 521.36
-     - 409.10, 409.09
-     - 349.45, 349.45
-   * - ``vostok_rdp``, shift
-     - ``scan_clk``
-     - 514.16, 514.16
-     - 411.05, 411.06
-     - 356.83, 356.83
-
-The constraints of release 1.0 named one pin per clock for all three
-corners. Against the reference that sign-off takes at each corner, that pin
-lay 3.2 ps (TT) and 5.0 ps (FF) away in the partition's shift mode, and
-1.0 ps (TT and FF) in the top's functional mode.
-
-These means are taken on the hand-off parasitics. They lie up to 16.6 ps
-below the top's sign-off means of section 3 (``core_clk`` at SS), because
-sign-off extracts the layout again.
+at that corner. The header of each file lists the mean and the pin's
+arrival.
 
 Each timing view holds one mode, and the views that serve each mode are
 listed below. A chip times the block in one mode at a time, with the
@@ -825,34 +832,43 @@ corner. The outline of each GDS is compared with its LEF. Each SDC is also
 read alone in the timer that sign-off runs, and the reference of each of
 its budgets (the pin's arrival, moved by any change of the value against
 the project's constraints) is compared with the reference that the helper
-takes at that corner from the project's constraints. A reference more than
-1 ps away fails, as does a missing or unread view. ``make handoff-selftest``
-shows the read-back failing on a copy of
-the partition's typical shift view without the arcs of ``scan_in[3]``.
-
-The top on the partition's shift views times the paths from ``scan_in``
-into the partitions as flat timing does. ``make handoff-scan-in`` lists the
-worst setup and hold from each of the 64 ports at FF and SS in both
-analyses, and the two agree within 0.16 ps on every port. The least hold is
-+10.4 ps at FF, on ``scan_in[4]`` into ``u_lane0`` (layouts of R57, both
-analyses in the layout tool's timer).
+takes at that corner from the project's constraints. Each clock's mean
+arrival on the hand-off is also compared with the mean of sign-off's run of
+the same level, mode and corner. A reference or a mean more than 1 ps away
+fails, as does a missing or unread view or a missing sign-off run. ``make
+handoff-selftest`` shows the read-back failing on bad copies, for example
+on the partition's typical shift view without the arcs of ``scan_in[3]``
+and on a sign-off run of the partition 2 ps later on ``core_clk``.
 
 The top's own sign-off times each partition by one timing view a corner in
 both modes. It reads ``build/flow/rdp_lane/views/rdp_lane_func_shift_<corner>.lib``
-(``make views-rdp_lane-func-shift``), which holds the partition's functional
-and shift views of that corner in one cell, each functional arc under
+(``make views-rdp_lane-func-shift``), which holds the partition's hand-off
+views of both modes at that corner in one cell, each functional arc under
 ``!test_mode`` and each shift arc under ``test_mode``. The timer drops the
-arcs whose condition the mode's ``test_mode`` value makes false. In a trial
-on the layouts of R57 this left every functional figure and worst path of
-the functional views as it was, and moved no functional path by more than
-0.07 ps, always tighter, through the slew at the partition's outputs. In
-shift mode it timed all 64 ``scan_in`` paths into the partitions, where the
-functional views had timed the 16 of the core chains. The shift-mode hold
-from ``scan_in`` into the partitions is therefore reported by the top's
-sign-off, under ``timing/shift/<corner>/`` of its output, at +12.9 ps at
-FF on ``scan_in[2]`` into ``u_lane0`` (layouts of R57, trial sign-off of the
-timing group). The merged view serves that
-sign-off alone, and a chip reads the views of the table above.
+arcs whose condition the mode's ``test_mode`` value makes false, so the
+top's sign-off times every path from ``scan_in`` into the partitions in
+shift mode and reports it under ``timing/shift/<corner>/`` of its output.
+The merged view serves that sign-off alone, and a chip reads the views of
+the table above.
+
+In each mode the top's sign-off audit lists 3,088 partition pins as
+unconstrained: in every partition the PHY inputs, ``lane_rst_n`` and the
+lane chains' inputs ``scan_in[0]`` to ``scan_in[5]``. In the merged view
+the arcs of the other mode start at a clock pin that carries no clock in
+this mode, and the audit counts such a pin. ``make handoff`` also runs
+``make handoff-block-pins``, which fails unless each of these pins ends a
+setup and a hold path at the top at SS, TT and FF in both modes and has a
+clocked budget in the partition's own sign-off. On release 1.1's sign-off
+runs it passes (``runs/handoff_corrections.rst``).
+
+``make handoff-scan-in`` lists the worst setup and hold from each of the 64
+partition chain ports at FF and SS, once on the top with the partition's
+shift views and once in flat timing. The views rest on sign-off's
+extraction and flat timing on the layout tool's, so the two differ by -6.0
+to +5.9 ps over the ports and checks on the layouts of release 1.1. There
+the least hold at FF was +10.69 ps on the views and +10.40 ps flat, on
+``scan_in[4]`` (R62 layouts). Release 1.2's figures come from its
+hand-off.
 
 The clock and Gray report of the hand-off
 (``build/handoff/clock_report.txt``) repeats the own clock report of
@@ -883,8 +899,9 @@ settled by the chip team.
      - Typical views only (section 8). The SRAMs have no layout and are
        checked in DRC and LVS as their LEF pins.
    * - DRC, LVS and antenna
-     - The top's DRC ran on 327 of the die's 1,632 windows (R56, top
-       sign-off) and the partition's on 36 of 78 (R56, partition sign-off).
+     - In release 1.1 the top's DRC ran on 327 of the die's 1,632 windows
+       (R62, top sign-off) and the partition's on 36 of 78 (R62, partition
+       sign-off). Release 1.2's coverage comes from its sign-off run.
        Markers in rules that the kit's own blocks also break are not
        judged. LVS traced the metal to the cell pins, because the kit has no
        LVS deck, and the kit has no antenna rules.
