@@ -326,9 +326,9 @@ handoff_read_views = $(call handoff_session,$(1),read_views.tcl,$(5),HANDOFF_DES
 lane_view_func  = rdp_lane
 lane_view_shift = rdp_lane_shift
 
-# Sign-off's runs of the levels as handed off, the top's as the ECO left it
+# Sign-off's runs of the levels as handed off
 lane_signoff_run = build/signoff_lane
-top_signoff_run  = build/signoff_eco
+top_signoff_run  = build/signoff_top
 
 # The level of LEVEL.MODE.CORNER, its corner, its hand-off SDC and sign-off's
 # facts of that mode and corner

@@ -748,20 +748,24 @@ JESD239 definitions, which the project has not seen. Both are confined to
 ``rdp_decode_11b7s`` and ``rdp_crc_check`` and to the matching functions of
 the reference model.
 
-The frozen RTL (section 9) holds ``cfg_rst_n`` low only as long as
-``csr_rst_n``, so a CSR reset of one ``csr_clk`` cycle gives the partitions
-a pulse of two core cycles, shorter than section 2.6 allows. The
-eight-cycle hold of section 3.4 is a functional change to the frozen
-design, made as an ECO.
+The formal search of the partition's configuration load (run record
+``runs/mutant4.rst``) found that, after a full power-up reset, core resets
+during a lane reset's handshake can leave the core side seeing the lane
+reset status for one core cycle, where section 2.5 asks for two. The
+partition's RTL is frozen for release 1.2 and was not changed for it.
 
 9. RTL freeze
 =============
 
-The RTL is frozen from commit 3092fdd on. Its last change before the
-freeze is commit 125ea3a, and the frozen RTL is what the sign-off runs of
-both levels read. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. The
-outline joins the targets at the freeze. It is listed below.
+The RTL was frozen from commit 3092fdd on, with its last change before
+the freeze in commit 125ea3a. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
+Release 1.2 changed the top's RTL twice for such reasons: the eight-cycle
+configuration reset hold of section 3.4, which release 1.1's frozen RTL
+lacked (its configuration reset check failed, and release 1.1 carried the
+hold as a functional ECO), and the lane banks of section 3.4, which the
+compact top's densest cut needed (section 6.2). The partition's RTL is
+unchanged since the freeze. The outlines are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -773,5 +777,6 @@ outline joins the targets at the freeze. It is listed below.
      - 120.960 x 50.760 um (6,139.9 um2)
      - 119.232 x 48.600 um (5,794.7 um2)
    * - ``vostok_rdp``
-     - 1,014.336 x 150.120 um (152,272 um2)
-     - 997.920 x 149.040 um (148,730 um2)
+     - 1,057.408 x 97.200 um (102,780 um2); release 1.1 1,014.336 x
+       150.120 um (152,272 um2)
+     - 1,055.248 x 96.120 um (101,431 um2)
