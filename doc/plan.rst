@@ -573,7 +573,7 @@ M7 straps reaching the partitions' M6 supply pins.
 
 The strip's height is the largest of four terms, derived below. The routing
 and cell terms are measured on a placed top by ``make strip-terms``; the
-figures are those of run R68 (section 6.4).
+figures are those of run R70 (``runs/strip_terms_1_2.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -586,26 +586,26 @@ figures are those of run R68 (section 6.4).
        top at 54.0 um
      - 33.24 um
    * - Routing at the densest vertical cut
-     - 840 nets at x = 348 um on the placement (866 routed), against the
+     - 825 nets at x = 348 um on the placement (845 routed), against the
        20.8 M4 and 13.0 M6 tracks per um that the straps leave, at 60%
        use (20.29 nets per um)
-     - 41.40 um (42.68 routed)
+     - 40.66 um (41.64 routed)
    * - Cell density
-     - 622.5 um2 of placed cells in the densest 50 um window, at 50% of
+     - 412.6 um2 of placed cells in the densest 50 um window, at 50% of
        the rows
-     - 24.90 um
+     - 16.50 um
    * - West edge ports
      - 153 ports at two M6 tracks a pin, less the straps' tracks, from
-       55.0 um up beside device 0's buffer
-     - 23.56 um of edge, up to 80.7 um
+       55.1 um up beside device 0's buffer
+     - 23.56 um of edge, up to 80.5 um
 
-The routing term sets the height. The densest cut of release 1.1's
-placement moved by 5% between its placement stages and routing, so the
-strip is the routing term with 4% added, 43.06 um, rounded up to two rows:
-43.20 um. The densest cut lies in the middle of the device 0 half, where
-the register read chain, the lane configuration and the alignment unit's
-buses cross. Before the lane banks moved above their partitions, release
-1.1's densest cut held 1,142 nets, which would have needed 56.4 um.
+The routing term sets the height. Release 1.1's densest cut grew by 5%
+from placement to routing (1,142 to 1,200 nets), so the strip is the placed
+routing term with 5% added, 42.73 um, rounded up to two rows: 43.20 um.
+The densest cut lies in the device 0 half, where the register read chain,
+the write bus and the alignment unit's buses cross. Before the lane banks
+moved above their partitions, release 1.1's densest cut held 1,142 nets,
+which would have needed 56.4 um.
 
 The core clock runs about 1,040 um from the west port to the farthest
 capture buffer pin. It is a buffered tree on M6 and M7 with SLVT buffers:

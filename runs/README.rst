@@ -44,3 +44,9 @@ SIGNOFF_FLAGS=--release`` and ``make handoff`` on a clean checkout of
 commit 5e6d698). Its three rows are the partition, the frozen top and the
 ECO stage on the top; their figures are those of the flow's and the ECO's
 own reports, equal to R58's and R60's.
+
+R63 to R70 are the compact top of release 1.2 (``runs/compact_top.rst``),
+each from the top's synthesis to GDS on release 1.1's routed partition.
+Their logs were overwritten by the next run, and only the overflow of R65,
+R69 and R70 and the router's violation count of R70 (0) were read before
+that.

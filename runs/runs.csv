@@ -51,3 +51,11 @@ R61,2026-12-21,vostok_rdp,sign-off,ce557cf,38.6,0.0,19.7,318,0,152272,cfg_reset_
 R62,2026-12-21,rdp_lane,release,5e6d698,36.3,0.0,8.7,0,0,6140,release_1_1
 R62,2026-12-21,vostok_rdp,release,5e6d698,38.6,0.0,19.7,318,0,152272,release_1_1
 R62,2026-12-21,vostok_rdp,ECO release,5e6d698,38.6,0.0,19.7,not recorded,0,152272,release_1_1
+R63,2026-12-21,vostok_rdp,route,25fdd6a,-234.9,-1581.1,-0.3,not recorded,not recorded,102780,compact_top
+R64,2026-12-21,vostok_rdp,route,4d1770c,15.4,0.0,4.3,not recorded,not recorded,102780,compact_top
+R65,2026-12-21,vostok_rdp,route,07ed92c,86.8,0.0,2.2,165,not recorded,102780,compact_top
+R66,2026-12-21,vostok_rdp,route,1528880,43.7,0.0,2.6,not recorded,not recorded,102780,compact_top
+R67,2026-12-21,vostok_rdp,route,ce53176,40.0,0.0,3.2,not recorded,not recorded,102780,compact_top
+R68,2026-12-21,vostok_rdp,route,43eb228,101.7,0.0,4.9,not recorded,not recorded,102780,compact_top
+R69,2026-12-21,vostok_rdp,route,f34e2e0,53.6,0.0,3.7,11,not recorded,102780,compact_top
+R70,2026-12-21,vostok_rdp,route,ab22799,42.3,0.0,2.8,48,0,102780,compact_top
