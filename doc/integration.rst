@@ -174,15 +174,15 @@ count from the pin.
      - Ports that count from it
    * - ``core_clk``
      - 1.0 ns
-     - 533.8 to 562.6 ps, skew 28.8 ps, limits 590 and 100 ps (R70, own
+     - 535.4 to 582.1 ps, skew 46.8 ps, limits 590 and 100 ps (R70, own
        clock report)
      - 513.8, 416.4 and 366.1 ps (release 1.1, R62, top sign-off)
      - ``mc_*``, ``core_rst_n``, core-domain scan chains
    * - ``csr_clk``
      - 2.0 ns
-     - 547.5 to 580.1 ps, skew 46.3 ps together with the ``core_clk``
+     - 544.1 to 580.3 ps, skew 46.8 ps together with the ``core_clk``
        pins, limits 590 and 100 ps (R70, flat timing). The CSR registers
-       are on average 15.0 ps later at SS than the top's core registers
+       are on average 4.6 ps later at SS than the top's core registers
        (R70, flat timing).
      - 526.5, 414.4 and 354.7 ps (release 1.1, R62, top sign-off)
      - ``axi_*``, ``csr_rst_n``, CSR scan chains
@@ -690,9 +690,9 @@ top's layout reads the partition's timing views of both modes and repairs
 the inputs of chains 0 to 63 in shift mode for a ``scan_in`` arrival 10 ps
 before the budget. The partition's own layout repairs them for an arrival
 15 ps before it. Sign-off times shift mode from the plain constraints alone.
-In flat timing of R70, shift-mode hold at FF is +4.9 ps, at the write data
-of device 1's capture buffer, and no chain's first flop in a partition is
-among the 20 worst ends. The top's sign-off of release 1.1 gave +12.9 ps at
+In flat timing of R70, shift-mode hold at FF is +3.1 ps, at a lane
+control register of byte 7 (``cfg_vld_delay[0]``), and no chain's first
+flop in a partition is among the 20 worst ends. The top's sign-off of release 1.1 gave +12.9 ps at
 FF, on ``scan_in[2]`` into ``u_lane0`` (R62), and release 1.2's figure comes
 from its sign-off run. No capture mode is constrained, and no fault model or
 fault coverage is defined.
