@@ -227,6 +227,20 @@ clock trees spend no latency on hold: the trunks are balanced trees and the
 tree builder's skew bound is 30 ps. The PHY inputs' port buffers (3,040)
 stand because sign-off asks for them, and the ``other`` class holds them.
 
+Routing of R70
+--------------
+
+Global routing of R70 used 14.3% of the resources and left 48 gcell edges
+one track over their adjusted capacity, all with free tracks ("Tightest
+area (850.4, 62.7) (852.7, 65.0) um: 105% of what detailed routing can
+fill; 0.0% of the die is above 100%"). None of the 46 edges of the
+congestion report lies at the west end (x < 200 um) or in a buffer's
+channel; they lie between x = 200 and 950 um in the strip's lowest rows,
+where the partitions' north pins come up. At the densest cut, 845 routed
+nets use 58% of the 1,461 M4 and M6 tracks across the strip. Detailed
+routing ended with no violation, and the total wire length of global
+routing is 718 mm (844 mm of signal wire in release 1.1).
+
 Own checks on R70
 -----------------
 
