@@ -632,6 +632,16 @@ Static IR drop is shared out as 0.5% in a partition and 2.5% at the top,
 is fed where the top's M7 straps land on its M6 pins. For the analysis each
 two-clock SRAM takes 1.5 mW and each capture buffer 3 mW.
 
+The bump array has 16 um pads on a 25 um step in rows 50 um apart, VDD and
+VSS by turns. The compact die holds two rows, at 23.6 and 73.6 um, where
+release 1.1's held three: 42 pads of each rail. Each pad feeds the M9
+straps of its net that lie wholly under it. The partitions still draw most
+of the current through the same M8 and M9 mesh (1.6 um straps on a 5.4 um
+pitch). On release 1.1's routed top, the two lower rows alone gave a drop
+of 2.28% (VDD) and 2.29% (VSS), as three rows did, because the worst nodes
+lie over the partitions, under the lower rows (``runs/ir_trial.rst``). The
+grid was therefore kept.
+
 6.4 Utilization and outline
 ---------------------------
 
