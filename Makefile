@@ -256,7 +256,8 @@ TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.
                        $(TOP_BLOCK_LIBS)
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
                        flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \
-                       constraints/vostok_rdp.shift_scan_margin.sdc tools/estimate_rules.tcl tools/repair_aim.tcl
+                       constraints/vostok_rdp.shift_scan_margin.sdc constraints/vostok_rdp.func_hold_margin.sdc \
+                       tools/estimate_rules.tcl tools/repair_aim.tcl
 TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl tools/repair_aim.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \
                        flow/vostok_rdp/final_report.tcl
 

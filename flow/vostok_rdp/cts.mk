@@ -48,7 +48,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -apply
 # Port budgets follow the tree, so repair waits until the constraints of
 # both modes have been read again
 export SKIP_CTS_REPAIR_TIMING = 1
-export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/vostok_rdp.func.sdc \
+export MODE_SDC_FILES         = func=$(PROJECT_DIR)/constraints/vostok_rdp.func_hold_margin.sdc \
                                 shift=$(PROJECT_DIR)/constraints/vostok_rdp.shift_scan_margin.sdc
 
 # Hold repair pads only a few ps past zero. A margin of 20 ps put hold
