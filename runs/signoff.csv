@@ -16,31 +16,16 @@ rdp_lane,timed_endpoints,13141
 rdp_lane,wire_length_um,85153.1
 vostok_rdp,bench_latency_cycles,6
 vostok_rdp,bench_stream_bits_per_cycle,2112
-vostok_rdp,cell_area_um2,6503.34
-vostok_rdp,core_area_um2,148730
-vostok_rdp,die_area_um2,152272
+vostok_rdp,cell_area_um2,4150.63
+vostok_rdp,core_area_um2,101427
+vostok_rdp,die_area_um2,102780
 vostok_rdp,excepted_endpoints,320
 vostok_rdp,exceptions,9
-vostok_rdp,hold_slack_ns,0.012892
+vostok_rdp,hold_slack_ns,0.001804
 vostok_rdp,multicycles,15
 vostok_rdp,period_ns,1
-vostok_rdp,power_mw,382.961
-vostok_rdp,setup_slack_ns,0.052001
-vostok_rdp,synth_cells,20133
-vostok_rdp,timed_endpoints,37184
-vostok_rdp,wire_length_um,843737
-vostok_rdp_eco,bench_latency_cycles,6
-vostok_rdp_eco,bench_stream_bits_per_cycle,2112
-vostok_rdp_eco,cell_area_um2,6505.45
-vostok_rdp_eco,core_area_um2,148730
-vostok_rdp_eco,die_area_um2,152272
-vostok_rdp_eco,excepted_endpoints,320
-vostok_rdp_eco,exceptions,9
-vostok_rdp_eco,hold_slack_ns,0.01293
-vostok_rdp_eco,multicycles,15
-vostok_rdp_eco,period_ns,1
-vostok_rdp_eco,power_mw,382.971
-vostok_rdp_eco,setup_slack_ns,0.052013
-vostok_rdp_eco,synth_cells,20098
-vostok_rdp_eco,timed_endpoints,37190
-vostok_rdp_eco,wire_length_um,844110
+vostok_rdp,power_mw,379.418
+vostok_rdp,setup_slack_ns,0.03229
+vostok_rdp,synth_cells,20961
+vostok_rdp,timed_endpoints,37199
+vostok_rdp,wire_length_um,639222
