@@ -255,6 +255,46 @@ the top (32,985 cells) and 6.6% in the partition. The floorplan check passed
 M4, as it must. The scan shift through all 80 chains (23,643 flops, 379
 shift cycles) passed.
 
+Sign-off of R70 and R72
+-----------------------
+
+Run R71 is ``make signoff-vostok_rdp SIGNOFF_FLAGS=--record`` on R70, after
+the partition's own sign-off on the same partition (SIGNOFF PASS, 28
+checks, its figures unchanged in ``runs/signoff.csv``). It took 47
+minutes. Every check but one passed: the die area goal (102,780 um2), IR
+drop 2.47% at the top, power 379.4 mW at the workload, LVS, DRC, the
+electrical limits with port buffers on every port, and the clock, timing
+audit, crossings, bench, coverage and mutant checks. Hold missed:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 228 s
+         fail hold/func/FF: -0.004551 ns (at least 0),
+           g_byte[7].u_regs.shift_q[24]$_SDFFE_PP0P_/QN to
+           g_byte[7].u_ctrl.cfg_shift[24]$_DFF_P_/D; 8 of 13872 endpoints miss
+         fail hold/shift/FF: -0.003686 ns (at least 0), the same path
+   figures: ... cell_area_um2=4150.6 wire_length_um=6.3922e+05
+     power_mw=379.42 period_ns=1 setup_slack_ns=0.03263 hold_slack_ns=-0.004551
+   SIGNOFF FAIL vostok_rdp (not signed off): 28 passed; failed: slack
+
+The layout had read the same path at +2.8 ps: sign-off's extraction puts
+the lane banks' clock (``csr_clk``) later against the lane control's
+(``core_clk``) than the layout tool's. R72 repairs the lane banks' paths
+into the core registers with 10 ps more hold uncertainty from ``csr_clk``
+to ``core_clk``, in the layout's functional constraints only
+(``constraints/vostok_rdp.func_hold_margin.sdc``), and added 219 cells.
+Run R73, sign-off's slack check alone on R72 with ``--record``, passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 151 s
+   figures: period_ns=1 setup_slack_ns=0.03229 hold_slack_ns=0.001804
+   SIGNOFF PARTIAL vostok_rdp (not signed off): 1 passed
+
+The least hold slack, +1.8 ps at FF, is now on device 1's capture buffer
+address, a path whose SRAM view is typical only. ``runs/signoff.csv`` holds
+R71's figures and R73's slacks, against which the release run compares.
+
 Not done here
 -------------
 

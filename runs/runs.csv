@@ -59,3 +59,6 @@ R67,2026-12-21,vostok_rdp,route,ce53176,40.0,0.0,3.2,not recorded,not recorded,1
 R68,2026-12-21,vostok_rdp,route,43eb228,101.7,0.0,4.9,not recorded,not recorded,102780,compact_top
 R69,2026-12-21,vostok_rdp,route,f34e2e0,53.6,0.0,3.7,11,not recorded,102780,compact_top
 R70,2026-12-21,vostok_rdp,route,ab22799,42.3,0.0,2.8,48,0,102780,compact_top
+R71,2026-12-21,vostok_rdp,sign-off,ab22799,32.6,0.0,-4.6,48,0,102780,compact_top
+R72,2026-12-21,vostok_rdp,route,70ee9aa,49.1,0.0,2.7,not recorded,not recorded,102780,compact_top
+R73,2026-12-21,vostok_rdp,sign-off slack,70ee9aa,32.3,0.0,1.8,not recorded,not recorded,102780,compact_top
