@@ -50,3 +50,9 @@ each from the top's synthesis to GDS on release 1.1's routed partition.
 Their logs were overwritten by the next run, and only the overflow of R65,
 R69 and R70 and the router's violation count of R70 (0) were read before
 that.
+
+R71 to R73 are sign-off runs of the compact top (``runs/compact_top.rst``),
+whose slack columns are sign-off's. R74 is the first release run of
+release 1.2 (``runs/release_1_2_attempt.rst``), whose slack columns are
+sign-off's, and R75 the ``--record`` run of its cell area, wire length and
+power on the same layout.

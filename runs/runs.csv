@@ -62,3 +62,6 @@ R70,2026-12-21,vostok_rdp,route,ab22799,42.3,0.0,2.8,48,0,102780,compact_top
 R71,2026-12-21,vostok_rdp,sign-off,ab22799,32.6,0.0,-4.6,48,0,102780,compact_top
 R72,2026-12-21,vostok_rdp,route,70ee9aa,49.1,0.0,2.7,not recorded,not recorded,102780,compact_top
 R73,2026-12-21,vostok_rdp,sign-off slack,70ee9aa,32.3,0.0,1.8,not recorded,not recorded,102780,compact_top
+R74,2026-12-21,rdp_lane,release,f85a782,41.7,0.0,8.6,0,0,6140,release_1_2_attempt
+R74,2026-12-21,vostok_rdp,release,f85a782,32.3,0.0,1.8,not recorded,0,102780,release_1_2_attempt
+R75,2026-12-21,vostok_rdp,sign-off record,f85a782,,,,,,102780,release_1_2_attempt
