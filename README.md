@@ -12,27 +12,45 @@ registers).
 
 ![vostok_rdp routed](doc/images/vostok_rdp_routed.png)
 
-*The routed top (runs R56, R57 and R62, whose layouts are the same; the
-ECO's 14 cells do not show at this scale): the eight partitions abut the
-strip's south edge, the capture SRAMs stand above the middle of each
-device's four partitions, the registers and clock roots at the west end. The routed
-partition of the same run is in
-[doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
+*The routed compact top of run R70 (scaled down from the flow's picture; R72 and R74 add 219 hold cells):
+the eight partitions abut the strip's south edge, a capture SRAM stands at
+each end of their row, and the register file, clock roots and west ports
+sit at the west end. The routed partition, the same as release 1.1's, is
+in [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
 
-**Status: release 1.1 signed off.** Release 1.1 is commit 5e6d698. Run
-R62 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that
-commit, beside the locked limits and with an empty build folder, followed
-by `make handoff`. Under the release bars the sign-off command gave SIGNOFF
-PASS on the partition `rdp_lane` (29 checks), on the frozen top
-`vostok_rdp` (30 checks) and on the top as the functional ECO leaves it,
-`vostok_rdp_eco` (31 checks, its `frozen` table and size goals among
-them), each with the lock and the record compared; every one of the
-project's own checks in `make signoff` passed, and `make handoff` built and
-read back all 36 views (run record [runs/release_1_1.rst](runs/release_1_1.rst)).
-The hand-off holds the top as the ECO leaves it. The pending list holds
-one row, the frozen RTL's failing configuration reset check (`make
-check-cfg-reset`), which the ECO answers and which `make signoff` does not
-run; the same check passes on the ECO's RTL.
+**Status: release 1.2 under way; release 1.1 is the signed-off release.**
+The compact top of release 1.2 is signed off at the partition but not yet at the top. Run R74 is `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit f85a782 with
+an empty build folder, followed by `make handoff`. Under the release bars
+the partition gave SIGNOFF PASS (29 checks). The top passed 29 checks and
+failed one, `record`: its cell area of 4,238.1 um2 lay 2.1% above the
+4,150.6 um2 in `runs/signoff.csv`, against 2% allowed. That figure had been
+recorded from run R71 on layout R70, before R72 added 219 hold cells; the
+other figures were within their bars (setup +32.3 ps, hold +1.8 ps, IR drop
+2.47%, power 379.5 mW, die 102,780 um2, 33,204 routed cells). The record
+now holds R74's cell area, wire length and power, written by sign-off's
+`--record` on the same layout (run R75), and a new release run is needed to sign the top
+off under the release bars. The top's layout of R74 equals R72's byte for
+byte, and the partition rebuilt from scratch equals release 1.1's (R62) in
+its synthesized netlist, routed DEF and netlist and layout views.
+Every one of the project's own checks in `make signoff` ran and passed
+on R74's layouts. `make handoff` followed; its result is given in the run record.
+The partition's timing views for the top's sign-off and hand-off now come
+from an extraction that equals sign-off's
+([runs/handoff_corrections.rst](runs/handoff_corrections.rst)), so their
+values differ from R62's by up to 8.8 ps. Run record:
+[runs/release_1_2_attempt.rst](runs/release_1_2_attempt.rst).
+
+Release 1.1 is commit 5e6d698, signed off by run R62 (SIGNOFF PASS of the
+partition, the frozen top and the top after its functional ECO under the
+release bars, every own check passing, all 36 hand-off views read back;
+[runs/release_1_1.rst](runs/release_1_1.rst)). Its configuration reset
+hold was an ECO on the routed top, with a patch in `eco/`, a stage of its
+own and a sign-off configuration `vostok_rdp_eco`. The hold is now in the
+RTL, and the ECO, its stage and its configuration have left the
+repository and `make signoff`. Release 1.1 with its ECO is rebuilt from
+its own commit: `git checkout 5e6d698`, then `make signoff` and `make
+handoff` there.
 
 Releases are named by commit and run in the table below. A release is the
 commit named, and its run is `make signoff SIGNOFF_FLAGS=--release` on a
@@ -44,96 +62,91 @@ checkout shows no tags unless they are fetched.
 |---|---|---|---|
 | 1.0 | 22aa400 | R57 | 2026-12-20 |
 | 1.1 | 5e6d698 | R62 | 2026-12-21 |
+| 1.2 | not yet made (R74 on f85a782 failed the top's record check) | | |
 
 **Release 1.0** is commit 22aa400, made by run R57 (both levels SIGNOFF
 PASS under the release bars, 29 and 30 checks; record
-[runs/one_commit_closure.rst](runs/one_commit_closure.rst)). Its layouts
-equal R56's, the first run to sign both levels off at one commit.
+[runs/one_commit_closure.rst](runs/one_commit_closure.rst)).
 
-**Release 1.1** adds to 1.0, with the same frozen RTL and layout scripts:
-a functional ECO on the routed top for a fault of the frozen design (a CSR
-reset of one `csr_clk` cycle reached the partitions as a `cfg_rst_n` pulse
-of two core cycles, which could cut a configuration load in flight; the
-specification now asks for eight core cycles, and the ECO holds
-`cfg_rst_n` that long; run record
-[runs/cfg_reset_eco.rst](runs/cfg_reset_eco.rst)); shift-mode timing views
-of both levels, and one view a corner holding both modes' arcs for the
-top's sign-off; hand-off constraints for each mode and corner whose
-references are sign-off's; the proof of the scan port exceptions; and the
-run table's overflow column. R62's layouts of both levels equal R57's, and
-the ECO's layout equals R60's, byte for byte.
+**Release 1.1** adds to 1.0 the configuration reset hold as a functional
+ECO on the routed top ([runs/cfg_reset_eco.rst](runs/cfg_reset_eco.rst)),
+shift-mode timing views of both levels, per-corner hand-off constraints
+and the proof of the scan port exceptions.
 
-RTL freeze is declared from commit 3092fdd (specification, section 9). The
-RTL last changed in commit 125ea3a; the ECO's change is a patch in `eco/`
-that `make` applies to a copy. The outline of each level at the freeze is
-a goal of the sign-off limits, and R62 meets both (6,139.9 um2 against
-6,140, and 152,272 um2 against 152,300).
+**Release 1.2** (under way) rebuilds the top in a compact outline and
+keeps the partition: the configuration reset hold in the top's RTL,
+scanned like every other register; the lane configuration banks above
+their partitions; the capture SRAMs at the ends of the partition row and a
+strip of 43.2 um; the partitions' scan ports on the north edge; repair set
+from a classification of release 1.1's repair cells; and the hand-off
+corrections of [runs/handoff_corrections.rst](runs/handoff_corrections.rst).
+The plan (doc/plan.rst, sections 3.4 and 6.2 to 6.4) derives the outline,
+and [runs/compact_top.rst](runs/compact_top.rst) records the layouts.
+
+The RTL was frozen from commit 3092fdd (specification, section 9). The
+top's RTL changed twice since, for the configuration reset hold and for
+the lane banks, each for a reason named there; the partition's RTL is
+unchanged. The locked die area of 152,300 um2 stays a ceiling, and the
+top's own sign-off configuration adds a goal of 110,000 um2.
 
 ## Targets and results
 
-The targets of the specification are listed below against the figures of
-the release run R62 (commit 5e6d698). Where the top after the ECO differs
-from the frozen top, both are given. Runs are listed in
-[runs/README.rst](runs/README.rst); R62 is recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst), and R56, R57 and the runs
-that led to them in
-[runs/one_commit_closure.rst](runs/one_commit_closure.rst). Paths through
-the SRAMs rest on their typical-only timing views, so those
+The targets of the specification and of release 1.2 are listed below
+against release 1.1 (run R62, commit 5e6d698) and the compact top of run
+R74 (commit f85a782), the attempted release run of 1.2, whose top failed
+only the record check (section above). The partition is release 1.1's, and
+its sign-off in R74 passed under the release bars with the figures of R62.
+Runs are listed in [runs/README.rst](runs/README.rst), and the compact
+top's layouts in [runs/compact_top.rst](runs/compact_top.rst). Paths
+through the SRAMs rest on their typical-only timing views, so those
 figures are estimates.
 
-| Target | Limit | Measured in R62 | Source |
-|---|---|---|---|
-| Throughput | 2,112 bits per core cycle | 2,112 | bench `workload`, all three sign-off runs |
-| Latency less FIFO offset | at most 9 cycles | 6 | bench `workload`, all three sign-off runs |
-| Setup, partition, every corner | no negative slack | +41.7 ps (SS) | partition sign-off |
-| Hold, partition, both modes | no negative slack | +8.6 ps (func, FF), +9.5 ps (shift, FF) | partition sign-off |
-| Setup, top, every corner | no negative slack | +52.0 ps (SS), the same after the ECO | top sign-off, frozen and ECO |
-| Hold, top, both modes | no negative slack | +18.6 ps (func, FF), +12.9 ps (shift, FF, `scan_in[2]` into `u_lane0`), the same after the ECO | top sign-off, frozen and ECO |
-| Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +36.3 ps, hold +9.5 ps (func and shift, FF) | own flat timing (frozen top) |
-| core_clk insertion, skew, every flop and SRAM pin | 590 ps, 100 ps | 516.0 to 553.5 ps, 37.5 ps; after the ECO 516.0 to 553.7 ps, 37.7 ps | own clock report (frozen top), hand-off clock report (after the ECO) |
-| lane_clk insertion, skew | 350 ps, 80 ps | 224.4 to 245.3 ps, 20.9 ps | own clock report |
-| csr_clk tree against the core tree | balanced | CSR registers 2.2 ps earlier on average at FF, 20.5 ps later at SS; core and CSR pins together within 25.0 ps (FF) and 47.8 ps (SS) | hand-off clock report (after the ECO) |
-| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.1 ps, 57.5 ps (476.2 ps after the ECO) | own and hand-off clock reports |
-| SLVT share | at most 28% | 6.6% partition, 13.5% top | own SLVT check |
-| Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 314, all shift | own scan shift |
-| Partition utilization | 50% | 49.9% as sized, 53.3% placed, 57.0% routed | floorplan check, partition sign-off |
-| Top channels | at most 12 um | 4.32 um | floorplan check |
-| Static IR drop | 0.5% partition, 2.5% top | 0.34% and 0.37% partition, 2.28% and 2.29% top (frozen and ECO) | all three sign-off runs |
-| Coverage, lines and branches | 90% | 100% and 98.8% partition, 100% and 97.9% top (frozen and ECO) | all three sign-off runs |
-| Mutants caught | 26 of 30, 14 of 20 | 28 and 18 partition, 29 and 20 top (frozen and ECO) | all three sign-off runs |
-| Outline | 6,140 um2 partition, 152,300 um2 top | 6,139.9 and 152,272 um2 | all three sign-off runs |
-| Power at the sustained workload, TT | none stated | 44.3 mW partition, 383.0 mW top (frozen and ECO) | all three sign-off runs |
-| ECO size (the project's own goals, not the specification's) | at most 16 cells added, none removed, resized or moved, at most 64 nets rerouted | 14 added, 0, 0, 0, 57 nets | ECO sign-off |
+| Target | Limit | Release 1.1 (R62) | Compact top (R74) | Source |
+|---|---|---|---|---|
+| Top die area | at most 110,000 um2 (release 1.2 goal), locked ceiling 152,300 | 152,272 um2 | 102,780 um2 (1,057.4 x 97.2 um) | top sign-off, goals |
+| Top routed cells, sign-off's count on the final DEF | at most 45,000 (release 1.2) | 61,005 | 33,204 | top sign-off |
+| Block power at the workload, TT | at most 383.0 mW (release 1.2) | 383.0 mW | 379.5 mW | top sign-off |
+| Top IR drop | at most 2.5% | 2.28% | 2.47% | top sign-off |
+| SLVT share, top and partition | at most 28% | 13.5% and 6.6% | 16.4% and 6.6% | own SLVT check |
+| core_clk insertion, skew, every flop and SRAM pin, the capture buffers' included | 590 ps, 100 ps | 516.0 to 553.5 ps, 37.5 ps | 533.3 to 585.0 ps, 51.6 ps | own clock report |
+| lane_clk insertion, skew | 350 ps, 80 ps | 224.4 to 245.3 ps, 20.9 ps | 224.4 to 245.4 ps, 20.9 ps | own clock report |
+| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.1 ps, 57.5 ps | 476.2 ps, 57.5 ps | own clock report |
+| Setup, top, every corner | no negative slack | +52.0 ps (SS) | +32.3 ps (SS) | top sign-off |
+| Hold, top, both modes | no negative slack | +18.6 ps (func, FF), +12.9 ps (shift, FF) | +1.8 ps (func and shift, FF, at device 1's capture SRAM address) | top sign-off |
+| Setup and hold, partition | no negative slack | +41.7 ps (SS), +8.6 ps (func, FF), +9.5 ps (shift, FF) | the same | partition sign-off |
+| Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +36.3 ps, hold +9.5 ps | setup +36.3 ps, hold +4.6 ps (func and shift, FF) | own flat timing |
+| Throughput | 2,112 bits per core cycle | 2,112 | 2,112 | bench `workload` |
+| Latency less FIFO offset | at most 9 cycles | 6 | 6 | bench `workload` |
+| Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 314 | 80 chains, longest 315, all shift | own scan shift |
+| Top channels | at most 12 um | 4.32 um | 4.32 um between partitions, 10.93 and 10.80 um beside the buffers | floorplan check |
+| Static IR drop, partition | 0.5% | 0.37% | 0.37% | partition sign-off |
+| Coverage, lines and branches | 90% | 100% and 97.9% top, 100% and 98.8% partition | the same | both sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 | 29 and 20 top, 28 and 18 partition | the same | both sign-off runs |
+| Partition outline | 6,140 um2 | 6,139.9 um2 | the same | partition sign-off |
 
-The partition's utilization is the area that its outline is sized for
-(the synthesized cells and SRAMs and an allowance of 2,700 hold buffers)
-over the core area, which the floorplan check holds to 50% within half a
-point (specification, section 6.4). Placement and routing then add
-repair, clock and scan cells. The outline meets the 50% target as sized
-(49.9%). The placed partition fills 53.3% of the core and the routed one
-57.0%, 3.3 and 7.0 points above the target, from hold buffers beyond the
-allowance, clock and scan cells and taps.
+`core_clk` reaches its latest pin 5.0 ps inside the 590 ps limit, and the
+least hold slack at the top is 1.8 ps. The top's IR drop of 2.47% lies
+close to its 2.5% share. The trial on release 1.1's layout had read 2.29%
+with the same two rows ([runs/ir_trial.rst](runs/ir_trial.rst)); on the
+compact die the rows stand at 23.6 and 73.6 um and the partitions 21.6 um
+further east, and the grid was not strengthened. The trial's first change
+to try is M8 and M9 straps of 3.2 um on an 8.4 um pitch (scaled there to
+about 2.06%).
 
 Cells are counted below for each level in one measure, standard cells
-without taps, fill, decap and macros, against the plan's figures.
+without taps, fill, decap and macros.
 
-| Level | Planned | Synthesized | Placed | Routed |
+| Level | Planned | Synthesized | Routed, release 1.1 | Routed, compact top (R74) |
 |---|---|---|---|---|
-| `rdp_lane`, each | about 22,000 | 11,110 | 12,648 | 15,015 |
-| `vostok_rdp`, its own cells | about 14,000 | 20,117 | 43,847 | 61,005 |
-| Whole design | about 190,000 | 108,997 | 145,031 | 181,125 |
+| `rdp_lane`, each | about 22,000 | 11,110 | 15,015 | 15,015 (the same layout) |
+| `vostok_rdp`, its own cells | about 14,000 | 20,961 (20,117 in 1.1) | 61,005 | 33,204 |
+| Whole design | about 190,000 | 109,825 | 181,125 | 153,324 |
 
-Synthesized counts are sign-off's `logic_cells`, and the whole design's
-is sign-off's `all_levels_cells`, the top's and eight times the
-partition's. Placed counts are read from the placed DEF of each level.
-Routed counts are sign-off's `placed_cells` on the final DEF. The whole
-design's placed and routed counts add the top's and eight times the
-partition's. The whole design comes to 181,125 routed cells against the
-plan's 190,000, but the split differs from the plan: each partition has a
-third fewer cells than planned, and the top more than four times as many.
-Most of the top's cells are buffers and hold cells that repair added
-(34,386 buffers and 6,666 hold cells in the routed top). Nothing was added
-or removed to reach a size.
+Synthesized counts are sign-off's `logic_cells` and `all_levels_cells`;
+routed counts are sign-off's `placed_cells` on the final DEF, the whole
+design's adding eight times the partition's. The layout added 12,933 cells
+to R70's top against 41,293 to release 1.1's
+([runs/compact_top.rst](runs/compact_top.rst)).
 
 The decoder table and the CRC stand in for the JESD239 definitions, which
 the project has not seen (specification, section 8). `FRAME_WINDOW` is 28
@@ -145,114 +158,104 @@ Closed:
 
 - Specification, interface, review table and integration notes:
   [doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst),
-  [doc/design_review.rst](doc/design_review.rst),
-  [doc/integration.rst](doc/integration.rst).
+  [doc/design_review.rst](doc/design_review.rst) (with the compact top's
+  cases R14 to R16), [doc/integration.rst](doc/integration.rst) (the
+  compact top's outline, pins, clocks and scan, figures of R70).
 - Reference model and its vectors ([model/](model/), [tests/cases/](tests/cases/)).
-- RTL of both levels at full size ([rtl/](rtl/)) and the self-checking
-  bench of twelve runs ([tb/](tb/)), all passing, with coverage and
-  mutants above their bars on both levels. RTL freeze.
-- Constraints of both modes for both levels ([constraints/](constraints/)),
-  and the flow of both levels from synthesis to GDS ([flow/](flow/)).
-- Sign-off of both levels in one run at one commit (R56, SIGNOFF PASS at
-  both levels), with every own check passing: flat timing of the whole
-  hierarchy in both modes at SS and FF, the clock and Gray report, the
-  SLVT share, the scan shift through all 80 chains, the four-state reset
-  check, the floorplan checks, the worst-path report and the formal runs
-  on the surviving mutants. Each own check is seen to fail on its bad
-  input (`make check-selftests`, `make check-floorplan-selftest`, `make
-  formal-mutants-selftest`, `make handoff-selftest`).
-- The CSR delay line is balanced on estimates that follow the extraction
-  rules, without a correction (R52).
-- Shift-mode hold on the partitions' `scan_in` ports: the partition's flow
-  now picks its shift budgets' reference register as sign-off does, and
-  repairs the chains' inputs for an arrival 15 ps early (R53 to R55). Flat
-  shift-mode hold at FF is +9.5 ps, on a path inside each partition. The
-  ten worst setup and hold paths of each level, mode and corner are in
-  `make check-worst-paths`; R56's are quoted in the run record.
-- The bench applies every lane clock stretch that a test asks for and
-  fails if one is lost, and bench run `core_reset` hits the core reset
-  window of review case S6.
-- Surviving mutants: of the default draw's survivors, 2 (a data bit of an
-  entry that is never valid) and 96 and 105 (the lane pipeline gate's
-  enable stuck at 1) are proved equivalent at the lane frame's outputs by
-  k-induction (`make formal-mutants`).
-- Hand-off views of both levels (`make handoff`, below), now with
-  shift-mode Liberty of both levels at SS, TT and FF, each read back with
-  its scan arcs, and constraints for each mode and corner whose budgets
-  refer to the register that sign-off takes at that corner, checked to
-  within 1 ps (R58, 36 views read back, eleven bad inputs seen to fail).
-- The top's sign-off times the partitions by one view a corner that holds
-  both modes' arcs, each under its `test_mode` value, so shift-mode hold
-  from the top's `scan_in` ports into the partitions is reported there. In
-  a trial on R57's layouts every functional figure and worst path stayed
-  as it was (no functional endpoint moved by more than 0.07 ps, always
-  tighter), and all 64 such ports were timed, with the least shift hold
-  +12.9 ps at FF. The top on the shift views agrees with flat timing within
-  0.16 ps on every port (`make handoff-scan-in`,
-  [runs/shift_mode_views.rst](runs/shift_mode_views.rst)).
-- The functional-mode multicycle paths on the scan ports are proved on the
-  routed netlists of both levels (`make check-scan-exceptions`): with
-  `scan_en` and `test_mode` at 0 no `scan_in` bit reaches a register, a
-  clock gate, a memory or an output, and each `scan_out` bit is one chain
-  flop through buffers. That `scan_out` is sampled only in shift mode is
-  an interface rule (interface specification, section 6). The partitions'
-  constraints hold no multicycle or false path inside one clock.
-- The configuration reset: the specification's eight-cycle rule, the
-  partition bench of five runs (with the formal trace's case), the check
-  of the top (`make check-cfg-reset`, which fails on the frozen RTL and
-  passes on the patched copy), the formal runs on the lane frame's run
-  pattern (`make formal-cfg-hold`), and the ECO on the routed top: 14
-  cells added and no frozen cell moved, resized or removed, the ECO
-  netlist proved equivalent to the patched RTL, and its sign-off
-  configuration with a `[frozen]` table and size goals (R59, R60). The
-  ECO's configuration gave SIGNOFF PASS in one whole run under the
-  release bars (R62, 31 checks).
-- The overflow column of the run table, rebuilt from each run's commit
-  where one exists (R52 to R55).
-- Release 1.1 (commit 5e6d698, run R62): SIGNOFF PASS of the partition,
-  the frozen top and the top after the ECO under the release bars, every
-  own check in `make signoff` passing, and `make handoff` building and
-  reading back all 36 views.
+- RTL of both levels ([rtl/](rtl/)) and the self-checking bench of twelve
+  runs ([tb/](tb/)), all passing, with coverage and mutants above their
+  bars on both levels. The bench and its five vector files are locked.
+- The configuration reset hold in the top's RTL (`rdp_cmd_pulse`): `make
+  check-cfg-reset` passes on `rtl/` and is a step of `make signoff`, and its
+  self-test fails on the command decoder without the hold; the pending list
+  is empty. The top's synthesized and routed netlists are proved equal to
+  the RTL (`make equivalence-vostok_rdp`, `make
+  equivalence-vostok_rdp-routed`, self-test on the top without the hold),
+  the four-state reset check passes on RTL and netlist, and the scan shift
+  passes with the counter's three flops in the top's chains.
+- The lane banks above their partitions, with a write bus and a 32-bit read
+  chain (plan, section 3.4); the old and new tops are proved equal at the
+  top's ports in both directions (`make equivalence-vostok_rdp-revision`).
+- Release 1.1's repair load classed by net and reason
+  ([runs/repair_1_1.rst](runs/repair_1_1.rst), `make repair-classes`), and
+  the compact top's repair set from it: 41,293 added cells in R62, 12,933
+  in R70 ([runs/compact_top.rst](runs/compact_top.rst)).
+- The static IR trial of the two-row bump array on release 1.1's routed top
+  (2.28% and 2.29%, the same as three rows; the grid stays;
+  [runs/ir_trial.rst](runs/ir_trial.rst)), and the bump list of the
+  compact die written by its generator and checked against the outline
+  (`make check-bumps`).
+- The compact floorplan: capture buffers at the row ends in their
+  orientations with channels of 10.9 and 10.8 um, the strip's four terms
+  measured by `make strip-terms` ([runs/strip_terms_1_2.txt](runs/strip_terms_1_2.txt)),
+  the west ports on M6 beside device 0's buffer, the partitions' scan ports
+  on the north edge. The floorplan check holds the buffers' side,
+  orientation, row and channel, each edge's pin layer, the scan ports'
+  span and the die area goal, and its new self-test fails on a turned
+  buffer and a west port on M4.
+- The own layout checks (flat timing, worst paths, clock and Gray report,
+  SLVT share, scan shift, floorplan) read the one top that is signed off
+  and handed off.
+- Mutant 4: the formal traces replayed cycle for cycle (they hold from the
+  start states that a two-edge power-up allows), every formal verdict
+  stands, and a new partition bench catches mutant 4 (`make
+  formal-reload-bench`, an extra bench of the partition's sign-off;
+  [runs/mutant4.rst](runs/mutant4.rst)).
+- Hand-off corrections ([runs/handoff_corrections.rst](runs/handoff_corrections.rst)):
+  the hand-off parasitics are extracted as sign-off extracts them, and
+  each clock's mean arrival is checked within 1 ps of sign-off's; the
+  picture step fails when no image is written; the 3,088 partition pins a
+  mode that the top's audit lists are named and every path through them
+  is shown timed (`make handoff-block-pins`, with a self-test).
+- Flat timing of the whole hierarchy, the clock report and the SLVT check
+  pass on R70 (section above).
+- The compact top's layout repeats: the release run's clean build gave the
+  top's routed DEF and netlist of R72 byte for byte, and the partition's
+  of release 1.1.
+- Release run R74: the partition SIGNOFF PASS under the release bars (29
+  checks); the top passed 29 checks (die area goal, IR, power, timing in
+  both modes at every corner, LVS, DRC, electrical, clocks, timing audit,
+  crossings, bench, coverage, mutants) and failed only the record check.
 
 Open:
 
-- The frozen RTL fails `make check-cfg-reset` (pulses of two core cycles
-  against the eight that the partition needs), which `signoff/pending`
-  lists. The fix is the ECO.
-- Mutant 4 of the partition's draw (and 14 of the top's, the same site),
-  the lane pipeline gate's `run_last_q` inverted, still survives. The top
-  cannot make the sequence that tells it apart (k-induction under the
-  frozen top's measured reset and write timing), so no top bench run can
-  catch mutant 14. At the partition's own ports, with updates two cycles
-  apart or two lane resets close together, the formal model breaks the run
-  pattern, but neither trace was reproduced in simulation and a comparison
-  at the ports ran out of time, so whether mutant 4 changes an output
-  under the partition's input rules is not decided.
-- The ECO moved wires of 37 neighbouring nets aside (two of them clock
-  leaf nets). Holding them as special nets was not done.
-- The hand-off parasitics and the partition's timing views are extracted
-  without the via resistances that sign-off sets, so their clock arrivals
-  lie up to 16.6 ps below sign-off's (top `core_clk` at SS). The hand-off
-  constraints take their references on the hand-off parasitics.
+- The top is not signed off under the release bars: in R74 its cell area
+  lay 2.1% above the record, which had been written from R70's layout
+  before R72's hold cells. The record now holds R74's figures (R75), and
+  the release run has to be made again on a commit that carries it.
+- The top's margins are thin: hold +1.8 ps at FF (device 1's capture SRAM
+  address, whose view is typical only), `core_clk` 5.0 ps inside its 590
+  ps limit, IR drop 2.47% against 2.5%.
+- The partition's layout in the runs of this release was taken from R62's
+  build, not rebuilt; a rebuild from a clean checkout is part of the
+  release run. Its timing views for the top's sign-off and the hand-off
+  changed by the extraction correction (up to 8.8 ps), and its layout
+  views did not.
+- The formal search found, after a full power-up reset, core resets during
+  a lane reset's handshake leaving the core side one core cycle of the lane
+  reset status, where the specification asks for two (plan, section 8).
+  The partition's RTL was not changed for it.
+- The layout's repair takes the PHY inputs' shift-mode arrival 25 ps late,
+  the partitions' chain inputs 10 ps early
+  (`constraints/vostok_rdp.shift_scan_margin.sdc`) and 10 ps more hold
+  uncertainty from `csr_clk` to `core_clk`
+  (`constraints/vostok_rdp.func_hold_margin.sdc`), so the flow's own hold
+  figures differ from sign-off's by those amounts.
 - The plan's double-width rule on the core trunk is not drawn: the kit's
   width table on M6 and M7 has no width of twice the least, and a 0.16 um
   trunk broke the global router's estimate (run R48). The trunk has double
   spacing at the least width.
 - The layout tool's timer adds 3.3 ps on the lane clock multiplexer in
-  shift mode, where the sign-off timer adds nothing, so the flow and the
-  own checks read shift paths through it that much worse than sign-off.
+  shift mode, where the sign-off timer adds nothing.
 - Only the top's clock tree stage reads the extraction rules; placement,
   global routing and the partition's stages still estimate without them.
-- The ECO's three registers are plain flip-flops outside the scan
-  chains (3 of 23,643 flops), so that the chains keep their frozen
-  connections; they can't be loaded or observed by scan.
-- The own checks that read the layout (flat timing, the worst paths, the
-  own clock and Gray report, the SLVT share and the scan shift) read the
-  frozen top, not the top after the ECO. The top after the ECO is timed by
-  its sign-off run and by the hand-off clock report.
-- R56 was made in a checkout beside which no locked limits lie, so its
-  lock check had nothing to compare (N/A). R57 and R62 compared them and
-  passed.
+- Flat timing, the worst paths and the own clock report still time the
+  layout tool's extraction, not the hand-off's, so their top arrivals lie
+  a few ps below sign-off's.
+- The layout tool's picture step wrote no image in some runs of R62; the
+  step now fails when that happens, and the cause was not found.
+- The IR trial's stronger grids are scaled, not run; the trial kept the
+  capture buffers' power where release 1.1 places them.
 
 ## Building and testing
 
@@ -265,45 +268,53 @@ command, and the early sign-off of both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the partition's views, runs the sign-off of the partition and then of the
-frozen top, builds the ECO into the routed top and signs that off, runs
-the project's own checks, and lists each result in
-`build/signoff/summary.txt`. It took 2 hours 32 minutes on 15 cores in
-R62, most of it in the two sign-off runs of the top (58 and 55 minutes),
-which should run alone: on a loaded machine their timing audit has run
-past the sign-off command's time-out. `make handoff` took 25 minutes. `SIGNOFF_FLAGS=--record`
-writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
-applies the release bars, which compare the figures with that record.
-The sign-off command takes the two flags only in separate runs. Only
-SIGNOFF PASS signs a level off.
+top, runs the project's own checks (the top's equivalence with the RTL,
+the configuration reset check, the floorplan checks, flat timing, the
+worst paths, the clock and Gray report, the SLVT share, the scan shift,
+the scan exceptions, the four-state reset check, the self-tests and the
+formal runs), and lists each result in `build/signoff/summary.txt`. The
+top's sign-off checks the committed bump list against the outline first
+(`make check-bumps`). The top's sign-off took 47 minutes in R71 on 15
+cores and should run alone: on a loaded machine its timing audit has run
+past the sign-off command's time-out. `SIGNOFF_FLAGS=--record` writes the
+figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
+release bars, which compare the figures with that record. The sign-off
+command takes the two flags only in separate runs. Only SIGNOFF PASS signs
+a level off.
 
 `make handoff` builds the hand-off views of both levels from the routed
 layouts into `build/handoff`: GDS, LEF, netlist, Liberty of each mode and
-SPEF at SS, TT and FF, and stand-alone SDC of each mode and corner. It reads
-each view back, fails on a view that is missing or does not read, and
-writes the clock and Gray report (`build/handoff/clock_report.txt`). Its
-use is described in [doc/integration.rst](doc/integration.rst).
-
-The ECO: `make eco-rtl` applies `eco/*.patch` to a copy of the RTL, `make
-eco-vostok_rdp` builds the change into the routed top, `make
-equivalence-vostok_rdp_eco` proves it, and `make signoff-vostok_rdp_eco`
-signs it off; `make signoff` runs all of them.
+SPEF at SS, TT and FF, and stand-alone SDC of each mode and corner, all on
+parasitics extracted as sign-off extracts them. It reads each view back,
+fails on a view that is missing or does not read or on a clock whose mean
+arrival lies more than 1 ps from sign-off's, writes the clock and Gray
+report (`build/handoff/clock_report.txt`) and checks the partition pins
+that the top's audit lists (`make handoff-block-pins`). Its use is
+described in [doc/integration.rst](doc/integration.rst).
 
 Layout stages: `make place-rdp_lane`, `make route-rdp_lane`, `make
 views-rdp_lane`, `make signoff-rdp_lane`, `make place-vostok_rdp`, `make
-route-vostok_rdp` and `make signoff-vostok_rdp`. Own checks: `make
-check-flat-timing`, `make check-worst-paths`, `make check-clocks`, `make
-check-slvt`, `make check-scan-shift`, `make check-scan-exceptions`, `make
-check-cfg-reset`, `make check-xprop`, `make
-check-floorplan`, `make check-floorplan-vostok_rdp`, `make
-formal-mutants`, `make formal-cfg-hold`, `make handoff-scan-in` and their self-tests (`make check-selftests`, `make
-check-floorplan-selftest`, `make formal-mutants-selftest`, `make
-handoff-selftest`). The build folder `build/` is created by the first run.
+route-vostok_rdp` and `make signoff-vostok_rdp`. Measurements of a saved
+top: `make strip-terms` (the strip height's routing and cell terms) and
+`make repair-classes` (the layout's added cells by net and reason). Own
+checks: `make equivalence-vostok_rdp`, `make
+equivalence-vostok_rdp-routed`, `make equivalence-vostok_rdp-revision`,
+`make check-flat-timing`, `make check-worst-paths`, `make check-clocks`,
+`make check-slvt`, `make check-scan-shift`, `make check-scan-exceptions`,
+`make check-cfg-reset`, `make check-xprop`, `make check-floorplan`, `make
+check-floorplan-vostok_rdp`, `make check-bumps`, `make formal-mutants`,
+`make formal-cfg-hold`, `make formal-replay`, `make formal-reload-bench`,
+`make handoff-scan-in`, `make handoff-block-pins` and their self-tests
+(`make check-selftests`, `make check-floorplan-selftest`, `make
+check-floorplan-vostok_rdp-selftest`, `make equivalence-vostok_rdp-selftest`,
+`make formal-mutants-selftest`, `make handoff-selftest`). The build folder
+`build/` is created by the first run.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts, OpenROAD,
-Verilator, Yosys, sby with Yices (the formal runs), KLayout, Python 3 and
-the ASAP7 kit as installed on the build machine.
-pytest is installed by `.ci/run`.
+Verilator, Yosys, sby with Yices (the formal runs), KLayout, ImageMagick
+(scaling the README's picture), Python 3 and the ASAP7 kit as installed on
+the build machine. pytest is installed by `.ci/run`.
