@@ -36,10 +36,15 @@ like every other flop. Release 1.1 carried it as an ECO, and that release's
 hand-off is rebuilt from its commit 5e6d698. The partition is unchanged from
 release 1.1.
 
-The layout figures in this guide come from run R70, the layout of release
-1.2's top. The sign-off figures (port timing, IR drop, power and DRC) are
-those of release 1.1, made by run R62 of commit 5e6d698, and are marked so.
-Release 1.2's sign-off figures come from its own sign-off run. The layouts
+The layout figures in this guide come from run R70, the first layout of
+release 1.2's top, except where R74 is named: R74, the first release run
+of release 1.2 (commit f85a782), differs from R70 only by 219 hold cells
+on the lane banks' paths, and its pins, outline and chains are R70's. R74's
+top sign-off gave setup +32.3 ps at SS, hold +1.8 ps at FF, an IR drop of
+2.47% and 379.5 mW at the workload, and failed only its record check, so
+release 1.2 is not yet signed off. Where this guide gives port timing,
+mean arrivals or DRC coverage, they are those of release 1.1, made by run
+R62 of commit 5e6d698, and are marked so. The layouts
 of R62 equal those of run R56, which first signed both levels off, byte for
 byte. The outline of R70 is listed below, and its derivation is given in
 the specification, section 6.4.
@@ -174,16 +179,16 @@ count from the pin.
      - Ports that count from it
    * - ``core_clk``
      - 1.0 ns
-     - 535.4 to 582.1 ps, skew 46.8 ps, limits 590 and 100 ps (R70, own
+     - 533.3 to 585.0 ps, skew 51.6 ps, limits 590 and 100 ps (R74, own
        clock report)
      - 513.8, 416.4 and 366.1 ps (release 1.1, R62, top sign-off)
      - ``mc_*``, ``core_rst_n``, core-domain scan chains
    * - ``csr_clk``
      - 2.0 ns
-     - 544.1 to 580.3 ps, skew 46.8 ps together with the ``core_clk``
-       pins, limits 590 and 100 ps (R70, flat timing). The CSR registers
-       are on average 4.6 ps later at SS than the top's core registers
-       (R70, flat timing).
+     - 546.4 to 578.4 ps, skew 51.6 ps together with the ``core_clk``
+       pins, limits 590 and 100 ps (R74, flat timing). The CSR registers
+       are on average 4.3 ps later at SS than the top's core registers
+       (R74, flat timing).
      - 526.5, 414.4 and 354.7 ps (release 1.1, R62, top sign-off)
      - ``axi_*``, ``csr_rst_n``, CSR scan chains
    * - ``lane_clk[b]``
@@ -690,9 +695,9 @@ top's layout reads the partition's timing views of both modes and repairs
 the inputs of chains 0 to 63 in shift mode for a ``scan_in`` arrival 10 ps
 before the budget. The partition's own layout repairs them for an arrival
 15 ps before it. Sign-off times shift mode from the plain constraints alone.
-In flat timing of R70, shift-mode hold at FF is +3.1 ps, at a lane
-control register of byte 7 (``cfg_vld_delay[0]``), and no chain's first
-flop in a partition is among the 20 worst ends. The top's sign-off of release 1.1 gave +12.9 ps at
+In flat timing of R74, shift-mode hold at FF is +4.6 ps, at the address of
+device 1's capture buffer, and no chain's first flop in a partition is
+among the 20 worst ends. The top's sign-off of release 1.1 gave +12.9 ps at
 FF, on ``scan_in[2]`` into ``u_lane0`` (R62), and release 1.2's figure comes
 from its sign-off run. No capture mode is constrained, and no fault model or
 fault coverage is defined.
