@@ -579,6 +579,11 @@ sign-off run.
      - 2.28%, 16.0 mV, over ``u_lane1``
      - 2.29%, 16.0 mV, over ``u_lane4``
      - R62, top sign-off
+   * - compact top, two rows of bumps
+     - 2.5%
+     - 1.98%, 13.8 mV
+     - 2.47%, 17.3 mV
+     - R74, top sign-off
    * - chip grid and package above the bumps
      - not defined
      -
@@ -606,6 +611,10 @@ by part. Release 1.2's come from its sign-off run.
    * - Block
      - 383.0 mW
      - R62, top sign-off
+   * - Block, compact top (the same partitions; top's own cells and
+       capture buffers 24.7 mW)
+     - 379.5 mW
+     - R74, top sign-off
    * - Eight partitions, counted with the 44.35 mW of the partition's own
        run
      - 354.8 mW
