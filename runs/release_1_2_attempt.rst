@@ -82,4 +82,8 @@ the partition's sign-off 14, the top's 45 and the own checks 10.
 Hand-off
 --------
 
-@@HANDOFF@@
+``make handoff`` was started on R74's build after the sign-off and was
+still running when the machine that held the build was shut down. Its log
+and views were lost with the build folder and were not read, so R74 gives
+no hand-off result. The next release run of 1.2 repeats ``make signoff``
+and ``make handoff`` from a clean checkout.

@@ -34,7 +34,9 @@ off under the release bars. The top's layout of R74 equals R72's byte for
 byte, and the partition rebuilt from scratch equals release 1.1's (R62) in
 its synthesized netlist, routed DEF and netlist and layout views.
 Every one of the project's own checks in `make signoff` ran and passed
-on R74's layouts. `make handoff` followed; its result is given in the run record.
+on R74's layouts. `make handoff` was started after it, but the machine that
+held the build was shut down before its result was read, so R74 gives no
+hand-off result.
 The partition's timing views for the top's sign-off and hand-off now come
 from an extraction that equals sign-off's
 ([runs/handoff_corrections.rst](runs/handoff_corrections.rst)), so their
