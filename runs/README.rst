@@ -56,3 +56,8 @@ whose slack columns are sign-off's. R74 is the first release run of
 release 1.2 (``runs/release_1_2_attempt.rst``), whose slack columns are
 sign-off's, and R75 the ``--record`` run of its cell area, wire length and
 power on the same layout.
+
+R76 is the release run of release 1.2 (``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` on a clean checkout of
+commit 76154f9; ``runs/release_1_2.rst``, with excerpts of its reports in
+``runs/release_1_2/``), whose slack columns are sign-off's.

@@ -65,3 +65,5 @@ R73,2026-12-21,vostok_rdp,sign-off slack,70ee9aa,32.3,0.0,1.8,not recorded,not r
 R74,2026-12-21,rdp_lane,release,f85a782,41.7,0.0,8.6,0,0,6140,release_1_2_attempt
 R74,2026-12-21,vostok_rdp,release,f85a782,32.3,0.0,1.8,not recorded,0,102780,release_1_2_attempt
 R75,2026-12-21,vostok_rdp,sign-off record,f85a782,,,,,,102780,release_1_2_attempt
+R76,2026-12-21,rdp_lane,release,76154f9,41.7,0.0,8.6,0,0,6140,release_1_2
+R76,2026-12-21,vostok_rdp,release,76154f9,32.3,0.0,1.8,not recorded,0,102780,release_1_2
