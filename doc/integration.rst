@@ -41,8 +41,10 @@ release 1.2's top, except where R74 is named: R74, the first release run
 of release 1.2 (commit f85a782), differs from R70 only by 219 hold cells
 on the lane banks' paths, and its pins, outline and chains are R70's. R74's
 top sign-off gave setup +32.3 ps at SS, hold +1.8 ps at FF, an IR drop of
-2.47% and 379.5 mW at the workload, and failed only its record check, so
-release 1.2 is not yet signed off. Where this guide gives port timing,
+2.47% and 379.5 mW at the workload, and failed only its record check.
+Release 1.2 is commit 76154f9, signed off by run R76 (SIGNOFF PASS at both
+levels under the release bars, followed by ``make handoff`` with every view
+read back); every figure of R76 named in this guide equals R74's. Where this guide gives port timing,
 mean arrivals or DRC coverage, they are those of release 1.1, made by run
 R62 of commit 5e6d698, and are marked so. The layouts
 of R62 equal those of run R56, which first signed both levels off, byte for
@@ -179,40 +181,43 @@ count from the pin.
      - Ports that count from it
    * - ``core_clk``
      - 1.0 ns
-     - 533.3 to 585.0 ps, skew 51.6 ps, limits 590 and 100 ps (R74, own
+     - 533.3 to 585.0 ps, skew 51.6 ps, limits 590 and 100 ps (R74 and R76, own
        clock report)
-     - 513.8, 416.4 and 366.1 ps (release 1.1, R62, top sign-off)
+     - 541.1, 437.6 and 384.0 ps (release 1.2, R76, top sign-off);
+       513.8, 416.4 and 366.1 ps in release 1.1 (R62)
      - ``mc_*``, ``core_rst_n``, core-domain scan chains
    * - ``csr_clk``
      - 2.0 ns
      - 546.4 to 578.4 ps, skew 51.6 ps together with the ``core_clk``
-       pins, limits 590 and 100 ps (R74, flat timing). The CSR registers
+       pins, limits 590 and 100 ps (R74 and R76, flat timing). The CSR registers
        are on average 4.3 ps later at SS than the top's core registers
-       (R74, flat timing).
-     - 526.5, 414.4 and 354.7 ps (release 1.1, R62, top sign-off)
+       (R74 and R76, flat timing).
+     - 540.0, 433.7 and 378.8 ps (release 1.2, R76, top sign-off);
+       526.5, 414.4 and 354.7 ps in release 1.1 (R62)
      - ``axi_*``, ``csr_rst_n``, CSR scan chains
    * - ``lane_clk[b]``
      - 1.0 ns
      - 224.4 to 245.4 ps, skew 20.9 ps in every byte, limits 350 and 80 ps
-       (R70, own clock report)
+       (R70, R74 and R76, own clock report)
      - not used at the top. The partition's own mean is 208.8, 155.9 and
        128.1 ps (release 1.1, R62, partition sign-off).
      - none, the PHY ports count from the pin
    * - ``scan_clk``
      - 10 ns
-     - 531.4 to 678.7 ps in shift mode, skew 147.4 ps, no limit (release
-       1.1, R62, hand-off clock report)
-     - 528.9, 424.9 and 370.1 ps (release 1.1, R62, top sign-off)
+     - 545.1 to 688.5 ps in shift mode, skew 143.4 ps, no limit (release
+       1.2, R76, hand-off clock report; 531.4 to 678.7 ps in release 1.1)
+     - 551.1, 443.8 and 387.7 ps (release 1.2, R76, top sign-off);
+       528.9, 424.9 and 370.1 ps in release 1.1 (R62)
      - every port in shift mode
 
-The mean arrivals, the ``csr_clk`` figures at FF and the ``scan_clk``
-figures of release 1.2 come from its sign-off run and hand-off clock report.
 The controller and the register master are timed against the mean arrival.
 Their flops must therefore see each edge as long after the block's pin as
-that mean, which at SS was 513.8 ps for ``core_clk`` and 526.5 ps for
-``csr_clk`` in release 1.1 (R62, top sign-off). The registers that face the
-ports lay within 22.1 ps of the core mean and 9.4 ps of the CSR mean at SS
-(R62, top sign-off).
+that mean, which at SS is 541.1 ps for ``core_clk`` and 540.0 ps for
+``csr_clk`` in release 1.2 (R76, top sign-off), against 513.8 and 526.5 ps
+in release 1.1 (R62). The registers that face the
+ports lie within 29.3 ps of the core mean and 18.0 ps of the CSR mean at SS
+(R76, top sign-off's port skew, limits 50 and 100 ps), against 22.1 and
+9.4 ps in release 1.1 (R62).
 
 The PHY is timed against ``lane_clk[b]`` at the pin, and the block's tree
 gives it no credit. The PHY therefore balances to the pin itself, and the
@@ -583,7 +588,7 @@ sign-off run.
      - 2.5%
      - 1.98%, 13.8 mV
      - 2.47%, 17.3 mV
-     - R74, top sign-off
+     - R74 and R76, top sign-off
    * - chip grid and package above the bumps
      - not defined
      -
@@ -614,7 +619,7 @@ by part. Release 1.2's come from its sign-off run.
    * - Block, compact top (the same partitions; top's own cells and
        capture buffers 24.7 mW)
      - 379.5 mW
-     - R74, top sign-off
+     - R74 and R76, top sign-off
    * - Eight partitions, counted with the 44.35 mW of the partition's own
        run
      - 354.8 mW
@@ -704,7 +709,7 @@ top's layout reads the partition's timing views of both modes and repairs
 the inputs of chains 0 to 63 in shift mode for a ``scan_in`` arrival 10 ps
 before the budget. The partition's own layout repairs them for an arrival
 15 ps before it. Sign-off times shift mode from the plain constraints alone.
-In flat timing of R74, shift-mode hold at FF is +4.6 ps, at the address of
+In flat timing of R74 and R76, shift-mode hold at FF is +4.6 ps, at the address of
 device 1's capture buffer, and no chain's first flop in a partition is
 among the 20 worst ends. The top's sign-off of release 1.1 gave +12.9 ps at
 FF, on ``scan_in[2]`` into ``u_lane0`` (R62), and release 1.2's figure comes
