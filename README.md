@@ -12,36 +12,38 @@ registers).
 
 ![vostok_rdp routed](doc/images/vostok_rdp_routed.png)
 
-*The routed compact top of run R70 (scaled down from the flow's picture; R72 and R74 add 219 hold cells):
+*The routed compact top of release run R76 (scaled down from the flow's picture):
 the eight partitions abut the strip's south edge, a capture SRAM stands at
 each end of their row, and the register file, clock roots and west ports
 sit at the west end. The routed partition, the same as release 1.1's, is
 in [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
 
-**Status: release 1.2 under way; release 1.1 is the signed-off release.**
-The compact top of release 1.2 is signed off at the partition but not yet at the top. Run R74 is `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit f85a782 with
-an empty build folder, followed by `make handoff`. Under the release bars
-the partition gave SIGNOFF PASS (29 checks). The top passed 29 checks and
-failed one, `record`: its cell area of 4,238.1 um2 lay 2.1% above the
-4,150.6 um2 in `runs/signoff.csv`, against 2% allowed. That figure had been
-recorded from run R71 on layout R70, before R72 added 219 hold cells; the
-other figures were within their bars (setup +32.3 ps, hold +1.8 ps, IR drop
-2.47%, power 379.5 mW, die 102,780 um2, 33,204 routed cells). The record
-now holds R74's cell area, wire length and power, written by sign-off's
-`--record` on the same layout (run R75), and a new release run is needed to sign the top
-off under the release bars. The top's layout of R74 equals R72's byte for
-byte, and the partition rebuilt from scratch equals release 1.1's (R62) in
-its synthesized netlist, routed DEF and netlist and layout views.
-Every one of the project's own checks in `make signoff` ran and passed
-on R74's layouts. `make handoff` was started after it, but the machine that
-held the build was shut down before its result was read, so R74 gives no
-hand-off result.
-The partition's timing views for the top's sign-off and hand-off now come
-from an extraction that equals sign-off's
+**Status: release 1.2 is the signed-off release** (commit 76154f9, run
+R76). Run R76 is `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit 76154f9 with an empty build folder, followed by `make
+handoff`. Under the release bars both levels gave SIGNOFF PASS: the
+partition 29 checks, the top 30, its record check included. Every one of
+the project's own checks in `make signoff` ran and passed, and `make
+handoff` passed: all 36 hand-off views read back, each of the 18 clock
+means within 0.005 ps of sign-off's, the clock and Gray report, and the
+partition pin audit. The top's figures: die 102,780 um2, 33,204 routed
+cells, power at the workload 379.5 mW, IR drop 2.47%, setup +32.3 ps at
+SS, hold +1.8 ps at FF. Run record:
+[runs/release_1_2.rst](runs/release_1_2.rst), with excerpts of the
+reports in [runs/release_1_2/](runs/release_1_2/). The figures in this
+README are R76's unless a row names another run.
+
+The first release run of 1.2, R74 on commit f85a782, passed at the
+partition and failed the top's record check alone: its cell area of
+4,238.1 um2 lay 2.1% above the figure recorded from layout R70, before
+R72's 219 hold cells. Sign-off's `--record` then wrote R74's figures (run
+R75), and R76 repeated the release run; R74's hand-off was cut off with
+its machine and gave no result
+([runs/release_1_2_attempt.rst](runs/release_1_2_attempt.rst)). The
+partition's timing views for the top's sign-off and hand-off come from an
+extraction that equals sign-off's
 ([runs/handoff_corrections.rst](runs/handoff_corrections.rst)), so their
-values differ from R62's by up to 8.8 ps. Run record:
-[runs/release_1_2_attempt.rst](runs/release_1_2_attempt.rst).
+values differ from R62's by up to 8.8 ps; its layout is release 1.1's.
 
 Release 1.1 is commit 5e6d698, signed off by run R62 (SIGNOFF PASS of the
 partition, the frozen top and the top after its functional ECO under the
@@ -64,7 +66,7 @@ checkout shows no tags unless they are fetched.
 |---|---|---|---|
 | 1.0 | 22aa400 | R57 | 2026-12-20 |
 | 1.1 | 5e6d698 | R62 | 2026-12-21 |
-| 1.2 | not yet made (R74 on f85a782 failed the top's record check) | | |
+| 1.2 | 76154f9 | R76 | 2026-12-21 |
 
 **Release 1.0** is commit 22aa400, made by run R57 (both levels SIGNOFF
 PASS under the release bars, 29 and 30 checks; record
@@ -75,7 +77,7 @@ ECO on the routed top ([runs/cfg_reset_eco.rst](runs/cfg_reset_eco.rst)),
 shift-mode timing views of both levels, per-corner hand-off constraints
 and the proof of the scan port exceptions.
 
-**Release 1.2** (under way) rebuilds the top in a compact outline and
+**Release 1.2** is commit 76154f9, made by run R76. It rebuilds the top in a compact outline and
 keeps the partition: the configuration reset hold in the top's RTL,
 scanned like every other register; the lane configuration banks above
 their partitions; the capture SRAMs at the ends of the partition row and a
@@ -94,16 +96,15 @@ top's own sign-off configuration adds a goal of 110,000 um2.
 ## Targets and results
 
 The targets of the specification and of release 1.2 are listed below
-against release 1.1 (run R62, commit 5e6d698) and the compact top of run
-R74 (commit f85a782), the attempted release run of 1.2, whose top failed
-only the record check (section above). The partition is release 1.1's, and
-its sign-off in R74 passed under the release bars with the figures of R62.
+against release 1.1 (run R62, commit 5e6d698) and release 1.2 (run R76,
+commit 76154f9). The partition is release 1.1's, and its sign-off in R76
+passed under the release bars with the figures of R62.
 Runs are listed in [runs/README.rst](runs/README.rst), and the compact
 top's layouts in [runs/compact_top.rst](runs/compact_top.rst). Paths
 through the SRAMs rest on their typical-only timing views, so those
 figures are estimates.
 
-| Target | Limit | Release 1.1 (R62) | Compact top (R74) | Source |
+| Target | Limit | Release 1.1 (R62) | Release 1.2 (R76) | Source |
 |---|---|---|---|---|
 | Top die area | at most 110,000 um2 (release 1.2 goal), locked ceiling 152,300 | 152,272 um2 | 102,780 um2 (1,057.4 x 97.2 um) | top sign-off, goals |
 | Top routed cells, sign-off's count on the final DEF | at most 45,000 (release 1.2) | 61,005 | 33,204 | top sign-off |
@@ -138,7 +139,7 @@ about 2.06%).
 Cells are counted below for each level in one measure, standard cells
 without taps, fill, decap and macros.
 
-| Level | Planned | Synthesized | Routed, release 1.1 | Routed, compact top (R74) |
+| Level | Planned | Synthesized | Routed, release 1.1 | Routed, release 1.2 (R76) |
 |---|---|---|---|---|
 | `rdp_lane`, each | about 22,000 | 11,110 | 15,015 | 15,015 (the same layout) |
 | `vostok_rdp`, its own cells | about 14,000 | 20,961 (20,117 in 1.1) | 61,005 | 33,204 |
@@ -210,29 +211,26 @@ Closed:
   mode that the top's audit lists are named and every path through them
   is shown timed (`make handoff-block-pins`, with a self-test).
 - Flat timing of the whole hierarchy, the clock report and the SLVT check
-  pass on R70 (section above).
-- The compact top's layout repeats: the release run's clean build gave the
-  top's routed DEF and netlist of R72 byte for byte, and the partition's
-  of release 1.1.
-- Release run R74: the partition SIGNOFF PASS under the release bars (29
-  checks); the top passed 29 checks (die area goal, IR, power, timing in
-  both modes at every corner, LVS, DRC, electrical, clocks, timing audit,
-  crossings, bench, coverage, mutants) and failed only the record check.
+  pass on R76's layouts (section above).
+- The compact top's layout repeats: the clean build of release run R74
+  gave the top's routed DEF and netlist of R72 byte for byte, and the
+  partition's of release 1.1. R76's figures equal R74's; its layouts were
+  not compared byte for byte, since R74's build was lost with its machine.
+- Release 1.2, run R76 on commit 76154f9: SIGNOFF PASS of the partition
+  (29 checks) and the top (30 checks) under the release bars, every own
+  check passing, and `make handoff` passing with all 36 views read back
+  ([runs/release_1_2.rst](runs/release_1_2.rst)). Every target of release
+  1.2 is met (table above).
 
 Open:
 
-- The top is not signed off under the release bars: in R74 its cell area
-  lay 2.1% above the record, which had been written from R70's layout
-  before R72's hold cells. The record now holds R74's figures (R75), and
-  the release run has to be made again on a commit that carries it.
 - The top's margins are thin: hold +1.8 ps at FF (device 1's capture SRAM
   address, whose view is typical only), `core_clk` 5.0 ps inside its 590
   ps limit, IR drop 2.47% against 2.5%.
-- The partition's layout in the runs of this release was taken from R62's
-  build, not rebuilt; a rebuild from a clean checkout is part of the
-  release run. Its timing views for the top's sign-off and the hand-off
-  changed by the extraction correction (up to 8.8 ps), and its layout
-  views did not.
+- The partition's timing views for the top's sign-off and the hand-off
+  changed by the extraction correction (up to 8.8 ps from R62's); its
+  layout and layout views are release 1.1's. The hand-off of release 1.1
+  carries the older views.
 - The formal search found, after a full power-up reset, core resets during
   a lane reset's handshake leaving the core side one core cycle of the lane
   reset status, where the specification asks for two (plan, section 8).
