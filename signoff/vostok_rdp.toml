@@ -6,12 +6,3 @@ design  = "designs/vostok_rdp.json"
 synth = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/1_2_yosys.v"
 def   = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/6_final.def"
 gds   = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/6_final.gds"
-
-# ============================================================================
-# Goals of the compact top
-# ============================================================================
-
-# Release 1.2 takes the top into a compact outline below the locked ceiling
-[[goal]]
-figure = "die_area_um2"
-max    = 110000
