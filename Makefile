@@ -10,6 +10,16 @@ OPENROAD  ?= $(shell command -v openroad)
 include tools/tools.mk
 
 # ============================================================================
+# Grade
+# ============================================================================
+
+# One layout of each level is closed at the 1.1 GHz grade's period and
+# signed off at both grades. The constraints read the period from here.
+LAYOUT_PERIOD_PS = 909
+GRADE_PERIODS    = 1000 909
+export CORE_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
+
+# ============================================================================
 # Stage stamps
 # ============================================================================
 
@@ -61,7 +71,7 @@ LANE_SDC     = constraints/rdp_lane.func.sdc
 LANE_PARAMETERS ?=
 LANE_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
                  SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium SYNTH_BLACKBOXES= \
-                 SYNTH_PARAMETERS="$(LANE_PARAMETERS)"
+                 SYNTH_PARAMETERS="$(LANE_PARAMETERS)" CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
 LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk $(LANE_BUILD)/outline.mk \
                         flow/rdp_lane/pins.tcl flow/rdp_lane/macros.tcl \
@@ -90,7 +100,7 @@ $(LANE_STAMPS)/netlist: $(LANE_SYNTH)/rdp_lane.v $(LANE_SDC)
 	@touch $@
 
 $(LANE_STAMPS)/floorplan.sha: $(LANE_STAMPS)/netlist $(LANE_BUILD)/outline.mk FORCE
-	$(call content_stamp,$@,$(LANE_FLOORPLAN_INPUTS),$(LANE_RESULTS)/[23]_*.odb)
+	$(call content_stamp,$@,$(LANE_FLOORPLAN_INPUTS) <(echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)'),$(LANE_RESULTS)/[23]_*.odb)
 
 $(LANE_STAMPS)/place.sha: $(LANE_STAMPS)/floorplan.sha FORCE
 	$(call content_stamp,$@,$(LANE_PLACE_INPUTS),$(LANE_RESULTS)/3_*.odb)
@@ -214,9 +224,12 @@ $(LANE_PLACED_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/
 # alone.
 SIGNOFF ?= signoff
 
-.PHONY: signoff-rdp_lane
+.PHONY: signoff-rdp_lane signoff-rdp_lane_1g1
 signoff-rdp_lane: $(LANE_FINAL).gds
 	$(SIGNOFF) run signoff/rdp_lane.toml $(SIGNOFF_FLAGS) --out build/signoff_lane
+
+signoff-rdp_lane_1g1: $(LANE_FINAL).gds
+	$(SIGNOFF) run signoff/rdp_lane_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_lane_1g1
 
 # ============================================================================
 # Flow: vostok_rdp top
@@ -231,7 +244,8 @@ TOP_SDC     = constraints/vostok_rdp.func.sdc
 
 # The partition is a black box here and a placed abstract in the layout
 TOP_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
-                SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium SYNTH_BLACKBOXES=rdp_lane SYNTH_PARAMETERS=
+                SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium SYNTH_BLACKBOXES=rdp_lane SYNTH_PARAMETERS= \
+                CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
 # The partition's views enter as copies, so that a top run never starts a
 # partition run. They come from the routed partition, or with
@@ -292,7 +306,7 @@ $(TOP_STAMPS)/netlist: $(TOP_SYNTH)/vostok_rdp.v $(TOP_SDC)
 	@touch $@
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/netlist $(TOP_BUILD)/outline.mk FORCE
-	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_RESULTS)/[23456]_*)
+	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS) <(echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)'),$(TOP_RESULTS)/[23456]_*)
 
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha FORCE
 	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_RESULTS)/[3456]_*)
@@ -368,9 +382,14 @@ check-bumps: $(TOP_BUILD)/outline.mk
 	  echo "check-bumps: $(TOP_BUMPS) matches the outline"; \
 	else echo "check-bumps: FAIL $(TOP_BUMPS) differs from the list for $(TOP_BUILD)/outline.mk"; exit 1; fi
 
-# The partition's own sign-off run must stand before the top's
+# The partition's own sign-off run at the same grade must stand before the
+# top's
+.PHONY: signoff-vostok_rdp_1g1
 signoff-vostok_rdp: route-vostok_rdp check-bumps
 	$(SIGNOFF) run signoff/vostok_rdp.toml $(SIGNOFF_FLAGS) --out build/signoff_top
+
+signoff-vostok_rdp_1g1: route-vostok_rdp check-bumps
+	$(SIGNOFF) run signoff/vostok_rdp_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_top_1g1
 
 # ============================================================================
 # Every level, every check
@@ -386,7 +405,7 @@ signoff-vostok_rdp: route-vostok_rdp check-bumps
 # runs/signoff.csv; only SIGNOFF PASS signs a level off. The worst-path
 # report and the formal runs on the surviving mutants come last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = signoff-rdp_lane signoff-vostok_rdp equivalence-vostok_rdp equivalence-vostok_rdp-routed \
+SIGNOFF_CHECKS = signoff-rdp_lane signoff-rdp_lane_1g1 signoff-vostok_rdp signoff-vostok_rdp_1g1 equivalence-vostok_rdp equivalence-vostok_rdp-routed \
                  equivalence-vostok_rdp-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp check-floorplan-vostok_rdp-selftest \
                  check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
                  check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold \

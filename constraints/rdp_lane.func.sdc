@@ -9,8 +9,12 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name lane_clk -period 1000 [get_ports lane_clk]
+# The grade sets the period: 1000 ps at 1.0 GHz, 909 ps at 1.1 GHz. The
+# layout is closed at 909 ps and signed off at both.
+set core_period $::env(CORE_PERIOD_PS)
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name lane_clk -period $core_period [get_ports lane_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
@@ -71,19 +75,22 @@ set_input_delay -clock lane_clk -min  40 $phy_inputs
 
 # The cycle at the north edge is split between the levels. Outputs leave the
 # C1 register and reach the top's C2 register and compare slice directly above
-# the partition, so the top takes 500 ps. fifo_rd_en and fifo_release come from
-# an alignment unit up to about 300 um away and take 600 ps, which leaves the
-# partition 370 ps to the SRAM read enables and the read pointer. The
+# the partition, so the top takes half the cycle. fifo_rd_en and fifo_release
+# come from an alignment unit up to about 300 um away and take 60% of it,
+# which leaves the partition the rest less uncertainty (370 ps at 1.0 GHz,
+# 334 ps at 1.1 GHz) to the SRAM read enables and the read pointer. The
 # configuration and the resets are registered near the partition at the top.
 set core_outside [at_mean_arrival core_clk]
+set top_share    [expr {0.5 * $core_period}]
+set read_share   [expr {0.6 * $core_period}]
 
-set_input_delay {*}$core_outside -max 600 [get_ports {fifo_release fifo_rd_en}]
-set_input_delay {*}$core_outside -min   0 [get_ports {fifo_release fifo_rd_en}]
-set_input_delay {*}$core_outside -max 500 [get_ports {core_rst_n cfg_*}]
-set_input_delay {*}$core_outside -min   0 [get_ports {core_rst_n cfg_*}]
+set_input_delay {*}$core_outside -max $read_share [get_ports {fifo_release fifo_rd_en}]
+set_input_delay {*}$core_outside -min 0           [get_ports {fifo_release fifo_rd_en}]
+set_input_delay {*}$core_outside -max $top_share  [get_ports {core_rst_n cfg_*}]
+set_input_delay {*}$core_outside -min 0           [get_ports {core_rst_n cfg_*}]
 
-set_output_delay {*}$core_outside -max 500 $top_outputs
-set_output_delay {*}$core_outside -min   0 $top_outputs
+set_output_delay {*}$core_outside -max $top_share $top_outputs
+set_output_delay {*}$core_outside -min 0          $top_outputs
 
 # ============================================================================
 # Scan ports outside shift
@@ -100,15 +107,15 @@ set core_scan_out [get_ports {scan_out[6] scan_out[7]}]
 
 set lane_outside [at_mean_arrival lane_clk]
 
-set_input_delay  {*}$lane_outside -max 350 $lane_scan_in
-set_input_delay  {*}$lane_outside -min  40 $lane_scan_in
-set_output_delay {*}$lane_outside -max 500 $lane_scan_out
-set_output_delay {*}$lane_outside -min   0 $lane_scan_out
+set_input_delay  {*}$lane_outside -max 350        $lane_scan_in
+set_input_delay  {*}$lane_outside -min  40        $lane_scan_in
+set_output_delay {*}$lane_outside -max $top_share $lane_scan_out
+set_output_delay {*}$lane_outside -min 0          $lane_scan_out
 
-set_input_delay  {*}$core_outside -max 500 $core_scan_in
-set_input_delay  {*}$core_outside -min   0 $core_scan_in
-set_output_delay {*}$core_outside -max 500 $core_scan_out
-set_output_delay {*}$core_outside -min   0 $core_scan_out
+set_input_delay  {*}$core_outside -max $top_share $core_scan_in
+set_input_delay  {*}$core_outside -min 0          $core_scan_in
+set_output_delay {*}$core_outside -max $top_share $core_scan_out
+set_output_delay {*}$core_outside -min 0          $core_scan_out
 
 # ============================================================================
 # Crossings between lane_clk and core_clk

@@ -9,14 +9,19 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The grade sets the period: 1000 ps at 1.0 GHz, 909 ps at 1.1 GHz. The
+# layout is closed at 909 ps and signed off at both.
+set core_period $::env(CORE_PERIOD_PS)
+set csr_period  [expr {2 * $core_period}]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # csr_clk is core_clk divided by two upstream with the same rising edge, so
 # the paths between the two are timed and need no exception.
-create_clock -name csr_clk -period 2000 -waveform {0 1000} [get_ports csr_clk]
+create_clock -name csr_clk -period $csr_period -waveform [list 0 $core_period] [get_ports csr_clk]
 
 for {set byte 0} {$byte < 8} {incr byte} {
-    create_clock -name lane_clk$byte -period 1000 [get_ports "lane_clk\[$byte\]"]
+    create_clock -name lane_clk$byte -period $core_period [get_ports "lane_clk\[$byte\]"]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -85,7 +90,7 @@ set_output_delay {*}$core_outside -min   0 [get_ports mc_*]
 
 # The core reset leaves the chip's reset synchronizer beside the west edge
 # and must reach the output valid flops across the strip within the cycle,
-# so 400 ps is budgeted outside and 600 ps inside.
+# so 400 ps is budgeted outside and the rest of the cycle inside.
 set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min   0 [get_ports core_rst_n]
 
@@ -115,22 +120,24 @@ proc chain_ports {port first last} {
     return [get_ports $names]
 }
 
+set chain_share [expr {0.5 * $core_period}]
+
 for {set byte 0} {$byte < 8} {incr byte} {
     set first [expr {8 * $byte}]
     set_input_delay  -clock lane_clk$byte -max 350 [chain_ports scan_in  $first [expr {$first + 5}]]
     set_input_delay  -clock lane_clk$byte -min  40 [chain_ports scan_in  $first [expr {$first + 5}]]
-    set_output_delay -clock lane_clk$byte -max 500 [chain_ports scan_out $first [expr {$first + 5}]]
+    set_output_delay -clock lane_clk$byte -max $chain_share [chain_ports scan_out $first [expr {$first + 5}]]
     set_output_delay -clock lane_clk$byte -min   0 [chain_ports scan_out $first [expr {$first + 5}]]
 
-    set_input_delay  {*}$core_outside -max 500 [chain_ports scan_in  [expr {$first + 6}] [expr {$first + 7}]]
+    set_input_delay  {*}$core_outside -max $chain_share [chain_ports scan_in  [expr {$first + 6}] [expr {$first + 7}]]
     set_input_delay  {*}$core_outside -min   0 [chain_ports scan_in  [expr {$first + 6}] [expr {$first + 7}]]
-    set_output_delay {*}$core_outside -max 500 [chain_ports scan_out [expr {$first + 6}] [expr {$first + 7}]]
+    set_output_delay {*}$core_outside -max $chain_share [chain_ports scan_out [expr {$first + 6}] [expr {$first + 7}]]
     set_output_delay {*}$core_outside -min   0 [chain_ports scan_out [expr {$first + 6}] [expr {$first + 7}]]
 }
 
-set_input_delay  {*}$core_outside -max 500 [chain_ports scan_in  64 76]
+set_input_delay  {*}$core_outside -max $chain_share [chain_ports scan_in  64 76]
 set_input_delay  {*}$core_outside -min   0 [chain_ports scan_in  64 76]
-set_output_delay {*}$core_outside -max 500 [chain_ports scan_out 64 76]
+set_output_delay {*}$core_outside -max $chain_share [chain_ports scan_out 64 76]
 set_output_delay {*}$core_outside -min   0 [chain_ports scan_out 64 76]
 
 set_input_delay  {*}$csr_outside -max 900 [chain_ports scan_in  77 79]

@@ -23,17 +23,6 @@ model = ["rtl/sim/fakeregfile_64x64.v"]
 name  = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.v"]
 
-# The hardened partition, with the views and the sign-off run of its own.
-# One view a corner serves both modes, so each holds the functional and the
-# shift-mode arcs, each under test_mode at its mode's value
-# (make views-rdp_lane-func-shift).
-[[macro]]
-name   = "rdp_lane"
-lef    = "build/flow/rdp_lane/views/rdp_lane.lef"
-gds    = "build/flow/rdp_lane/results/asap7/rdp_lane/base/6_final.gds"
-lib    = { slow = "build/flow/rdp_lane/views/rdp_lane_func_shift_slow.lib", typical = "build/flow/rdp_lane/views/rdp_lane_func_shift_typical.lib", fast = "build/flow/rdp_lane/views/rdp_lane_func_shift_fast.lib" }
-report = "build/signoff_lane/report.json"
-
 # ============================================================================
 # Modes
 # ============================================================================
@@ -95,21 +84,21 @@ name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_o
             "scan_out[40]", "scan_out[41]", "scan_out[42]", "scan_out[43]", "scan_out[44]", "scan_out[45]",
             "scan_out[48]", "scan_out[49]", "scan_out[50]", "scan_out[51]", "scan_out[52]", "scan_out[53]",
             "scan_out[56]", "scan_out[57]", "scan_out[58]", "scan_out[59]", "scan_out[60]", "scan_out[61]"]
-modes     = ["func"]
-output_ns = [0.0, 0.500]
-load_ff   = 10
+modes      = ["func"]
+output_pct = [0, 50]
+load_ff    = 10
 
 [[timing.port]]
-name     = "scan_in"
-modes    = ["func"]
-input_ns = [0.0, 0.500]
+name      = "scan_in"
+modes     = ["func"]
+input_pct = [0, 50]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name      = "scan_out"
-modes     = ["func"]
-output_ns = [0.0, 0.500]
-load_ff   = 10
+name       = "scan_out"
+modes      = ["func"]
+output_pct = [0, 50]
+load_ff    = 10
 
 # clocks and static test controls
 [[timing.port]]

@@ -1,8 +1,22 @@
-# vostok_rdp: top level, sign-off settings that follow the implementation
+# vostok_rdp: top level at the 1.0 GHz grade, settings of the implementation
 include = ["signoff/vostok_rdp.limits.toml", "signoff/vostok_rdp.common.toml", "signoff/vostok_rdp.bumps.toml"]
 design  = "designs/vostok_rdp.json"
+
+# The constraints take the grade's period; the layout is the same at both
+vars = { CORE_PERIOD_PS = "1000" }
 
 [files]
 synth = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/1_2_yosys.v"
 def   = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/6_final.def"
 gds   = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/6_final.gds"
+
+# The hardened partition, with its views and its own sign-off run at this grade.
+# One view a corner serves both modes, so each holds the functional and the
+# shift-mode arcs, each under test_mode at its mode's value
+# (make views-rdp_lane-func-shift).
+[[macro]]
+name   = "rdp_lane"
+lef    = "build/flow/rdp_lane/views/rdp_lane.lef"
+gds    = "build/flow/rdp_lane/results/asap7/rdp_lane/base/6_final.gds"
+lib    = { slow = "build/flow/rdp_lane/views/rdp_lane_func_shift_slow.lib", typical = "build/flow/rdp_lane/views/rdp_lane_func_shift_typical.lib", fast = "build/flow/rdp_lane/views/rdp_lane_func_shift_fast.lib" }
+report = "build/signoff_lane/report.json"
