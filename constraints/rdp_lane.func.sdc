@@ -45,6 +45,12 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
+# Its 50 ps setup and hold take a margin too: 21% on setup (10.5 ps, past
+# the 10.3 ps spread of DFFHQNx1 between TT and SS) and 10% on hold (5 ps).
+# The timer applies a check's early derate to hold and its late one to setup.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  -cell_check 1.21 [get_lib_cells */fakeregfile_64x64]
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================
