@@ -11,18 +11,6 @@ name  = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.v"]
 
 # ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rdp_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rdp_lane.shift.sdc"]
-
-# ============================================================================
 # Port budgets, functional mode
 # ============================================================================
 

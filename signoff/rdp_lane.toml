@@ -2,10 +2,23 @@
 include = ["signoff/rdp_lane.limits.toml", "signoff/rdp_lane.common.toml"]
 design  = "designs/rdp_lane.json"
 
-# The constraints take the grade's period; the layout is the same at both
-vars = { CORE_PERIOD_PS = "1000" }
-
 [files]
 synth = "build/flow/rdp_lane/results/asap7/rdp_lane/base/1_2_yosys.v"
 def   = "build/flow/rdp_lane/results/asap7/rdp_lane/base/6_final.def"
 gds   = "build/flow/rdp_lane/results/asap7/rdp_lane/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The constraints take the grade's period; the layout is the same at both
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdp_lane.func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdp_lane.shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }

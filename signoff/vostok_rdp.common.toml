@@ -24,18 +24,6 @@ name  = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.v"]
 
 # ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/vostok_rdp.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vostok_rdp.shift.sdc"]
-
-# ============================================================================
 # Port budgets, functional mode
 # ============================================================================
 

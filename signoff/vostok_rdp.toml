@@ -2,9 +2,6 @@
 include = ["signoff/vostok_rdp.limits.toml", "signoff/vostok_rdp.common.toml", "signoff/vostok_rdp.bumps.toml"]
 design  = "designs/vostok_rdp.json"
 
-# The constraints take the grade's period; the layout is the same at both
-vars = { CORE_PERIOD_PS = "1000" }
-
 [files]
 synth = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/1_2_yosys.v"
 def   = "build/flow/vostok_rdp/results/asap7/vostok_rdp/base/6_final.def"
@@ -20,3 +17,19 @@ lef    = "build/flow/rdp_lane/views/rdp_lane.lef"
 gds    = "build/flow/rdp_lane/results/asap7/rdp_lane/base/6_final.gds"
 lib    = { slow = "build/flow/rdp_lane/views/rdp_lane_func_shift_slow.lib", typical = "build/flow/rdp_lane/views/rdp_lane_func_shift_typical.lib", fast = "build/flow/rdp_lane/views/rdp_lane_func_shift_fast.lib" }
 report = "build/signoff_lane/report.json"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The constraints take the grade's period; the layout is the same at both
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vostok_rdp.func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vostok_rdp.shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
