@@ -4,9 +4,8 @@
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which is chosen when the constraints are read. Sign-off chooses it on
-# extracted wires, so the clock wires are estimated here first, as the tree
-# builder priced them, rather than left out.
-set_wire_rc -clock -layer M5
+# extracted wires, so the wires are estimated here first, from the
+# extraction rules that the stage started with, rather than left out.
 estimate_parasitics -placement
 
 set mode_parasitics {estimate_parasitics -placement}

@@ -22,6 +22,16 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 # Only for the timing views of a hardened block
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 
+# ============================================================================
+# Wire estimates
+# ============================================================================
+
+# Every stage estimates wires from the extraction rules and the via
+# resistances that sign-off extracts with, in place of the platform's
+# fitted layer values
+export ESTIMATE_RULES_TCL    = $(PROJECT_DIR)/tools/estimate_rules.tcl
+export LAYER_PARASITICS_FILE = $(ESTIMATE_RULES_TCL)
+
 # The platform sets this list after the design, so it takes an override.
 # DFFHQx4 has no scan twin, the scan flops come only from the scan swap, and
 # the fractional-drive cells crowd the pin tracks.

@@ -12,14 +12,13 @@ file mkdir $out_dir
 # Parasitics and modes
 # ============================================================================
 
-# The clock tree's wires are priced as M5 on a placement, as the tree
-# builder priced them. A routed stage is extracted. The modes' constraints
-# are read on these wires, as sign-off reads them, and the scenes that they
-# add get the same wires.
+# A placement is estimated from the extraction rules that the stage's
+# session reads, as the repairs estimate it. A routed stage is extracted.
+# The modes' constraints are read on these wires, as sign-off reads them,
+# and the scenes that they add get the same wires.
 proc load_parasitics {out_dir} {
     switch $::env(PARASITICS) {
         placement {
-            set_wire_rc -clock -layer M5
             estimate_parasitics -placement
         }
         global_routing {

@@ -8,9 +8,11 @@
 
 # The hook builds the core trunk from the west port to a tap beside each
 # partition's core_clk pin, and a delay line on csr_clk to the same latency,
-# then hands the tap nets to the tree builder.
-export PRE_CTS_TCL  = $(LEVEL_DIR)/clock_trunk.tcl
-export POST_CTS_TCL = $(LEVEL_DIR)/cts_finish.tcl
+# then hands the tap nets to the tree builder. It prices its own clock wires
+# as M5, so the estimate settings are read again behind it.
+export PRE_CTS_TCL       = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export LEVEL_PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export POST_CTS_TCL      = $(LEVEL_DIR)/cts_finish.tcl
 
 export CLOCK_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_SPACING = 160
@@ -28,8 +30,6 @@ export CLOCK_SCAN_DELAY_STAGES = 1
 # gated clock at SS under 4, 10 and 20 fF and a 40 ps input slew, where
 # ICGx4 at SLVT takes 24, 31 and 42 ps
 export CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_SL
-
-export ESTIMATE_RULES_TCL  = $(PROJECT_DIR)/tools/estimate_rules.tcl
 
 # ============================================================================
 # Leaf trees
