@@ -61,3 +61,10 @@ R76 is the release run of release 1.2 (``make signoff
 SIGNOFF_FLAGS=--release`` and ``make handoff`` on a clean checkout of
 commit 76154f9; ``runs/release_1_2.rst``, with excerpts of its reports in
 ``runs/release_1_2/``), whose slack columns are sign-off's.
+
+R95 to R99 compare the layout's estimates with sign-off's extraction and
+check the barred cells (``runs/correlation.rst``). R95 to R97 time release
+1.2's saved layouts (R76) in scratch sessions, so they carry the die area
+and no slack. R96 and R99 were made on working copies of commit cb10a1e
+holding the changes that the record names, and R98 and R99 placed the
+partition and built its tree in scratch copies of the flow.

@@ -67,3 +67,12 @@ R74,2026-12-21,vostok_rdp,release,f85a782,32.3,0.0,1.8,not recorded,0,102780,rel
 R75,2026-12-21,vostok_rdp,sign-off record,f85a782,,,,,,102780,release_1_2_attempt
 R76,2026-12-21,rdp_lane,release,76154f9,41.7,0.0,8.6,0,0,6140,release_1_2
 R76,2026-12-21,vostok_rdp,release,76154f9,32.3,0.0,1.8,not recorded,0,102780,release_1_2
+R95,2026-12-21,rdp_lane,correlation,cb10a1e,,,,,,6140,correlation
+R95,2026-12-21,vostok_rdp,correlation,cb10a1e,,,,,,102780,correlation
+R96,2026-12-21,rdp_lane,correlation,,,,,,,6140,correlation
+R96,2026-12-21,vostok_rdp,correlation,,,,,,,102780,correlation
+R97,2026-12-21,rdp_lane,correlation check,cb10a1e,,,,,,6140,correlation
+R98,2026-12-21,rdp_lane,placement,cb10a1e,42.1,0.0,-2.6,,,6140,correlation
+R98,2026-12-21,rdp_lane,clock tree,cb10a1e,1.4,0.0,10.2,,,6140,correlation
+R99,2026-12-21,rdp_lane,placement,,39.0,0.0,-12.0,,,6140,correlation
+R99,2026-12-21,rdp_lane,clock tree,,10.9,0.0,9.8,,,6140,correlation
