@@ -620,3 +620,4 @@ include handoff.mk
 include scripts/floorplan/strip_terms.mk
 include scripts/repair/repair.mk
 include scripts/timing/timing.mk
+include scripts/correlation/correlation.mk
