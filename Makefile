@@ -73,7 +73,7 @@ LANE_SYNTH_ENV = SYNTH_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregf
                  SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium SYNTH_BLACKBOXES= \
                  SYNTH_PARAMETERS="$(LANE_PARAMETERS)" CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
-LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk $(LANE_BUILD)/outline.mk \
+LANE_FLOORPLAN_INPUTS = $(LANE_CONFIG) flow/platform.mk tools/estimate_rules.tcl $(LANE_BUILD)/outline.mk \
                         flow/rdp_lane/pins.tcl flow/rdp_lane/macros.tcl \
                         flow/rdp_lane/pdn.tcl flow/rdp_lane/pdn_vias.tcl flow/scan_swap.tcl
 LANE_PLACE_INPUTS     = flow/rdp_lane/clock_mux.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl
@@ -263,13 +263,13 @@ TOP_BLOCKS       = $(TOP_BUILD)/blocks
 TOP_BLOCK_LEF    = $(TOP_BLOCKS)/rdp_lane.lef
 TOP_BLOCK_LIBS   = $(TOP_BLOCKS)/rdp_lane_slow.lib $(TOP_BLOCKS)/rdp_lane_fast.lib
 
-TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk tools/top_layout.mk $(TOP_BUILD)/outline.mk \
+TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/platform.mk tools/estimate_rules.tcl tools/top_layout.mk $(TOP_BUILD)/outline.mk \
                        flow/vostok_rdp/floorplan.tcl flow/vostok_rdp/macros.tcl \
                        flow/vostok_rdp/pdn.tcl flow/scan_swap.tcl $(TOP_BLOCK_LEF)
 TOP_PLACE_INPUTS     = flow/vostok_rdp/regions.tcl flow/vostok_rdp/repair_cells.tcl tools/repair_aim.tcl flow/scan_stitch.tcl tools/scan_en_tree.tcl flow/repair_place.tcl \
                        $(TOP_BLOCK_LIBS)
 TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl flow/vostok_rdp/cts_finish.tcl \
-                       flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \
+                       flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_modes.tcl constraints/vostok_rdp.shift.sdc \
                        constraints/vostok_rdp.shift_scan_margin.sdc constraints/vostok_rdp.func_hold_margin.sdc \
                        tools/estimate_rules.tcl tools/repair_aim.tcl
 TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl tools/repair_aim.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \

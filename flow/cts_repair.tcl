@@ -15,10 +15,12 @@ source [file join [file dirname [info script]] timing_modes.tcl]
 
 estimate_parasitics -placement
 
-# Delay cells are free for this repair alone, so that later steps keep to
-# the platform's cells
+# Setup first under the platform's bar. Delay cells are then free for the
+# hold repair alone: with both in one call the setup repair sized 54 port
+# buffers of a scratch partition down to HB1xp67 (run R99).
+repair_timing_helper -setup
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing_helper
+repair_timing_helper -hold
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
 detailed_placement

@@ -76,3 +76,12 @@ set north [concat \
     [lrange $read_word $half end]]
 
 place_edge $north $die_top $core_left $core_width
+
+# ============================================================================
+# Barred cells
+# ============================================================================
+
+# The stock floorplan step repairs setup behind this hook without the
+# platform's bar on cells, and took 745 barred cells into a scratch
+# placement of the partition (run R99)
+set_dont_use $::env(DONT_USE_CELLS)

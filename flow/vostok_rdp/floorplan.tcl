@@ -178,3 +178,12 @@ foreach port $west {
     set y [expr {$y + 2 * $track_pitch}]
 }
 puts [format "floorplan: %d west ports on M6 up to %.3f um" [llength $west] $y]
+
+# ============================================================================
+# Barred cells
+# ============================================================================
+
+# The stock floorplan step repairs setup behind this hook without the
+# platform's bar on cells, and took 745 barred cells into a scratch
+# placement of the partition (run R99)
+set_dont_use $::env(DONT_USE_CELLS)
