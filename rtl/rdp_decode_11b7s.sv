@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// rdp_decode_11b7s.sv : seven PAM3 symbols to eleven bits
+// rdp_decode_11b7s.sv : seven PAM3 digit codes to eleven bits
 // ----------------------------------------------------------------------------
 
 module rdp_decode_11b7s (
-  input  logic [13:0] symbols,
+  input  logic [13:0] digits,
   output logic [10:0] value,
   output logic        illegal
 );
@@ -12,12 +12,12 @@ module rdp_decode_11b7s (
   logic [6:0]      slicer_error;
   logic [11:0]     group_value;
 
-  // thermometer code to digit (10 counts as 1)
+  // code 11 is a slicer error, which counts as 1
   always_comb begin
     for (int k = 0; k < 7; k++) begin
-      digit[k][1]     = symbols[2*k+1] & symbols[2*k];
-      digit[k][0]     = symbols[2*k+1] ^ symbols[2*k];
-      slicer_error[k] = symbols[2*k+1] & ~symbols[2*k];
+      digit[k][1]     = digits[2*k+1] & ~digits[2*k];
+      digit[k][0]     = digits[2*k];
+      slicer_error[k] = digits[2*k+1] & digits[2*k];
     end
   end
 

@@ -5,7 +5,7 @@
 module rdp_group_select (
   input  logic        clk,
   input  logic        run,
-  input  logic [41:0] symbols,
+  input  logic [41:0] digits,
   input  logic [1:0]  group_back,
   output logic [32:0] data_q,
   output logic        illegal_q
@@ -26,7 +26,7 @@ module rdp_group_select (
   // three decoders
   for (genvar g = 0; g < 3; g++) begin : g_decode
     rdp_decode_11b7s u_decode (
-      .symbols (symbols[14*g +: 14]),
+      .digits  (digits[14*g +: 14]),
       .value   (value[g]),
       .illegal (illegal[g])
     );

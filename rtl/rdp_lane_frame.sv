@@ -28,7 +28,7 @@ module rdp_lane_frame #(
 
   logic [377:0] l1_sym_q;
   logic         l1_vld_q;
-  logic [377:0] l2_sym_q;
+  logic [377:0] l2_digit_q;
   logic         l2_vld_q;
   logic [1:0]   vld_history_q;
 
@@ -73,7 +73,7 @@ module rdp_lane_frame #(
     end
   end
 
-  // L2 symbol shifters
+  // L2 symbol shifters and digit codes
   for (genvar p = 0; p < 9; p++) begin : g_shift
     rdp_symbol_shift #(
       .FRAME_WINDOW (FRAME_WINDOW),
@@ -83,7 +83,7 @@ module rdp_lane_frame #(
       .run       (run),
       .symbols   (l1_sym_q[42*p +: 42]),
       .shift     (shift[SHIFT_BITS*p +: SHIFT_BITS]),
-      .shifted_q (l2_sym_q[42*p +: 42])
+      .shifted_q (l2_digit_q[42*p +: 42])
     );
   end
 
@@ -99,7 +99,7 @@ module rdp_lane_frame #(
     rdp_group_select u_group (
       .clk        (l3_clk),
       .run        (run),
-      .symbols    (l2_sym_q[42*p +: 42]),
+      .digits     (l2_digit_q[42*p +: 42]),
       .group_back (group_back[2*p +: 2]),
       .data_q     (data_q[33*p +: 33]),
       .illegal_q  (illegal_q[p])

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rdp_symbol_shift.sv : symbol shifter and history of one pin
+// rdp_symbol_shift.sv : symbol shifter, history and digit codes of one pin
 // ----------------------------------------------------------------------------
 
 module rdp_symbol_shift #(
@@ -19,6 +19,7 @@ module rdp_symbol_shift #(
   logic [2*HISTORY-1:0] history_q;
   logic [2*WINDOW-1:0]  window;
   logic [41:0]          selected;
+  logic [41:0]          digits;
 
   // symbol j of the window is S[21n - HISTORY + j]
   assign window = {symbols, history_q};
@@ -26,12 +27,21 @@ module rdp_symbol_shift #(
   // Y[k] = S[21n + k - s] is window symbol k + HISTORY - s
   assign selected = 42'(window >> (2 * (HISTORY - int'(shift))));
 
+  // Digit codes
+  // The decoders' symbol conversion is done here, ahead of the register,
+  // since it does not depend on the setting. Codes 00, 01 and 11 become the
+  // digits 0, 1 and 2, and a slicer error (10) becomes 11.
+  for (genvar k = 0; k < 21; k++) begin : g_digit
+    assign digits[2*k+1] = selected[2*k+1];
+    assign digits[2*k]   = selected[2*k+1] ^ selected[2*k];
+  end
+
   always_ff @(posedge clk) begin
     if (!run) begin
       shifted_q <= '0;
       history_q <= '0;
     end else begin
-      shifted_q <= selected;
+      shifted_q <= digits;
       history_q <= window[2*WINDOW-1 -: 2*HISTORY];
     end
   end
