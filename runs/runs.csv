@@ -76,3 +76,4 @@ R98,2026-12-21,rdp_lane,placement,cb10a1e,42.1,0.0,-2.6,,,6140,correlation
 R98,2026-12-21,rdp_lane,clock tree,cb10a1e,1.4,0.0,10.2,,,6140,correlation
 R99,2026-12-21,rdp_lane,placement,,39.0,0.0,-12.0,,,6140,correlation
 R99,2026-12-21,rdp_lane,clock tree,,10.9,0.0,9.8,,,6140,correlation
+R78,2026-12-21,vostok_rdp,timing at 909 ps,76154f9,-61.9,-142.2,-3.2,,,102780,measure_1g1
