@@ -11,7 +11,8 @@ vostok-rdp design review table
 
 The plan was reviewed twice by reviewers who had only the requirements and
 the plan, and who worked concrete cases through it. The compact top of
-release 1.2 (plan 6.2) was reviewed once more in the same way. Each finding that held
+release 1.2 (plan 6.2) and the 1.1 GHz grade of release 1.3 were each
+reviewed once more in the same way. Each finding that held
 is listed below with its failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
@@ -155,6 +156,71 @@ named by their ``+test=`` argument in ``designs/vostok_rdp.json``.
        buffers are left to the clock trees), and the share is a target of
        release 1.2.
      - the own SLVT check (``make check-slvt``) on the compact top
+   * - R17
+     - A configuration load changes ``cfg_shift`` and ``cfg_group`` at one
+       lane edge. With the shift one stage ahead of the group select, the
+       word between is shifted with the old setting and group-selected with
+       the new one, so the merged load of the testbench expects one to three
+       words off their bursts. Folding the group select into the shift
+       stage would give none, and the locked testbench would fail.
+     - high
+     - The shift and the group select keep their order and stages. The
+       grade's time comes from logic that does not depend on the settings
+       and feeds only the decoders: the symbol-to-digit conversion moves
+       behind the shift mux, ahead of ``shifted_q``, after that stage's own
+       slack at 909 ps was read (+57.8 ps at SS, run R77).
+     - the locked testbench's merged load, and the formal comparison of
+       each changed unit with release 1.2's (``make formal-retime``,
+       ``runs/retiming.rst``)
+   * - R18
+     - The IR trial's stronger grid was scaled from release 1.1's layout.
+       The compact die reads 2.47% on its own grid, and the same ratio
+       gives about 2.46 to 2.48% at 1.1 GHz, too close to 2.5% and
+       optimistic, since a 16 um pad lands on fewer wide straps.
+     - high
+     - Sign-off's IR check runs on release 1.2's routed top at the grade's
+       workload power, on its own grid and on drawn M8 and M9 candidates,
+       before the layout, and the grid is chosen for about 2.3% at most.
+       Power at 1.0 GHz stays within 383.0 mW.
+     - the IR record of the grade (``runs/ir_1g1.rst``) and signoff ir of
+       ``vostok_rdp_1g1``
+   * - R19
+     - The controller and register budgets count from the block's mean
+       clock arrival at its registers, which moved by 18 to 27 ps from
+       release 1.1 to 1.2. A controller balanced to 541.1 ps keeps 423 of
+       its 450 ps against a block 27 ps later, and sign-off passes either
+       way. The 429 ps read-stream figure holds only for a register at the
+       mean.
+     - medium
+     - The means of ``core_clk`` and ``csr_clk`` at SS, TT and FF stay
+       within 10 ps of release 1.2's (run R76) as a target of release 1.3,
+       and the integration guide states the read-stream budget per
+       register.
+     - the hand-off read-back's clock means against run R76's figures
+   * - R20
+     - The 25 ps PHY shift margin and the 10 ps chain-input margin have
+       causes that a better estimate does not remove, and the kit's flop
+       spread (about 2.4 ps of hold between TT and FF) is below both the
+       7 ps estimate error and 10% of the macros' 50 ps hold, which
+       release 1.2's +1.8 ps would fail.
+     - medium
+     - A flow-only margin goes only when a correlation shows its own paths
+       agreeing within a stated figure. The pins of typical-only macros
+       take 10% (5 ps) of hold and 21% (10.5 ps) of setup in the
+       constraints that the layout and sign-off both read.
+     - the correlation record (``runs/correlation.rst``) and sign-off's
+       slack with the margin in the constraints
+   * - R21
+     - After the handshake fix, a core reset during the handshake gives
+       the lane reset status for two core cycles where release 1.2 gives
+       one, so a comparison with release 1.2 itself fails on that trace.
+     - low
+     - Each retimed unit is compared with release 1.2's RTL with the
+       handshake fix, and the interface notes state the fix as the one
+       intended difference. The retimed decode units hold no part of the
+       handshake, so their reference is release 1.2's own.
+     - the formal comparison of the changed units (``runs/retiming.rst``)
+       and the handshake record (``runs/handshake_fix.rst``)
    * - S1
      - A repeated release after a core reset, with one byte's synchronizer
        lag changed by one cycle, joins burst n of three bytes with burst
