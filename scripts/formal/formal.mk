@@ -260,3 +260,63 @@ formal-reload-bench: $(CFG_HOLD_BUILD)/pulses_clean.result
 	  test $$result = 1 && grep -q "^BENCH FAIL .*different tag spacings" $(REPLAY_BUILD)/reload/mutant_4.log \
 	  || { echo "formal-reload-bench: FAIL, the bench does not catch mutant 4"; exit 1; }
 	@echo "formal-reload-bench: the bench passes on the RTL and catches mutant 4"
+
+# ============================================================================
+# Retimed pin stages against release 1.2
+# ============================================================================
+
+# One pin's shift and decode stages of release 1.2 (commit 76154f9) against
+# the retimed ones, from reset, with every input free. The proof must end
+# in k-induction. The self-test registers the group setting with the shifted
+# word, one stage early, and must fail. The sby file is copied beside the
+# models and run there, since it names them by a relative path.
+RETIME_BUILD  = $(FORMAL_BUILD)/retime
+RETIME_BEFORE = 76154f9
+RETIME_UNITS  = rdp_symbol_shift rdp_decode_11b7s rdp_group_select
+RETIME_INPUTS = scripts/formal/retime_model.tcl scripts/formal/retime_pin.sv scripts/formal/retime_check.sv \
+                $(foreach unit,$(RETIME_UNITS),rtl/$(unit).sv)
+
+retime_early    = $(if $(filter retime_selftest,$(1)),1,0)
+retime_expect   = $(if $(filter retime_selftest,$(1)),FAIL,PASS)
+
+.PHONY: formal-retime formal-retime-selftest
+.PRECIOUS: $(RETIME_BUILD)/models/%.il $(RETIME_BUILD)/before/%.sv
+
+formal-retime: $(RETIME_BUILD)/retime.result
+	@cat $^
+	@echo "formal-retime: the retimed stages equal release 1.2's at the pin's ports"
+
+formal-retime-selftest: $(RETIME_BUILD)/retime_selftest.result
+	@cat $^
+	@echo "formal-retime-selftest: the stages with the group setting one stage early differ"
+
+$(RETIME_BUILD)/before/%.sv:
+	@mkdir -p $(dir $@)
+	git show $(RETIME_BEFORE):rtl/$*.sv > $@.part && mv $@.part $@
+
+$(RETIME_BUILD)/models/%.il: $(RETIME_INPUTS) $(foreach unit,$(RETIME_UNITS),$(RETIME_BUILD)/before/$(unit).sv)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	yosys -q -l $(RETIME_BUILD)/models/$*.log -p "tcl scripts/formal/retime_model.tcl \
+	  $(RETIME_BUILD)/before rtl $(call retime_early,$*) $@.part" > /dev/null 2>&1 \
+	  || { tail -n 20 $(RETIME_BUILD)/models/$*.log; exit 1; }
+	@mv $@.part $@
+
+$(RETIME_BUILD)/%.result: $(RETIME_BUILD)/models/%.il scripts/formal/retime.sby FORCE
+	@rm -f $@
+	@cp scripts/formal/retime.sby $(RETIME_BUILD)/retime.sby
+	@echo "formal: $* (expects $(call retime_expect,$*))"
+	@cd $(RETIME_BUILD) && timeout 900 sby -f -d $* retime.sby $* > $*.log 2>&1 \
+	  || { tail -n 15 $(RETIME_BUILD)/$*.log; echo "formal: $* did not give $(call retime_expect,$*)"; exit 1; }
+	@test -f $(RETIME_BUILD)/$*/$(call retime_expect,$*) \
+	  || { echo "formal: $* has no $(call retime_expect,$*) status"; exit 1; }
+	@if [ "$(call retime_expect,$*)" = PASS ]; then \
+	  grep -q "successful proof by k-induction" $(RETIME_BUILD)/$*.log || { echo "formal: $* has no induction"; exit 1; }; \
+	else \
+	  test -f $(RETIME_BUILD)/$*/engine_0/trace.vcd || { echo "formal: $* has no trace"; exit 1; }; \
+	  $(PYTHON) scripts/formal/trace_table.py $(RETIME_BUILD)/$*/engine_0/trace.vcd clk run shift group_back \
+	    u_before.data_q u_after.data_q > $(RETIME_BUILD)/$*/trace.txt || exit 1; \
+	fi
+	@{ echo "$*: $(call retime_expect,$*) as expected"; \
+	   grep -E "summary: +(successful|failed|counterexample)|summary: Elapsed clock" $(RETIME_BUILD)/$*.log \
+	     | sed -E 's/^SBY +[0-9:]+ \[[^]]*\] summary: */  /'; } > $@
