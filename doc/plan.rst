@@ -68,7 +68,7 @@ sampled into L1 at lane edge n is written into the FIFO at lane edge n + 3.
      - 379
    * - L2
      - lane
-     - symbol shifter (section 2.2)
+     - symbol shifter (section 2.2) and digit codes (section 2.3)
      - 379, and 2 x 9 x (``FRAME_WINDOW`` - 1) of history
    * - L3
      - lane
@@ -138,6 +138,34 @@ the table of the interface specification, section 3. The group value is
 The decoded 11 bits are N mod 2048, bit 0 being the least significant. The
 group is illegal when N is 2048 or more, or when any symbol is a slicer
 error (10).
+
+The conversion of symbols to digits does not depend on the pin's settings,
+so it is made in L2 behind the symbol shifter, and L2 holds digit codes in
+place of symbols. The code of a symbol is listed below. The decoders in L3
+take the digit codes, form N and the illegal flag, and the group select
+follows them. The code costs L2 one gate behind the shifter's multiplexer
+and takes the conversion off the decode path of L3, which was the
+partition's worst path at 909 ps (run R77). The word that L3 delivers is
+the same as with symbols in L2, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Digit code in L2
+     - Digit
+   * - 00
+     - 00
+     - 0
+   * - 01
+     - 01
+     - 1
+   * - 11
+     - 10
+     - 2
+   * - 10 (slicer error)
+     - 11
+     - 1
 
 2.4 FIFO
 --------
@@ -775,7 +803,10 @@ configuration reset hold of section 3.4, which release 1.1's frozen RTL
 lacked (its configuration reset check failed, and release 1.1 carried the
 hold as a functional ECO), and the lane banks of section 3.4, which the
 compact top's densest cut needed (section 6.2). The partition's RTL is
-unchanged since the freeze. The outlines are listed below.
+unchanged up to release 1.2. Release 1.3 moves the decoders' symbol
+conversion into L2 (section 2.3), because the decode stage of release
+1.2's layout missed 909 ps by 49.3 ps at SS (run R77). Latency and the
+stage of every setting stay. The outlines are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -56,6 +56,21 @@ def symbol_digit(code):
     raise ValueError(f"symbol code {code!r} is not 2 bits")
 
 
+def symbol_digit_code(code):
+    """Return the L2 digit code of a 2-bit symbol code (11 for a slicer error)."""
+    high = (code >> 1) & 1
+    return (high << 1) | (high ^ (code & 1))
+
+
+def digit_code_digit(digit_code):
+    """Return (digit, slicer_error) of an L2 digit code."""
+    if not 0 <= digit_code <= 3:
+        raise ValueError(f"digit code {digit_code!r} is not 2 bits")
+    if digit_code == 3:
+        return 1, True
+    return digit_code, False
+
+
 # ----------------------------------------------------------------------------
 # 11b7s decoder and encoder
 # ----------------------------------------------------------------------------
@@ -94,6 +109,19 @@ def encode_group(bits):
     if not 0 <= bits < LEGAL_CODES:
         raise ValueError(f"{bits} is not an 11-bit value")
     return value_symbols(bits)
+
+
+def decode_digit_codes(digit_codes):
+    """Return (bits, illegal) of seven L2 digit codes, c0 first, as L3 forms them."""
+    if len(digit_codes) != GROUP_SYMBOLS:
+        raise ValueError("a group holds seven symbols")
+    value = 0
+    slicer_error = False
+    for position, digit_code in enumerate(digit_codes):
+        digit, error = digit_code_digit(digit_code)
+        value += digit * 3 ** position
+        slicer_error |= error
+    return value % LEGAL_CODES, value >= LEGAL_CODES or slicer_error
 
 
 def decoder_table():
@@ -319,13 +347,13 @@ class Framer:
         for pin, symbols in enumerate(unpack_phy_word(word)):
             stream = self.history[pin] + symbols
             base = self.window - 1 - self.shifts[pin]
-            shifted = stream[base:base + WORD_SYMBOLS]
+            shifted = [symbol_digit_code(code) for code in stream[base:base + WORD_SYMBOLS]]
             self.history[pin] = stream[-(self.window - 1):]
 
             decoded = []
             for group in range(GROUPS):
                 first = GROUP_SYMBOLS * group
-                decoded.append(decode_group(shifted[first:first + GROUP_SYMBOLS]))
+                decoded.append(decode_digit_codes(shifted[first:first + GROUP_SYMBOLS]))
             candidates = self.group_history[pin] + decoded
             self.group_history[pin] = candidates[-2:]
             selected = [candidates[2 + g - self.groups[pin]] for g in range(GROUPS)]

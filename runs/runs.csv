@@ -77,3 +77,9 @@ R98,2026-12-21,rdp_lane,clock tree,cb10a1e,1.4,0.0,10.2,,,6140,correlation
 R99,2026-12-21,rdp_lane,placement,,39.0,0.0,-12.0,,,6140,correlation
 R99,2026-12-21,rdp_lane,clock tree,,10.9,0.0,9.8,,,6140,correlation
 R78,2026-12-21,vostok_rdp,timing at 909 ps,76154f9,-61.9,-142.2,-3.2,,,102780,measure_1g1
+R77,2026-12-21,rdp_lane,timing at 909 ps,76154f9,-49.3,-610.0,,,,6140,measure_1g1
+R90,2026-12-21,rdp_lane,synthesis at 909 ps,76154f9,,,,,,2738,retiming
+R91,2026-12-21,rdp_lane,synthesis at 909 ps,7d72f05,,,,,,2766,retiming
+R92,2026-12-21,rdp_lane,formal retime proof,2078e68,,,,,,,retiming
+R93,2026-12-21,rdp_lane,formal retime self-test,2078e68,,,,,,,retiming
+R94,2026-12-21,rdp_lane,bench,7d72f05,,,,,,,retiming
