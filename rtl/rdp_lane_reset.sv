@@ -13,8 +13,11 @@ module rdp_lane_reset (
   output logic status_seen
 );
 
-  logic ack_q;
-  logic ack_seen;
+  localparam int SETTLE = 4;
+
+  logic              ack_q;
+  logic              ack_seen;
+  logic [SETTLE-1:0] settle_q;
 
   // Lane side
   // A reset that comes while the previous acknowledge is still high waits in
@@ -51,12 +54,24 @@ module rdp_lane_reset (
   );
 
   // The core reset clears the acknowledge, which opens the loop through both
-  // synchronizers when they start unknown at power-up.
+  // synchronizers when they start unknown at power-up. A reset that clears a
+  // raised acknowledge also keeps it from rising again for SETTLE cycles,
+  // until status_seen shows whether the lane has taken it. Without the wait a
+  // short release acknowledges a status that the lane has already cleared,
+  // and that stale acknowledge then clears the next status after one cycle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       ack_q <= 1'b0;
     else
-      ack_q <= status_seen;
+      ack_q <= status_seen & (ack_q | settle_q[SETTLE-1]);
+  end
+
+  // Ones shift in from any start, so the wait is known after SETTLE edges
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n && ack_q)
+      settle_q <= '0;
+    else
+      settle_q <= {settle_q[SETTLE-2:0], 1'b1};
   end
 
 endmodule
