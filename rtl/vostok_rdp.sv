@@ -91,10 +91,15 @@ module vostok_rdp (
   logic [7:0]          lane_write;
   logic [1:0]          lane_write_index;
   logic                read_lane;
-  // Synthesis would rebuild the flat OR of the lane read words as a tree
-  // that gathers the bytes' words in one place, so each link is kept
+  logic [7:0][31:0]    lane_word;
+  // Synthesis would rebuild the OR of the lane read words as a tree that
+  // gathers the bytes' words in one place, so each node is kept
   (* keep *)
-  logic [8:0][31:0]    lane_read;
+  logic [3:0][31:0]    lane_pair;
+  (* keep *)
+  logic [1:0][31:0]    lane_half;
+  (* keep *)
+  logic [31:0]         lane_read;
   logic [11:2]         read_address;
   logic [1:0]          capture_request;
   logic [1:0]          capture_ack;
@@ -207,7 +212,7 @@ module vostok_rdp (
     .lane_write       (lane_write),
     .lane_write_index (lane_write_index),
     .read_lane        (read_lane),
-    .lane_read_data   (lane_read[0]),
+    .lane_read_data   (lane_read),
     .read_address     (read_address),
     .capture_request  (capture_request),
     .capture_ack      (capture_ack),
@@ -519,15 +524,8 @@ module vostok_rdp (
 
   assign scan_out[79:64] = '0;
 
-  // The lane read bus is ORed along the strip from byte 7 to byte 0, where
-  // it enters the register file at the west end, so one word crosses each
-  // partition instead of one word a byte
-  assign lane_read[8] = '0;
-
   // registers, configuration, counters and sticky errors of each byte
   for (genvar b = 0; b < 8; b++) begin : g_byte
-    logic [31:0] read_data;
-
     rdp_lane_regs #(
       .BYTE (b)
     ) u_regs (
@@ -549,10 +547,8 @@ module vostok_rdp (
       .lane_shift      (lane_shift[b]),
       .lane_group      (lane_group[b]),
       .lane_cfg_toggle (lane_cfg_toggle[b]),
-      .read_data       (read_data)
+      .read_data       (lane_word[b])
     );
-
-    assign lane_read[b] = lane_read[b + 1] | read_data;
 
     rdp_lane_ctrl u_ctrl (
       .clk             (core_root_clk),
@@ -602,6 +598,25 @@ module vostok_rdp (
       .errors       (slice_errors[b])
     );
   end
+
+  // ==========================================================================
+  // Lane read tree
+  // ==========================================================================
+  // The bytes' read words are ORed in pairs, then in halves, so that byte 7's
+  // word passes three ORs on its way to the register file at the west end,
+  // where the chain along the strip had seven. Two chains of four bytes would
+  // pass four ORs, and like the tree they carry a second word across byte 2,
+  // the strip's densest cut. The tree costs one word more than two chains,
+  // between bytes 5 and 4 and between bytes 1 and 0.
+  for (genvar p = 0; p < 4; p++) begin : g_read_pair
+    assign lane_pair[p] = lane_word[2*p + 1] | lane_word[2*p];
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_read_half
+    assign lane_half[h] = lane_pair[2*h + 1] | lane_pair[2*h];
+  end
+
+  assign lane_read = lane_half[1] | lane_half[0];
 
   // ==========================================================================
   // Devices
