@@ -406,7 +406,7 @@ signoff-vostok_rdp_1g1: route-vostok_rdp check-bumps
 # report and the formal runs on the surviving mutants come last.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = signoff-rdp_lane signoff-rdp_lane_1g1 signoff-vostok_rdp signoff-vostok_rdp_1g1 equivalence-vostok_rdp equivalence-vostok_rdp-routed \
-                 equivalence-vostok_rdp-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp check-floorplan-vostok_rdp-selftest \
+                 equivalence-vostok_rdp-selftest formal-readbus formal-readbus-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp check-floorplan-vostok_rdp-selftest \
                  check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
                  check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold \
                  formal-replay formal-reload-bench formal-retime formal-retime-selftest
@@ -560,6 +560,62 @@ equivalence-vostok_rdp-revision-selftest:
 	  echo "equivalence-vostok_rdp-revision-selftest: the revision without the hold failed as expected"; \
 	else tail -5 $(TOP_EQ)/revision_selftest.log; \
 	  echo "equivalence-vostok_rdp-revision-selftest: failed for another reason"; exit 1; fi
+
+# The top's RTL against release 1.2's, from every state with the registers
+# paired by name, for a change that keeps every register. Registers, SRAMs,
+# clock gates and partitions are cut at their pins, so each register's data
+# and clock, each box input and each output is compared as logic over the
+# same register outputs and box outputs. The equivalence checker takes no RTL
+# as its candidate and did not pair the two tops' registers by name, so the
+# open tools' solver runs the comparison.
+READBUS_BUILD  = $(TOP_BUILD)/readbus
+READBUS_BEFORE = 76154f9
+READBUS_LIBS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# $(call readbus_compare,RTL_DIR,FOLDER)
+readbus_compare = timeout 1800 yosys -q -l $(2)/readbus.log -p "tcl scripts/formal/readbus_equiv.tcl \
+                    $(READBUS_BUILD)/before/rtl $(1) $(READBUS_LIBS) $(2)" > $(2)/readbus.txt 2>&1
+
+# Each self-test copies the RTL with one register wrong and must fail:
+# r_data_q loaded in the response state, one CSR cycle late, and the east
+# half's read word registered on csr_clk.
+READBUS_CASES           = late registered
+READBUS_FILE_late       = rdp_csr.sv
+READBUS_EDIT_late       = 's/READ_LOOKUP: r_data_q <=/READ_RESPOND: r_data_q <=/'
+READBUS_EXPECT_late     = model found: FAIL
+READBUS_FILE_registered = vostok_rdp.sv
+READBUS_EDIT_registered = 's/^  assign lane_read = lane_half\[1\] | lane_half\[0\];/  logic [31:0] east_q;\n  always_ff @(posedge csr_root_clk) east_q <= lane_half[1];\n  assign lane_read = east_q | lane_half[0];/'
+READBUS_EXPECT_registered = readbus: FAIL registers or pins without a partner
+
+.PHONY: formal-readbus formal-readbus-selftest
+
+formal-readbus: $(READBUS_BUILD)/before/rtl/vostok_rdp.sv
+	@rm -rf $(READBUS_BUILD)/proof && mkdir -p $(READBUS_BUILD)/proof
+	@$(call readbus_compare,rtl,$(READBUS_BUILD)/proof) || { tail -5 $(READBUS_BUILD)/proof/readbus.txt; exit 1; }
+	@grep -h "^readbus:" $(READBUS_BUILD)/proof/readbus.txt
+	@grep -q "^readbus: PASS" $(READBUS_BUILD)/proof/readbus.txt
+	@echo "formal-readbus: the top equals release 1.2's at its ports, register for register"
+
+formal-readbus-selftest: $(foreach case,$(READBUS_CASES),$(READBUS_BUILD)/$(case).result)
+	@cat $^
+	@echo "formal-readbus-selftest: every copy with a register out of place fails"
+
+$(READBUS_BUILD)/before/rtl/vostok_rdp.sv:
+	@rm -rf $(READBUS_BUILD)/before && mkdir -p $(READBUS_BUILD)/before
+	git archive $(READBUS_BEFORE) rtl | tar -x -C $(READBUS_BUILD)/before
+
+$(READBUS_BUILD)/%.result: $(READBUS_BUILD)/before/rtl/vostok_rdp.sv FORCE
+	@rm -rf $@ $(READBUS_BUILD)/$* && mkdir -p $(READBUS_BUILD)/$*/rtl
+	@cp rtl/*.sv $(READBUS_BUILD)/$*/rtl/
+	sed -i $(READBUS_EDIT_$*) $(READBUS_BUILD)/$*/rtl/$(READBUS_FILE_$*)
+	@! cmp -s rtl/$(READBUS_FILE_$*) $(READBUS_BUILD)/$*/rtl/$(READBUS_FILE_$*) \
+	  || { echo "formal-readbus-selftest: the edit of case $* changed nothing"; exit 1; }
+	@if $(call readbus_compare,$(READBUS_BUILD)/$*/rtl,$(READBUS_BUILD)/$*); then \
+	  echo "formal-readbus-selftest: case $* passed"; exit 1; \
+	elif grep -q "$(READBUS_EXPECT_$*)" $(READBUS_BUILD)/$*/readbus.txt $(READBUS_BUILD)/$*/readbus.log; then \
+	  echo "$*: fails as expected ($(READBUS_EXPECT_$*))" > $@; \
+	else tail -5 $(READBUS_BUILD)/$*/readbus.txt; \
+	  echo "formal-readbus-selftest: case $* failed for another reason"; exit 1; fi
 
 LANE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
