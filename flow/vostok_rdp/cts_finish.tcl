@@ -82,10 +82,16 @@ proc remove_delay {block name} {
     odb::dbNet_destroy $output
 }
 
+# Larger of a line's two offsets from its targets, late at the slow corner
+# and early at the fast one
+proc corner_offset {pins late_target early_target} {
+    expr {max(abs([mean_latency $pins] - $late_target), abs([mean_latency $pins arrival_min_rise] - $early_target))}
+}
+
 # Lengthens the line until its registers' mean arrival is within 6 ps below
 # the target, or, with an arrival of arrival_min_rise, as near it as
 # a stage allows
-proc balance {block first pins target prefix {arrival arrival_max_rise}} {
+proc balance {block first pins target prefix {arrival arrival_max_rise} {late_target {}}} {
     set feed [[$first findITerm Y] getNet]
     unset_dont_touch [get_nets [$feed getName]]
     foreach iterm [$feed getITerms] {
@@ -103,11 +109,44 @@ proc balance {block first pins target prefix {arrival arrival_max_rise}} {
     }
 
     # Balanced at FF, the last stage goes again if the line came nearer
-    # the target without it
-    if {$arrival eq "arrival_min_rise" && $stages > 0 && [mean_latency $pins $arrival] - $target > $below} {
-        incr stages -1
-        remove_delay $block ${prefix}_$stages
+    # the target without it, or, given the slow corner's target too, if
+    # the larger of its two offsets is smaller without it
+    if {$arrival eq "arrival_min_rise" && $stages > 0} {
+        if {$late_target eq ""} {
+            set drop [expr {[mean_latency $pins $arrival] - $target > $below}]
+        } else {
+            set with [corner_offset $pins $late_target $target]
+            remove_delay $block ${prefix}_[expr {$stages - 1}]
+            estimate_parasitics -placement
+            set drop [expr {[corner_offset $pins $late_target $target] < $with}]
+            add_delay $block $first ${prefix}_[expr {$stages - 1}]
+            estimate_parasitics -placement
+        }
+        if {$drop} {
+            incr stages -1
+            remove_delay $block ${prefix}_$stages
+            estimate_parasitics -placement
+        }
+    }
+
+    # A stage's delay is coarse against the corners' spread, so the last
+    # stage then takes the buffer size that leaves the smaller offset
+    if {$late_target ne "" && $stages > 0} {
+        set last [$block findInst ${prefix}_[expr {$stages - 1}]]
+        set best_master [$last getMaster]
+        set best [corner_offset $pins $late_target $target]
+        foreach name $::env(CLOCK_DELAY_SIZES) {
+            $last swapMaster [[ord::get_db] findMaster $name]
+            estimate_parasitics -placement
+            if {[set offset [corner_offset $pins $late_target $target]] < $best} {
+                set best $offset
+                set best_master [$last getMaster]
+            }
+        }
+        $last swapMaster $best_master
         estimate_parasitics -placement
+        puts [format "cts_finish: %s takes %s as its last stage, %.1f ps from both corners' targets" \
+            $prefix [$best_master getName] $best]
     }
     puts [format "cts_finish: %s at %.1f ps (%s) after %d delay buffers, against %.1f ps" \
         $prefix [mean_latency $pins $arrival] $arrival $stages $target]
@@ -176,10 +215,13 @@ foreach inst [$block getInsts] {
 # The line's delay is mostly in cells, which speed up at FF more than the
 # wire-bound core trunk: balanced at SS, the CSR registers were clocked
 # early at FF and their paths into the core registers missed hold there.
-# The line is balanced at FF instead.
+# The line is balanced at FF instead, and its last stage stays only if it
+# brings both corners nearer the core registers: on the extraction rules'
+# estimate one stage too many left the CSR registers 15.4 ps late at SS,
+# which moved their mean 19 ps from release 1.2's.
 set csr_pins [register_clock_pins csr_clk]
 balance $block [$block findInst csr_trunk_start] $csr_pins \
-    [mean_latency $core_pins arrival_min_rise] csr_delay arrival_min_rise
+    [mean_latency $core_pins arrival_min_rise] csr_delay arrival_min_rise [mean_latency $core_pins]
 puts [format "cts_finish: CSR registers against core registers, %+.1f ps at the slow corner, %+.1f ps at the fast one" \
     [expr {[mean_latency $csr_pins] - [mean_latency $core_pins]}] \
     [expr {[mean_latency $csr_pins arrival_min_rise] - [mean_latency $core_pins arrival_min_rise]}]]
