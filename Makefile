@@ -409,7 +409,7 @@ SIGNOFF_CHECKS = signoff-rdp_lane signoff-rdp_lane_1g1 signoff-vostok_rdp signof
                  equivalence-vostok_rdp-selftest formal-readbus formal-readbus-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp check-floorplan-vostok_rdp-selftest \
                  check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
                  check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold \
-                 formal-replay formal-reload-bench formal-retime formal-retime-selftest
+                 formal-replay formal-reload-bench formal-retime formal-retime-selftest formal-reset-compare
 
 .PHONY: signoff
 signoff:

@@ -304,8 +304,8 @@ inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=sweep_mid", "+test=sweep_early", "+test=sweep_late", "+test=trace_short", "+test=trace_long"]
 
-# Configuration reloads around lane and core resets, replayed from the
-# formal trace pulses_clean, with the tag of every word read checked
+# Configuration reloads around cfg_rst_n pulses of one cycle, replayed from
+# the formal trace short_clean, with the tag of every word read checked
 [[extra_bench]]
 top       = "rdp_lane_reload_tb"
 files     = ["tests/rdp_lane_reload_tb.sv"]

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// cfg_hold_check.sv : run pattern of the partition under input rules
+// cfg_hold_check.sv : run pattern and lane reset status under input rules
 // ----------------------------------------------------------------------------
 
 // rdp_lane with free inputs, both clocks at one rate, and cfg_rst_n held
@@ -14,7 +14,8 @@ module cfg_hold_check #(
   parameter int UPDATE_SPACING = 0,
   parameter bit LANE_RESETS    = 1'b1,
   parameter bit CORE_RESETS    = 1'b1,
-  parameter int CLOCKS         = 0
+  parameter int CLOCKS         = 0,
+  parameter int PROPERTY       = 0
 ) (
   input logic         lane_rst_n,
   input logic [377:0] phy_sym,
@@ -183,9 +184,11 @@ module cfg_hold_check #(
       hold_1_q <= u_lane.hold;
     end
 
-  always_comb
-    if (started)
-      assert (!(run_2_q && !run_1_q && !hold_1_q && u_lane.run));
+  if (PROPERTY == 0) begin : g_run_pattern
+    always_comb
+      if (started)
+        assert (!(run_2_q && !run_1_q && !hold_1_q && u_lane.run));
+  end
 
   // The lane must still be able to stop and start under the assumptions
   logic stopped_q = 1'b0;
@@ -196,5 +199,27 @@ module cfg_hold_check #(
 
   always_comb
     cover (stopped_q && u_lane.run);
+
+  // ==========================================================================
+  // Lane reset status of two core cycles or more
+  // ==========================================================================
+
+  // PROPERTY 1 checks sts_lane_reset in place of the run pattern: once high
+  // it stays high at the next core edge. The history starts high, so a
+  // status that rose during the power-up resets is not judged.
+  logic status_1_q = 1'b1;
+  logic status_2_q = 1'b1;
+
+  always_ff @(posedge core_clk)
+    if (started) begin
+      status_1_q <= u_lane.sts_lane_reset;
+      status_2_q <= status_1_q;
+    end
+
+  if (PROPERTY == 1) begin : g_status_length
+    always_comb
+      if (started)
+        assert (!(!status_2_q && status_1_q && !u_lane.sts_lane_reset));
+  end
 
 endmodule

@@ -88,12 +88,23 @@ $(FORMAL_BUILD)/%.result: $(FORMAL_BUILD)/models/%.il FORCE
 # self-test. A seventh rule sets the power-up reset edges (2 if not given).
 # pulses_quiet_core has no core reset after power-up, and its break rests on
 # the states that a two-edge power-up leaves. pulses_clean holds every reset
-# for twelve edges first and breaks the pattern through core resets during
-# a lane reset's handshake. Its trace drives the partition bench of mutant 4.
-CFG_HOLD_BUILD  = $(FORMAL_BUILD)/cfg_hold
-CFG_HOLD_PROOFS = spaced_offset spaced_jitter frozen_offset frozen_jitter
-CFG_HOLD_FAILS  = pulses_offset short_offset pulses_quiet_core pulses_clean
-CFG_HOLD_COVERS = spaced_cover
+# for twelve edges first, with core resets during a lane reset's handshake,
+# and must find no break in 400 steps. short_clean does the same with
+# cfg_rst_n pulses shorter than the rules allow and no lane or core reset
+# after power-up, and its trace drives the partition bench of mutant 4.
+#
+# An eighth rule selects the lane reset status property in place of the run
+# pattern: sts_lane_reset stays high for two core cycles or more. The
+# status_* runs take every input rule free and must end in a proof by PDR,
+# since k-induction does not close on the synchronizers' unreachable states.
+# status_1_2 is the self-test on release 1.2's rdp_lane_reset.sv and must fail.
+CFG_HOLD_BUILD   = $(FORMAL_BUILD)/cfg_hold
+CFG_HOLD_PROOFS  = spaced_offset spaced_jitter frozen_offset frozen_jitter
+CFG_HOLD_STATUS  = status_offset status_jitter
+CFG_HOLD_FAILS   = pulses_offset short_offset pulses_quiet_core short_clean status_1_2
+CFG_HOLD_BOUNDED = pulses_clean
+CFG_HOLD_COVERS  = spaced_cover
+CFG_HOLD_DEPTH   = 400
 
 CFG_HOLD_spaced_offset = 8 0 3 1 1 2
 CFG_HOLD_spaced_jitter = 8 0 3 1 1 0
@@ -105,6 +116,16 @@ CFG_HOLD_spaced_cover  = 8 0 3 1 1 2
 
 CFG_HOLD_pulses_quiet_core = 8 0 2 1 0 2
 CFG_HOLD_pulses_clean      = 8 0 2 1 1 2 12
+CFG_HOLD_short_clean       = 1 0 2 0 0 2 12
+
+CFG_HOLD_status_offset = 1 0 0 1 1 2 12 1
+CFG_HOLD_status_jitter = 1 0 0 1 1 0 12 1
+CFG_HOLD_status_1_2    = 1 0 0 1 1 2 12 1
+
+# Release 1.2's RTL for the self-test, the lane reset block from its commit
+CFG_HOLD_RELEASE        = 76154f9
+CFG_HOLD_RTL_1_2        = $(CFG_HOLD_BUILD)/release_1_2
+CFG_HOLD_RTL_status_1_2 = $(CFG_HOLD_RTL_1_2)
 
 CFG_HOLD_INPUTS = $(wildcard scripts/formal/clock_*.v) scripts/formal/cfg_hold_check.sv \
                   scripts/formal/cfg_hold_model.tcl $(wildcard rtl/rdp_*.sv) \
@@ -115,20 +136,28 @@ cfg_hold_expect = $(if $(filter $(1),$(CFG_HOLD_FAILS)),FAIL,PASS)
 .PHONY: formal-cfg-hold
 .PRECIOUS: $(CFG_HOLD_BUILD)/models/%.il
 
-formal-cfg-hold: $(foreach task,$(CFG_HOLD_PROOFS) $(CFG_HOLD_FAILS) $(CFG_HOLD_COVERS),$(CFG_HOLD_BUILD)/$(task).result)
+formal-cfg-hold: $(foreach task,$(CFG_HOLD_PROOFS) $(CFG_HOLD_STATUS) $(CFG_HOLD_FAILS) $(CFG_HOLD_BOUNDED) \
+                   $(CFG_HOLD_COVERS),$(CFG_HOLD_BUILD)/$(task).result)
 	@cat $^
 	@echo "formal-cfg-hold: every proof, search and cover gave its expected result"
+
+$(CFG_HOLD_RTL_1_2)/rdp_lane_reset.sv: $(wildcard rtl/rdp_*.sv)
+	@mkdir -p $(dir $@)
+	cp rtl/rdp_*.sv $(dir $@)
+	git show $(CFG_HOLD_RELEASE):rtl/rdp_lane_reset.sv > $@.part && mv $@.part $@
+
+$(CFG_HOLD_BUILD)/models/status_1_2.il: $(CFG_HOLD_RTL_1_2)/rdp_lane_reset.sv
 
 $(CFG_HOLD_BUILD)/models/%.il: $(CFG_HOLD_INPUTS)
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	yosys -q -l $(CFG_HOLD_BUILD)/models/$*.log \
-	  -p "tcl scripts/formal/cfg_hold_model.tcl $(CFG_HOLD_$*) $@.part rtl" > /dev/null 2>&1 \
+	  -p "tcl scripts/formal/cfg_hold_model.tcl $(CFG_HOLD_$*) $@.part $(or $(CFG_HOLD_RTL_$*),rtl)" > /dev/null 2>&1 \
 	  || { tail -n 20 $(CFG_HOLD_BUILD)/models/$*.log; exit 1; }
 	@mv $@.part $@
 
-# A proof must end in k-induction, a search in a trace, a cover in a reached
-# cover statement
+# A proof must end in k-induction or PDR, a bounded search in all its steps,
+# a search in a trace, a cover in a reached cover statement
 $(CFG_HOLD_BUILD)/%.result: $(CFG_HOLD_BUILD)/models/%.il FORCE
 	@rm -f $@
 	@echo "formal: $* (expects $(call cfg_hold_expect,$*))"
@@ -138,17 +167,22 @@ $(CFG_HOLD_BUILD)/%.result: $(CFG_HOLD_BUILD)/models/%.il FORCE
 	  || { echo "formal: $* has no $(call cfg_hold_expect,$*) status"; exit 1; }
 	@if [ -n "$(filter $*,$(CFG_HOLD_PROOFS))" ]; then \
 	  grep -q "successful proof by k-induction" $(CFG_HOLD_BUILD)/$*.log || { echo "formal: $* has no induction"; exit 1; }; \
+	elif [ -n "$(filter $*,$(CFG_HOLD_STATUS))" ]; then \
+	  grep -q "engine_0 (abc pdr) returned PASS" $(CFG_HOLD_BUILD)/$*.log || { echo "formal: $* has no proof"; exit 1; }; \
+	elif [ -n "$(filter $*,$(CFG_HOLD_BOUNDED))" ]; then \
+	  grep -q "No output asserted in $(CFG_HOLD_DEPTH) frames" $(CFG_HOLD_BUILD)/$*.log \
+	    || { echo "formal: $* did not reach step $(CFG_HOLD_DEPTH)"; exit 1; }; \
 	elif [ -n "$(filter $*,$(CFG_HOLD_COVERS))" ]; then \
 	  grep -q "reached cover statement" $(CFG_HOLD_BUILD)/$*.log || { echo "formal: $* reached no cover"; exit 1; }; \
 	else \
 	  test -f $(CFG_HOLD_BUILD)/$*/engine_0/trace.vcd || { echo "formal: $* has no trace"; exit 1; }; \
 	  $(PYTHON) scripts/formal/trace_table.py $(CFG_HOLD_BUILD)/$*/engine_0/trace.vcd lane_clk core_clk lane_rst_n \
 	    core_rst_n cfg_rst_n cfg_update cfg_lane_en u_lane.run u_lane.hold u_lane.u_reset.status_q \
-	    u_lane.u_config.request_q u_lane.u_config.ack_q u_lane.u_config.lane_en_q \
-	    > $(CFG_HOLD_BUILD)/$*/trace.txt || exit 1; \
+	    u_lane.u_config.request_q u_lane.u_config.ack_q u_lane.u_config.lane_en_q u_lane.u_reset.ack_q \
+	    u_lane.sts_lane_reset > $(CFG_HOLD_BUILD)/$*/trace.txt || exit 1; \
 	fi
 	@{ echo "$*: $(call cfg_hold_expect,$*) as expected"; \
-	   grep -E "summary: +(successful|failed|counterexample|reached|cover trace)|summary: Elapsed clock" \
+	   grep -E "summary: +(successful|failed|counterexample|reached|cover trace)|returned PASS|summary: Elapsed clock" \
 	     $(CFG_HOLD_BUILD)/$*.log | sed -E 's/^SBY +[0-9:]+ \[[^]]*\] summary: */  /'; } > $@
 
 # ============================================================================
@@ -157,7 +191,7 @@ $(CFG_HOLD_BUILD)/%.result: $(CFG_HOLD_BUILD)/models/%.il FORCE
 
 # Each search's trace is replayed on the RTL from the trace's start state,
 # and every flop of the formal model is compared at every step. From unknown
-# flops, pulses_clean must still follow its trace after the twelve reset
+# flops, short_clean must still follow its trace after the twelve reset
 # edges, while pulses_offset and pulses_quiet_core, which rest on the
 # states that a two-edge power-up leaves, must leave theirs. The self-test
 # replays differs_4's mutant on the original frame, which must leave it.
@@ -179,9 +213,9 @@ REPLAY_pulses_offset      = cfg_hold/pulses_offset/engine_0/trace.vcd cfg_hold/m
 REPLAY_short_offset       = cfg_hold/short_offset/engine_0/trace.vcd cfg_hold/models/short_offset.il RTL match
 REPLAY_pulses_quiet_core  = cfg_hold/pulses_quiet_core/engine_0/trace.vcd cfg_hold/models/pulses_quiet_core.il \
                             RTL match
-REPLAY_pulses_clean       = cfg_hold/pulses_clean/engine_0/trace.vcd cfg_hold/models/pulses_clean.il RTL match
+REPLAY_short_clean        = cfg_hold/short_clean/engine_0/trace.vcd cfg_hold/models/short_clean.il RTL match
 REPLAY_spaced_cover       = cfg_hold/spaced_cover/engine_0/trace0.vcd cfg_hold/models/spaced_cover.il RTL match
-REPLAY_clean_unknown      = cfg_hold/pulses_clean/engine_0/trace.vcd cfg_hold/models/pulses_clean.il RTL match \
+REPLAY_clean_unknown      = cfg_hold/short_clean/engine_0/trace.vcd cfg_hold/models/short_clean.il RTL match \
                             --unknown-from 48
 REPLAY_offset_unknown     = cfg_hold/pulses_offset/engine_0/trace.vcd cfg_hold/models/pulses_offset.il RTL differ \
                             --unknown-from 24
@@ -190,14 +224,14 @@ REPLAY_quiet_core_unknown = cfg_hold/pulses_quiet_core/engine_0/trace.vcd cfg_ho
 REPLAY_selftest           = differs_4/engine_0/trace.vcd models/differs_4.il RTL differ --prefix=u_mutant. \
                             --inverted u_frame.run_last_q
 
-REPLAY_RUNS = run_pattern differs_4_gold differs_4_mutant pulses_offset short_offset pulses_quiet_core pulses_clean \
+REPLAY_RUNS = run_pattern differs_4_gold differs_4_mutant pulses_offset short_offset pulses_quiet_core short_clean \
               spaced_cover clean_unknown offset_unknown quiet_core_unknown selftest
 
 .PHONY: formal-replay formal-traces
 
 # The searches whose traces are replayed
 formal-traces: $(FORMAL_BUILD)/run_pattern.result $(FORMAL_BUILD)/differs_4.result \
-               $(foreach task,pulses_offset short_offset pulses_quiet_core pulses_clean spaced_cover,\
+               $(foreach task,pulses_offset short_offset pulses_quiet_core short_clean spaced_cover,\
                  $(CFG_HOLD_BUILD)/$(task).result)
 
 formal-replay: formal-traces
@@ -224,21 +258,23 @@ replay-%:
 # Partition bench of mutant 4
 # ============================================================================
 
-# tests/rdp_lane_reload_tb.sv replays the rows of pulses_clean's trace at
+# tests/rdp_lane_reload_tb.sv replays the rows of short_clean's trace at
 # the partition's ports with a burst in every lane cycle, then releases the
 # read side and checks the tag of every word read. It must pass on the RTL
 # and fail on mutant 4, whose pipeline keeps two words over the single lane
 # edge with run low and writes them an edge late. The committed rows must
-# equal those that the trace gives now.
+# equal those that the trace gives now. Within the input rules no search
+# breaks the run pattern since the lane reset fix, so the rows take
+# cfg_rst_n pulses of one cycle.
 RELOAD_BENCH = tests/rdp_lane_reload_tb.sv
 RELOAD_ROWS  = tests/cases/reload_rows.txt
 
 .PHONY: formal-reload-bench
 
-formal-reload-bench: $(CFG_HOLD_BUILD)/pulses_clean.result
+formal-reload-bench: $(CFG_HOLD_BUILD)/short_clean.result
 	@mkdir -p $(REPLAY_BUILD)/reload/mutant_4
-	@step=$$(sed -n 's/.*failed assertion.* step \([0-9]*\)$$/\1/p' $(CFG_HOLD_BUILD)/pulses_clean.log | head -1); \
-	  $(PYTHON) scripts/formal/trace_rows.py $(CFG_HOLD_BUILD)/pulses_clean/engine_0/trace.vcd --task pulses_clean \
+	@step=$$(sed -n 's/.*failed assertion.* step \([0-9]*\)$$/\1/p' $(CFG_HOLD_BUILD)/short_clean.log | head -1); \
+	  $(PYTHON) scripts/formal/trace_rows.py $(CFG_HOLD_BUILD)/short_clean/engine_0/trace.vcd --task short_clean \
 	    --until "$$step" -o $(REPLAY_BUILD)/reload/$(notdir $(RELOAD_ROWS)) || exit 1
 	@cmp -s $(REPLAY_BUILD)/reload/$(notdir $(RELOAD_ROWS)) $(RELOAD_ROWS) \
 	  || { echo "formal-reload-bench: $(RELOAD_ROWS) differs from the rows of the trace"; exit 1; }
@@ -319,4 +355,48 @@ $(RETIME_BUILD)/%.result: $(RETIME_BUILD)/models/%.il scripts/formal/retime.sby 
 	fi
 	@{ echo "$*: $(call retime_expect,$*) as expected"; \
 	   grep -E "summary: +(successful|failed|counterexample)|summary: Elapsed clock" $(RETIME_BUILD)/$*.log \
+	     | sed -E 's/^SBY +[0-9:]+ \[[^]]*\] summary: */  /'; } > $@
+
+# ============================================================================
+# Lane reset block against release 1.2
+# ============================================================================
+
+# rdp_lane_reset against release 1.2's, both from a power-up reset of six
+# edges, with both resets free afterwards except for core resets while the
+# acknowledge is raised. Every output and the acknowledge must be proved
+# equal by PDR, so the settle wait changes nothing else. The self-test allows
+# those core resets and must fail.
+COMPARE_BUILD = $(FORMAL_BUILD)/reset_compare
+COMPARE_OLD   = $(COMPARE_BUILD)/rdp_lane_reset_1_2.sv
+
+compare_expect = $(if $(filter compare_selftest,$(1)),FAIL,PASS)
+
+.PHONY: formal-reset-compare
+
+formal-reset-compare: $(COMPARE_BUILD)/compare.result $(COMPARE_BUILD)/compare_selftest.result
+	@cat $^
+	@echo "formal-reset-compare: the lane reset block equals release 1.2's unless a core reset meets a raised acknowledge"
+
+$(COMPARE_OLD):
+	@mkdir -p $(dir $@)
+	git show $(CFG_HOLD_RELEASE):rtl/rdp_lane_reset.sv \
+	  | sed 's/^module rdp_lane_reset (/module rdp_lane_reset_1_2 (/' > $@.part
+	@grep -q "^module rdp_lane_reset_1_2 (" $@.part || { echo "formal: release 1.2's module not renamed"; exit 1; }
+	@mv $@.part $@
+
+$(COMPARE_BUILD)/%.result: $(COMPARE_OLD) scripts/formal/reset_compare.sv scripts/formal/reset_compare.sby \
+                           rtl/rdp_lane_reset.sv rtl/rdp_sync.sv FORCE
+	@rm -f $@
+	@echo "formal: $* (expects $(call compare_expect,$*))"
+	@timeout 900 sby -f -d $(COMPARE_BUILD)/$* scripts/formal/reset_compare.sby $* > $(COMPARE_BUILD)/$*.log 2>&1 \
+	  || { tail -n 15 $(COMPARE_BUILD)/$*.log; echo "formal: $* did not give $(call compare_expect,$*)"; exit 1; }
+	@test -f $(COMPARE_BUILD)/$*/$(call compare_expect,$*) \
+	  || { echo "formal: $* has no $(call compare_expect,$*) status"; exit 1; }
+	@if [ "$(call compare_expect,$*)" = PASS ]; then \
+	  grep -q "engine_0 (abc pdr) returned PASS" $(COMPARE_BUILD)/$*.log || { echo "formal: $* has no proof"; exit 1; }; \
+	else \
+	  test -f $(COMPARE_BUILD)/$*/engine_0/trace.vcd || { echo "formal: $* has no trace"; exit 1; }; \
+	fi
+	@{ echo "$*: $(call compare_expect,$*) as expected"; \
+	   grep -E "summary: +(failed|counterexample)|returned PASS|summary: Elapsed clock" $(COMPARE_BUILD)/$*.log \
 	     | sed -E 's/^SBY +[0-9:]+ \[[^]]*\] summary: */  /'; } > $@
