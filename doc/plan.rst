@@ -441,11 +441,14 @@ end. Each lane's configuration registers (72 bits) and its part of the read
 multiplexer stand above their partition in ``rdp_lane_regs``, beside the
 lane control that takes their settings and counts its errors. The west end
 drives a write bus along the strip (one write strobe for each lane, the
-register index, the write data and byte mask), and each lane drives its
-read word onto a 32-bit chain that runs from byte 7 to the west end, each
-lane's word ORed in when the read address selects it. The register map,
-the reset values and the read and write timing are those of a single
-register file.
+register index, the write data and byte mask). Each lane's 32-bit read word
+is zero unless the read address selects it, and the eight words are ORed
+in a tree on their way to the west end: in pairs at bytes 6, 4, 2 and 0,
+then in halves at bytes 4 and 0, then once at byte 0, so byte 7's word
+passes three ORs. Release 1.2 ORed them in a chain from byte 7, where that
+word passed seven, and the chain missed 909 ps on the register read across
+the strip (run R78). The register map, the reset values and the read and
+write timing are those of a single register file.
 
 A write to a lane's configuration registers, or a change of its
 ``LANE_EN`` bit, gives that partition one ``cfg_update`` pulse. A CSR reset
@@ -630,8 +633,12 @@ figures are those of run R70 (``runs/strip_terms_1_2.txt``).
 The routing term sets the height. Release 1.1's densest cut grew by 5%
 from placement to routing (1,142 to 1,200 nets), so the strip is the placed
 routing term with 5% added, 42.73 um, rounded up to two rows: 43.20 um.
-The densest cut lies in the device 0 half, where the register read chain,
-the write bus and the alignment unit's buses cross. Before the lane banks
+The densest cut lies in the device 0 half, where the register read bus,
+the write bus and the alignment unit's buses cross. The read tree of
+section 3.4 carries two words across byte 2 where R70's chain carried one.
+On R70's counts that makes 857 nets placed and about 877 routed, against
+the 876 that 43.20 um holds at 60% use, so the term is measured again on
+release 1.3's placement. Before the lane banks
 moved above their partitions, release 1.1's densest cut held 1,142 nets,
 which would have needed 56.4 um.
 

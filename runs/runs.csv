@@ -83,3 +83,6 @@ R91,2026-12-21,rdp_lane,synthesis at 909 ps,7d72f05,,,,,,2766,retiming
 R92,2026-12-21,rdp_lane,formal retime proof,2078e68,,,,,,,retiming
 R93,2026-12-21,rdp_lane,formal retime self-test,2078e68,,,,,,,retiming
 R94,2026-12-21,rdp_lane,bench,7d72f05,,,,,,,retiming
+R105,2026-12-21,vostok_rdp,synthesis at 909 ps,76154f9,,,,,,5646,readbus
+R106,2026-12-21,vostok_rdp,synthesis at 909 ps,9f9cb11,,,,,,5640,readbus
+R107,2026-12-21,vostok_rdp,formal readbus proof and bench,7d31896,,,,,,,readbus
