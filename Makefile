@@ -419,7 +419,7 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=ran; \
 	  else result=FAILED; failed=1; fi; \
-	  printf '%-28s %-7s %s\n' $$check $$result "$$(grep -h '^SIGNOFF ' build/signoff/$$check.log | tail -1)" \
+	  printf '%-28s %-7s %s\n' $$check $$result "$$(grep -h -e '^SIGNOFF ' -e '^grades: ' build/signoff/$$check.log | tail -1)" \
 	    >> build/signoff/summary.txt; \
 	done; \
 	cat build/signoff/summary.txt; exit $$failed

@@ -9,6 +9,7 @@ HANDOFF_TOP     = $(HANDOFF)/vostok_rdp
 HANDOFF_SCRIPTS = scripts/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
+HANDOFF_GRADES  = $(GRADE_PERIODS)
 
 # The top is handed off as its own flow routed it
 HANDOFF_TOP_LAYOUT = $(TOP_FINAL)
@@ -30,7 +31,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-clocks || failed=1; \
 	$(MAKE) --no-print-directory handoff-block-pins || failed=1; \
 	echo; cat $(HANDOFF)/views.txt; echo; \
-	grep -h "^handoff-" $(HANDOFF)/readback.txt $(HANDOFF)/clock_report.txt; exit $$failed
+	grep -h "^handoff-" $(HANDOFF)/readback.txt $(HANDOFF)/clock_report.txt $(HANDOFF_BUDGETS); exit $$failed
 
 # ============================================================================
 # Libraries and sessions
@@ -75,9 +76,13 @@ top_blocks   = $(HANDOFF_LANE)/rdp_lane
 # Budget references are taken in the timer that sign-off runs, with the
 # helper's branch that sign-off takes. The layout tool's timer puts the means
 # some 2 ps higher on the same views, which is more than the read-back allows.
-# $(call handoff_timer,lane|top,CORNER,SDC,TABLE,LOG)
+# The project's SDC takes the grade's period from the environment. A
+# hand-off SDC is read without it, so one that still needs it fails.
+# $(call handoff_timer,lane|top,CORNER,SDC,TABLE,LOG[,PERIOD[,PORTS]])
 handoff_timer = echo "mean_arrival: $(strip $(5))" && mkdir -p $(dir $(4)) $(dir $(5)) && \
-                { { env HANDOFF_DESIGN=$($(1)_design) HANDOFF_LEFS="$(abspath $($(1)_lefs))" HANDOFF_CORNER=$(2) \
+                { { env $(if $(6),CORE_PERIOD_PS=$(strip $(6)),-u CORE_PERIOD_PS) \
+                      $(if $(7),HANDOFF_PORT_REGISTERS="$(strip $(7))") \
+                      HANDOFF_DESIGN=$($(1)_design) HANDOFF_LEFS="$(abspath $($(1)_lefs))" HANDOFF_CORNER=$(2) \
                       HANDOFF_LIBS="$(call handoff_libs,$(2),$($(1)_sram)) $(foreach stem,$($(1)_blocks),$(abspath $(stem))_$(2).lib)" \
                       HANDOFF_NETLIST=$(abspath $($(1)_handoff)).v HANDOFF_SPEF=$(abspath $($(1)_handoff))_$(2).spef \
                       HANDOFF_SDC=$(abspath $(3)) HANDOFF_REFERENCES=$(abspath $(4)) \
@@ -100,11 +105,13 @@ handoff_parasitics = echo "parasitics: $(strip $(4))" && mkdir -p $(dir $(3)) $(
                          grep -q "^parasitics: done" $(4); } || \
                        { tail -20 $(4); echo "$(4): the run did not finish"; false; }; }
 
-# Constraints are resolved for one mode and corner at a time, named
-# LEVEL.MODE.CORNER
+# Constraints are resolved for one mode, corner and grade at a time, named
+# LEVEL.MODE.CORNER.PERIOD
 handoff_mode   = $(word 1,$(subst ., ,$(1)))
 handoff_corner = $(word 2,$(subst ., ,$(1)))
-HANDOFF_SDC_STEMS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+handoff_grade  = $(word 3,$(subst ., ,$(1)))
+HANDOFF_SDC_STEMS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(foreach grade,$(HANDOFF_GRADES),$(mode).$(corner).$(grade))))
 
 # ============================================================================
 # Partition
@@ -199,12 +206,13 @@ $(HANDOFF_LANE)/rdp_lane.v: $(LANE_RESULTS)/6_final.odb $(HANDOFF_SCRIPTS)/level
 $(HANDOFF_WORK)/rdp_lane.%.references: $(HANDOFF_LANE)/rdp_lane.v $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SPEFS) \
     $(foreach mode,$(HANDOFF_MODES),constraints/rdp_lane.$(mode).sdc) $(HANDOFF_SCRIPTS)/mean_arrival.tcl
 	@$(call handoff_timer,lane,$(call handoff_corner,$*),constraints/rdp_lane.$(call handoff_mode,$*).sdc,$@,\
-	  $(HANDOFF_WORK)/rdp_lane/mean_arrival_$*.log) || { rm -f $@; exit 1; }
+	  $(HANDOFF_WORK)/rdp_lane/mean_arrival_$*.log,$(call handoff_grade,$*)) || { rm -f $@; exit 1; }
 
 $(HANDOFF_LANE)/rdp_lane.%.sdc: $(HANDOFF_WORK)/rdp_lane.%.references \
     $(foreach mode,$(HANDOFF_MODES),constraints/rdp_lane.$(mode).sdc) $(HANDOFF_SCRIPTS)/standalone_sdc.py
 	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc constraints/rdp_lane.$(call handoff_mode,$*).sdc \
-	  --references $< --level rdp_lane --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) --out $@
+	  --references $< --level rdp_lane --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) \
+	  --period $(call handoff_grade,$*) --out $@
 
 # ============================================================================
 # Top
@@ -216,7 +224,7 @@ TOP_HANDOFF_VIEWS = $(TOP_HANDOFF_LIBS) $(TOP_HANDOFF_SPEFS)
 TOP_SHIFT_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vostok_rdp_shift_$(corner).lib)
 TOP_HANDOFF_SDCS  = $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_TOP)/vostok_rdp.$(stem).sdc)
 TOP_HANDOFF       = $(HANDOFF_TOP)/vostok_rdp.gds $(HANDOFF_TOP)/vostok_rdp.lef $(HANDOFF_TOP)/vostok_rdp.v \
-                    $(TOP_HANDOFF_VIEWS) $(TOP_SHIFT_LIBS) $(TOP_HANDOFF_SDCS)
+                    $(TOP_HANDOFF_VIEWS) $(TOP_SHIFT_LIBS) $(TOP_HANDOFF_SDCS) $(TOP_HANDOFF_BUDGETS)
 
 $(HANDOFF_TOP)/vostok_rdp.gds: $(HANDOFF_TOP_LAYOUT).gds
 	@mkdir -p $(dir $@)
@@ -242,6 +250,13 @@ $(HANDOFF_WORK)/vostok_rdp.spef: $(HANDOFF_TOP_LAYOUT).def $(LANE_VIEWS)/rdp_lan
 $(TOP_HANDOFF_SPEFS): $(HANDOFF_TOP)/vostok_rdp_%.spef: $(HANDOFF_WORK)/vostok_rdp.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# The own timing checks of the routed levels read these two extractions and
+# the partition's merged views
+ifeq ($(CHECK_STAGE),final)
+check-flat-timing check-worst-paths check-clocks handoff-scan-in: $(LANE_CHECK_SPEF) $(TOP_CHECK_SPEF) \
+    $(foreach corner,slow fast,$(CHECK_LEVEL_VIEW)_$(corner).lib)
+endif
 
 # One corner after another, each with the partition's view of that corner
 $(TOP_HANDOFF_LIBS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.views.sdc $(HANDOFF_WORK)/vostok_rdp.spef \
@@ -271,17 +286,35 @@ $(TOP_SHIFT_LIBS) &: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_WORK)/vostok_rdp.shift.
 $(HANDOFF_WORK)/vostok_rdp.%.references: $(HANDOFF_TOP)/vostok_rdp.v $(HANDOFF_LANE)/rdp_lane.lef $(TOP_HANDOFF_SPEFS) \
     $(LANE_HANDOFF_LIBS) $(foreach mode,$(HANDOFF_MODES),constraints/vostok_rdp.$(mode).sdc) $(HANDOFF_SCRIPTS)/mean_arrival.tcl
 	@$(call handoff_timer,top,$(call handoff_corner,$*),constraints/vostok_rdp.$(call handoff_mode,$*).sdc,$@,\
-	  $(HANDOFF_WORK)/vostok_rdp/mean_arrival_$*.log) || { rm -f $@; exit 1; }
+	  $(HANDOFF_WORK)/vostok_rdp/mean_arrival_$*.log,$(call handoff_grade,$*),$(call handoff_ports,$*)) \
+	  || { rm -f $@; exit 1; }
 
 $(HANDOFF_TOP)/vostok_rdp.%.sdc: $(HANDOFF_WORK)/vostok_rdp.%.references \
     $(foreach mode,$(HANDOFF_MODES),constraints/vostok_rdp.$(mode).sdc) $(HANDOFF_SCRIPTS)/standalone_sdc.py
 	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc constraints/vostok_rdp.$(call handoff_mode,$*).sdc \
-	  --references $< --level vostok_rdp --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) --out $@
+	  --references $< --level vostok_rdp --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) \
+	  --period $(call handoff_grade,$*) --out $@
 
 HANDOFF_TABLES = $(foreach level,rdp_lane vostok_rdp,\
                    $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_WORK)/$(level).$(stem).references))
 
-handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES)
+# Read stream budgets: the functional sessions of the top also list the
+# register that launches each controller output and its clock arrival, and
+# each grade's budgets are written from them, one table a grade
+HANDOFF_READ_PORTS   = mc_*
+handoff_ports        = $(if $(filter func,$(call handoff_mode,$(1))),$(HANDOFF_READ_PORTS))
+HANDOFF_BUDGETS      = $(HANDOFF)/read_budgets.txt
+TOP_HANDOFF_BUDGETS  = $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_TOP)/vostok_rdp.read_budgets.$(grade).csv)
+handoff_budget_grade = --grade $(1) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/vostok_rdp.func.$(corner).$(1).references)
+
+$(HANDOFF_BUDGETS) $(TOP_HANDOFF_BUDGETS) &: $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_WORK)/vostok_rdp.func.$(corner).$(grade).references)) $(HANDOFF_SCRIPTS)/read_budgets.py
+	@mkdir -p $(HANDOFF_TOP)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/read_budgets.py $(foreach grade,$(HANDOFF_GRADES),$(call handoff_budget_grade,$(grade))) \
+	  --csv $(HANDOFF_TOP)/vostok_rdp.read_budgets.PERIOD.csv --out $(HANDOFF_BUDGETS) > /dev/null \
+	  || { cat $(HANDOFF_BUDGETS); rm -f $(TOP_HANDOFF_BUDGETS); exit 1; }
+
+handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_TABLES) $(HANDOFF_BUDGETS)
 
 # ============================================================================
 # Read-back
@@ -326,18 +359,25 @@ handoff_read_views = $(call handoff_session,$(1),read_views.tcl,$(5),HANDOFF_DES
 lane_view_func  = rdp_lane
 lane_view_shift = rdp_lane_shift
 
-# Sign-off's runs of the levels as handed off
-lane_signoff_run = build/signoff_lane
-top_signoff_run  = build/signoff_top
+# Sign-off's runs of the levels as handed off, one a grade. The pin audit
+# reads the runs of the 1.0 GHz grade, since it does not follow the period.
+lane_signoff_run_1000 = build/signoff_lane
+lane_signoff_run_909  = build/signoff_lane_1g1
+top_signoff_run_1000  = build/signoff_top
+top_signoff_run_909   = build/signoff_top_1g1
+lane_signoff_run      = $(lane_signoff_run_1000)
+top_signoff_run       = $(top_signoff_run_1000)
 
-# The level of LEVEL.MODE.CORNER, its corner, its hand-off SDC and sign-off's
-# facts of that mode and corner
+# The level of LEVEL.MODE.CORNER.PERIOD, its corner and grade, its hand-off
+# SDC and sign-off's facts of that mode, corner and grade
 case_level  = $(if $(filter rdp_lane.%,$(1)),lane,top)
-case_corner = $(lastword $(subst ., ,$(1)))
-case_sdc    = $(HANDOFF)/$(firstword $(subst ., ,$(1)))/$(1).sdc
 case_mode   = $(word 2,$(subst ., ,$(1)))
+case_corner = $(word 3,$(subst ., ,$(1)))
+case_grade  = $(word 4,$(subst ., ,$(1)))
+case_sdc    = $(HANDOFF)/$(firstword $(subst ., ,$(1)))/$(1).sdc
 case_blocks = $(if $(filter lane,$(call case_level,$(1))),,$(HANDOFF_LANE)/$(lane_view_$(call case_mode,$(1))))
-case_facts  = $($(call case_level,$(1))_signoff_run)/timing/$(call case_mode,$(1))/$(call handoff_tag,$(call case_corner,$(1)))/sta.tsv
+case_facts  = $($(call case_level,$(1))_signoff_run_$(call case_grade,$(1)))/timing/$(call case_mode,$(1))/$(call \
+                handoff_tag,$(call case_corner,$(1)))/sta.tsv
 
 # HANDOFF_CORNERS follows the libraries of every corner, so the session
 # loads only the corner that the SDC was resolved for
@@ -349,12 +389,26 @@ handoff_read_sdc = $(call handoff_session,$(call case_level,$(1)),read_netlist.t
                      HANDOFF_CORNERS=$(call case_corner,$(1)) HANDOFF_NETLIST=$(abspath $($(call case_level,$(1))_handoff)).v \
                      $(call handoff_spef_env,$($(call case_level,$(1))_handoff)) HANDOFF_SDC=$(abspath $(2)))
 
+# Mean arrivals at the top in release 1.2 (run R76, top sign-off), in ps at
+# SS, TT and FF. Each functional mean of the top's hand-off must lie within
+# 10 ps of them at both grades.
+HANDOFF_BASELINE_NAME     = release 1.2 (R76)
+HANDOFF_BASELINE_core_clk = 541.1 437.6 384.0
+HANDOFF_BASELINE_csr_clk  = 540.0 433.7 378.8
+HANDOFF_BASELINE_PS       = 10
+
+handoff_corner_index = $(if $(filter slow,$(1)),1,$(if $(filter typical,$(1)),2,3))
+case_baseline = $(if $(filter top.func,$(call case_level,$(1)).$(call case_mode,$(1))),\
+                  $(foreach clock,core_clk csr_clk,--baseline \
+                    $(clock)=$(word $(call handoff_corner_index,$(call case_corner,$(1))),$(HANDOFF_BASELINE_$(clock)))) \
+                  --baseline-name "$(HANDOFF_BASELINE_NAME)" --baseline-tolerance-ps $(HANDOFF_BASELINE_PS))
+
 # $(call handoff_check_sdc,CASE,SDC,FOLDER)
 handoff_check_sdc = rm -f $(3)/$(1).references; \
                     $(call handoff_timer,$(call case_level,$(1)),$(call case_corner,$(1)),$(2),\
                       $(3)/$(1).references,$(3)/timer_$(1).log); \
                     $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py --signoff $(HANDOFF_WORK)/$(1).references \
-                      --handoff $(3)/$(1).references --name $(notdir $(2)) \
+                      --handoff $(3)/$(1).references --name $(notdir $(2)) $(call case_baseline,$(1)) \
                       --signoff-run $(call case_facts,$(1)) > $(3)/references_$(1).log 2>&1
 
 HANDOFF_FACTS = $(foreach case,$(HANDOFF_SDC_CASES),$(call case_facts,$(case)))
@@ -394,12 +448,14 @@ handoff-readback: $(HANDOFF_WORK)/readback.ok
 HANDOFF_CLOCKS = $(HANDOFF_WORK)/clocks
 
 $(HANDOFF_WORK)/clocks.ok: LANE_CHECK_NETLIST = $(LANE_RESULTS)/6_final.v
-$(HANDOFF_WORK)/clocks.ok: LANE_CHECK_SPEF    = $(LANE_RESULTS)/6_final.spef
+$(HANDOFF_WORK)/clocks.ok: LANE_CHECK_SPEF    = $(HANDOFF_WORK)/rdp_lane.spef
 $(HANDOFF_WORK)/clocks.ok: TOP_CHECK_NETLIST  = $(HANDOFF_TOP_LAYOUT).v
-$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_SPEF     = $(HANDOFF_TOP_LAYOUT).spef
+$(HANDOFF_WORK)/clocks.ok: TOP_CHECK_SPEF     = $(HANDOFF_WORK)/vostok_rdp.spef
+$(HANDOFF_WORK)/clocks.ok: CHECK_LEVEL_VIEW   = $(LANE_VIEWS)/rdp_lane_func_shift
 $(HANDOFF_WORK)/clocks.ok: CHECK_CLOCKS       = propagated
 
 $(HANDOFF_WORK)/clocks.ok: $(LANE_RESULTS)/6_final.odb $(HANDOFF_TOP_LAYOUT).odb $(LANE_VIEWS)/rdp_lane.lef \
+    $(HANDOFF_WORK)/rdp_lane.spef $(HANDOFF_WORK)/vostok_rdp.spef $(LANE_FUNC_SHIFT_VIEWS) \
     constraints/vostok_rdp.func.sdc constraints/vostok_rdp.shift.sdc scripts/checks/crossings.sdc \
     scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl scripts/checks/clock_report.py \
     $(HANDOFF_SCRIPTS)/clock_handoff.py
@@ -457,7 +513,14 @@ handoff-block-pins:
 # with one fault, and must fail with the line that names it
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 HANDOFF_BAD      = $(HANDOFF_SELFTEST)/bad
-HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_FUNC)) rdp_lane.v rdp_lane.func.slow.sdc)
+
+# The cases take the files of the layout's grade
+HANDOFF_CASE_GRADE = $(LAYOUT_PERIOD_PS)
+HANDOFF_CASE_FUNC  = rdp_lane.func.slow.$(HANDOFF_CASE_GRADE)
+HANDOFF_CASE_FAST  = rdp_lane.func.fast.$(HANDOFF_CASE_GRADE)
+HANDOFF_CASE_SHIFT = rdp_lane.shift.slow.$(HANDOFF_CASE_GRADE)
+HANDOFF_CASE_TOP   = vostok_rdp.func.slow.$(HANDOFF_CASE_GRADE)
+HANDOFF_BAD_LANE = $(addprefix $(HANDOFF_BAD)/,$(notdir $(LANE_HANDOFF_FUNC)) rdp_lane.v $(HANDOFF_CASE_FUNC).sdc)
 
 # $(call handoff_expect_failure,NAME,PATTERN)
 define handoff_expect_failure
@@ -469,7 +532,7 @@ define handoff_expect_failure
 endef
 
 # A port that the netlist lacks, named in the functional SDC
-HANDOFF_CASE_missing-port = $(call handoff_read_sdc,rdp_lane.func.slow,$(HANDOFF_BAD)/rdp_lane.func.slow.sdc,\
+HANDOFF_CASE_missing-port = $(call handoff_read_sdc,$(HANDOFF_CASE_FUNC),$(HANDOFF_BAD)/$(HANDOFF_CASE_FUNC).sdc,\
                               $(HANDOFF_SELFTEST)/netlist.log); \
                             $(PYTHON) $(HANDOFF_SCRIPTS)/judge_readback.py --log $(HANDOFF_SELFTEST)/netlist.log \
                               --report $(HANDOFF_SELFTEST)/missing-port.txt
@@ -512,26 +575,33 @@ HANDOFF_CASE_late-csr = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --base $(H
 # Functional constraints with the shift mode's references, which lack the
 # functional clocks
 HANDOFF_CASE_unresolved-reference = $(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --sdc constraints/rdp_lane.func.sdc \
-                                      --references $(HANDOFF_WORK)/rdp_lane.shift.slow.references --level rdp_lane \
-                                      --mode func --corner slow --out $(HANDOFF_SELFTEST)/unresolved.sdc
+                                      --references $(HANDOFF_WORK)/$(HANDOFF_CASE_SHIFT).references --level rdp_lane \
+                                      --mode func --corner slow --period $(HANDOFF_CASE_GRADE) \
+                                      --out $(HANDOFF_SELFTEST)/unresolved.sdc
 
 # The partition's FF functional constraints read at SS. On sign-off's
 # parasitics the shift mode takes one reference register at every corner,
 # so its files of two corners would not tell.
-HANDOFF_CASE_wrong-corner = $(call handoff_check_sdc,rdp_lane.func.slow,$(HANDOFF_LANE)/rdp_lane.func.fast.sdc,\
-                              $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.func.slow.log; \
-                            ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.func.slow.log
+HANDOFF_CASE_wrong-corner = $(call handoff_check_sdc,$(HANDOFF_CASE_FUNC),$(HANDOFF_LANE)/$(HANDOFF_CASE_FAST).sdc,\
+                              $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_$(HANDOFF_CASE_FUNC).log; \
+                            ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_$(HANDOFF_CASE_FUNC).log
 
 # The scan_clk input budgets of the SS shift constraints 5 ps later
-HANDOFF_CASE_moved-reference = $(call handoff_check_sdc,rdp_lane.shift.slow,$(HANDOFF_BAD)/rdp_lane.shift.slow.sdc,\
-                                 $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log; \
-                               ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_rdp_lane.shift.slow.log
+HANDOFF_CASE_moved-reference = $(call handoff_check_sdc,$(HANDOFF_CASE_SHIFT),$(HANDOFF_BAD)/$(HANDOFF_CASE_SHIFT).sdc,\
+                                 $(HANDOFF_SELFTEST)); cat $(HANDOFF_SELFTEST)/references_$(HANDOFF_CASE_SHIFT).log; \
+                               ! grep -q "FAIL" $(HANDOFF_SELFTEST)/references_$(HANDOFF_CASE_SHIFT).log
 
 # Sign-off's run with core_clk 2 ps later at every register of the partition
 HANDOFF_CASE_late-signoff-run = $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py \
-                                  --signoff $(HANDOFF_WORK)/rdp_lane.func.slow.references \
-                                  --handoff $(HANDOFF_READ)/rdp_lane.func.slow.references --name rdp_lane.func.slow.sdc \
+                                  --signoff $(HANDOFF_WORK)/$(HANDOFF_CASE_FUNC).references \
+                                  --handoff $(HANDOFF_READ)/$(HANDOFF_CASE_FUNC).references --name $(HANDOFF_CASE_FUNC).sdc \
                                   --signoff-run $(HANDOFF_BAD)/signoff_func_SS.tsv
+
+# The top's functional mean of core_clk at SS 12 ps later than the hand-off
+# gives, past the 10 ps allowed from release 1.2's
+HANDOFF_CASE_late-tree = $(PYTHON) $(HANDOFF_SCRIPTS)/check_references.py --signoff $(HANDOFF_BAD)/$(HANDOFF_CASE_TOP).references \
+                           --handoff $(HANDOFF_READ)/$(HANDOFF_CASE_TOP).references --name $(HANDOFF_CASE_TOP).sdc \
+                           $(call case_baseline,$(HANDOFF_CASE_TOP))
 
 # The top's run without the paths that end at u_lane3/phy_vld at FF
 HANDOFF_CASE_block-pin-untimed = $(PYTHON) $(HANDOFF_SCRIPTS)/check_block_pins.py --top $(HANDOFF_BAD)/top_run \
@@ -543,7 +613,8 @@ HANDOFF_CASE_scan-unreached = $(PYTHON) $(HANDOFF_SCRIPTS)/clock_handoff.py --ba
                                 --func ff $(HANDOFF_CLOCKS)/func_ff/func_ff --shift $(HANDOFF_BAD)/shift_ss \
                                 --csr-limits 590:100 --out $(HANDOFF_SELFTEST)/scan-unreached.txt
 
-handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references $(HANDOFF_WORK)/rdp_lane.func.slow.references \
+handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/$(HANDOFF_CASE_SHIFT).references $(HANDOFF_WORK)/$(HANDOFF_CASE_FUNC).references \
+                  $(HANDOFF_WORK)/$(HANDOFF_CASE_TOP).references \
                   $(HANDOFF_WORK)/readback.ok $(HANDOFF_WORK)/clocks.ok $(CHECK_LEVEL_FILES)
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_BAD)/func_ss $(HANDOFF_BAD)/shift_ss $(HANDOFF_BAD)/lane_ss
 	@cp $(LANE_HANDOFF_FUNC) $(LANE_SHIFT_LIBS) $(HANDOFF_LANE)/rdp_lane.v $(HANDOFF_BAD)/
@@ -553,11 +624,11 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	    skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
 	    $(HANDOFF_LANE)/rdp_lane_shift_$$corner.lib > $(HANDOFF_BAD)/rdp_lane_shift_$$corner.lib; \
 	done
-	@{ cat $(HANDOFF_LANE)/rdp_lane.func.slow.sdc; \
-	   echo "set_input_delay -clock core_clk -max 100 [get_ports cfg_missing]"; } > $(HANDOFF_BAD)/rdp_lane.func.slow.sdc
+	@{ cat $(HANDOFF_LANE)/$(HANDOFF_CASE_FUNC).sdc; \
+	   echo "set_input_delay -clock core_clk -max 100 [get_ports cfg_missing]"; } > $(HANDOFF_BAD)/$(HANDOFF_CASE_FUNC).sdc
 	@awk '/^set_input_delay .*[$$]scan_outside -(max|min) / { for (field = 1; field < NF; field++) \
 	   if ($$field ~ /^-(max|min)$$/) { $$(field + 1) += 5; break } } { print }' \
-	  $(HANDOFF_LANE)/rdp_lane.shift.slow.sdc > $(HANDOFF_BAD)/rdp_lane.shift.slow.sdc
+	  $(HANDOFF_LANE)/$(HANDOFF_CASE_SHIFT).sdc > $(HANDOFF_BAD)/$(HANDOFF_CASE_SHIFT).sdc
 	@head -c 300000 $(HANDOFF_LANE)/rdp_lane_typical.lib > $(HANDOFF_BAD)/rdp_lane_typical.lib
 	@: > $(HANDOFF_BAD)/rdp_lane_fast.spef
 	@awk -F, -v OFS=, '$$1 == "csr_clk" { $$4 += 60; $$5 += 60 } { print }' \
@@ -568,7 +639,10 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	@awk -F, '$$1 == "scan_clk" && !dropped { dropped = 1; next } { print }' \
 	  $(HANDOFF_CLOCKS)/shift_ss/shift_ss/clock_pins.csv > $(HANDOFF_BAD)/shift_ss/clock_pins.csv
 	@awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$2 == "core_clk" { $$4 += 0.002 } { print }' \
-	  $(call case_facts,rdp_lane.func.slow) > $(HANDOFF_BAD)/signoff_func_SS.tsv
+	  $(call case_facts,$(HANDOFF_CASE_FUNC)) > $(HANDOFF_BAD)/signoff_func_SS.tsv
+	@awk -F'\t' -v OFS='\t' '$$1 == "core_clk" { $$4 += 12 } { print }' \
+	  $(HANDOFF_WORK)/$(HANDOFF_CASE_TOP).references > $(HANDOFF_BAD)/$(HANDOFF_CASE_TOP).references
+	@cp $(HANDOFF_WORK)/$(HANDOFF_CASE_TOP).references.sdc $(HANDOFF_BAD)/
 	@mkdir -p $(HANDOFF_BAD)/top_run && cp -rs $(abspath $(top_signoff_run))/timing $(HANDOFF_BAD)/top_run/
 	@rm $(HANDOFF_BAD)/top_run/timing/func/FF/sta.tsv
 	@awk -F'\t' '!($$1 == "slack" && $$6 == "u_lane3/phy_vld")' $(top_signoff_run)/timing/func/FF/sta.tsv \
@@ -581,8 +655,9 @@ handoff-selftest: $(LANE_HANDOFF) $(HANDOFF_WORK)/rdp_lane.shift.slow.references
 	$(call handoff_expect_failure,unresolved-reference,no reference pin for core_clk)
 	$(call handoff_expect_failure,wrong-corner,^check_references: FAIL .*lane_clk: sign-off)
 	$(call handoff_expect_failure,moved-reference,^check_references: FAIL .*scan_clk: sign-off)
-	$(call handoff_expect_failure,late-lane-clock,^handoff-clocks: FAIL .core)
+	$(call handoff_expect_failure,late-lane-clock,^lane_clk0 +[0-9].* FAIL)
 	$(call handoff_expect_failure,late-csr,^ +csr_clk .*FAIL)
 	$(call handoff_expect_failure,scan-unreached,^scan_clk .* 1  FAIL)
 	$(call handoff_expect_failure,late-signoff-run,^check_references: FAIL .*core_clk: mean arrival)
+	$(call handoff_expect_failure,late-tree,^check_references: FAIL .*core_clk: mean arrival .* release 1.2 .R76.)
 	$(call handoff_expect_failure,block-pin-untimed,FAIL func FF: u_lane3/phy_vld has no max or min path)

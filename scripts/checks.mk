@@ -42,7 +42,10 @@ $(CHECK_CELLS):
 # Inputs of each level
 # ============================================================================
 
-# CHECK_STAGE=final takes the netlist and SPEF of each level's routed flow.
+# CHECK_STAGE=final takes the netlist of each level's routed flow and the
+# hand-off's extraction of its routed DEF, which is sign-off's, and reads the
+# partition as the merged views of both modes that the top's sign-off reads.
+# The flow's own SPEF put the top's clock means 20 to 26 ps early (run R100).
 # Any other stage name (placed) writes them from each level's layout, its
 # placed DEF unless LANE_CHECK_LAYOUT or TOP_CHECK_LAYOUT names another, with
 # estimated wires, until the routed files exist. Results are kept under the
@@ -56,12 +59,14 @@ LANE_CHECK_NETLIST ?= $(CHECK_BUILD)/levels/rdp_lane.v
 LANE_CHECK_SPEF    ?= $(CHECK_BUILD)/levels/rdp_lane.spef
 TOP_CHECK_NETLIST  ?= $(CHECK_BUILD)/levels/vostok_rdp.v
 TOP_CHECK_SPEF     ?= $(CHECK_BUILD)/levels/vostok_rdp.spef
+CHECK_LEVEL_VIEW   ?= $(LANE_VIEWS)/rdp_lane
 CHECK_LEVEL_FILES   = $(LANE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 else
 LANE_CHECK_NETLIST ?= $(LANE_RESULTS)/6_final.v
-LANE_CHECK_SPEF    ?= $(LANE_RESULTS)/6_final.spef
+LANE_CHECK_SPEF    ?= $(HANDOFF_WORK)/rdp_lane.spef
 TOP_CHECK_NETLIST  ?= $(TOP_RESULTS)/6_final.v
-TOP_CHECK_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+TOP_CHECK_SPEF     ?= $(HANDOFF_WORK)/vostok_rdp.spef
+CHECK_LEVEL_VIEW   ?= $(LANE_VIEWS)/rdp_lane_func_shift
 CHECK_LEVEL_FILES   =
 endif
 
@@ -130,10 +135,29 @@ CHECK_FF    = --corner ff $(call check_libs,FF)
 
 # The top's SDC is first read on the top alone, with the partitions as their
 # timing views, so that its port budgets take the references sign-off takes
-CHECK_LEVEL_LIBS = --level-lib ss $(LANE_VIEWS)/rdp_lane_slow.lib --level-lib ff $(LANE_VIEWS)/rdp_lane_fast.lib
+CHECK_LEVEL_LIBS = --level-lib ss $(CHECK_LEVEL_VIEW)_slow.lib --level-lib ff $(CHECK_LEVEL_VIEW)_fast.lib
+
+# Grades
+CHECK_GRADES ?= $(GRADE_PERIODS)
+
+# The checks whose figures follow the period run once a grade, by a target
+# of their name and period (check-flat-timing-909), each into a folder
+# STAGE_PERIOD. The check fails if any grade fails, and its last line lists
+# each grade's result for the sign-off summary.
+# $(call each_grade,CHECK)
+define each_grade
+	@failed=0; results=; for period in $(CHECK_GRADES); do \
+	  if $(MAKE) --no-print-directory $(1)-$$period; then results="$$results, $$period ps PASS"; \
+	  else results="$$results, $$period ps FAIL"; failed=1; fi; \
+	done; echo "grades: $${results#, }"; exit $$failed
+endef
 
 check-flat-timing: $(CHECK_LEVEL_FILES)
-	$(call check_flat,$(CHECK_BUILD)/flat_timing/$(CHECK_STAGE),$(CHECK_FUNC) $(CHECK_SHIFT),$(CHECK_SS) $(CHECK_FF))
+	$(call each_grade,check-flat-timing)
+
+check-flat-timing-%: $(CHECK_LEVEL_FILES)
+	CORE_PERIOD_PS=$* $(call check_flat,$(CHECK_BUILD)/flat_timing/$(CHECK_STAGE)_$*,$(CHECK_FUNC) $(CHECK_SHIFT),\
+	  $(CHECK_SS) $(CHECK_FF),--label "flat-timing $* ps")
 
 # Limits in ps: insertion and skew of each clock, data path and spread of
 # each Gray bit
@@ -141,9 +165,13 @@ CLOCK_LIMITS = --clock core_clk:590:100 $(foreach lane,$(CHECK_LANES),--clock la
 GRAY_LIMITS  = --gray-buses 16 --gray-width 7 --gray-delay 800 --gray-spread 120
 
 check-clocks: $(CHECK_LEVEL_FILES)
-	$(call check_flat,$(CHECK_BUILD)/clocks/$(CHECK_STAGE)/flat,$(CHECK_FUNC),$(CHECK_SS),--detail func:ss --tables-only)
-	$(PYTHON) scripts/checks/clock_report.py --session $(CHECK_BUILD)/clocks/$(CHECK_STAGE)/flat/func_ss \
-	  $(CLOCK_LIMITS) $(GRAY_LIMITS) --out $(CHECK_BUILD)/clocks/$(CHECK_STAGE)
+	$(call each_grade,check-clocks)
+
+check-clocks-%: $(CHECK_LEVEL_FILES)
+	CORE_PERIOD_PS=$* $(call check_flat,$(CHECK_BUILD)/clocks/$(CHECK_STAGE)_$*/flat,$(CHECK_FUNC),$(CHECK_SS),\
+	  --detail func:ss --tables-only --label "flat-timing $* ps")
+	$(PYTHON) scripts/checks/clock_report.py --session $(CHECK_BUILD)/clocks/$(CHECK_STAGE)_$*/flat/func_ss \
+	  $(CLOCK_LIMITS) $(GRAY_LIMITS) --label "check-clocks $* ps" --out $(CHECK_BUILD)/clocks/$(CHECK_STAGE)_$*
 
 # ============================================================================
 # Worst paths
@@ -156,9 +184,12 @@ CHECK_BLOCK = --block rdp_lane $(LANE_CHECK_NETLIST) $(LANE_CHECK_SPEF) \
               --block-mode func constraints/rdp_lane.func.sdc --block-mode shift constraints/rdp_lane.shift.sdc
 
 check-worst-paths: $(CHECK_LEVEL_FILES)
-	$(PYTHON) scripts/checks/worst_paths.py $(CHECK_FLAT_DESIGN) $(CHECK_BLOCK) $(CHECK_FUNC) $(CHECK_SHIFT) \
-	  $(CHECK_SS) $(CHECK_FF) --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) \
-	  --out $(CHECK_BUILD)/worst_paths/$(CHECK_STAGE)
+	$(call each_grade,check-worst-paths)
+
+check-worst-paths-%: $(CHECK_LEVEL_FILES)
+	CORE_PERIOD_PS=$* $(PYTHON) scripts/checks/worst_paths.py $(CHECK_FLAT_DESIGN) $(CHECK_BLOCK) $(CHECK_FUNC) \
+	  $(CHECK_SHIFT) $(CHECK_SS) $(CHECK_FF) --clocks $(CHECK_CLOCKS) --jobs $(CHECK_THREADS) \
+	  --label "worst-paths $* ps" --out $(CHECK_BUILD)/worst_paths/$(CHECK_STAGE)_$*
 
 # ============================================================================
 # SLVT share

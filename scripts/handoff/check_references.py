@@ -22,6 +22,10 @@ def parse_arguments():
     parser.add_argument("--signoff-run", help="sta.tsv of sign-off's run at this mode and corner, whose means "
                         "the project's SDC must meet here")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
+    parser.add_argument("--baseline", action="append", default=[], metavar="CLOCK=PS",
+                        help="a clock's mean arrival in an earlier release, which the mean here must keep")
+    parser.add_argument("--baseline-name", default="the baseline", help="the earlier release, for the report")
+    parser.add_argument("--baseline-tolerance-ps", type=float, default=10.0)
     return parser.parse_args()
 
 
@@ -154,6 +158,26 @@ def main():
                 figures.append(line)
             else:
                 faults.append(f"{line}, over {arguments.tolerance_ps} ps")
+
+    # Each mean against the earlier release's, so that a hand-off whose clock
+    # tree has moved is seen before integration times it
+    for entry in arguments.baseline:
+        clock, _, value = entry.partition("=")
+        try:
+            baseline = float(value)
+        except ValueError:
+            faults.append(f"malformed --baseline {entry}")
+            continue
+        if clock not in means:
+            faults.append(f"{clock}: no mean arrival here to compare with {arguments.baseline_name}")
+            continue
+        offset = means[clock] - baseline
+        line = (f"{arguments.name} {corner} {clock}: mean arrival {means[clock]:.2f} here, {baseline:.1f} in "
+                f"{arguments.baseline_name}, off by {offset:+.2f} ps")
+        if abs(offset) <= arguments.baseline_tolerance_ps:
+            figures.append(line)
+        else:
+            faults.append(f"{line}, over {arguments.baseline_tolerance_ps:g} ps")
 
     for figure in figures:
         print(f"check_references: {figure}")

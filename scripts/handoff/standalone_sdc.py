@@ -11,6 +11,8 @@ import sys
 
 BUDGET_CALL = re.compile(r"\[\s*at_mean_arrival\s+([\w.-]+)\s*\]")
 HELPER_NAME = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
+PERIOD_READ = re.compile(r"\$(::)?env\(CORE_PERIOD_PS\)")
+ENVIRONMENT = re.compile(r"\benv\(")
 SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)")
 CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODE_NAMES  = {"func": "functional mode", "shift": "scan shift mode"}
@@ -24,6 +26,7 @@ def parse_arguments():
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--period", required=True, type=int, help="core clock period of the grade, in ps")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -44,15 +47,16 @@ def read_references(path, corner):
 def header(arguments, references):
     name = pathlib.Path(arguments.out).name
     tag = CORNER_TAGS.get(arguments.corner, arguments.corner)
-    lines = [RULE, f"# {name} : {arguments.level} hand-off, {MODE_NAMES.get(arguments.mode, arguments.mode)}, {tag}",
-             RULE, "# Units are ps and fF.", "#"]
+    lines = [RULE, f"# {name} : {arguments.level} hand-off, {MODE_NAMES.get(arguments.mode, arguments.mode)}, "
+                   f"{tag}, {arguments.period} ps", RULE, "# Units are ps and fF.", "#",
+             f"# For the {arguments.period} ps grade and the {tag} corner ({arguments.corner}) alone."]
     if not references:
-        return lines[:-1] + [""]
-    lines += [f"# For the {tag} corner ({arguments.corner}) alone. Each clock's port budgets",
-              "# refer to the register clock pin that sign-off's reference takes at this",
-              "# corner, in a session of this corner alone: the register on the port paths",
-              "# nearest the mean clock arrival of the routed layout. The mean and that",
-              "# pin's arrival, midway between early and late, are listed in ps.",
+        return lines + [""]
+    lines += ["# Each clock's port budgets refer to the register clock pin that sign-off's",
+              "# reference takes at this corner, in a session of this corner alone: the",
+              "# register on the port paths nearest the mean clock arrival of the routed",
+              "# layout. The mean and that pin's arrival, midway between early and late, are",
+              "# listed in ps.",
               "#",
               f"#   {'clock':<10}{'mean':>8}{'pin':>8}  reference pin"]
     for clock, entry in references.items():
@@ -75,7 +79,8 @@ def main():
         start += 1
 
     # The helper is sourced from a machine path; its calls become the pins
-    # that it chose on the routed layout
+    # that it chose on the routed layout. The grade's period, which the
+    # project's SDC takes from the environment, is written in.
     problems, body = [], []
     for number, line in enumerate(source_lines[start:], start + 1):
         if line.lstrip().startswith("#"):
@@ -98,8 +103,11 @@ def main():
             return f"[list -clock {clock} -reference_pin [get_pins {{{pin}}}]]"
 
         line = BUDGET_CALL.sub(resolve, line)
+        line = PERIOD_READ.sub(str(arguments.period), line)
         if HELPER_NAME.search(line):
             problems.append(f"{arguments.sdc}:{number}: helper call left")
+        if ENVIRONMENT.search(line):
+            problems.append(f"{arguments.sdc}:{number}: reads the environment")
         body.append(line)
 
     while body and not body[0].strip():
