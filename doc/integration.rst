@@ -164,11 +164,19 @@ specification, sections 1 to 3.
 3. Clocks
 =========
 
+The block is made in two speed grades from one layout: a ``core_clk``
+period of 1.0 ns (1.0 GHz) and of 0.909 ns (1.1 GHz). ``csr_clk`` runs at
+twice the period and ``lane_clk[b]`` at the period in both. The hand-off
+files of each grade are listed in section 9.
+
 The clocks are listed below. Insertion is the late arrival from the port to
 every register and SRAM clock pin of the whole hierarchy, propagated and
 derated at SS. The mean arrival is taken over the registers that face the
 ports, and the port budgets of section 4 count from it where they do not
-count from the pin.
+count from the pin. The insertion of release 1.2 was measured on the layout
+tool's extraction (R74 and R76). On sign-off's extraction the same layouts
+give the later figures marked R101 and R102, and ``core_clk`` and
+``csr_clk`` then lie past the 590 ps limit at SS.
 
 .. list-table::
    :header-rows: 1
@@ -180,32 +188,38 @@ count from the pin.
      - Mean arrival, SS, TT and FF
      - Ports that count from it
    * - ``core_clk``
-     - 1.0 ns
-     - 533.3 to 585.0 ps, skew 51.6 ps, limits 590 and 100 ps (R74 and R76, own
-       clock report)
+     - 1.0 or 0.909 ns
+     - 556.9 to 614.6 ps, skew 57.7 ps, limits 590 and 100 ps (R76's
+       layouts, R101, own clock report); 533.3 to 585.0 ps, skew 51.6 ps
+       on the layout tool's extraction (R74 and R76)
      - 541.1, 437.6 and 384.0 ps (release 1.2, R76, top sign-off);
        513.8, 416.4 and 366.1 ps in release 1.1 (R62)
      - ``mc_*``, ``core_rst_n``, core-domain scan chains
    * - ``csr_clk``
-     - 2.0 ns
-     - 546.4 to 578.4 ps, skew 51.6 ps together with the ``core_clk``
-       pins, limits 590 and 100 ps (R74 and R76, flat timing). The CSR registers
-       are on average 4.3 ps later at SS than the top's core registers
-       (R74 and R76, flat timing).
+     - 2.0 or 1.818 ns
+     - 567.6 to 598.6 ps, skew 57.7 ps together with the ``core_clk``
+       pins, limits 590 and 100 ps (R76's layouts, R102, hand-off clock
+       report); 546.4 to 578.4 ps and 51.6 ps on the layout tool's
+       extraction (R74 and R76). The CSR registers are on average 4.3 ps
+       later at SS than the top's core registers (R74 and R76, flat
+       timing).
      - 540.0, 433.7 and 378.8 ps (release 1.2, R76, top sign-off);
        526.5, 414.4 and 354.7 ps in release 1.1 (R62)
      - ``axi_*``, ``csr_rst_n``, CSR scan chains
    * - ``lane_clk[b]``
-     - 1.0 ns
-     - 224.4 to 245.4 ps, skew 20.9 ps in every byte, limits 350 and 80 ps
-       (R70, R74 and R76, own clock report)
+     - 1.0 or 0.909 ns
+     - 223.7 to 243.7 ps, skew 19.9 ps in every byte, limits 350 and 80 ps
+       (R76's layouts, R101, own clock report); 224.4 to 245.4 ps and
+       20.9 ps on the layout tool's extraction (R70, R74 and R76)
      - not used at the top. The partition's own mean is 208.8, 155.9 and
        128.1 ps (release 1.1, R62, partition sign-off).
      - none, the PHY ports count from the pin
    * - ``scan_clk``
      - 10 ns
-     - 545.1 to 688.5 ps in shift mode, skew 143.4 ps, no limit (release
-       1.2, R76, hand-off clock report; 531.4 to 678.7 ps in release 1.1)
+     - 569.4 to 702.4 ps in shift mode, skew 133.0 ps, no limit (R76's
+       layouts, R102, hand-off clock report); 545.1 to 688.5 ps and 143.4
+       ps on the layout tool's extraction (R76), 531.4 to 678.7 ps in
+       release 1.1
      - 551.1, 443.8 and 387.7 ps (release 1.2, R76, top sign-off);
        528.9, 424.9 and 370.1 ps in release 1.1 (R62)
      - every port in shift mode
@@ -329,6 +343,61 @@ below.
    * - ``core_clk``, ``csr_clk``, ``lane_clk[7:0]``
      - held at 0
      -
+
+4.3 Read stream budget per register
+-----------------------------------
+
+The read streams leave the block through registers whose clock arrives
+earlier or later than the mean ``core_clk`` arrival that the ``mc_*``
+budgets of section 4.1 count from. The path from such a register to its
+port has the time left by the controller's 450 ps and the 30 ps of setup
+uncertainty, less the register's arrival past the mean. With T the core
+period of the grade, a the register's clock arrival (midway between early
+and late) and m the mean arrival at the same corner, each register's budget
+is::
+
+   B = T - 450 ps - 30 ps - (a - m)
+
+This is 429 ps less (a - m) at the 1.1 GHz grade and 520 ps less (a - m) at
+the 1.0 GHz grade. The hand-off writes a - m and B for every one of the 2,122
+``mc_*`` ports at SS, TT and FF to ``vostok_rdp.read_budgets.<period>.csv``
+and a summary to ``build/handoff/read_budgets.txt``. The registers of
+release 1.2's layout are summarized below for the 1.1 GHz grade (R102,
+hand-off of R76's layouts, ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 22 24
+
+   * - Ports
+     - Corner
+     - a - m, least and most
+     - B, least and most
+     - B, mean
+   * - ``mc_*_0``
+     - SS
+     - -22.7 and +1.7
+     - 427.3 and 451.7
+     - 437.8
+   * - ``mc_*_0``
+     - FF
+     - -16.7 and +1.5
+     - 427.5 and 445.7
+     - 434.5
+   * - ``mc_*_1``
+     - SS
+     - +0.1 and +29.3
+     - 399.7 and 428.9
+     - 420.9
+   * - ``mc_*_1``
+     - FF
+     - -0.7 and +20.2
+     - 408.8 and 429.7
+     - 422.8
+
+Device 1's registers lie later than the mean at every corner, so its ports
+have the least budget, 399.7 ps at SS. The latest register is 29.3 ps past
+the mean, the port skew of R76's top sign-off (section 3).
 
 5. Resets and bring-up
 ======================
@@ -786,11 +855,43 @@ its routed layout. The views are listed below.
      - SS, TT and FF, the same extraction in each, since the kit has one
        set of extraction rules
    * - Constraints
-     - ``<level>.<mode>.<corner>.sdc``, for the modes ``func`` and
-       ``shift`` and the corners ``slow``, ``typical`` and ``fast``
-     - Stand-alone, in ps and fF. Each file holds the budget references of
-       its own corner and must be used with that corner's timing views and
-       parasitics only (SS, TT and FF).
+     - ``<level>.<mode>.<corner>.<period>.sdc``, for the modes ``func``
+       and ``shift``, the corners ``slow``, ``typical`` and ``fast`` and
+       the periods ``1000`` and ``909``
+     - Stand-alone, in ps and fF, with the grade's period written in. Each
+       file holds the budget references of its own corner and must be used
+       with that corner's timing views and parasitics only (SS, TT and FF).
+   * - Read stream budgets (top only)
+     - ``vostok_rdp.read_budgets.<period>.csv``
+     - the budget of each ``mc_*`` port register at SS, TT and FF
+       (section 4.3)
+
+One layout of each level serves both speed grades of the block, 1.0 GHz
+(``core_clk`` period 1,000 ps) and 1.1 GHz (909 ps), and ``csr_clk``
+runs at twice the period in both. The files that serve each grade are
+listed below. A clock's arrival does not depend on the period, so the
+budget references are the same pins at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Files
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - GDS, LEF, netlist, Liberty of both modes, SPEF
+     - the same files
+     - the same files
+   * - Constraints
+     - ``<level>.<mode>.<corner>.1000.sdc``
+     - ``<level>.<mode>.<corner>.909.sdc``
+   * - Read stream budgets
+     - ``vostok_rdp.read_budgets.1000.csv``
+     - ``vostok_rdp.read_budgets.909.csv``
+
+The shift-mode constraints do not depend on the period, so the files of the
+two grades differ only in their header. The timing views are written once,
+with the constraints of the 1.1 GHz grade.
 
 The parasitics are extracted as sign-off extracts them, by the open tool's
 extractor from the routed DEF with sign-off's via resistances, and every
@@ -798,16 +899,18 @@ timing view of both levels is written on them. The layout tool's own
 extraction, which the hand-off used up to release 1.1, put the top's
 ``core_clk`` mean at SS 16.6 ps below sign-off's. On the layouts of release
 1.1 the new parasitics give every clock's mean within 0.07 ps of sign-off's
-at every mode and corner (``runs/handoff_corrections.rst``).
+at every mode and corner (``runs/handoff_corrections.rst``). The project's
+own flat timing, worst-path report and clock reports read the same
+parasitics.
 
-Sign-off times each corner in a session of its own. Its helper takes the
-mean clock arrival at the registers of that corner and refers each budget
-to the register on the port paths nearest that mean. Each hand-off SDC
-names the pin that the helper takes at that file's corner, found from the
-project's constraints on the hand-off netlist and parasitics in the timer
-that sign-off runs, so its budgets count from the same arrival as sign-off's
-at that corner. The header of each file lists the mean and the pin's
-arrival.
+Sign-off's timer runs each corner alone. In each run it takes the mean
+clock arrival at the registers of that corner and refers each budget to the
+register on the port paths nearest that mean, so the reference pin can
+differ from corner to corner. Each hand-off SDC names the pin that sign-off's
+timer takes in its run at that file's corner, found from the project's
+constraints on the hand-off netlist and parasitics in the same timer, so its
+budgets count from the same arrival as sign-off's at that corner. The header
+of each file lists the mean and the pin's arrival.
 
 Each timing view holds one mode, and the views that serve each mode are
 listed below. A chip times the block in one mode at a time, with the
@@ -844,20 +947,43 @@ timed from the pin that clocks them.
 
 Every view is read back as integration reads it. The LEF and Liberty views
 are loaded in the timer, and each netlist is linked with its parasitics and
-the constraints of each mode at their own corner, in which every named
-object must exist. The top's netlist is linked with the partition's views
-of the mode. Each shift view must also carry the scan arcs above at every
-corner. The outline of each GDS is compared with its LEF. Each SDC is also
-read alone in the timer that sign-off runs, and the reference of each of
-its budgets (the pin's arrival, moved by any change of the value against
-the project's constraints) is compared with the reference that the helper
-takes at that corner from the project's constraints. Each clock's mean
-arrival on the hand-off is also compared with the mean of sign-off's run of
-the same level, mode and corner. A reference or a mean more than 1 ps away
-fails, as does a missing or unread view or a missing sign-off run. ``make
-handoff-selftest`` shows the read-back failing on bad copies, for example
-on the partition's typical shift view without the arcs of ``scan_in[3]``
-and on a sign-off run of the partition 2 ps later on ``core_clk``.
+the constraints of each mode, corner and grade, in which every named object
+must exist. The top's netlist is linked with the partition's views of the
+mode. Each shift view must also carry the scan arcs above at every corner.
+The outline of each GDS is compared with its LEF. Each SDC is also read
+alone in sign-off's timer, without the period in the environment, and the
+reference of each of its budgets (the pin's arrival, moved by any change of
+the value against the project's constraints) is compared with the reference
+that sign-off's timer takes at that corner and grade from the project's
+constraints. Each clock's mean arrival on the hand-off is also compared
+with the mean of sign-off's run of the same level, mode, corner and grade.
+A reference or a mean more than 1 ps away fails, as does a missing or
+unread view or a missing sign-off run. The top's functional means must
+also lie within 10 ps of release 1.2's at both grades, which are listed
+below (R76, top sign-off, ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 541.1
+     - 437.6
+     - 384.0
+   * - ``csr_clk``
+     - 540.0
+     - 433.7
+     - 378.8
+
+``make handoff-selftest`` shows the read-back failing on bad copies, for
+example on the partition's typical shift view without the arcs of
+``scan_in[3]``, on a sign-off run of the partition 2 ps later on
+``core_clk`` and on a top whose ``core_clk`` mean at SS lies 12 ps past
+the hand-off's.
 
 The top's own sign-off times each partition by one timing view a corner in
 both modes. It reads ``build/flow/rdp_lane/views/rdp_lane_func_shift_<corner>.lib``
@@ -882,20 +1008,21 @@ runs it passes (``runs/handoff_corrections.rst``).
 
 ``make handoff-scan-in`` lists the worst setup and hold from each of the 64
 partition chain ports at FF and SS, once on the top with the partition's
-shift views and once in flat timing. The views rest on sign-off's
-extraction and flat timing on the layout tool's, so the two differ by -6.0
-to +5.9 ps over the ports and checks on the layouts of release 1.1. There
-the least hold at FF was +10.69 ps on the views and +10.40 ps flat, on
-``scan_in[4]`` (R62 layouts). Release 1.2's figures come from its
-hand-off.
+shift views and once in flat timing. On the layouts of release 1.1, with
+flat timing still on the layout tool's extraction, the two differed by -6.0
+to +5.9 ps over the ports and checks, and the least hold at FF was +10.69
+ps on the views and +10.40 ps flat, on ``scan_in[4]`` (R62 layouts). Flat
+timing now reads sign-off's extraction too, and the comparison has not
+been repeated on it.
 
 The clock and Gray report of the hand-off
 (``build/handoff/clock_report.txt``) repeats the own clock report of
-section 3 and adds two checks. The ``csr_clk`` pins are held to the
-``core_clk`` limits together with the ``core_clk`` pins at SS and FF,
-because the paths between the two clocks are timed. In shift mode
-``scan_clk`` must reach every register and SRAM clock pin that a functional
-clock reaches.
+section 3 on the hand-off's parasitics and adds two checks. The ``csr_clk``
+pins are held to the ``core_clk`` limits together with the ``core_clk``
+pins at SS and FF, because the paths between the two clocks are timed. In
+shift mode ``scan_clk`` must reach every register and SRAM clock pin that a
+functional clock reaches. Clock arrivals do not depend on the period, so
+the report is made once, at the 1.1 GHz grade.
 
 10. Open items
 ==============

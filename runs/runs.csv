@@ -86,3 +86,9 @@ R94,2026-12-21,rdp_lane,bench,7d72f05,,,,,,,retiming
 R105,2026-12-21,vostok_rdp,synthesis at 909 ps,76154f9,,,,,,5646,readbus
 R106,2026-12-21,vostok_rdp,synthesis at 909 ps,9f9cb11,,,,,,5640,readbus
 R107,2026-12-21,vostok_rdp,formal readbus proof and bench,7d31896,,,,,,,readbus
+R100,2026-12-21,vostok_rdp,extraction agreement,1e5821c,36.3,0.0,-0.4,,,102780,checks_1g1
+R101,2026-12-21,vostok_rdp,own checks at 1000 ps,1e5821c,29.4,0.0,-3.2,,,102780,checks_1g1
+R101,2026-12-21,vostok_rdp,own checks at 909 ps,1e5821c,-61.6,-5024.7,-3.2,,,102780,checks_1g1
+R102,2026-12-21,vostok_rdp,hand-off at both grades,1e5821c,,,,,,102780,checks_1g1
+R103,2026-12-21,vostok_rdp,hand-off self-test,1e5821c,,,,,,,checks_1g1
+R104,2026-12-21,rdp_lane,views at 1000 ps,1e5821c,,,,,,6140,checks_1g1
