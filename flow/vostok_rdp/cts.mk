@@ -21,6 +21,7 @@ export CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_SIZES   = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL \
                              BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_SRAM_BUFFER   = BUFx4_ASAP7_75t_SL
+export CLOCK_CSR_OFFSET    = -6
 
 # The scan trunk's root runs 12 um above the core trunk's, and starts
 # behind one delay buffer, which stands in for the core trunk's root

@@ -109,28 +109,18 @@ proc balance {block first pins target prefix {arrival arrival_max_rise} {late_ta
     }
 
     # Balanced at FF, the last stage goes again if the line came nearer
-    # the target without it, or, given the slow corner's target too, if
-    # the larger of its two offsets is smaller without it
-    if {$arrival eq "arrival_min_rise" && $stages > 0} {
-        if {$late_target eq ""} {
-            set drop [expr {[mean_latency $pins $arrival] - $target > $below}]
-        } else {
-            set with [corner_offset $pins $late_target $target]
-            remove_delay $block ${prefix}_[expr {$stages - 1}]
-            estimate_parasitics -placement
-            set drop [expr {[corner_offset $pins $late_target $target] < $with}]
-            add_delay $block $first ${prefix}_[expr {$stages - 1}]
-            estimate_parasitics -placement
-        }
-        if {$drop} {
-            incr stages -1
-            remove_delay $block ${prefix}_$stages
-            estimate_parasitics -placement
-        }
+    # the target without it
+    if {$arrival eq "arrival_min_rise" && $stages > 0 && $late_target eq ""
+        && [mean_latency $pins $arrival] - $target > $below} {
+        incr stages -1
+        remove_delay $block ${prefix}_$stages
+        estimate_parasitics -placement
     }
 
-    # A stage's delay is coarse against the corners' spread, so the last
-    # stage then takes the buffer size that leaves the smaller offset
+    # Given the slow corner's target too, a stage's delay is coarse against
+    # the corners' spread, so the last stage takes the buffer size that
+    # leaves the smaller of the two offsets, and goes again if the line
+    # comes nearer both targets without it
     if {$late_target ne "" && $stages > 0} {
         set last [$block findInst ${prefix}_[expr {$stages - 1}]]
         set best_master [$last getMaster]
@@ -144,9 +134,18 @@ proc balance {block first pins target prefix {arrival arrival_max_rise} {late_ta
             }
         }
         $last swapMaster $best_master
+        incr stages -1
+        remove_delay $block ${prefix}_$stages
         estimate_parasitics -placement
-        puts [format "cts_finish: %s takes %s as its last stage, %.1f ps from both corners' targets" \
-            $prefix [$best_master getName] $best]
+        if {[corner_offset $pins $late_target $target] >= $best} {
+            add_delay $block $first ${prefix}_$stages
+            [$block findInst ${prefix}_$stages] swapMaster $best_master
+            incr stages
+            estimate_parasitics -placement
+        }
+        puts [format "cts_finish: %s ends on %s, %.1f ps from both corners' targets" \
+            $prefix [expr {$stages > 0 ? [$best_master getName] : "no stage"}] \
+            [corner_offset $pins $late_target $target]]
     }
     puts [format "cts_finish: %s at %.1f ps (%s) after %d delay buffers, against %.1f ps" \
         $prefix [mean_latency $pins $arrival] $arrival $stages $target]
@@ -219,9 +218,13 @@ foreach inst [$block getInsts] {
 # brings both corners nearer the core registers: on the extraction rules'
 # estimate one stage too many left the CSR registers 15.4 ps late at SS,
 # which moved their mean 19 ps from release 1.2's.
+# The target stands CLOCK_CSR_OFFSET from the core registers, since the
+# extraction reads the line 6 to 8 ps later against them than this
+# estimate does (a trial at 909 ps: +1.2 ps here, +9.3 ps at SS extracted)
 set csr_pins [register_clock_pins csr_clk]
 balance $block [$block findInst csr_trunk_start] $csr_pins \
-    [mean_latency $core_pins arrival_min_rise] csr_delay arrival_min_rise [mean_latency $core_pins]
+    [expr {[mean_latency $core_pins arrival_min_rise] + $::env(CLOCK_CSR_OFFSET)}] csr_delay arrival_min_rise \
+    [expr {[mean_latency $core_pins] + $::env(CLOCK_CSR_OFFSET)}]
 puts [format "cts_finish: CSR registers against core registers, %+.1f ps at the slow corner, %+.1f ps at the fast one" \
     [expr {[mean_latency $csr_pins] - [mean_latency $core_pins]}] \
     [expr {[mean_latency $csr_pins arrival_min_rise] - [mean_latency $core_pins arrival_min_rise]}]]
