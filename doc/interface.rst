@@ -326,6 +326,20 @@ No burst written before a reset is delivered after it, because every read
 begins with a release, and a release loads the read pointer from the write
 pointer (plan section 2.4).
 
+The lane reset acknowledge after a core reset is the one intended
+difference between release 1.3 and release 1.2 at the partition's ports.
+In release 1.2 a core reset cleared the acknowledge at once, and a release
+of one or two core cycles could raise it again for a status that the lane
+had already cleared, while ``sts_lane_reset`` still showed that status. The
+stale acknowledge then cleared the next lane reset status after one lane
+cycle, so ``sts_lane_reset`` was high for a single core cycle and the
+configuration load started in that cycle ran one toggle out of step. In
+release 1.3 a core reset that clears a raised acknowledge keeps it from
+rising again for four core cycles, and ``sts_lane_reset`` is high for at
+least two core cycles after every lane reset (plan section 2.5, proved in
+run R80). Where no core reset is asserted while the acknowledge is raised,
+every port behaves as in release 1.2, cycle for cycle (run R81).
+
 4.2 Requests that meet
 ----------------------
 

@@ -263,7 +263,10 @@ status clears once ``lane_rst_n`` is high and the acknowledge has been seen
 high. A reset that arrives while the acknowledge of the previous one is
 still high stops the lane at once, but raises the status only after the
 acknowledge has fallen, so the core side always sees a full pulse. A core
-reset clears the acknowledge. A reset of one lane cycle is
+reset clears the acknowledge. If the acknowledge was high, it is kept low
+for four more core cycles, until the status that the lane may have cleared
+on it has left the synchronizer, so a short core release never acknowledges
+a status that is gone. A reset of one lane cycle is
 therefore never missed, and the core side always sees the status for at
 least two core cycles. The core side drops its read-active state and
 ignores the synchronized write pointer while the status is set.
@@ -796,8 +799,10 @@ the reference model.
 The formal search of the partition's configuration load (run record
 ``runs/mutant4.rst``) found that, after a full power-up reset, core resets
 during a lane reset's handshake can leave the core side seeing the lane
-reset status for one core cycle, where section 2.5 asks for two. The
-partition's RTL is frozen for release 1.2 and was not changed for it.
+reset status for one core cycle, where section 2.5 asks for two. Release
+1.3 closes it with the four-cycle wait of section 2.5
+(``runs/handshake_fix.rst``). The partition's layout has not been rebuilt
+since.
 
 9. RTL freeze
 =============
@@ -813,7 +818,10 @@ compact top's densest cut needed (section 6.2). The partition's RTL is
 unchanged up to release 1.2. Release 1.3 moves the decoders' symbol
 conversion into L2 (section 2.3), because the decode stage of release
 1.2's layout missed 909 ps by 49.3 ps at SS (run R77). Latency and the
-stage of every setting stay. The outlines are listed below.
+stage of every setting stay. Release 1.3 also adds the lane reset
+acknowledge's four-cycle wait after a core reset (section 2.5), because the
+formal search of the partition found the reset status seen for one core
+cycle. The outlines are listed below.
 
 .. list-table::
    :header-rows: 1

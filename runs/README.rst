@@ -68,3 +68,8 @@ check the barred cells (``runs/correlation.rst``). R95 to R97 time release
 and no slack. R96 and R99 were made on working copies of commit cb10a1e
 holding the changes that the record names, and R98 and R99 placed the
 partition and built its tree in scratch copies of the flow.
+
+R80 to R84 are the formal and partial sign-off runs of the lane reset
+acknowledge fix (``runs/handshake_fix.rst``), which carry no layout
+figures. R80 to R82 were made on a clean copy of commit 7ee5f7a, R83 in
+the checkout at commit 0cb9ca2 and R84 in the checkout at commit 7ee5f7a.

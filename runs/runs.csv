@@ -86,6 +86,11 @@ R94,2026-12-21,rdp_lane,bench,7d72f05,,,,,,,retiming
 R105,2026-12-21,vostok_rdp,synthesis at 909 ps,76154f9,,,,,,5646,readbus
 R106,2026-12-21,vostok_rdp,synthesis at 909 ps,9f9cb11,,,,,,5640,readbus
 R107,2026-12-21,vostok_rdp,formal readbus proof and bench,7d31896,,,,,,,readbus
+R80,2026-12-21,rdp_lane,formal lane reset status,7ee5f7a,,,,,,,handshake_fix
+R81,2026-12-21,rdp_lane,formal replays and reload bench,7ee5f7a,,,,,,,handshake_fix
+R82,2026-12-21,rdp_lane,formal mutants,7ee5f7a,,,,,,,handshake_fix
+R83,2026-12-21,rdp_lane,sign-off bench coverage mutants,0cb9ca2,,,,,,,handshake_fix
+R84,2026-12-21,vostok_rdp,sign-off bench,7ee5f7a,,,,,,,handshake_fix
 R100,2026-12-21,vostok_rdp,extraction agreement,1e5821c,36.3,0.0,-0.4,,,102780,checks_1g1
 R101,2026-12-21,vostok_rdp,own checks at 1000 ps,1e5821c,29.4,0.0,-3.2,,,102780,checks_1g1
 R101,2026-12-21,vostok_rdp,own checks at 909 ps,1e5821c,-61.6,-5024.7,-3.2,,,102780,checks_1g1
