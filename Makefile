@@ -370,14 +370,16 @@ route-vostok_rdp: $(TOP_FINAL).gds
 	@grep -h "violations" $(TOP_BUILD)/logs/asap7/vostok_rdp/base/5_2_route.log | tail -1
 
 # Sign-off feeds the top from the bump list that its generator writes from
-# the outline, committed beside the settings. A list that no longer matches
-# the outline fails here, before the run.
+# the outline and the grid's M9 straps, committed beside the settings. A
+# list that no longer matches the outline fails here, before the run.
 TOP_BUMPS = signoff/vostok_rdp.bumps.toml
+TOP_M9_STRAPS = --strap-width 2.0 --strap-spacing 1.0 --strap-pitch 6.25 --strap-offset 5.17
 
 .PHONY: check-bumps
 check-bumps: $(TOP_BUILD)/outline.mk
 	@mkdir -p $(TOP_BUILD)/bumps
-	$(PYTHON) scripts/power/bump_sources.py --outline $(TOP_BUILD)/outline.mk --exact-rows -o $(TOP_BUILD)/bumps/vostok_rdp.bumps.toml
+	$(PYTHON) scripts/power/bump_sources.py --outline $(TOP_BUILD)/outline.mk --exact-rows $(TOP_M9_STRAPS) \
+	  -o $(TOP_BUILD)/bumps/vostok_rdp.bumps.toml
 	@if diff -q <(grep -v "^#" $(TOP_BUMPS)) <(grep -v "^#" $(TOP_BUILD)/bumps/vostok_rdp.bumps.toml) > /dev/null; then \
 	  echo "check-bumps: $(TOP_BUMPS) matches the outline"; \
 	else echo "check-bumps: FAIL $(TOP_BUMPS) differs from the list for $(TOP_BUILD)/outline.mk"; exit 1; fi

@@ -22,11 +22,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64  -offset 2.16
-# Straps 1 um wide or more need 1 um of spacing on M8 and M9. M8 and M9
-# are thin for their width, and the partition row draws some 6 W/mm2, so
-# their straps stand close and each bump covers several of them.
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.4   -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.4   -offset 4.32
+# Long straps on M8 and M9 need 1 um of spacing in the deck, and M8 takes
+# 2 um at most, so both layers run 2 um straps as close as that allows.
+# VSS drops the most, under the partitions with two VSS pads in the south
+# bump row, so the M9 pitch is a quarter of the bump step and each VSS pad
+# covers three VSS straps (each VDD pad two). The bump list follows these
+# M9 straps.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0   -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.25  -offset 5.17
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
