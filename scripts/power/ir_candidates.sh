@@ -4,16 +4,18 @@
 # ----------------------------------------------------------------------------
 
 set -eu
-cd "$(dirname "$0")/../.."
 
 if [ $# -lt 2 ]; then
     echo "usage: ir_candidates.sh ROUTED_ODB OUT_DIR [CANDIDATE...]" >&2
     exit 1
 fi
-source_odb=$(realpath "$1")
-out=$2
-shift 2
 : "${OPENROAD_EXE:?OPENROAD_EXE must name the layout tool}"
+source_odb=$(realpath "$1")
+mkdir -p "$2"
+out=$(realpath "$2")
+outline=$(realpath "${OUTLINE:-build/flow/vostok_rdp/outline.mk}")
+shift 2
+cd "$(dirname "$0")/../.."
 
 # Straps of each candidate, as width, spacing, pitch and offset in um
 candidate() {
@@ -29,14 +31,14 @@ candidate() {
 for name in ${*:-own m8w20 m89w20 m89p625}; do
     candidate "$name"
     mkdir -p "$out/$name"
-    SOURCE_ODB=$source_odb OUTPUT_DEF=$(realpath "$out/$name")/6_final.def M8_STRAPS=$m8 M9_STRAPS=$m9 \
+    SOURCE_ODB=$source_odb OUTPUT_DEF=$out/$name/6_final.def M8_STRAPS=$m8 M9_STRAPS=$m9 \
         "$OPENROAD_EXE" -exit -no_init -no_splash -threads 1 scripts/power/redraw_straps.tcl > "$out/$name/draw.log" 2>&1 \
         || { tail -n 5 "$out/$name/draw.log"; exit 1; }
     grep "^redraw_straps" "$out/$name/draw.log"
 
     # Sign-off's feed points follow the M9 straps under each pad
     set -- $(echo "$m9" | tr -d '{}')
-    python3 scripts/power/bump_sources.py --outline build/flow/vostok_rdp/outline.mk --exact-rows \
+    python3 scripts/power/bump_sources.py --outline "$outline" --exact-rows \
         --strap-width "$1" --strap-spacing "$2" --strap-pitch "$3" --strap-offset "$4" \
         -o "$out/$name/bumps.toml"
 done
