@@ -97,3 +97,8 @@ R101,2026-12-21,vostok_rdp,own checks at 909 ps,1e5821c,-61.6,-5024.7,-3.2,,,102
 R102,2026-12-21,vostok_rdp,hand-off at both grades,1e5821c,,,,,,102780,checks_1g1
 R103,2026-12-21,vostok_rdp,hand-off self-test,1e5821c,,,,,,,checks_1g1
 R104,2026-12-21,rdp_lane,views at 1000 ps,1e5821c,,,,,,6140,checks_1g1
+R85,2026-12-21,vostok_rdp,sign-off IR at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R86,2026-12-21,rdp_lane,sign-off IR at 909 ps,cb10a1e,,,,,,6140,ir_1g1
+R87,2026-12-21,vostok_rdp,sign-off IR of grid A at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R88,2026-12-21,vostok_rdp,sign-off IR of grid B at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R89,2026-12-21,vostok_rdp,sign-off IR of grid C at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
