@@ -221,15 +221,17 @@ $(LANE_PLACED_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/
 
 # Sign-off of the routed partition. It reads the final DEF, GDS and the
 # synthesized netlist, takes about ten minutes and much memory, and runs
-# alone.
+# alone. Each grade's run gets its period in the environment as well as in
+# its modes' variables, since sign-off's power step reads the constraints
+# without the modes' variables.
 SIGNOFF ?= signoff
 
 .PHONY: signoff-rdp_lane signoff-rdp_lane_1g1
 signoff-rdp_lane: $(LANE_FINAL).gds
-	$(SIGNOFF) run signoff/rdp_lane.toml $(SIGNOFF_FLAGS) --out build/signoff_lane
+	CORE_PERIOD_PS=1000 $(SIGNOFF) run signoff/rdp_lane.toml $(SIGNOFF_FLAGS) --out build/signoff_lane
 
 signoff-rdp_lane_1g1: $(LANE_FINAL).gds
-	$(SIGNOFF) run signoff/rdp_lane_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_lane_1g1
+	CORE_PERIOD_PS=909 $(SIGNOFF) run signoff/rdp_lane_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_lane_1g1
 
 # ============================================================================
 # Flow: vostok_rdp top
@@ -388,10 +390,10 @@ check-bumps: $(TOP_BUILD)/outline.mk
 # top's
 .PHONY: signoff-vostok_rdp_1g1
 signoff-vostok_rdp: route-vostok_rdp check-bumps
-	$(SIGNOFF) run signoff/vostok_rdp.toml $(SIGNOFF_FLAGS) --out build/signoff_top
+	CORE_PERIOD_PS=1000 $(SIGNOFF) run signoff/vostok_rdp.toml $(SIGNOFF_FLAGS) --out build/signoff_top
 
 signoff-vostok_rdp_1g1: route-vostok_rdp check-bumps
-	$(SIGNOFF) run signoff/vostok_rdp_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_top_1g1
+	CORE_PERIOD_PS=909 $(SIGNOFF) run signoff/vostok_rdp_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_top_1g1
 
 # ============================================================================
 # Every level, every check

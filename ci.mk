@@ -31,12 +31,12 @@ ci-bench:
 
 ci-bench-rdp_lane:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/rdp_lane.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench_rdp_lane \
+	CORE_PERIOD_PS=1000 signoff run signoff/rdp_lane.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench_rdp_lane \
 	  > $(CI_BUILD)/bench_rdp_lane.log 2>&1; status=$$?; cat $(CI_BUILD)/bench_rdp_lane.log; exit $$status
 
 ci-bench-vostok_rdp:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/vostok_rdp.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench_vostok_rdp \
+	CORE_PERIOD_PS=1000 signoff run signoff/vostok_rdp.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench_vostok_rdp \
 	  > $(CI_BUILD)/bench_vostok_rdp.log 2>&1; status=$$?; cat $(CI_BUILD)/bench_vostok_rdp.log; exit $$status
 
 # ============================================================================
@@ -46,8 +46,8 @@ ci-bench-vostok_rdp:
 # The partition on its placed DEF, the top on its synthesized netlist with
 # the placed partition's views
 ci-early: place-rdp_lane views-rdp_lane synth-vostok_rdp
-	signoff run signoff/rdp_lane.toml --early $(LANE_BUILD)/place/rdp_lane.def --out $(CI_BUILD)/early_rdp_lane
-	signoff run signoff/vostok_rdp.toml --early $(TOP_SYNTH)/vostok_rdp.v --out $(CI_BUILD)/early_vostok_rdp
+	CORE_PERIOD_PS=1000 signoff run signoff/rdp_lane.toml --early $(LANE_BUILD)/place/rdp_lane.def --out $(CI_BUILD)/early_rdp_lane
+	CORE_PERIOD_PS=1000 signoff run signoff/vostok_rdp.toml --early $(TOP_SYNTH)/vostok_rdp.v --out $(CI_BUILD)/early_vostok_rdp
 
 # ============================================================================
 # Floorplan targets and the self-tests of the project's own checks

@@ -22,3 +22,11 @@ vars = { CORE_PERIOD_PS = "909" }
 name = "shift"
 sdc  = ["constraints/rdp_lane.shift.sdc"]
 vars = { CORE_PERIOD_PS = "909" }
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The workload runs its clocks at the grade's period
+[power]
+workload = "test=workload +period_ns=0.909"

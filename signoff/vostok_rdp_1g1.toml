@@ -33,3 +33,11 @@ vars = { CORE_PERIOD_PS = "909" }
 name = "shift"
 sdc  = ["constraints/vostok_rdp.shift.sdc"]
 vars = { CORE_PERIOD_PS = "909" }
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The workload runs its clocks at the grade's period
+[power]
+workload = "test=workload +period_ns=0.909"
