@@ -88,9 +88,13 @@ $(LANE_STAMPS)/synth.sha: FORCE
 $(LANE_SYNTH)/rdp_lane.v: $(LANE_STAMPS)/synth.sha
 	$(call tool_synthesize,rdp_lane,$(LANE_SDC),$(LANE_RTL),$(LANE_SYNTH),$(LANE_SYNTH_ENV))
 
+# The partition keeps release 1.2's outline, 120.960 x 50.760 um, which the
+# top's row and pins are built on
+LANE_CORE_SIZE = 119.232 48.600
+
 $(LANE_BUILD)/outline.mk: $(LANE_SYNTH)/rdp_lane.v scripts/flow_outline.py
 	$(PYTHON) scripts/flow_outline.py -o $@ partition --cells $(LANE_SYNTH)/cells.txt \
-	  --cell-lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+	  --cell-lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef --core-size $(LANE_CORE_SIZE)
 
 # The netlist and its constraints enter the flow's results only when they
 # change, and a new one makes every saved stage stale.

@@ -46,6 +46,14 @@ def partition(args):
 
     core_height = snap_up(math.sqrt(core_area / args.aspect), GRID_Y)
     core_width = snap_up(core_area / core_height, GRID_X)
+
+    # A kept outline replaces the sized one, up to a utilization limit
+    if args.core_size:
+        core_width, core_height = args.core_size
+        core_area = core_width * core_height
+        if (area + hold_area) / core_area > args.max_utilization:
+            sys.exit("flow_outline: the kept core of %.3f x %.3f um would be %.1f%% used, over %.0f%%"
+                     % (core_width, core_height, 100 * (area + hold_area) / core_area, 100 * args.max_utilization))
     margin_x = 2 * GRID_X
     margin_y = 2 * GRID_Y
     die_width = core_width + 2 * margin_x
@@ -53,7 +61,8 @@ def partition(args):
 
     return [
         "# %d cells and macros of %.1f um2, %d hold cells of %.1f um2" % (cells, area, args.hold_cells, hold_area),
-        "# core %.1f um2 at %.0f%% utilization, %.3f x %.3f um" % (core_area, 100 * args.utilization, core_width, core_height),
+        "# core %.1f um2 at %.1f%% utilization, %.3f x %.3f um"
+        % (core_area, 100 * (area + hold_area) / core_area, core_width, core_height),
         "export DIE_AREA     = 0 0 %.3f %.3f" % (die_width, die_height),
         "export CORE_AREA    = %.3f %.3f %.3f %.3f" % (margin_x, margin_y, margin_x + core_width, margin_y + core_height),
         "export OUTLINE_AREA = %.1f" % (area + hold_area),
@@ -105,6 +114,8 @@ def main():
     lane.add_argument("--hold-cells", type=int, default=2700)
     lane.add_argument("--utilization", type=float, default=0.5)
     lane.add_argument("--aspect", type=float, default=2.5)
+    lane.add_argument("--core-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
+    lane.add_argument("--max-utilization", type=float, default=0.55)
 
     strip = levels.add_parser("top")
     strip.add_argument("--block-lef", required=True)
