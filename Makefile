@@ -625,10 +625,15 @@ $(READBUS_BUILD)/%.result: $(READBUS_BUILD)/before/rtl/vostok_rdp.sv FORCE
 	else tail -5 $(READBUS_BUILD)/$*/readbus.txt; \
 	  echo "formal-readbus-selftest: case $* failed for another reason"; exit 1; fi
 
+# Release 1.2's outline and signal pins of each level, which release 1.3
+# keeps; written by scripts/floorplan/floorplan_reference.py
+FLOORPLAN_REFERENCE = scripts/floorplan/release_1_2
+
 LANE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 check_lane_floorplan = $(PYTHON) scripts/check_floorplan.py --level rdp_lane --def $(1) \
                        --settings flow/platform.mk --settings $(LANE_CONFIG) --settings $(2) \
+                       --reference $(FLOORPLAN_REFERENCE)/rdp_lane.tsv \
                        $(foreach lef,$(LANE_LEFS),--lef $(lef))
 
 check-floorplan: place-rdp_lane
@@ -638,7 +643,7 @@ TOP_LEFS = $(LANE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(L
 
 check_top_floorplan = $(PYTHON) scripts/check_floorplan.py --level vostok_rdp --def $(1) \
 	  --settings flow/platform.mk --settings $(TOP_CONFIG) --settings $(TOP_BUILD)/outline.mk \
-	  --top-layer M7 --supply-layer M9 \
+	  --top-layer M7 --supply-layer M9 --reference $(FLOORPLAN_REFERENCE)/vostok_rdp.tsv \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 check-floorplan-vostok_rdp: place-vostok_rdp
@@ -672,10 +677,40 @@ define expect_floorplan_failure
 	else cat $(LANE_BUILD)/selftest/$(1).log; echo "check-floorplan-selftest: $(1) failed without $(2)"; exit 1; fi
 endef
 
+# Layouts written from each level's reference must pass the comparison as
+# they are, and fail it with one pin moved along its edge (its edge and layer
+# still passing) or with the die and rows 0.432 um wider. They hold no cells,
+# so the other verdicts are not read.
+FLOORPLAN_CASES = $(LANE_BUILD)/selftest/reference
+check_reference_case = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(2) \
+	  --settings flow/platform.mk --settings flow/$(1)/config.mk --reference $(FLOORPLAN_REFERENCE)/$(1).tsv \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef))
+
+# $(call expect_reference_case,LEVEL,CASE,EDIT,FINDINGS)
+define expect_reference_case
+	@$(PYTHON) tests/cases/floorplan_reference_case.py --reference $(FLOORPLAN_REFERENCE)/$(1).tsv $(3) \
+	  -o $(FLOORPLAN_CASES)/$(1)_$(2).def
+	@$(call check_reference_case,$(1),$(FLOORPLAN_CASES)/$(1)_$(2).def) > $(FLOORPLAN_CASES)/$(1)_$(2).log; \
+	for finding in $(4); do grep -q "$$finding" $(FLOORPLAN_CASES)/$(1)_$(2).log \
+	  || { grep -E "reference_|pin_" $(FLOORPLAN_CASES)/$(1)_$(2).log; \
+	       echo "check-floorplan-selftest: $(1) $(2) without $$finding"; exit 1; }; done; \
+	echo "check-floorplan-selftest: $(1) $(2) gave $(4)"
+endef
+
+REFERENCE_SAME  = 'pass.reference_level' 'pass.reference_die' 'pass.reference_core' 'pass.reference_pins'
+REFERENCE_MOVED = 'FAIL.reference_pins.1.of.*(1.moved,.0' 'pass.reference_die' 'pass.pin_sides' 'pass.pin_layers'
+REFERENCE_WIDE  = 'FAIL.reference_die' 'FAIL.reference_core' 'pass.reference_pins'
+
 check-floorplan-selftest:
-	@mkdir -p $(LANE_BUILD)/selftest
+	@mkdir -p $(LANE_BUILD)/selftest $(FLOORPLAN_CASES)
 	$(call expect_floorplan_failure,floorplan_moved_pin,pin)
 	$(call expect_floorplan_failure,floorplan_wide_core,utilization)
+	$(call expect_reference_case,rdp_lane,same,,$(REFERENCE_SAME))
+	$(call expect_reference_case,rdp_lane,moved,--move lane_clk 0.288 0,$(REFERENCE_MOVED) 'lane_clk.at')
+	$(call expect_reference_case,rdp_lane,wide,--widen 0.432,$(REFERENCE_WIDE))
+	$(call expect_reference_case,vostok_rdp,same,,$(REFERENCE_SAME))
+	$(call expect_reference_case,vostok_rdp,moved,--move axi_awvalid 0 0.128,$(REFERENCE_MOVED) 'axi_awvalid.at')
+	$(call expect_reference_case,vostok_rdp,wide,--widen 0.432,$(REFERENCE_WIDE))
 
 include scripts/checks.mk
 include scripts/formal/formal.mk

@@ -27,9 +27,11 @@ PIN_LAYERS = {
     "vostok_rdp": {"south": "M5", "north": "M5", "west": "M6"},
 }
 
-# Widest channel of the top, and its die area goal in um2
+# Die area goal of each level in um2, and the top's widest channel
+DIE_AREA_GOAL = {"rdp_lane": 6140.0, "vostok_rdp": 102800.0}
 CHANNEL_LIMIT = 12.0
-TOP_DIE_AREA = 110000.0
+
+ROW_HEIGHT = 0.27
 
 
 def read_settings(files):
@@ -57,7 +59,8 @@ def statements(section):
 
 def read_def(name):
     text = open(name).read()
-    design = {"dbu": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    design = {"name": re.search(r"^DESIGN\s+(\S+)", text, re.M).group(1),
+              "dbu": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
     die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     design["die"] = die
 
@@ -163,24 +166,27 @@ def check_macros(check, design, settings, sizes):
             width, height = height, width
         left, bottom = item["x"] - halo_x, item["y"] - halo_y
         right, top = item["x"] + width + halo_x, item["y"] + height + halo_y
-        row_height = round(0.27 * dbu)
+        row_height = round(ROW_HEIGHT * dbu)
         covered = [row for row in design["rows"]
                    if row[1] < top and row[1] + row_height > bottom and row[0] < right and row[0] + row[2] * row[3] > left]
         check.verdict("macro_keepout", not covered, "%s keep-out holds %d rows" % (name, len(covered)))
 
 
 def check_utilization(check, design, settings, sizes, target, tolerance):
+    if "CORE_AREA" not in settings or "OUTLINE_AREA" not in settings:
+        check.verdict("utilization", False, "no CORE_AREA or OUTLINE_AREA in the settings")
+        return
     core = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # The outline is sized from the synthesized cells, macros and a hold
-    # allowance; that sizing is held to the target
-    if "OUTLINE_AREA" not in settings:
-        check.verdict("utilization", False, "no OUTLINE_AREA in the settings")
-        return
+    # The core is kept at release 1.2's size, so the planned use (cells,
+    # macros and hold allowance) follows the cell count instead of being sized
+    # to the target. It is held within 5 points of it: 55% is the most the
+    # outline script lets a kept core take, and under 45% the core is far
+    # larger than its cells need.
     outline = float(settings["OUTLINE_AREA"]) / core_area
-    check.verdict("utilization", abs(outline - target) <= tolerance,
-                  "outline %.1f%% of the core, target %.0f%% within %.1f points"
+    check.verdict("utilization", abs(outline - target) <= tolerance + 1e-9,
+                  "planned %.1f%% of the core, target %.0f%% within %.1f points"
                   % (100 * outline, 100 * target, 100 * tolerance))
 
     # Placed cells are reported beside it; repair and scan add to them
@@ -189,6 +195,81 @@ def check_utilization(check, design, settings, sizes, target, tolerance):
     area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in placed)
     check.verdict("placed_utilization", bool(placed),
                   "placed %.1f%% of the core (%d cells and macros), reported, not held" % (100 * area / core_area, len(placed)))
+
+
+def check_die_area(check, design, level):
+    die, dbu = design["die"], design["dbu"]
+    area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    check.verdict("die_area", area <= DIE_AREA_GOAL[level], "die %.1f um2, at most %.0f" % (area, DIE_AREA_GOAL[level]))
+
+
+def core_of(design):
+    """Rows' bounding box, or None without rows"""
+    rows = design["rows"]
+    if not rows:
+        return None
+    row_height = round(ROW_HEIGHT * design["dbu"])
+    return [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + row_height]
+
+
+def signal_pins(design):
+    return {name: (pin["x"], pin["y"], "/".join(pin["layers"]))
+            for name, pin in design["pins"].items() if not pin["special"]}
+
+
+def read_reference(name):
+    reference = {"pins": {}}
+    for line in open(name):
+        fields = line.rstrip("\n").split("\t")
+        if not line.strip() or line.startswith("#"):
+            continue
+        if fields[0] == "design":
+            reference["design"] = fields[1]
+        elif fields[0] in ("die", "core"):
+            reference[fields[0]] = [float(value) for value in fields[1:5]]
+        elif fields[0] == "pin":
+            reference["pins"][fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
+        else:
+            sys.exit("check_floorplan: %s: unknown line %r" % (name, line))
+    for key in ("design", "die", "core"):
+        if key not in reference:
+            sys.exit("check_floorplan: %s: no %s line" % (name, key))
+    return reference
+
+
+def microns(values, dbu):
+    return " ".join("%.3f" % (value / dbu) for value in values)
+
+
+def check_reference(check, design, reference, level):
+    dbu = design["dbu"]
+    check.verdict("reference_level", reference["design"] == level == design["name"],
+                  "reference of %s, layout of %s, level %s" % (reference["design"], design["name"], level))
+
+    for key, found in (("die", design["die"]), ("core", core_of(design))):
+        kept = [round(value * dbu) for value in reference[key]]
+        check.verdict("reference_" + key, found == kept, "%s %s, release 1.2 %s"
+                      % (key, microns(found, dbu) if found else "without rows", microns(kept, dbu)))
+
+    # Each signal pin by name, placement point and layer
+    pins = signal_pins(design)
+    kept = {name: (round(x * dbu), round(y * dbu), layer) for name, (x, y, layer) in reference["pins"].items()}
+    moved, layers, differences = 0, 0, []
+    for name in sorted(set(pins) & set(kept)):
+        if pins[name] != kept[name]:
+            (x, y, layer), (kept_x, kept_y, kept_layer) = pins[name], kept[name]
+            moved += (x, y) != (kept_x, kept_y)
+            layers += layer != kept_layer
+            place = "(%s) %s" % (microns((x, y), dbu) if x is not None else "unplaced", layer)
+            differences.append("%s at %s, release 1.2 (%s) %s" % (name, place, microns((kept_x, kept_y), dbu), kept_layer))
+    missing = sorted(set(kept) - set(pins))
+    new = sorted(set(pins) - set(kept))
+    differences += ["%s missing" % name for name in missing] + ["%s new" % name for name in new]
+    check.verdict("reference_pins", not differences,
+                  "%d of %d pins differ from release 1.2 (%d moved, %d on another layer, %d missing, %d new)%s"
+                  % (len(differences), len(kept), moved, layers, len(missing), len(new),
+                     ": " + "; ".join(differences[:5]) if differences else ""))
 
 
 def trace_chain(design, chain):
@@ -296,10 +377,6 @@ def check_buffers(check, design, settings, sizes):
         check.verdict("buffer_channel", 0 < channels[device] <= CHANNEL_LIMIT * dbu,
                       "device %d's buffer channel %.3f um, at most %.0f" % (device, channels[device] / dbu, CHANNEL_LIMIT))
 
-    die = design["die"]
-    area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
-    check.verdict("die_area", area <= TOP_DIE_AREA, "die %.1f um2, at most %.0f" % (area, TOP_DIE_AREA))
-
     # Each partition's chains come out above it
     stray = []
     for name, pin in design["pins"].items():
@@ -325,8 +402,9 @@ def main():
     parser.add_argument("--level", default="rdp_lane", choices=sorted(PIN_SIDES))
     parser.add_argument("--settings", action="append", required=True, help="config.mk and outline.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--reference", required=True, help="release 1.2's outline and pins of the level")
     parser.add_argument("--utilization", type=float, default=0.50)
-    parser.add_argument("--tolerance", type=float, default=0.005)
+    parser.add_argument("--tolerance", type=float, default=0.05)
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--supply-layer", default="M6")
     args = parser.parse_args()
@@ -334,8 +412,11 @@ def main():
     settings = read_settings(args.settings)
     sizes = lef_sizes(args.lef)
     design = read_def(args.def_file)
+    reference = read_reference(args.reference)
 
     check = Checker()
+    check_reference(check, design, reference, args.level)
+    check_die_area(check, design, args.level)
     if args.level == "rdp_lane":
         check_utilization(check, design, settings, sizes, args.utilization, args.tolerance)
     else:
