@@ -102,3 +102,7 @@ R86,2026-12-21,rdp_lane,sign-off IR at 909 ps,cb10a1e,,,,,,6140,ir_1g1
 R87,2026-12-21,vostok_rdp,sign-off IR of grid A at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
 R88,2026-12-21,vostok_rdp,sign-off IR of grid B at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
 R89,2026-12-21,vostok_rdp,sign-off IR of grid C at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R108,2026-12-21,rdp_lane,floorplan check on release 1.2,7b09545,,,,,,6140,floorplan_1g1
+R108,2026-12-21,vostok_rdp,floorplan check on release 1.2,7b09545,,,,,,102780,floorplan_1g1
+R109,2026-12-21,rdp_lane,floorplan check on development build at 909 ps,7b09545,,,,,,6140,floorplan_1g1
+R109,2026-12-21,vostok_rdp,floorplan check on development build at 909 ps,7b09545,,,,,,102780,floorplan_1g1
