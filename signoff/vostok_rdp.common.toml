@@ -76,11 +76,25 @@ modes      = ["func"]
 output_pct = [0, 50]
 load_ff    = 10
 
+# The CSR chains take the register master's budget, the rest of the core
+# chains half the core cycle
+[[timing.port]]
+name     = ["scan_in[77]", "scan_in[78]", "scan_in[79]"]
+modes    = ["func"]
+input_ns = [0.0, 0.900]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out[77]", "scan_out[78]", "scan_out[79]"]
+modes     = ["func"]
+output_ns = [0.0, 0.900]
+load_ff   = 10
+
 [[timing.port]]
 name      = "scan_in"
 modes     = ["func"]
 input_pct = [0, 50]
-driver   = "BUFx4_ASAP7_75t_R"
+driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name       = "scan_out"
