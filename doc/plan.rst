@@ -745,7 +745,8 @@ end at 1,027.728 um. The east buffer starts 10.8 um later, rounded up to
 later, at 1,057.408 um. The height is the port band of 3.240 um, the
 partition's 50.760 um and the strip of 43.200 um, 97.200 um in all. The
 die is thus 1,057.408 x 97.200 um, or 102,780 um2, against 152,272 um2 in
-release 1.1 and the goal of 110,000 um2.
+release 1.1 and the goal of 110,000 um2 that release 1.2 set itself. The
+locked limits now hold the die to 102,800 um2.
 
 7. Targets
 ==========

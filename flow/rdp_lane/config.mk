@@ -25,7 +25,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 # Floorplan
 # ============================================================================
 
-# DIE_AREA and CORE_AREA, from the synthesized area at 50% utilization
+# DIE_AREA and CORE_AREA, release 1.2's outline kept at any cell count
 include $(LEVEL_BUILD)/outline.mk
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
