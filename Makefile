@@ -230,12 +230,15 @@ $(LANE_PLACED_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/
 # without the modes' variables.
 SIGNOFF ?= signoff
 
+# $(call signoff_run,CONFIGURATION,PERIOD_PS,FOLDER)
+signoff_run = CORE_PERIOD_PS=$(2) $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(3)
+
 .PHONY: signoff-rdp_lane signoff-rdp_lane_1g1
 signoff-rdp_lane: $(LANE_FINAL).gds
-	CORE_PERIOD_PS=1000 $(SIGNOFF) run signoff/rdp_lane.toml $(SIGNOFF_FLAGS) --out build/signoff_lane
+	$(call signoff_run,rdp_lane,1000,build/signoff_lane)
 
 signoff-rdp_lane_1g1: $(LANE_FINAL).gds
-	CORE_PERIOD_PS=909 $(SIGNOFF) run signoff/rdp_lane_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_lane_1g1
+	$(call signoff_run,rdp_lane_1g1,909,build/signoff_lane_1g1)
 
 # ============================================================================
 # Flow: vostok_rdp top
@@ -394,43 +397,69 @@ check-bumps: $(TOP_BUILD)/outline.mk
 # top's
 .PHONY: signoff-vostok_rdp_1g1
 signoff-vostok_rdp: route-vostok_rdp check-bumps
-	CORE_PERIOD_PS=1000 $(SIGNOFF) run signoff/vostok_rdp.toml $(SIGNOFF_FLAGS) --out build/signoff_top
+	$(call signoff_run,vostok_rdp,1000,build/signoff_top)
 
 signoff-vostok_rdp_1g1: route-vostok_rdp check-bumps
-	CORE_PERIOD_PS=909 $(SIGNOFF) run signoff/vostok_rdp_1g1.toml $(SIGNOFF_FLAGS) --out build/signoff_top_1g1
+	$(call signoff_run,vostok_rdp_1g1,909,build/signoff_top_1g1)
 
 # ============================================================================
 # Every level, every check
 # ============================================================================
 
 # From a clean checkout: both levels to GDS, the partition's views, the
-# sign-off run of the partition and then of the top, and the project's own
-# checks on the routed layouts. Each check runs even when one before it has
-# failed, with its log in build/signoff; the target fails at the end if any
-# did, and lists each result, with sign-off's verdict line, in
-# build/signoff/summary.txt. Sign-off's runs take up to an hour at the top
-# and run one at a time. SIGNOFF_FLAGS=--record writes their figures to
-# runs/signoff.csv; only SIGNOFF PASS signs a level off. The worst-path
-# report and the formal runs on the surviving mutants come last.
+# sign-off runs of the partition at both grades side by side, then the
+# top's at both grades side by side while the project's own checks on the
+# routed layouts run one after another. Each check runs even when one
+# before it has failed, with its log in build/signoff; the target fails at
+# the end if any did, and lists each result, with sign-off's verdict line,
+# in build/signoff/summary.txt. The top's sign-off at each grade reads the
+# partition's run of that grade, so the partition's come first.
+# SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv; only
+# SIGNOFF PASS signs a level off.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = signoff-rdp_lane signoff-rdp_lane_1g1 signoff-vostok_rdp signoff-vostok_rdp_1g1 equivalence-vostok_rdp equivalence-vostok_rdp-routed \
+SIGNOFF_RUNS   = signoff-rdp_lane signoff-rdp_lane_1g1 signoff-vostok_rdp signoff-vostok_rdp_1g1
+SIGNOFF_OWN    = equivalence-vostok_rdp equivalence-vostok_rdp-routed \
                  equivalence-vostok_rdp-selftest formal-readbus formal-readbus-selftest check-cfg-reset check-floorplan check-floorplan-vostok_rdp check-floorplan-vostok_rdp-selftest \
                  check-flat-timing check-worst-paths check-clocks check-slvt check-scan-shift check-scan-exceptions \
                  check-xprop check-selftests formal-mutants formal-mutants-selftest formal-cfg-hold \
                  formal-replay formal-reload-bench formal-retime formal-retime-selftest formal-reset-compare
+SIGNOFF_CHECKS = $(SIGNOFF_RUNS) $(SIGNOFF_OWN)
+SIGNOFF_LOGS   = build/signoff
 
-.PHONY: signoff
+# Each result leaves the check's log and its exit status
+# $(call signoff_result,CHECK,COMMAND)
+signoff_result = { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; }
+
+.PHONY: signoff signoff-partitions signoff-tops signoff-own
+signoff-partitions:
+	@$(call signoff_result,signoff-rdp_lane,$(call signoff_run,rdp_lane,1000,build/signoff_lane)) & \
+	$(call signoff_result,signoff-rdp_lane_1g1,$(call signoff_run,rdp_lane_1g1,909,build/signoff_lane_1g1)) & \
+	wait
+
+signoff-tops:
+	@$(call signoff_result,signoff-vostok_rdp,$(call signoff_run,vostok_rdp,1000,build/signoff_top)) & \
+	$(call signoff_result,signoff-vostok_rdp_1g1,$(call signoff_run,vostok_rdp_1g1,909,build/signoff_top_1g1)) & \
+	wait
+
+signoff-own:
+	@for check in $(SIGNOFF_OWN); do \
+	  $(call signoff_result,$$check,$(MAKE) --no-print-directory $$check); \
+	done
+
 signoff:
 	$(MAKE) --no-print-directory route-rdp_lane views-rdp_lane
-	$(MAKE) --no-print-directory route-vostok_rdp
-	@mkdir -p build/signoff; rm -f build/signoff/summary.txt; failed=0; \
+	$(MAKE) --no-print-directory route-vostok_rdp check-bumps
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt $(SIGNOFF_LOGS)/*.status
+	$(MAKE) --no-print-directory signoff-partitions
+	$(MAKE) --no-print-directory -j 2 signoff-tops signoff-own
+	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=ran; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$check.status 2>/dev/null)" = 0 ]; then result=ran; \
 	  else result=FAILED; failed=1; fi; \
-	  printf '%-28s %-7s %s\n' $$check $$result "$$(grep -h -e '^SIGNOFF ' -e '^grades: ' build/signoff/$$check.log | tail -1)" \
-	    >> build/signoff/summary.txt; \
+	  printf '%-28s %-7s %s\n' $$check $$result "$$(grep -h -e '^SIGNOFF ' -e '^grades: ' $(SIGNOFF_LOGS)/$$check.log | tail -1)" \
+	    >> $(SIGNOFF_LOGS)/summary.txt; \
 	done; \
-	cat build/signoff/summary.txt; exit $$failed
+	cat $(SIGNOFF_LOGS)/summary.txt; exit $$failed
 
 # ============================================================================
 # Checks
