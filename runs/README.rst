@@ -73,3 +73,23 @@ R80 to R84 are the formal and partial sign-off runs of the lane reset
 acknowledge fix (``runs/handshake_fix.rst``), which carry no layout
 figures. R80 to R82 were made on a clean copy of commit 7ee5f7a, R83 in
 the checkout at commit 0cb9ca2 and R84 in the checkout at commit 7ee5f7a.
+
+R77 and R78 time release 1.2's routed layouts at 909 ps on sign-off's
+extraction (``runs/measure_1g1.rst``), so their slack is that of the grade.
+R85 to R89 are sign-off's IR runs on release 1.2's top and partition at
+both grades (``runs/ir_1g1.rst``). R90 to R94 are the decoder retiming's
+synthesis, formal and bench runs (``runs/retiming.rst``), R100 to R104 the
+own checks and hand-off at both grades on release 1.2's build
+(``runs/checks_1g1.rst``), R105 to R107 the lane read tree's synthesis,
+proof and bench (``runs/readbus.rst``), and R108 and R109 the floorplan
+check against release 1.2 (``runs/floorplan_1g1.rst``).
+
+R110 to R113 are release 1.3's layouts (``runs/release_1_3.rst``). R110 is
+a trial of the top at 909 ps on release 1.2's partition, with the figures
+of the layout tool's own report. R111 is the development build, whose
+rows, like R112's (the four ``--record`` runs on R111's layouts), give
+sign-off's figures at 1.1 GHz and the global route's total overflow.
+R113 is the release run of release 1.3 (``make signoff
+SIGNOFF_FLAGS=--release TOOL_THREADS=6`` and ``make handoff`` on a clean
+checkout of commit cadd6e2), whose layouts equal R111's byte for byte and
+whose rows give sign-off's figures at 1.1 GHz.

@@ -106,3 +106,10 @@ R108,2026-12-21,rdp_lane,floorplan check on release 1.2,7b09545,,,,,,6140,floorp
 R108,2026-12-21,vostok_rdp,floorplan check on release 1.2,7b09545,,,,,,102780,floorplan_1g1
 R109,2026-12-21,rdp_lane,floorplan check on development build at 909 ps,7b09545,,,,,,6140,floorplan_1g1
 R109,2026-12-21,vostok_rdp,floorplan check on development build at 909 ps,7b09545,,,,,,102780,floorplan_1g1
+R110,2026-12-21,vostok_rdp,trial route at 909 ps on release 1.2's partition,e269d8f,37.5,0.0,5.4,,0,102780,release_1_3
+R111,2026-12-21,rdp_lane,route at 909 ps,f0e412b,21.9,0.0,7.9,0,0,6140,release_1_3
+R111,2026-12-21,vostok_rdp,route at 909 ps,f0e412b,13.8,0.0,4.3,50,0,102780,release_1_3
+R112,2026-12-21,rdp_lane,sign-off record at 1.0 and 1.1 GHz,3669a70,21.9,0.0,7.9,0,0,6140,release_1_3
+R112,2026-12-21,vostok_rdp,sign-off record at 1.0 and 1.1 GHz,3669a70,13.8,0.0,4.3,50,0,102780,release_1_3
+R113,2026-12-21,rdp_lane,release,cadd6e2,21.9,0.0,7.9,0,0,6140,release_1_3
+R113,2026-12-21,vostok_rdp,release,cadd6e2,13.8,0.0,4.3,50,0,102780,release_1_3
