@@ -23,7 +23,7 @@ alignment units, output registers and register file fill the strip above
 the partitions. The register file is split. Its AXI4-Lite slave, decode and
 global registers stand at the west end, and each byte's lane registers (72
 bits) stand above the byte's partition, fed by a write bus along the strip
-and read over a 32-bit chain to the west end. The register map and its read
+and read over a tree of 32-bit ORs to the west end. The register map and its read
 and write timing are the same as for a single register file (the
 specification, section 3.4).
 
@@ -35,6 +35,16 @@ reset hold of section 5.1 is part of the RTL, and its counter is scanned
 like every other flop. Release 1.1 carried it as an ECO, and that release's
 hand-off is rebuilt from its commit 5e6d698. The partition is unchanged from
 release 1.1.
+
+Release 1.3 is the 1.1 GHz grade on one layout, a drop-in for release 1.2:
+the same ports, pin positions, outline, latency and cycle behavior at the
+ports, except that after a core reset the lane reset status now stays
+visible for two core cycles (the interface specification, section 4.1).
+Each level was laid out at 0.909 ns and signed off at 1.0 GHz and 1.1 GHz
+on the same files (runs R111 and R112, rebuilt byte for byte by release
+run R113; ``runs/release_1_3.rst``). Where a figure of release 1.3 is
+given below it is marked R112; the figures marked R70, R74, R76 or R62
+are those of earlier releases.
 
 The layout figures in this guide come from run R70, the first layout of
 release 1.2's top, except where R74 is named: R74, the first release run
@@ -189,10 +199,12 @@ give the later figures marked R101 and R102, and ``core_clk`` and
      - Ports that count from it
    * - ``core_clk``
      - 1.0 or 0.909 ns
-     - 556.9 to 614.6 ps, skew 57.7 ps, limits 590 and 100 ps (R76's
-       layouts, R101, own clock report); 533.3 to 585.0 ps, skew 51.6 ps
-       on the layout tool's extraction (R74 and R76)
-     - 541.1, 437.6 and 384.0 ps (release 1.2, R76, top sign-off);
+     - 556.9 to 589.4 ps, skew 32.6 ps in release 1.3 (R111, own clock
+       report); 556.9 to 614.6 ps, skew 57.7 ps, limits 590 and 100 ps
+       (R76's layouts, R101, own clock report); 533.3 to 585.0 ps, skew
+       51.6 ps on the layout tool's extraction (R74 and R76)
+     - 530.4, 428.7 and 376.1 ps in release 1.3 (R112, top sign-off);
+       541.1, 437.6 and 384.0 ps (release 1.2, R76, top sign-off);
        513.8, 416.4 and 366.1 ps in release 1.1 (R62)
      - ``mc_*``, ``core_rst_n``, core-domain scan chains
    * - ``csr_clk``
@@ -203,13 +215,15 @@ give the later figures marked R101 and R102, and ``core_clk`` and
        extraction (R74 and R76). The CSR registers are on average 4.3 ps
        later at SS than the top's core registers (R74 and R76, flat
        timing).
-     - 540.0, 433.7 and 378.8 ps (release 1.2, R76, top sign-off);
+     - 533.5, 431.1 and 378.1 ps in release 1.3 (R112, top sign-off);
+       540.0, 433.7 and 378.8 ps (release 1.2, R76, top sign-off);
        526.5, 414.4 and 354.7 ps in release 1.1 (R62)
      - ``axi_*``, ``csr_rst_n``, CSR scan chains
    * - ``lane_clk[b]``
      - 1.0 or 0.909 ns
-     - 223.7 to 243.7 ps, skew 19.9 ps in every byte, limits 350 and 80 ps
-       (R76's layouts, R101, own clock report); 224.4 to 245.4 ps and
+     - 237.1 to 254.8 ps, skew 17.7 ps in every byte in release 1.3
+       (R111, own clock report); 223.7 to 243.7 ps, skew 19.9 ps, limits
+       350 and 80 ps (R76's layouts, R101, own clock report); 224.4 to 245.4 ps and
        20.9 ps on the layout tool's extraction (R70, R74 and R76)
      - not used at the top. The partition's own mean is 208.8, 155.9 and
        128.1 ps (release 1.1, R62, partition sign-off).
@@ -220,18 +234,23 @@ give the later figures marked R101 and R102, and ``core_clk`` and
        layouts, R102, hand-off clock report); 545.1 to 688.5 ps and 143.4
        ps on the layout tool's extraction (R76), 531.4 to 678.7 ps in
        release 1.1
-     - 551.1, 443.8 and 387.7 ps (release 1.2, R76, top sign-off);
+     - 539.2, 433.2 and 378.0 ps in release 1.3 (R112, top sign-off);
+       551.1, 443.8 and 387.7 ps (release 1.2, R76, top sign-off);
        528.9, 424.9 and 370.1 ps in release 1.1 (R62)
      - every port in shift mode
 
 The controller and the register master are timed against the mean arrival.
 Their flops must therefore see each edge as long after the block's pin as
-that mean, which at SS is 541.1 ps for ``core_clk`` and 540.0 ps for
-``csr_clk`` in release 1.2 (R76, top sign-off), against 513.8 and 526.5 ps
-in release 1.1 (R62). The registers that face the
-ports lie within 29.3 ps of the core mean and 18.0 ps of the CSR mean at SS
-(R76, top sign-off's port skew, limits 50 and 100 ps), against 22.1 and
-9.4 ps in release 1.1 (R62).
+that mean, which at SS is 530.4 ps for ``core_clk`` and 533.5 ps for
+``csr_clk`` in release 1.3 (R112, top sign-off), against 541.1 and 540.0 ps
+in release 1.2 (R76) and 513.8 and 526.5 ps in release 1.1 (R62). The
+``core_clk`` mean of release 1.3 is 10.7 ps earlier at SS than release
+1.2's, 0.7 ps more than the 10 ps that the release aims at, and a
+controller balanced to release 1.2 gains that time on its output budget
+and loses it from its hold. The registers that face the ports lie within
+17.1 ps of the core mean and 52.1 ps of the CSR mean at SS in release 1.3
+(R112, top sign-off's port skew, limits 50 and 100 ps), against 29.3 and
+18.0 ps in release 1.2 (R76) and 22.1 and 9.4 ps in release 1.1 (R62).
 
 The PHY is timed against ``lane_clk[b]`` at the pin, and the block's tree
 gives it no credit. The PHY therefore balances to the pin itself, and the
@@ -362,8 +381,8 @@ This is 429 ps less (a - m) at the 1.1 GHz grade and 520 ps less (a - m) at
 the 1.0 GHz grade. The hand-off writes a - m and B for every one of the 2,122
 ``mc_*`` ports at SS, TT and FF to ``vostok_rdp.read_budgets.<period>.csv``
 and a summary to ``build/handoff/read_budgets.txt``. The registers of
-release 1.2's layout are summarized below for the 1.1 GHz grade (R102,
-hand-off of R76's layouts, ps).
+release 1.3's layout are summarized below for the 1.1 GHz grade (R113,
+hand-off, ps); the 1.0 GHz grade adds 91 ps to each budget.
 
 .. list-table::
    :header-rows: 1
@@ -376,28 +395,32 @@ hand-off of R76's layouts, ps).
      - B, mean
    * - ``mc_*_0``
      - SS
-     - -22.7 and +1.7
-     - 427.3 and 451.7
-     - 437.8
+     - -12.1 and +6.7
+     - 422.3 and 441.1
+     - 432.2
    * - ``mc_*_0``
      - FF
-     - -16.7 and +1.5
-     - 427.5 and 445.7
-     - 434.5
+     - -7.7 and +5.4
+     - 423.6 and 436.7
+     - 429.5
    * - ``mc_*_1``
      - SS
-     - +0.1 and +29.3
-     - 399.7 and 428.9
-     - 420.9
+     - -4.0 and +17.1
+     - 411.9 and 433.0
+     - 426.2
    * - ``mc_*_1``
      - FF
-     - -0.7 and +20.2
-     - 408.8 and 429.7
-     - 422.8
+     - -3.0 and +12.9
+     - 416.1 and 432.0
+     - 426.8
+
+Release 1.2's layout gave 399.7 to 451.7 ps at SS for the same grade
+(R102, hand-off of R76's layouts).
 
 Device 1's registers lie later than the mean at every corner, so its ports
-have the least budget, 399.7 ps at SS. The latest register is 29.3 ps past
-the mean, the port skew of R76's top sign-off (section 3).
+have the least budget, 411.9 ps at SS in release 1.3 (399.7 ps in release
+1.2). The latest register is 17.1 ps past the mean, the port skew of
+R112's top sign-off (section 3).
 
 5. Resets and bring-up
 ======================
