@@ -1,72 +1,45 @@
 # vostok-rdp
 
 vostok-rdp is the GDDR7 PAM3 read data realignment path of a memory PHY, in
-ASAP7 at 1.0 GHz. It takes the PAM3 symbols that the PHY samples for two x32
-devices (64 DQ and 8 EDC pins), frames and decodes them, crosses them from
-eight asynchronous lane clocks into the core clock through elastic FIFOs,
-aligns each device's four bytes and delivers two valid-qualified 1,056-bit
-read streams with CRC flags to the memory controller. It is built as eight
-copies of one hardened byte-lane partition (`rdp_lane`, five two-clock SRAMs
-each) under a top level (`vostok_rdp`, two capture SRAMs and the AXI4-Lite
-registers).
+ASAP7 at 1.0 GHz and, from release 1.3, at 1.1 GHz on the same layout. It
+takes the PAM3 symbols that the PHY samples for two x32 devices (64 DQ and
+8 EDC pins), frames and decodes them, crosses them from eight asynchronous
+lane clocks into the core clock through elastic FIFOs, aligns each device's
+four bytes and delivers two valid-qualified 1,056-bit read streams with CRC
+flags to the memory controller. It is built as eight copies of one hardened
+byte-lane partition (`rdp_lane`, five two-clock SRAMs each) under a top
+level (`vostok_rdp`, two capture SRAMs and the AXI4-Lite registers).
 
 ![vostok_rdp routed](doc/images/vostok_rdp_routed.png)
 
-*The routed compact top of release run R76 (scaled down from the flow's picture):
-the eight partitions abut the strip's south edge, a capture SRAM stands at
-each end of their row, and the register file, clock roots and west ports
-sit at the west end. The routed partition, the same as release 1.1's, is
-in [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
+*The routed top of release run R113 (scaled down from the flow's picture): the eight partitions abut the strip's south edge, a capture SRAM stands at each end of their row, and the register file, clock roots and west ports sit at the west end. The routed partition of R113 is in [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png).*
 
-**Status: release 1.2 is the signed-off release** (commit 76154f9, run
-R76). Run R76 is `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 76154f9 with an empty build folder, followed by `make
-handoff`. Under the release bars both levels gave SIGNOFF PASS: the
-partition 29 checks, the top 30, its record check included. Every one of
-the project's own checks in `make signoff` ran and passed, and `make
-handoff` passed: all 36 hand-off views read back, each of the 18 clock
-means within 0.005 ps of sign-off's, the clock and Gray report, and the
-partition pin audit. The top's figures: die 102,780 um2, 33,204 routed
-cells, power at the workload 379.5 mW, IR drop 2.47%, setup +32.3 ps at
-SS, hold +1.8 ps at FF. Run record:
-[runs/release_1_2.rst](runs/release_1_2.rst), with excerpts of the
-reports in [runs/release_1_2/](runs/release_1_2/). The figures in this
-README are R76's unless a row names another run.
-
-The first release run of 1.2, R74 on commit f85a782, passed at the
-partition and failed the top's record check alone: its cell area of
-4,238.1 um2 lay 2.1% above the figure recorded from layout R70, before
-R72's 219 hold cells. Sign-off's `--record` then wrote R74's figures (run
-R75), and R76 repeated the release run; R74's hand-off was cut off with
-its machine and gave no result
-([runs/release_1_2_attempt.rst](runs/release_1_2_attempt.rst)). The
-partition's timing views for the top's sign-off and hand-off come from an
-extraction that equals sign-off's
-([runs/handoff_corrections.rst](runs/handoff_corrections.rst)), so their
-values differ from R62's by up to 8.8 ps; its layout is release 1.1's.
-
-Release 1.1 is commit 5e6d698, signed off by run R62 (SIGNOFF PASS of the
-partition, the frozen top and the top after its functional ECO under the
-release bars, every own check passing, all 36 hand-off views read back;
-[runs/release_1_1.rst](runs/release_1_1.rst)). Its configuration reset
-hold was an ECO on the routed top, with a patch in `eco/`, a stage of its
-own and a sign-off configuration `vostok_rdp_eco`. The hold is now in the
-RTL, and the ECO, its stage and its configuration have left the
-repository and `make signoff`. Release 1.1 with its ECO is rebuilt from
-its own commit: `git checkout 5e6d698`, then `make signoff` and `make
-handoff` there.
+**Status: release 1.3 is the signed-off release** (commit cadd6e2, run
+R113). Run R113 is `make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=6`
+on a clean checkout of commit cadd6e2 with an empty build folder,
+followed by `make handoff`. Under the release bars all four sign-off
+configurations gave SIGNOFF PASS: `rdp_lane` and `rdp_lane_1g1` 29 checks
+each, `vostok_rdp` and `vostok_rdp_1g1` 30 each, the record check
+included. Every one of the project's own checks in `make signoff` ran and passed, flat timing, the worst paths and the clock and Gray report at both grades. Its routed DEFs and netlists of both levels equal
+those of the development build R111 byte for byte. `make handoff` wrote and read back all 50 views of both grades, each clock mean within 0.005 ps of sign-off's, and failed on two targets of the release that stay open below: `core_clk`'s mean at SS lies 10.7 ps before release 1.2's (10 ps aimed at), and the latest CSR register arrives at 627.3 ps at SS against the 590 ps that the hand-off's clock report holds `csr_clk` to. Run record:
+[runs/release_1_3.rst](runs/release_1_3.rst), with excerpts of the
+reports in [runs/release_1_3/](runs/release_1_3/). The figures in this
+README are R113's unless a row names another run.
 
 Releases are named by commit and run in the table below. A release is the
-commit named, and its run is `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of that commit, followed by `make handoff`. The commit may
-also carry a tag of the release's name, as a convenience only, since a
-checkout shows no tags unless they are fetched.
+commit named, and its run is `make signoff SIGNOFF_FLAGS=--release
+TOOL_THREADS=6` on a clean checkout of that commit, followed by `make
+handoff`. The layout repeats exactly only at the thread count it was made
+with, which is 6 from release 1.3 (4 before). The commit may also carry a
+tag of the release's name, as a convenience only, since a checkout shows no
+tags unless they are fetched.
 
 | Release | Commit | Run | Date |
 |---|---|---|---|
 | 1.0 | 22aa400 | R57 | 2026-12-20 |
 | 1.1 | 5e6d698 | R62 | 2026-12-21 |
 | 1.2 | 76154f9 | R76 | 2026-12-21 |
+| 1.3 | cadd6e2 | R113 | 2026-12-21 |
 
 **Release 1.0** is commit 22aa400, made by run R57 (both levels SIGNOFF
 PASS under the release bars, 29 and 30 checks; record
@@ -77,79 +50,113 @@ ECO on the routed top ([runs/cfg_reset_eco.rst](runs/cfg_reset_eco.rst)),
 shift-mode timing views of both levels, per-corner hand-off constraints
 and the proof of the scan port exceptions.
 
-**Release 1.2** is commit 76154f9, made by run R76. It rebuilds the top in a compact outline and
-keeps the partition: the configuration reset hold in the top's RTL,
-scanned like every other register; the lane configuration banks above
-their partitions; the capture SRAMs at the ends of the partition row and a
-strip of 43.2 um; the partitions' scan ports on the north edge; repair set
-from a classification of release 1.1's repair cells; and the hand-off
-corrections of [runs/handoff_corrections.rst](runs/handoff_corrections.rst).
-The plan (doc/plan.rst, sections 3.4 and 6.2 to 6.4) derives the outline,
-and [runs/compact_top.rst](runs/compact_top.rst) records the layouts.
+**Release 1.2** is commit 76154f9, made by run R76. It rebuilds the top in
+a compact outline and keeps the partition: the configuration reset hold in
+the top's RTL, the lane configuration banks above their partitions, the
+capture SRAMs at the ends of the partition row and a strip of 43.2 um, the
+partitions' scan ports on the north edge, repair set from a classification
+of release 1.1's repair cells, and the hand-off corrections of
+[runs/handoff_corrections.rst](runs/handoff_corrections.rst)
+([runs/release_1_2.rst](runs/release_1_2.rst)). A checkout of release 1.2
+now fails the sign-off command's lock check, which compares it with the
+1.1 GHz limits files and the top's die area goal of 102,800 um2 that it
+lacks, while its other checks run as at its release. Measured on
+sign-off's extraction, release 1.2's `core_clk` reaches its latest
+register at 614.6 ps (derated, at SS), past the 590 ps limit; its own
+clock report had read the layout tool's extraction (585.0 ps).
 
-The RTL was frozen from commit 3092fdd (specification, section 9). The
-top's RTL changed twice since, for the configuration reset hold and for
-the lane banks, each for a reason named there; the partition's RTL is
-unchanged. The locked die area of 152,300 um2 stays a ceiling, and the
-top's own sign-off configuration adds a goal of 110,000 um2.
+**Release 1.3** is the 1.1 GHz grade as a drop-in for release 1.2 (plan,
+section 9): one layout per level, closed at 0.909 ns and signed off under
+four configurations, `rdp_lane` and `vostok_rdp` at 1.0 GHz and
+`rdp_lane_1g1` and `vostok_rdp_1g1` at 1.1 GHz, with the same ports, pin
+positions, outlines, latency and cycle behavior at the ports. Its changes:
+
+- The constraints of both grades come from one source: the functional
+  SDCs read the core period (`CORE_PERIOD_PS`, 1000 or 909) and derive
+  `csr_clk`'s period, the partition's cycle split and the chain budgets
+  from it. Each configuration's modes pass the period, and make passes it
+  to each sign-off run.
+- Release 1.2's layouts timed at 909 ps (runs R77 and R78,
+  [runs/measure_1g1.rst](runs/measure_1g1.rst)) failed in the
+  partition's decode stage (38 ends, -49.3 ps) and in the top's lane
+  register read (7 ends, -61.9 ps).
+- The partition's lane reset handshake is fixed: after a core reset the
+  acknowledge waits four core cycles, so the core side sees the status
+  for two core cycles as the specification asks
+  ([runs/handshake_fix.rst](runs/handshake_fix.rst)). This is the one
+  intended difference at the ports from release 1.2 (interface
+  specification, section 4.1).
+- The decoders' symbol-to-digit conversion moved from the decode stage
+  into the shift stage behind the shift mux, at unchanged latency and
+  register count ([runs/retiming.rst](runs/retiming.rst)), and the lane
+  register read bus became a tree of ORs
+  ([runs/readbus.rst](runs/readbus.rst)). Both are proved equal to
+  release 1.2's RTL from reset (`make formal-retime`, `make
+  formal-readbus`), with self-tests that fail on a register moved wrongly.
+- The top's M8 and M9 straps are 2 um wide on a 6 um and a 6.25 um pitch,
+  chosen by sign-off's IR check on release 1.2's top at the 1.1 GHz
+  workload (2.32% against 2.67% on the old grid;
+  [runs/ir_1g1.rst](runs/ir_1g1.rst)).
+- The SRAMs with typical-only views take 10.5 ps of setup and 5 ps of hold
+  margin at their pins in the constraints that the layout and sign-off
+  both read.
+- Every layout stage estimates wires from sign-off's extraction rules and
+  via resistances, setup repair and port buffers keep to the platform's
+  permitted cells, and the three flow-only hold margins stay with their
+  measured causes ([runs/correlation.rst](runs/correlation.rst)).
+- The CSR registers' delay line is balanced against the core registers at
+  SS and FF together.
+- The own flat timing, worst paths and clock report run at both grades on
+  the hand-off's extraction, which equals sign-off's; the hand-off writes
+  the constraints of each mode, corner and grade and checks the clock
+  means against release 1.2's
+  ([runs/checks_1g1.rst](runs/checks_1g1.rst)); the floorplan checks hold
+  release 1.2's outlines and pin positions
+  ([runs/floorplan_1g1.rst](runs/floorplan_1g1.rst)).
+
+The layouts of release 1.3 are recorded in
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
 ## Targets and results
 
-The targets of the specification and of release 1.2 are listed below
-against release 1.1 (run R62, commit 5e6d698) and release 1.2 (run R76,
-commit 76154f9). The partition is release 1.1's, and its sign-off in R76
-passed under the release bars with the figures of R62.
-Runs are listed in [runs/README.rst](runs/README.rst), and the compact
-top's layouts in [runs/compact_top.rst](runs/compact_top.rst). Paths
-through the SRAMs rest on their typical-only timing views, so those
+The targets of the specification and of release 1.3 are listed below,
+release 1.2's figure (run R76, 1.0 GHz) beside those of release 1.3 at
+each grade. Release 1.3's figures are those of its release run R113 on commit cadd6e2, which rebuilt the layouts of R111 and R112 (section 5 of [runs/release_1_3.rst](runs/release_1_3.rst)). Runs are listed in [runs/README.rst](runs/README.rst).
+Paths through the SRAMs rest on their typical-only timing views, so those
 figures are estimates.
 
-| Target | Limit | Release 1.1 (R62) | Release 1.2 (R76) | Source |
-|---|---|---|---|---|
-| Top die area | at most 110,000 um2 (release 1.2 goal), locked ceiling 152,300 | 152,272 um2 | 102,780 um2 (1,057.4 x 97.2 um) | top sign-off, goals |
-| Top routed cells, sign-off's count on the final DEF | at most 45,000 (release 1.2) | 61,005 | 33,204 | top sign-off |
-| Block power at the workload, TT | at most 383.0 mW (release 1.2) | 383.0 mW | 379.5 mW | top sign-off |
-| Top IR drop | at most 2.5% | 2.28% | 2.47% | top sign-off |
-| SLVT share, top and partition | at most 28% | 13.5% and 6.6% | 16.4% and 6.6% | own SLVT check |
-| core_clk insertion, skew, every flop and SRAM pin, the capture buffers' included | 590 ps, 100 ps | 516.0 to 553.5 ps, 37.5 ps | 533.3 to 585.0 ps, 51.6 ps | own clock report |
-| lane_clk insertion, skew | 350 ps, 80 ps | 224.4 to 245.3 ps, 20.9 ps | 224.4 to 245.4 ps, 20.9 ps | own clock report |
-| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.1 ps, 57.5 ps | 476.2 ps, 57.5 ps | own clock report |
-| Setup, top, every corner | no negative slack | +52.0 ps (SS) | +32.3 ps (SS) | top sign-off |
-| Hold, top, both modes | no negative slack | +18.6 ps (func, FF), +12.9 ps (shift, FF) | +1.8 ps (func and shift, FF, at device 1's capture SRAM address) | top sign-off |
-| Setup and hold, partition | no negative slack | +41.7 ps (SS), +8.6 ps (func, FF), +9.5 ps (shift, FF) | the same | partition sign-off |
-| Flat timing of the whole hierarchy, SS and FF, both modes | no negative slack | setup +36.3 ps, hold +9.5 ps | setup +36.3 ps, hold +4.6 ps (func and shift, FF) | own flat timing |
-| Throughput | 2,112 bits per core cycle | 2,112 | 2,112 | bench `workload` |
-| Latency less FIFO offset | at most 9 cycles | 6 | 6 | bench `workload` |
-| Scan chains | at most 320 flops, every chain shifts | 80 chains, longest 314 | 80 chains, longest 315, all shift | own scan shift |
-| Top channels | at most 12 um | 4.32 um | 4.32 um between partitions, 10.93 and 10.80 um beside the buffers | floorplan check |
-| Static IR drop, partition | 0.5% | 0.37% | 0.37% | partition sign-off |
-| Coverage, lines and branches | 90% | 100% and 97.9% top, 100% and 98.8% partition | the same | both sign-off runs |
-| Mutants caught | 26 of 30, 14 of 20 | 29 and 20 top, 28 and 18 partition | the same | both sign-off runs |
-| Partition outline | 6,140 um2 | 6,139.9 um2 | the same | partition sign-off |
-
-`core_clk` reaches its latest pin 5.0 ps inside the 590 ps limit, and the
-least hold slack at the top is 1.8 ps. The top's IR drop of 2.47% lies
-close to its 2.5% share. The trial on release 1.1's layout had read 2.29%
-with the same two rows ([runs/ir_trial.rst](runs/ir_trial.rst)); on the
-compact die the rows stand at 23.6 and 73.6 um and the partitions 21.6 um
-further east, and the grid was not strengthened. The trial's first change
-to try is M8 and M9 straps of 3.2 um on an 8.4 um pitch (scaled there to
-about 2.06%).
+| Target | Limit | Release 1.2 (R76, 1.0 GHz) | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | Source |
+|---|---|---|---|---|---|
+| Clocks | one layout per level, signed off at 1.0 and 1.1 GHz | 1.0 GHz | SIGNOFF PASS, both levels | SIGNOFF PASS, both levels | four sign-off runs |
+| Setup, top, every mode and corner | no negative slack | +32.3 ps (SS) | +104.8 ps (SS) | +13.8 ps (SS) | top sign-off |
+| Hold, top, both modes, margin at typical-only macros included | no negative slack | +1.8 ps (FF, no margin) | +4.3 ps (func and shift, FF) | +4.3 ps (func and shift, FF) | top sign-off |
+| Setup and hold, partition | no negative slack | +41.7 and +8.6 ps | +61.1 and +7.9 ps | +21.9 and +7.9 ps | partition sign-off |
+| Flat timing of the hierarchy, both modes, SS setup and FF hold | no negative slack | +36.3 and +4.6 ps (layout tool's extraction) | +102.7 and +2.4 ps | +11.7 and +2.4 ps | own flat timing |
+| Outline, partition and top | 6,140 and 102,800 um2, pins as release 1.2 | 6,139.9 and 102,780 um2 | the same, every pin at release 1.2's place | the same | floorplan checks |
+| Latency less FIFO offset, throughput | 6 cycles (locked bench), 2,112 bits a cycle | 6, 2,112 | 6, 2,112 | 6, 2,112 at 0.909 ns | bench `workload` |
+| Block power at the workload, TT | at most 383.0 mW at 1.0 GHz, stated at 1.1 GHz | 379.5 mW | 381.5 mW | 412.2 mW | top sign-off |
+| Top IR drop; partition IR drop | 2.5%, the grid chosen for about 2.3% at 1.1 GHz; 0.5% | 2.47%; 0.37% | 2.16%; 0.36% | 2.33%; 0.39% | sign-off |
+| `core_clk` mean arrival, SS, TT, FF | within 10 ps of R76's | 541.1, 437.6, 384.0 ps | 530.4, 428.7, 376.1 ps (-10.7, -8.9, -7.9) | the same layout | top sign-off |
+| `csr_clk` mean arrival, SS, TT, FF | within 10 ps of R76's | 540.0, 433.7, 378.8 ps | 533.5, 431.1, 378.1 ps (-6.5, -2.6, -0.7) | the same layout | top sign-off |
+| Top routed cells, sign-off's count on the final DEF | at most 45,000 | 33,204 | 32,999 | the same | top sign-off |
+| SLVT share, top and partition | at most 28% | 16.4% and 6.6% | 9.2% and 3.8% | the same | own SLVT check |
+| `core_clk` insertion and skew, every flop and SRAM pin, derated at SS | 590 ps, 100 ps | 614.6 ps latest on sign-off's extraction (585.0 on the layout tool's), skew 57.7 ps | 556.9 to 589.4 ps, 32.6 ps | 556.9 to 589.4 ps, 32.6 ps | own clock report |
+| `lane_clk` insertion and skew | 350 ps, 80 ps | 224.4 to 245.4 ps, 20.9 ps | 237.1 to 254.8 ps, 17.7 ps | 237.1 to 254.8 ps, 17.7 ps | own clock report |
+| Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.2 ps, 57.5 ps | 453.9 ps, 11.9 ps | 453.9 ps, 11.9 ps | own clock report |
+| Scan chains | at most 320 flops, every chain shifts | 80 chains, all shift | 80 chains, longest 315, all shift | the same | own scan shift |
 
 Cells are counted below for each level in one measure, standard cells
 without taps, fill, decap and macros.
 
-| Level | Planned | Synthesized | Routed, release 1.1 | Routed, release 1.2 (R76) |
-|---|---|---|---|---|
-| `rdp_lane`, each | about 22,000 | 11,110 | 15,015 | 15,015 (the same layout) |
-| `vostok_rdp`, its own cells | about 14,000 | 20,961 (20,117 in 1.1) | 61,005 | 33,204 |
-| Whole design | about 190,000 | 109,825 | 181,125 | 153,324 |
+| Level | Planned | Synthesized, 1.3 | Routed, release 1.1 | Routed, release 1.2 (R76) | Routed, release 1.3 |
+|---|---|---|---|---|---|
+| `rdp_lane`, each | about 22,000 | 11,370 (11,110 in 1.2) | 15,015 | 15,015 (1.1's layout) | 15,240 |
+| `vostok_rdp`, its own cells | about 14,000 | 20,660 (20,961 in 1.2) | 61,005 | 33,204 | 32,999 |
+| Whole design | about 190,000 | 111,620 | 181,125 | 153,324 | 154,919 |
 
 Synthesized counts are sign-off's `logic_cells` and `all_levels_cells`;
 routed counts are sign-off's `placed_cells` on the final DEF, the whole
-design's adding eight times the partition's. The layout added 12,933 cells
-to R70's top against 41,293 to release 1.1's
-([runs/compact_top.rst](runs/compact_top.rst)).
+design's adding eight times the partition's.
 
 The decoder table and the CRC stand in for the JESD239 definitions, which
 the project has not seen (specification, section 8). `FRAME_WINDOW` is 28
@@ -160,102 +167,85 @@ the project has not seen (specification, section 8). `FRAME_WINDOW` is 28
 Closed:
 
 - Specification, interface, review table and integration notes:
-  [doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst),
-  [doc/design_review.rst](doc/design_review.rst) (with the compact top's
-  cases R14 to R16), [doc/integration.rst](doc/integration.rst) (the
-  compact top's outline, pins, clocks and scan, figures of R70).
+  [doc/plan.rst](doc/plan.rst) (with the 1.1 GHz grade, section 9),
+  [doc/interface.rst](doc/interface.rst) (the lane reset fix as release
+  1.3's one intended difference, section 4.1),
+  [doc/design_review.rst](doc/design_review.rst) (with the grade's cases
+  R17 to R21), [doc/integration.rst](doc/integration.rst) (the files of
+  each grade, the read-stream budget of each port register).
 - Reference model and its vectors ([model/](model/), [tests/cases/](tests/cases/)).
 - RTL of both levels ([rtl/](rtl/)) and the self-checking bench of twelve
-  runs ([tb/](tb/)), all passing, with coverage and mutants above their
-  bars on both levels. The bench and its five vector files are locked.
-- The configuration reset hold in the top's RTL (`rdp_cmd_pulse`): `make
-  check-cfg-reset` passes on `rtl/` and is a step of `make signoff`, and its
-  self-test fails on the command decoder without the hold; the pending list
-  is empty. The top's synthesized and routed netlists are proved equal to
-  the RTL (`make equivalence-vostok_rdp`, `make
-  equivalence-vostok_rdp-routed`, self-test on the top without the hold),
-  the four-state reset check passes on RTL and netlist, and the scan shift
-  passes with the counter's three flops in the top's chains.
-- The lane banks above their partitions, with a write bus and a 32-bit read
-  chain (plan, section 3.4); the old and new tops are proved equal at the
-  top's ports in both directions (`make equivalence-vostok_rdp-revision`).
-- Release 1.1's repair load classed by net and reason
-  ([runs/repair_1_1.rst](runs/repair_1_1.rst), `make repair-classes`), and
-  the compact top's repair set from it: 41,293 added cells in R62, 12,933
-  in R70 ([runs/compact_top.rst](runs/compact_top.rst)).
-- The static IR trial of the two-row bump array on release 1.1's routed top
-  (2.28% and 2.29%, the same as three rows; the grid stays;
-  [runs/ir_trial.rst](runs/ir_trial.rst)), and the bump list of the
-  compact die written by its generator and checked against the outline
-  (`make check-bumps`).
-- The compact floorplan: capture buffers at the row ends in their
-  orientations with channels of 10.9 and 10.8 um, the strip's four terms
-  measured by `make strip-terms` ([runs/strip_terms_1_2.txt](runs/strip_terms_1_2.txt)),
-  the west ports on M6 beside device 0's buffer, the partitions' scan ports
-  on the north edge. The floorplan check holds the buffers' side,
-  orientation, row and channel, each edge's pin layer, the scan ports'
-  span and the die area goal, and its new self-test fails on a turned
-  buffer and a west port on M4.
-- The own layout checks (flat timing, worst paths, clock and Gray report,
-  SLVT share, scan shift, floorplan) read the one top that is signed off
-  and handed off.
-- Mutant 4: the formal traces replayed cycle for cycle (they hold from the
-  start states that a two-edge power-up allows), every formal verdict
-  stands, and a new partition bench catches mutant 4 (`make
-  formal-reload-bench`, an extra bench of the partition's sign-off;
-  [runs/mutant4.rst](runs/mutant4.rst)).
-- Hand-off corrections ([runs/handoff_corrections.rst](runs/handoff_corrections.rst)):
-  the hand-off parasitics are extracted as sign-off extracts them, and
-  each clock's mean arrival is checked within 1 ps of sign-off's; the
-  picture step fails when no image is written; the 3,088 partition pins a
-  mode that the top's audit lists are named and every path through them
-  is shown timed (`make handoff-block-pins`, with a self-test).
-- Flat timing of the whole hierarchy, the clock report and the SLVT check
-  pass on R76's layouts (section above).
-- The compact top's layout repeats: the clean build of release run R74
-  gave the top's routed DEF and netlist of R72 byte for byte, and the
-  partition's of release 1.1. R76's figures equal R74's; its layouts were
-  not compared byte for byte, since R74's build was lost with its machine.
-- Release 1.2, run R76 on commit 76154f9: SIGNOFF PASS of the partition
-  (29 checks) and the top (30 checks) under the release bars, every own
-  check passing, and `make handoff` passing with all 36 views read back
-  ([runs/release_1_2.rst](runs/release_1_2.rst)). Every target of release
-  1.2 is met (table above).
+  runs ([tb/](tb/)), all passing at both grades, with coverage and mutants
+  above their bars. The bench and its five vector files are locked.
+- Both grades from one set of constraints, the period their one input;
+  four sign-off configurations, each passing on the same layouts.
+- The measurement of release 1.2 at 909 ps (R77, R78), the decoder
+  retiming and the lane read tree with their proofs against release 1.2's
+  RTL (`make formal-retime`, `make formal-readbus`), and the lane reset
+  handshake fix with the status of two core cycles proved (`make
+  formal-cfg-hold`) and the lane reset block compared with release 1.2's
+  (`make formal-reset-compare`). The reload bench still catches mutant 4.
+- The top's grid for 1.1 GHz, chosen by sign-off's IR check on release
+  1.2's top (R85 to R89): 2.33% at 1.1 GHz and 2.16% at 1.0 GHz on the new
+  layout; the partition 0.39% and 0.36%.
+- The margin at the pins of the typical-only SRAMs (10.5 ps setup, 5 ps
+  hold), met at both levels.
+- Estimates from sign-off's extraction rules and via resistances at every
+  layout stage of both levels, the correlation before and after
+  ([runs/correlation.rst](runs/correlation.rst), section 3 of
+  [runs/release_1_3.rst](runs/release_1_3.rst)), and setup repair and
+  port buffers on the permitted cells.
+- The own checks at both grades on the hand-off's extraction: flat timing,
+  worst paths, clock and Gray report. The floorplan checks hold release
+  1.2's outlines and every pin.
+- The configuration reset hold in the top's RTL, the top's netlists proved
+  equal to the RTL, the four-state reset check, the scan shift and the
+  scan port exceptions, as in release 1.2.
+- Release 1.3, run R113 on commit cadd6e2: SIGNOFF PASS of `rdp_lane`,
+  `rdp_lane_1g1` (29 checks each), `vostok_rdp` and `vostok_rdp_1g1` (30
+  checks each) under the release bars, every own check passing at both
+  grades, and the layouts equal to the development build's byte for byte
+  ([runs/release_1_3.rst](runs/release_1_3.rst)). Every view of `make
+  handoff` reads back at both grades.
 
 Open:
 
-- The top's margins are thin: hold +1.8 ps at FF (device 1's capture SRAM
-  address, whose view is typical only), `core_clk` 5.0 ps inside its 590
-  ps limit, IR drop 2.47% against 2.5%.
-- The partition's timing views for the top's sign-off and the hand-off
-  changed by the extraction correction (up to 8.8 ps from R62's); its
-  layout and layout views are release 1.1's. The hand-off of release 1.1
-  carries the older views.
-- The formal search found, after a full power-up reset, core resets during
-  a lane reset's handshake leaving the core side one core cycle of the lane
-  reset status, where the specification asks for two (plan, section 8).
-  The partition's RTL was not changed for it.
-- The layout's repair takes the PHY inputs' shift-mode arrival 25 ps late,
-  the partitions' chain inputs 10 ps early
-  (`constraints/vostok_rdp.shift_scan_margin.sdc`) and 10 ps more hold
-  uncertainty from `csr_clk` to `core_clk`
-  (`constraints/vostok_rdp.func_hold_margin.sdc`), so the flow's own hold
-  figures differ from sign-off's by those amounts.
-- The plan's double-width rule on the core trunk is not drawn: the kit's
-  width table on M6 and M7 has no width of twice the least, and a 0.16 um
-  trunk broke the global router's estimate (run R48). The trunk has double
-  spacing at the least width.
-- The layout tool's timer adds 3.3 ps on the lane clock multiplexer in
-  shift mode, where the sign-off timer adds nothing.
-- Only the top's clock tree stage reads the extraction rules; placement,
-  global routing and the partition's stages still estimate without them.
-- Flat timing, the worst paths and the own clock report still time the
-  layout tool's extraction, not the hand-off's, so their top arrivals lie
-  a few ps below sign-off's.
-- The layout tool's picture step wrote no image in some runs of R62; the
-  step now fails when that happens, and the cause was not found.
-- The IR trial's stronger grids are scaled, not run; the trial kept the
-  capture buffers' power where release 1.1 places them.
+- `core_clk`'s mean arrival at SS is 530.4 ps, 10.7 ps before release
+  1.2's 541.1 ps, where release 1.3 aims at 10 ps (TT and FF are within,
+  and so is `csr_clk` at every corner). The latest register stands at 589.4
+  ps against the 590 ps insertion limit, so the tree cannot move later
+  without passing that limit; the spread between the port registers' mean
+  and the latest register leaves no room for both. The trunk's buffer size
+  and spacing and the leaf tree's slew aim and cluster size were tried
+  (run R110) and moved the tree later or not at all.
+- Thin margins: top hold +4.3 ps at FF (margin at the SRAM pins included),
+  `core_clk` 0.6 ps inside 590 ps, top setup +13.8 ps at 1.1 GHz.
+- The three flow-only hold margins stay (`csr_clk` to `core_clk` 10 ps,
+  partition chain inputs 10 ps, PHY inputs in shift 25 ps): the
+  correlation shows none of their paths agreeing within 3 ps.
+- The lane reset fix waits four core cycles, with no cycle to spare at one
+  clock rate; a lane clock slower than the core clock is not modelled in
+  its proof. Mutant 4 is now caught only with one-cycle `cfg_rst_n`
+  pulses, outside the partition's input rules
+  ([runs/handshake_fix.rst](runs/handshake_fix.rst)).
+- The lane read tree adds a second word across byte 2, the strip's
+  densest cut, at about the 60% use that the plan allows. The top's
+  global route reports a total overflow of 50 (run R111) and its detailed
+  route and sign-off's routing and DRC checks are clean, but the strip
+  terms were not measured again.
+- The top's IR drop at 1.1 GHz is 2.33%, against about 2.3% aimed at: the
+  deck's width and spacing limits on M8 and M9 stop wider straps.
+- Still open from before: the layout timer's 3.3 ps on the lane clock
+  multiplexer in shift mode; the double-width trunk is not drawn; the
+  picture step's missing images in R62 were not explained.
+- The hand-off's clock report holds `csr_clk`'s registers to `core_clk`'s
+  590 ps: the latest CSR register (a training bank register of device 1)
+  arrives at 627.3 ps at SS, derated, on sign-off's extraction (release
+  1.2: 598.6 ps), so `make handoff` fails its clock step. The
+  specification's 590 ps limit names `core_clk`, which passes; the CSR
+  tree's spread was not worked on.
+- `make handoff` fails its read-back on `core_clk`'s mean at SS (the first
+  open item), although every view reads back.
 
 ## Building and testing
 
@@ -264,51 +254,54 @@ tests and vector check, the partition flow through global placement with
 its constraint, macro and supply checks, equivalence of that netlist with
 the RTL, the floorplan check and the self-tests of the project's own
 checks, the bench, coverage and mutants of both levels in the sign-off
-command, and the early sign-off of both levels.
+command at 1.0 GHz, and the early sign-off of both levels.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, writes
-the partition's views, runs the sign-off of the partition and then of the
-top, runs the project's own checks (the top's equivalence with the RTL,
-the configuration reset check, the floorplan checks, flat timing, the
-worst paths, the clock and Gray report, the SLVT share, the scan shift,
-the scan exceptions, the four-state reset check, the self-tests and the
-formal runs), and lists each result in `build/signoff/summary.txt`. The
-top's sign-off checks the committed bump list against the outline first
-(`make check-bumps`). The top's sign-off took 47 minutes in R71 on 15
-cores and should run alone: on a loaded machine its timing audit has run
-past the sign-off command's time-out. `SIGNOFF_FLAGS=--record` writes the
+`make signoff` rebuilds both levels from a clean checkout to GDS at the
+1.1 GHz grade's period, writes the partition's views, runs the sign-off of
+the partition at both grades side by side (`rdp_lane`, `rdp_lane_1g1`),
+then the top's at both grades side by side (`vostok_rdp`,
+`vostok_rdp_1g1`) while the project's own checks run one after another
+(the top's equivalence with the RTL and with release 1.2's RTL, the
+configuration reset check, the floorplan checks, flat timing, the worst
+paths and the clock and Gray report at both grades, the SLVT share, the
+scan shift, the scan exceptions, the four-state reset check, the
+self-tests and the formal runs), and lists each result in
+`build/signoff/summary.txt`. Each sign-off run gets its grade's period
+(`CORE_PERIOD_PS`, 1000 or 909) from make; a run started by hand needs it
+in the environment, or the constraints stop. The top's runs took 46 and
+50 minutes side by side in R112. `SIGNOFF_FLAGS=--record` writes the
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
-release bars, which compare the figures with that record. The sign-off
-command takes the two flags only in separate runs. Only SIGNOFF PASS signs
-a level off.
+release bars, which compare the figures with that record. Only SIGNOFF
+PASS signs a level off.
 
 `make handoff` builds the hand-off views of both levels from the routed
 layouts into `build/handoff`: GDS, LEF, netlist, Liberty of each mode and
-SPEF at SS, TT and FF, and stand-alone SDC of each mode and corner, all on
-parasitics extracted as sign-off extracts them. It reads each view back,
-fails on a view that is missing or does not read or on a clock whose mean
-arrival lies more than 1 ps from sign-off's, writes the clock and Gray
-report (`build/handoff/clock_report.txt`) and checks the partition pins
-that the top's audit lists (`make handoff-block-pins`). Its use is
-described in [doc/integration.rst](doc/integration.rst).
+SPEF at SS, TT and FF, and stand-alone SDC of each mode, corner and grade,
+all on parasitics extracted as sign-off extracts them. It reads each view
+back at both grades, fails on a view that is missing or does not read, on
+a clock whose mean arrival lies more than 1 ps from sign-off's, or on a
+`core_clk` or `csr_clk` mean more than 10 ps from release 1.2's, writes
+the clock and Gray report and the read-stream budget of each port
+register, and checks the partition pins that the top's audit lists (`make
+handoff-block-pins`). Its use is described in
+[doc/integration.rst](doc/integration.rst).
 
 Layout stages: `make place-rdp_lane`, `make route-rdp_lane`, `make
-views-rdp_lane`, `make signoff-rdp_lane`, `make place-vostok_rdp`, `make
-route-vostok_rdp` and `make signoff-vostok_rdp`. Measurements of a saved
-top: `make strip-terms` (the strip height's routing and cell terms) and
-`make repair-classes` (the layout's added cells by net and reason). Own
-checks: `make equivalence-vostok_rdp`, `make
-equivalence-vostok_rdp-routed`, `make equivalence-vostok_rdp-revision`,
-`make check-flat-timing`, `make check-worst-paths`, `make check-clocks`,
-`make check-slvt`, `make check-scan-shift`, `make check-scan-exceptions`,
-`make check-cfg-reset`, `make check-xprop`, `make check-floorplan`, `make
-check-floorplan-vostok_rdp`, `make check-bumps`, `make formal-mutants`,
-`make formal-cfg-hold`, `make formal-replay`, `make formal-reload-bench`,
-`make handoff-scan-in`, `make handoff-block-pins` and their self-tests
-(`make check-selftests`, `make check-floorplan-selftest`, `make
-check-floorplan-vostok_rdp-selftest`, `make equivalence-vostok_rdp-selftest`,
-`make formal-mutants-selftest`, `make handoff-selftest`). The build folder
-`build/` is created by the first run.
+views-rdp_lane`, `make place-vostok_rdp`, `make route-vostok_rdp`, and the
+sign-off runs `make signoff-rdp_lane`, `make signoff-rdp_lane_1g1`, `make
+signoff-vostok_rdp` and `make signoff-vostok_rdp_1g1`. Measurements of a
+saved layout: `make grade-ends` (a routed top's failing ends at a period,
+by net class), `make correlation` (the layout's slack against sign-off's),
+`make strip-terms` and `make repair-classes`. Own checks: `make
+equivalence-vostok_rdp`, `make equivalence-vostok_rdp-routed`, `make
+formal-readbus`, `make check-flat-timing`, `make check-worst-paths`, `make
+check-clocks`, `make check-slvt`, `make check-scan-shift`, `make
+check-scan-exceptions`, `make check-cfg-reset`, `make check-xprop`, `make
+check-floorplan`, `make check-floorplan-vostok_rdp`, `make check-bumps`,
+`make formal-mutants`, `make formal-cfg-hold`, `make formal-replay`, `make
+formal-reload-bench`, `make formal-retime`, `make formal-reset-compare`,
+`make handoff-scan-in`, `make handoff-block-pins` and their self-tests.
+The build folder `build/` is created by the first run.
 
 ## Tools
 
