@@ -23,23 +23,6 @@ export CLOCK_DELAY_SIZES   = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_7
 export CLOCK_SRAM_BUFFER   = BUFx4_ASAP7_75t_SL
 export CLOCK_CSR_OFFSET    = -6
 
-# A CSR tap whose registers come more than 20 ps after the other taps' is
-# fed from an earlier trunk net, at least 30 ps (its feed buffer and wire)
-# before the tap's input less its lateness and within 150 um of the tap,
-# and balanced by a line
-export CLOCK_CSR_TAP_SPREAD     = 20
-export CLOCK_CSR_FEED_ALLOWANCE = 30
-export CLOCK_CSR_FEED_REACH     = 150
-
-# Device 0's port gates take a smaller size, then delay, until its port
-# registers are no earlier than device 1's, keeping their latest 15 ps inside the 590 ps insertion
-# limit of the specification on the layout's estimate, which reads them
-# about 9 ps earlier than sign-off's extraction
-export CLOCK_INSERTION_LIMIT = 590
-export CLOCK_PORT_HEADROOM   = 15
-export CLOCK_PORT_GATE_SIZES = ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL \
-                               ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_L
-
 # The scan trunk's root runs 12 um above the core trunk's, and starts
 # behind one delay buffer, which stands in for the core trunk's root
 # multiplexer in shift mode
