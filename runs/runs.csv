@@ -20,6 +20,8 @@ R18,2026-12-20,rdp_lane,GDS,,42.2,0.0,0.3,0,0,6140,rdp_lane_signoff
 R19,2026-12-20,rdp_lane,GDS,5a18cf3,42.4,0.0,3.5,0,0,6140,rdp_lane_signoff
 R20,2026-12-20,rdp_lane,GDS,171d9a7,26.9,0.0,5.3,0,0,6140,rdp_lane_signoff
 R21,2026-12-20,rdp_lane,GDS,a5764e8,75.7,0.0,6.6,0,0,6140,rdp_lane_signoff
+R22,2026-12-20,rdp_lane,GDS,57feb9c,68.7,0.0,5.5,0,0,6140,design_closure
+R23,2026-12-20,rdp_lane,GDS,ab43510,60.9,0.0,8.4,0,0,6140,design_closure
 R40,2026-12-20,vostok_rdp,GDS,,-8.5,-10.0,-2.4,not recorded,53,150690,vostok_rdp_clock_tree
 R41,2026-12-20,vostok_rdp,GDS,,-106.0,-199.2,3.6,not recorded,0,150690,vostok_rdp_clock_tree
 R42,2026-12-20,vostok_rdp,global route,,,,,146906,,152272,vostok_rdp_route
@@ -27,8 +29,6 @@ R43,2026-12-20,vostok_rdp,GDS,,43.4,0.0,4.1,235,0,152272,vostok_rdp_route
 R44,2026-12-20,vostok_rdp,GDS,1212a55,50.3,0.0,1.1,971,0,152272,vostok_rdp_route
 R45,2026-12-20,vostok_rdp,GDS,c711d3e,22.2,0.0,3.1,397,0,152272,vostok_rdp_route
 R46,2026-12-20,vostok_rdp,GDS,e72ddfa,28.6,0.0,2.1,299,0,152272,vostok_rdp_signoff
-R22,2026-12-20,rdp_lane,GDS,57feb9c,68.7,0.0,5.5,0,0,6140,design_closure
-R23,2026-12-20,rdp_lane,GDS,ab43510,60.9,0.0,8.4,0,0,6140,design_closure
 R47,2026-12-20,vostok_rdp,GDS,,53.8,0.0,14.6,305,0,152272,design_closure
 R48,2026-12-20,vostok_rdp,GDS,,-122.7,-2733.5,4.8,332,0,152272,design_closure
 R49,2026-12-20,vostok_rdp,GDS,30e0ec6,49.4,0.0,9.7,230,0,152272,design_closure
@@ -67,6 +67,23 @@ R74,2026-12-21,vostok_rdp,release,f85a782,32.3,0.0,1.8,not recorded,0,102780,rel
 R75,2026-12-21,vostok_rdp,sign-off record,f85a782,,,,,,102780,release_1_2_attempt
 R76,2026-12-21,rdp_lane,release,76154f9,41.7,0.0,8.6,0,0,6140,release_1_2
 R76,2026-12-21,vostok_rdp,release,76154f9,32.3,0.0,1.8,not recorded,0,102780,release_1_2
+R77,2026-12-21,rdp_lane,timing at 909 ps,76154f9,-49.3,-610.0,,,,6140,measure_1g1
+R78,2026-12-21,vostok_rdp,timing at 909 ps,76154f9,-61.9,-142.2,-3.2,,,102780,measure_1g1
+R80,2026-12-21,rdp_lane,formal lane reset status,7ee5f7a,,,,,,,handshake_fix
+R81,2026-12-21,rdp_lane,formal replays and reload bench,7ee5f7a,,,,,,,handshake_fix
+R82,2026-12-21,rdp_lane,formal mutants,7ee5f7a,,,,,,,handshake_fix
+R83,2026-12-21,rdp_lane,sign-off bench coverage mutants,0cb9ca2,,,,,,,handshake_fix
+R84,2026-12-21,vostok_rdp,sign-off bench,7ee5f7a,,,,,,,handshake_fix
+R85,2026-12-21,vostok_rdp,sign-off IR at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R86,2026-12-21,rdp_lane,sign-off IR at 909 ps,cb10a1e,,,,,,6140,ir_1g1
+R87,2026-12-21,vostok_rdp,sign-off IR of grid A at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R88,2026-12-21,vostok_rdp,sign-off IR of grid B at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R89,2026-12-21,vostok_rdp,sign-off IR of grid C at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R90,2026-12-21,rdp_lane,synthesis at 909 ps,76154f9,,,,,,2738,retiming
+R91,2026-12-21,rdp_lane,synthesis at 909 ps,7d72f05,,,,,,2766,retiming
+R92,2026-12-21,rdp_lane,formal retime proof,2078e68,,,,,,,retiming
+R93,2026-12-21,rdp_lane,formal retime self-test,2078e68,,,,,,,retiming
+R94,2026-12-21,rdp_lane,bench,7d72f05,,,,,,,retiming
 R95,2026-12-21,rdp_lane,correlation,cb10a1e,,,,,,6140,correlation
 R95,2026-12-21,vostok_rdp,correlation,cb10a1e,,,,,,102780,correlation
 R96,2026-12-21,rdp_lane,correlation,,,,,,,6140,correlation
@@ -76,32 +93,15 @@ R98,2026-12-21,rdp_lane,placement,cb10a1e,42.1,0.0,-2.6,,,6140,correlation
 R98,2026-12-21,rdp_lane,clock tree,cb10a1e,1.4,0.0,10.2,,,6140,correlation
 R99,2026-12-21,rdp_lane,placement,,39.0,0.0,-12.0,,,6140,correlation
 R99,2026-12-21,rdp_lane,clock tree,,10.9,0.0,9.8,,,6140,correlation
-R78,2026-12-21,vostok_rdp,timing at 909 ps,76154f9,-61.9,-142.2,-3.2,,,102780,measure_1g1
-R77,2026-12-21,rdp_lane,timing at 909 ps,76154f9,-49.3,-610.0,,,,6140,measure_1g1
-R90,2026-12-21,rdp_lane,synthesis at 909 ps,76154f9,,,,,,2738,retiming
-R91,2026-12-21,rdp_lane,synthesis at 909 ps,7d72f05,,,,,,2766,retiming
-R92,2026-12-21,rdp_lane,formal retime proof,2078e68,,,,,,,retiming
-R93,2026-12-21,rdp_lane,formal retime self-test,2078e68,,,,,,,retiming
-R94,2026-12-21,rdp_lane,bench,7d72f05,,,,,,,retiming
-R105,2026-12-21,vostok_rdp,synthesis at 909 ps,76154f9,,,,,,5646,readbus
-R106,2026-12-21,vostok_rdp,synthesis at 909 ps,9f9cb11,,,,,,5640,readbus
-R107,2026-12-21,vostok_rdp,formal readbus proof and bench,7d31896,,,,,,,readbus
-R80,2026-12-21,rdp_lane,formal lane reset status,7ee5f7a,,,,,,,handshake_fix
-R81,2026-12-21,rdp_lane,formal replays and reload bench,7ee5f7a,,,,,,,handshake_fix
-R82,2026-12-21,rdp_lane,formal mutants,7ee5f7a,,,,,,,handshake_fix
-R83,2026-12-21,rdp_lane,sign-off bench coverage mutants,0cb9ca2,,,,,,,handshake_fix
-R84,2026-12-21,vostok_rdp,sign-off bench,7ee5f7a,,,,,,,handshake_fix
 R100,2026-12-21,vostok_rdp,extraction agreement,1e5821c,36.3,0.0,-0.4,,,102780,checks_1g1
 R101,2026-12-21,vostok_rdp,own checks at 1000 ps,1e5821c,29.4,0.0,-3.2,,,102780,checks_1g1
 R101,2026-12-21,vostok_rdp,own checks at 909 ps,1e5821c,-61.6,-5024.7,-3.2,,,102780,checks_1g1
 R102,2026-12-21,vostok_rdp,hand-off at both grades,1e5821c,,,,,,102780,checks_1g1
 R103,2026-12-21,vostok_rdp,hand-off self-test,1e5821c,,,,,,,checks_1g1
 R104,2026-12-21,rdp_lane,views at 1000 ps,1e5821c,,,,,,6140,checks_1g1
-R85,2026-12-21,vostok_rdp,sign-off IR at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
-R86,2026-12-21,rdp_lane,sign-off IR at 909 ps,cb10a1e,,,,,,6140,ir_1g1
-R87,2026-12-21,vostok_rdp,sign-off IR of grid A at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
-R88,2026-12-21,vostok_rdp,sign-off IR of grid B at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
-R89,2026-12-21,vostok_rdp,sign-off IR of grid C at 1000 and 909 ps,cb10a1e,,,,,,102780,ir_1g1
+R105,2026-12-21,vostok_rdp,synthesis at 909 ps,76154f9,,,,,,5646,readbus
+R106,2026-12-21,vostok_rdp,synthesis at 909 ps,9f9cb11,,,,,,5640,readbus
+R107,2026-12-21,vostok_rdp,formal readbus proof and bench,7d31896,,,,,,,readbus
 R108,2026-12-21,rdp_lane,floorplan check on release 1.2,7b09545,,,,,,6140,floorplan_1g1
 R108,2026-12-21,vostok_rdp,floorplan check on release 1.2,7b09545,,,,,,102780,floorplan_1g1
 R109,2026-12-21,rdp_lane,floorplan check on development build at 909 ps,7b09545,,,,,,6140,floorplan_1g1
@@ -113,3 +113,8 @@ R112,2026-12-21,rdp_lane,sign-off record at 1.0 and 1.1 GHz,3669a70,21.9,0.0,7.9
 R112,2026-12-21,vostok_rdp,sign-off record at 1.0 and 1.1 GHz,3669a70,13.8,0.0,4.3,50,0,102780,release_1_3
 R113,2026-12-21,rdp_lane,release,cadd6e2,21.9,0.0,7.9,0,0,6140,release_1_3
 R113,2026-12-21,vostok_rdp,release,cadd6e2,13.8,0.0,4.3,50,0,102780,release_1_3
+R114,2026-12-21,vostok_rdp,trial route at 909 ps: early CSR tap feed and device 0's port gates,50ca526,13.5,0.0,4.0,,0,102780,clock_trials_1_3
+R115,2026-12-21,vostok_rdp,trial route at 909 ps: early CSR tap feed alone,,10.6,0.0,0.3,,0,102780,clock_trials_1_3
+R116,2026-12-21,vostok_rdp,trial route at 909 ps: early CSR tap feed and quadruple trunk spacing,,11.7,0.0,2.2,,0,102780,clock_trials_1_3
+R117,2026-12-21,vostok_rdp,trial route at 909 ps: R116 with the trunk start sized,,-16.4,-38.2,1.8,,0,102780,clock_trials_1_3
+R118,2026-12-21,vostok_rdp,route at 909 ps restored and measured,e4b24ed,12.9,0.0,5.5,50,0,102780,clock_trials_1_3

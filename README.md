@@ -24,7 +24,12 @@ included. Every one of the project's own checks in `make signoff` ran and passed
 those of the development build R111 byte for byte. `make handoff` wrote and read back all 50 views of both grades, each clock mean within 0.005 ps of sign-off's, and failed on two targets of the release that stay open below: `core_clk`'s mean at SS lies 10.7 ps before release 1.2's (10 ps aimed at), and the latest CSR register arrives at 627.3 ps at SS against the 590 ps that the hand-off's clock report holds `csr_clk` to. Run record:
 [runs/release_1_3.rst](runs/release_1_3.rst), with excerpts of the
 reports in [runs/release_1_3/](runs/release_1_3/). The figures in this
-README are R113's unless a row names another run.
+README are R113's unless a row names another run. Four trial layouts of
+the top's clock tree made after R113 (runs R114 to R117) closed one or
+both of those targets but broke another figure, and none was adopted; the
+layout flow on main builds R113's layouts (run R118 rebuilt its routed
+DEF byte for byte). Record:
+[runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
 
 Releases are named by commit and run in the table below. A release is the
 commit named, and its run is `make signoff SIGNOFF_FLAGS=--release
@@ -201,6 +206,14 @@ Closed:
 - The configuration reset hold in the top's RTL, the top's netlists proved
   equal to the RTL, the four-state reset check, the scan shift and the
   scan port exceptions, as in release 1.2.
+- The strip terms and repair classes of release 1.3's top (R118 on R113's
+  build, [runs/strip_terms_1_3.txt](runs/strip_terms_1_3.txt),
+  [runs/repair_classes_1_3.txt](runs/repair_classes_1_3.txt)): the lane
+  read tree did not add a word at the strip's densest cut, which holds 787
+  nets at placement against release 1.2's 825; 12,699 repair cells.
+- The partition's timing views are written one corner a session, and
+  each corner's view carries its own clock-to-output (checked on R113's
+  views, [runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst)).
 - Release 1.3, run R113 on commit cadd6e2: SIGNOFF PASS of `rdp_lane`,
   `rdp_lane_1g1` (29 checks each), `vostok_rdp` and `vostok_rdp_1g1` (30
   checks each) under the release bars, every own check passing at both
@@ -213,11 +226,19 @@ Open:
 - `core_clk`'s mean arrival at SS is 530.4 ps, 10.7 ps before release
   1.2's 541.1 ps, where release 1.3 aims at 10 ps (TT and FF are within,
   and so is `csr_clk` at every corner). The latest register stands at 589.4
-  ps against the 590 ps insertion limit, so the tree cannot move later
-  without passing that limit; the spread between the port registers' mean
-  and the latest register leaves no room for both. The trunk's buffer size
-  and spacing and the leaf tree's slew aim and cluster size were tried
-  (run R110) and moved the tree later or not at all.
+  ps against the 590 ps insertion limit, 19.6 ps after the top registers'
+  mean, so the tree cannot move later without passing that limit: the two
+  targets leave a window of about 2 ps at the tree's spread. Tried: the
+  trunk's buffer size and spacing and the leaf tree's slew aim and cluster
+  size (run R110), which moved the tree later or not at all; device 0's
+  port gates at a smaller size (R114), which put them past the limit; and
+  the trunk's first buffer sized to place the tree in that window (R117),
+  which met both targets on the clock report and failed setup at 1.1 GHz
+  by 16.4 ps on a CSR-to-core path that the layout's repair had left for
+  area ([runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst)). None was
+  adopted. The trunk's delay also moves by up to 9 ps from layout to
+  layout with the signal wires beside it (R114, R115); at four times the
+  spacing it came 7.2 ps earlier (R116).
 - Thin margins: top hold +4.3 ps at FF (margin at the SRAM pins included),
   `core_clk` 0.6 ps inside 590 ps, top setup +13.8 ps at 1.1 GHz.
 - The three flow-only hold margins stay (`csr_clk` to `core_clk` 10 ps,
@@ -228,11 +249,8 @@ Open:
   its proof. Mutant 4 is now caught only with one-cycle `cfg_rst_n`
   pulses, outside the partition's input rules
   ([runs/handshake_fix.rst](runs/handshake_fix.rst)).
-- The lane read tree adds a second word across byte 2, the strip's
-  densest cut, at about the 60% use that the plan allows. The top's
-  global route reports a total overflow of 50 (run R111) and its detailed
-  route and sign-off's routing and DRC checks are clean, but the strip
-  terms were not measured again.
+- The top's global route reports a total overflow of 50 (run R111); its
+  detailed route and sign-off's routing and DRC checks are clean.
 - The top's IR drop at 1.1 GHz is 2.33%, against about 2.3% aimed at: the
   deck's width and spacing limits on M8 and M9 stop wider straps.
 - Still open from before: the layout timer's 3.3 ps on the lane clock
@@ -242,8 +260,13 @@ Open:
   590 ps: the latest CSR register (a training bank register of device 1)
   arrives at 627.3 ps at SS, derated, on sign-off's extraction (release
   1.2: 598.6 ps), so `make handoff` fails its clock step. The
-  specification's 590 ps limit names `core_clk`, which passes; the CSR
-  tree's spread was not worked on.
+  specification's 590 ps limit names `core_clk`, which passes. The cause
+  is the register file's CSR tap, whose 236 registers sit five to six
+  buffers behind it, 65 ps after the other taps'. Feeding that tap early
+  from the CSR trunk through a balanced line brought the latest CSR
+  register to 576.6 to 587.3 ps in four trial layouts (R114 to R117), but
+  none of those layouts kept the rest: see the first open item and
+  [runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
 - `make handoff` fails its read-back on `core_clk`'s mean at SS (the first
   open item), although every view reads back.
 
