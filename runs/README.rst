@@ -94,13 +94,14 @@ SIGNOFF_FLAGS=--release TOOL_THREADS=6`` and ``make handoff`` on a clean
 checkout of commit cadd6e2), whose layouts equal R111's byte for byte and
 whose rows give sign-off's figures at 1.1 GHz.
 
-R114 to R118 are the clock tree trials made on the top after release run
+R114 to R119 are the clock tree trials made on the top after release run
 R113 (``runs/clock_trials_1_3.rst``), each routed with 6 threads on the
 development build's partition, with the figures of the layout tool's own
-report at 909 ps. R114 is commit 50ca526. R115 to R117 are commit e4b24ed
-with the patches ``runs/clock_trials_1_3/trial_b.diff``, ``trial_c.diff``
-and ``trial_d.diff`` applied. Their global routing logs were overwritten
-by the next run, so their overflow is not recorded. R118 is commit e4b24ed,
+report at 909 ps. R114 is commit 50ca526. R115 to R117 and R119 are commit
+e4b24ed with the patches ``runs/clock_trials_1_3/trial_b.diff``,
+``trial_c.diff``, ``trial_d.diff`` and ``trial_e.diff`` applied. Their
+global routing logs were overwritten by the next run, so their overflow is
+not recorded. R118 is commit e4b24ed,
 whose routed DEF equals R113's byte for byte; its overflow is that of
 R113's log. The rows are sorted in run order; runs made side by side had
 been appended out of order before.

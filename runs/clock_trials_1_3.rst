@@ -2,18 +2,18 @@
 .. clock_trials_1_3.rst : clock tree trials on the top after release run R113
 .. ==========================================================================
 
-==================================================================
-Clock tree trials after release 1.3's release run (runs R114 to R118)
-==================================================================
+=====================================================================
+Clock tree trials after release 1.3's release run (runs R114 to R119)
+=====================================================================
 
 Release run R113 (``runs/release_1_3.rst``) ended with ``make handoff``
 failing on two targets of release 1.3: ``csr_clk``'s latest register at
 627.3 ps at SS against the 590 ps that the hand-off's clock report holds
 ``csr_clk`` to with ``core_clk``'s pins, and ``core_clk``'s mean arrival at
 SS 10.70 ps before release 1.2's (R76), where the release aims at 10 ps.
-Runs R114 to R117 tried to close both on the top's clock tree at 909 ps;
-none was adopted, and R118 rebuilt release 1.3's layout from commit
-e4b24ed. The partition was not changed. Every trial was routed with 6
+Runs R114 to R117 and R119 tried to close both on the top's clock tree at
+909 ps; none was adopted, and R118 rebuilt release 1.3's layout from
+commit e4b24ed. The partition was not changed. Every trial was routed with 6
 threads on the development build's routed partition and its views, and
 read by ``make handoff-clocks`` (the hand-off's own extraction, as
 sign-off's, flat, both levels, derated late arrivals). Sign-off and the
@@ -84,6 +84,11 @@ targets leave no window.
    * - R118
      - e4b24ed
      - none: release 1.3's flow; the routed DEF equals R113's byte for byte
+   * - R119
+     - e4b24ed with ``trial_e.diff``
+     - R117, and 30 ps more setup uncertainty between ``csr_clk`` and
+       ``core_clk`` in the layout's own constraints, for the paths that
+       R117 missed
 
 The patches are in ``runs/clock_trials_1_3/``. The clock figures of the
 hand-off's clock report (SS, derated late arrivals in ps; "top mean" is
@@ -92,20 +97,24 @@ tool's own worst slack at 909 ps:
 
 .. table::
 
-   ======  =============  ======  ========  =============  ======  ========  =========  =========
-   Run     core_clk       core    top       csr_clk        csr     csr less  setup, SS  hold, FF
-           min to max     mean    mean      min to max     mean    core
-   ======  =============  ======  ========  =============  ======  ========  =========  =========
-   R118    556.9 to 589.4 573.3   569.8     547.4 to 627.3 572.5   -0.7      +12.9      +5.5
-   R114    566.7 to 595.1 582.0             572.5 to 587.3 578.4   -3.6      +13.5      +4.0
-   R115    564.2 to 598.0 581.6   579.1     564.5 to 580.2 571.0   -10.6     +10.6      +0.3
-   R116    547.2 to 581.0 566.1   563.7     555.0 to 576.6 564.4   -1.8      +11.7      +2.2
-   R117    561.3 to 589.4 574.3   571.9     563.4 to 582.0 570.0   -4.3      -16.4      +1.8
-   ======  =============  ======  ========  =============  ======  ========  =========  =========
+   ======  ===============  ======  ========  ===============  ======  ========  =========  =========
+   Run     core_clk         core    top       csr_clk          csr     csr less  setup, SS  hold, FF
+           min to max       mean    mean      min to max       mean    core
+   ======  ===============  ======  ========  ===============  ======  ========  =========  =========
+   R118    556.9 to 589.4   573.3   569.8     547.4 to 627.3   572.5   -0.7      +12.9      +5.5
+   R114    566.7 to 595.1   582.0             572.5 to 587.3   578.4   -3.6      +13.5      +4.0
+   R115    564.2 to 598.0   581.6   579.1     564.5 to 580.2   571.0   -10.6     +10.6      +0.3
+   R116    547.2 to 581.0   566.1   563.7     555.0 to 576.6   564.4   -1.8      +11.7      +2.2
+   R117    561.3 to 589.4   574.3   571.9     563.4 to 582.0   570.0   -4.3      -16.4      +1.8
+   R119    562.8 to 595.3   578.0   575.3     560.0 to 581.5   570.0   -8.0      +36.3      +2.5
+   ======  ===============  ======  ========  ===============  ======  ========  =========  =========
 
-The joint spread of ``csr_clk`` and ``core_clk`` at SS was 79.9 ps in
-R118 and 28.1 to 33.8 ps in the trials. ``core_clk``'s insertion limit is
-590 ps: R114 and R115 broke it (224 sinks over it in R115).
+R114's register arrivals were not kept, so its top mean is not given.
+R119's setup figure includes its 30 ps of layout margin on the paths
+between the two clocks. The joint spread of ``csr_clk`` and ``core_clk``
+at SS was 79.9 ps in R118 and 28.1 to 35.3 ps in the trials.
+``core_clk``'s insertion limit is 590 ps: R114, R115 and R119 broke it
+(224 sinks over it in R115).
 
 3. Findings
 ===========
@@ -140,7 +149,15 @@ R118 and 28.1 to 33.8 ps in the trials. ``core_clk``'s insertion limit is
   slews of 100 to 170 ps, which the repair had downsized for area on its
   estimate, against +12.9 ps on R118's layout. That is the spread of the
   long CSR-to-core paths between the layout's estimate and the extraction
-  that ``runs/correlation.rst`` measured (up to 44 ps).
+  that ``runs/correlation.rst`` measured (up to 44 ps). The register
+  file's read data registers also lost the 50 ps that their late clock
+  had given them: the partitions' status into ``u_csr.r_data_q[14]`` fell
+  from +48.3 ps (R118) to -7.1 ps.
+- R119 gave those paths 30 ps more setup margin in the layout and met
+  setup with it (+36.3 ps with the margin), but its tree came 3.4 ps later
+  than R117's at the same settings but for the constraints, and its latest
+  register reached 595.3 ps. At four times the spacing the tree still
+  moves by a few ps from layout to layout, more than the window of 2 ps.
 - R116 meets every limit of the specification that the clock report
   checks, with 9.0 ps left on ``core_clk``'s insertion, and closes the CSR
   item; its top mean lies 6.1 ps before R118's, so its sign-off means
@@ -152,25 +169,25 @@ R118 and 28.1 to 33.8 ps in the trials. ``core_clk``'s insertion limit is
 ===========
 
 Release 1.3 stays commit cadd6e2 and run R113. No trial met both targets
-with every other figure kept: R114 and R115 broke the specification's
-insertion limit, R117 broke setup at 1.1 GHz, and R116 would move both
-means further from release 1.2's, which the controller's and the register
+with every other figure kept: R114, R115 and R119 broke the
+specification's insertion limit, R117 broke setup at 1.1 GHz, and R116
+would move both means further from release 1.2's, which the controller's and the register
 master's budgets count from (design review R19). Commit e4b24ed takes
 50ca526 back, and R118 rebuilt R113's routed DEF byte for byte from it.
 The two targets stay open in the README with these causes. What a next
 attempt needs:
 
-- the trunk at four times the spacing, which takes the trunk's variation
-  down and gives 7 ps, with the means restored by the trunk's first buffer
-  (R117);
-- the long CSR-to-core paths repaired on the extraction after routing, or
-  kept with more setup margin than the 20 ps past which repair gives slack
-  back to area;
-- the spread from the top's mean to its latest register narrowed below
-  17 ps: the top's tail is its registers behind gates two levels down
+- the spread from the top's mean to its latest register narrowed well
+  below 17 ps, so that the window is wider than the tree's movement from
+  layout to layout (3 to 9 ps at double spacing, 3.4 ps between R117 and
+  R119 at four times): the top's tail is its registers behind gates two levels down
   (byte 7's and byte 5's error counters, ``u_output_1``'s gated trees) and
   the capture SRAMs' one-stage delay lines, which end 7 to 13 ps past
-  their target on the estimate.
+  their target on the estimate;
+- then the trunk at four times the spacing with the means placed by the
+  trunk's first buffer (R117), and the paths between the two clocks with
+  R119's layout margin, since the early CSR tap takes 50 ps from the read
+  data registers' setup.
 
 5. Measurements on R113's layout (R118)
 =======================================

@@ -24,9 +24,10 @@ included. Every one of the project's own checks in `make signoff` ran and passed
 those of the development build R111 byte for byte. `make handoff` wrote and read back all 50 views of both grades, each clock mean within 0.005 ps of sign-off's, and failed on two targets of the release that stay open below: `core_clk`'s mean at SS lies 10.7 ps before release 1.2's (10 ps aimed at), and the latest CSR register arrives at 627.3 ps at SS against the 590 ps that the hand-off's clock report holds `csr_clk` to. Run record:
 [runs/release_1_3.rst](runs/release_1_3.rst), with excerpts of the
 reports in [runs/release_1_3/](runs/release_1_3/). The figures in this
-README are R113's unless a row names another run. Four trial layouts of
-the top's clock tree made after R113 (runs R114 to R117) closed one or
-both of those targets but broke another figure, and none was adopted; the
+README are R113's unless a row names another run. Five trial layouts of
+the top's clock tree made after R113 (runs R114 to R117 and R119) closed
+one or both of those targets but broke another figure, and none was
+adopted; the
 layout flow on main builds R113's layouts (run R118 rebuilt its routed
 DEF byte for byte). Record:
 [runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
@@ -235,10 +236,13 @@ Open:
   the trunk's first buffer sized to place the tree in that window (R117),
   which met both targets on the clock report and failed setup at 1.1 GHz
   by 16.4 ps on a CSR-to-core path that the layout's repair had left for
-  area ([runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst)). None was
-  adopted. The trunk's delay also moves by up to 9 ps from layout to
-  layout with the signal wires beside it (R114, R115); at four times the
-  spacing it came 7.2 ps earlier (R116).
+  area; with 30 ps of layout margin on those paths (R119) setup was met
+  and the tree came 3.4 ps later, past the limit at 595.3 ps
+  ([runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst)). None was
+  adopted. The trunk's delay moves by up to 9 ps from layout to layout
+  with the signal wires beside it (R114, R115), and by a few ps still at
+  four times the spacing, which made it 7.2 ps faster (R116): more than
+  the window. Narrowing the tree's spread comes first.
 - Thin margins: top hold +4.3 ps at FF (margin at the SRAM pins included),
   `core_clk` 0.6 ps inside 590 ps, top setup +13.8 ps at 1.1 GHz.
 - The three flow-only hold margins stay (`csr_clk` to `core_clk` 10 ps,
@@ -264,9 +268,9 @@ Open:
   is the register file's CSR tap, whose 236 registers sit five to six
   buffers behind it, 65 ps after the other taps'. Feeding that tap early
   from the CSR trunk through a balanced line brought the latest CSR
-  register to 576.6 to 587.3 ps in four trial layouts (R114 to R117), but
-  none of those layouts kept the rest: see the first open item and
-  [runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
+  register to 576.6 to 587.3 ps in five trial layouts (R114 to R117 and
+  R119), but none of those layouts kept the rest: see the first open item
+  and [runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
 - `make handoff` fails its read-back on `core_clk`'s mean at SS (the first
   open item), although every view reads back.
 
