@@ -9,7 +9,9 @@ frozen_offset      prove
 frozen_jitter      prove
 status_offset      status
 status_jitter      status
+status_slow        status
 status_1_2         status
+status_slower      status
 pulses_offset      search
 short_offset       search
 pulses_quiet_core  search
@@ -22,6 +24,7 @@ prove:  mode prove
 prove:  depth 48
 status: mode prove
 status_1_2: expect fail
+status_slower: expect fail
 search: mode bmc
 search: depth 160
 search: expect fail
@@ -50,7 +53,9 @@ frozen_offset:      model.il build/formal/cfg_hold/models/frozen_offset.il
 frozen_jitter:      model.il build/formal/cfg_hold/models/frozen_jitter.il
 status_offset:      model.il build/formal/cfg_hold/models/status_offset.il
 status_jitter:      model.il build/formal/cfg_hold/models/status_jitter.il
+status_slow:        model.il build/formal/cfg_hold/models/status_slow.il
 status_1_2:         model.il build/formal/cfg_hold/models/status_1_2.il
+status_slower:      model.il build/formal/cfg_hold/models/status_slower.il
 pulses_offset:      model.il build/formal/cfg_hold/models/pulses_offset.il
 short_offset:       model.il build/formal/cfg_hold/models/short_offset.il
 pulses_quiet_core:  model.il build/formal/cfg_hold/models/pulses_quiet_core.il

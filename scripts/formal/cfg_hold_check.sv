@@ -2,11 +2,11 @@
 // cfg_hold_check.sv : run pattern and lane reset status under input rules
 // ----------------------------------------------------------------------------
 
-// rdp_lane with free inputs, both clocks at one rate, and cfg_rst_n held
-// low for LEAST_LOW core cycles or more whenever it falls. A nonzero
-// UPDATE_SPACING also keeps cfg_update low in the first UPDATE_QUIET cycles
-// after cfg_rst_n rises, and its pulses at least UPDATE_SPACING cycles
-// apart, as a top gives them.
+// rdp_lane with free inputs, the clocks of one of five models, and
+// cfg_rst_n held low for LEAST_LOW core cycles or more whenever it falls.
+// A nonzero UPDATE_SPACING also keeps cfg_update low in the first
+// UPDATE_QUIET cycles after cfg_rst_n rises, and its pulses at least
+// UPDATE_SPACING cycles apart, as a top gives them.
 module cfg_hold_check #(
   parameter int START_EDGES    = 2,
   parameter int LEAST_LOW      = 8,
@@ -36,8 +36,20 @@ module cfg_hold_check #(
   logic core_clk;
 
   // Clocks of one rate: 0 with a phase that moves from cycle to cycle, 1 in
-  // opposite phase as in lane_check.sv, 2 at a free but constant phase
-  if (CLOCKS == 1) begin : g_opposite
+  // opposite phase as in lane_check.sv, 2 at a free but constant phase.
+  // A lane clock at the core clock's rate or slower, at any phase: 3 down
+  // to three quarters of the core clock's rate, 4 down to two thirds.
+  if (CLOCKS == 3) begin : g_lane_3_of_4
+    clock_lane_3_of_4 u_clocks (
+      .lane_clk (lane_clk),
+      .core_clk (core_clk)
+    );
+  end else if (CLOCKS == 4) begin : g_lane_2_of_3
+    clock_lane_2_of_3 u_clocks (
+      .lane_clk (lane_clk),
+      .core_clk (core_clk)
+    );
+  end else if (CLOCKS == 1) begin : g_opposite
     clock_pattern u_clocks (
       .lane_clk (lane_clk),
       .core_clk (core_clk)

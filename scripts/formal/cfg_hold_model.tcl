@@ -21,7 +21,7 @@ set lane_rtl [lmap name {rdp_sync rdp_clock_gate rdp_clock_mux rdp_symbol_shift 
 
 yosys read_verilog [file join $root scripts sim clock_gates.v] [file join $root rtl sim fakeregfile_64x64.v]
 yosys read_verilog -formal [file join $here clock_alternate.v] [file join $here clock_pattern.v] \
-  [file join $here clock_offset.v]
+  [file join $here clock_offset.v] [file join $here clock_slow_lane.v]
 yosys read_slang --top cfg_hold_check -GLEAST_LOW=$least -GUPDATE_QUIET=$quiet -GUPDATE_SPACING=$spacing \
   -GLANE_RESETS=$lane_resets -GCORE_RESETS=$core_resets -GCLOCKS=$clocks -GSTART_EDGES=$start \
   -GPROPERTY=$property \

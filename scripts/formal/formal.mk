@@ -98,10 +98,14 @@ $(FORMAL_BUILD)/%.result: $(FORMAL_BUILD)/models/%.il FORCE
 # status_* runs take every input rule free and must end in a proof by PDR,
 # since k-induction does not close on the synchronizers' unreachable states.
 # status_1_2 is the self-test on release 1.2's rdp_lane_reset.sv and must fail.
+# status_slow lets the lane clock run slower than the core clock, down to
+# three quarters of its rate, and must end in a proof; status_slower lets it
+# fall to two thirds and must fail, which bounds the wait of the lane reset
+# handshake and shows the slower model able to break the property.
 CFG_HOLD_BUILD   = $(FORMAL_BUILD)/cfg_hold
 CFG_HOLD_PROOFS  = spaced_offset spaced_jitter frozen_offset frozen_jitter
-CFG_HOLD_STATUS  = status_offset status_jitter
-CFG_HOLD_FAILS   = pulses_offset short_offset pulses_quiet_core short_clean status_1_2
+CFG_HOLD_STATUS  = status_offset status_jitter status_slow
+CFG_HOLD_FAILS   = pulses_offset short_offset pulses_quiet_core short_clean status_1_2 status_slower
 CFG_HOLD_BOUNDED = pulses_clean
 CFG_HOLD_COVERS  = spaced_cover
 CFG_HOLD_DEPTH   = 400
@@ -120,7 +124,9 @@ CFG_HOLD_short_clean       = 1 0 2 0 0 2 12
 
 CFG_HOLD_status_offset = 1 0 0 1 1 2 12 1
 CFG_HOLD_status_jitter = 1 0 0 1 1 0 12 1
+CFG_HOLD_status_slow   = 1 0 0 1 1 3 12 1
 CFG_HOLD_status_1_2    = 1 0 0 1 1 2 12 1
+CFG_HOLD_status_slower = 1 0 0 1 1 4 12 1
 
 # Release 1.2's RTL for the self-test, the lane reset block from its commit
 CFG_HOLD_RELEASE        = 76154f9
