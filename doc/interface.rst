@@ -337,7 +337,10 @@ configuration load started in that cycle ran one toggle out of step. In
 release 1.3 a core reset that clears a raised acknowledge keeps it from
 rising again for four core cycles, and ``sts_lane_reset`` is high for at
 least two core cycles after every lane reset (plan section 2.5, proved in
-run R80). Where no core reset is asserted while the acknowledge is raised,
+run R80). That holds with the lane clock running at the core clock's rate
+or slower down to three quarters of it, at any phase (run R120); at two
+thirds of the core clock's rate a core reset during the handshake can leave
+the status high for one core cycle. Where no core reset is asserted while the acknowledge is raised,
 every port behaves as in release 1.2, cycle for cycle (run R81).
 
 4.2 Requests that meet

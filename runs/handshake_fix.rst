@@ -220,10 +220,43 @@ run. The four-state reset check ran on the RTL alone, in a working copy
 synthesis. ``make check-cfg-reset`` was not run, since it drives the top's
 configuration reset, which the fix does not touch.
 
-The formal models keep both clocks at one rate. The wait of four core
-cycles is the least that the offset model accepts, and the drifting phase
-model accepts it too, but a lane clock slower than the core clock is not
-covered. The bounded searches do not prove that mutant 4 is equivalent
+The formal models of R80 keep both clocks at one rate. The wait of four
+core cycles is the least that the offset model accepts, and the drifting
+phase model accepts it too. A lane clock slower than the core clock was
+taken up later, in run R120 (section 7). The bounded searches do not prove that mutant 4 is equivalent
 within the input rules, and the search with drifting phase under
 ``pulses_clean``'s rules was stopped after 79 steps (1,200 s) without a
 result.
+
+7. A slower lane clock (R120)
+=============================
+
+Two further clock models let the lane clock run slower than the core
+clock (``scripts/formal/clock_slow_lane.v``): the core clock has a period
+of four steps, and the lane clock's count may be held for a step, with at
+least three (or two) steps between held steps, so that the lane clock runs
+at any rate from the core clock's down to three quarters (or two thirds) of
+it, at any phase, changing from cycle to cycle. The status property
+(``sts_lane_reset`` high for two core cycles or more after every lane
+reset) was run with every input rule free, as ``status_offset``:
+
+.. code-block:: text
+
+   make -j 4 formal-cfg-hold   on commit f7642dd, 57 s (R120)
+     status_slow     lane clock down to 3/4 of the core clock's rate
+                     abc pdr returned PASS (53 s), as expected
+     status_slower   lane clock down to 2/3 of the core clock's rate
+                     FAIL as expected: sts_lane_reset high for one core
+                     cycle, step 90 (11 s)
+     every other proof, search and cover gave its expected result
+
+So the four-cycle acknowledge wait after a core reset keeps the status for
+two core cycles with a lane clock at three quarters of the core clock's
+rate or faster, and not at two thirds. The lane clocks run at the core
+clock's rate, asynchronous to it (the specification, section 3.5), so the
+margin is a quarter of the rate. Exploratory runs of the same property on
+working copies, with the gap between held steps fixed in the model: any
+number of held steps (the lane clock free to stop) fails at step 94, one
+step between held steps fails at step 90, and four, eight, sixteen and
+thirty-two pass by PDR. The run pattern proofs (``spaced_*``,
+``frozen_*``) were not run with the slower models.

@@ -119,3 +119,4 @@ R116,2026-12-21,vostok_rdp,trial route at 909 ps: early CSR tap feed and quadrup
 R117,2026-12-21,vostok_rdp,trial route at 909 ps: R116 with the trunk start sized,,-16.4,-38.2,1.8,,0,102780,clock_trials_1_3
 R118,2026-12-21,vostok_rdp,route at 909 ps restored and measured,e4b24ed,12.9,0.0,5.5,50,0,102780,clock_trials_1_3
 R119,2026-12-21,vostok_rdp,trial route at 909 ps: R117 with 30 ps setup margin between the clocks,,36.3,0.0,2.5,,0,102780,clock_trials_1_3
+R120,2026-12-21,rdp_lane,formal lane reset status with a slower lane clock,f7642dd,,,,,,,handshake_fix

@@ -249,8 +249,10 @@ Open:
   partition chain inputs 10 ps, PHY inputs in shift 25 ps): the
   correlation shows none of their paths agreeing within 3 ps.
 - The lane reset fix waits four core cycles, with no cycle to spare at one
-  clock rate; a lane clock slower than the core clock is not modelled in
-  its proof. Mutant 4 is now caught only with one-cycle `cfg_rst_n`
+  clock rate. With a slower lane clock the status length is proved down to
+  three quarters of the core clock's rate and breaks at two thirds (run
+  R120, [runs/handshake_fix.rst](runs/handshake_fix.rst)); the run pattern
+  proofs were not run with a slower lane clock. Mutant 4 is now caught only with one-cycle `cfg_rst_n`
   pulses, outside the partition's input rules
   ([runs/handshake_fix.rst](runs/handshake_fix.rst)).
 - The top's global route reports a total overflow of 50 (run R111); its
