@@ -12,6 +12,9 @@ status_jitter      status
 status_slow        status
 status_1_2         status
 status_slower      status
+top_slow           pdr
+spaced4_slip       pdr
+spaced_slip        search
 pulses_offset      search
 short_offset       search
 pulses_quiet_core  search
@@ -23,6 +26,7 @@ spaced_cover       cover
 prove:  mode prove
 prove:  depth 48
 status: mode prove
+pdr:    mode prove
 status_1_2: expect fail
 status_slower: expect fail
 search: mode bmc
@@ -38,6 +42,7 @@ timeout 1200
 [engines]
 prove:  smtbmc yices
 status: abc pdr
+pdr:    abc pdr
 search: abc bmc3
 bounded: abc bmc3
 cover:  smtbmc yices
@@ -56,6 +61,9 @@ status_jitter:      model.il build/formal/cfg_hold/models/status_jitter.il
 status_slow:        model.il build/formal/cfg_hold/models/status_slow.il
 status_1_2:         model.il build/formal/cfg_hold/models/status_1_2.il
 status_slower:      model.il build/formal/cfg_hold/models/status_slower.il
+top_slow:           model.il build/formal/cfg_hold/models/top_slow.il
+spaced4_slip:       model.il build/formal/cfg_hold/models/spaced4_slip.il
+spaced_slip:        model.il build/formal/cfg_hold/models/spaced_slip.il
 pulses_offset:      model.il build/formal/cfg_hold/models/pulses_offset.il
 short_offset:       model.il build/formal/cfg_hold/models/short_offset.il
 pulses_quiet_core:  model.il build/formal/cfg_hold/models/pulses_quiet_core.il

@@ -38,8 +38,14 @@ module cfg_hold_check #(
   // Clocks of one rate: 0 with a phase that moves from cycle to cycle, 1 in
   // opposite phase as in lane_check.sv, 2 at a free but constant phase.
   // A lane clock at the core clock's rate or slower, at any phase: 3 down
-  // to three quarters of the core clock's rate, 4 down to two thirds.
-  if (CLOCKS == 3) begin : g_lane_3_of_4
+  // to three quarters of the core clock's rate, 4 down to two thirds, 5
+  // down to fifteen sixteenths.
+  if (CLOCKS == 5) begin : g_lane_15_of_16
+    clock_lane_15_of_16 u_clocks (
+      .lane_clk (lane_clk),
+      .core_clk (core_clk)
+    );
+  end else if (CLOCKS == 3) begin : g_lane_3_of_4
     clock_lane_3_of_4 u_clocks (
       .lane_clk (lane_clk),
       .core_clk (core_clk)

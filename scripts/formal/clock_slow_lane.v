@@ -56,3 +56,13 @@ module clock_lane_2_of_3 (
 );
   clock_slow_lane #(.GAP(2)) u_clocks (.lane_clk(lane_clk), .core_clk(core_clk));
 endmodule
+
+// The lane clock at fifteen sixteenths of the core clock's rate or faster:
+// a quarter period lost at most once in sixteen steps, as an asynchronous
+// lane clock of the core clock's rate loses one now and then
+module clock_lane_15_of_16 (
+  output wire lane_clk,
+  output wire core_clk
+);
+  clock_slow_lane #(.GAP(15)) u_clocks (.lane_clk(lane_clk), .core_clk(core_clk));
+endmodule

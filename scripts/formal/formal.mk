@@ -102,10 +102,20 @@ $(FORMAL_BUILD)/%.result: $(FORMAL_BUILD)/models/%.il FORCE
 # three quarters of its rate, and must end in a proof; status_slower lets it
 # fall to two thirds and must fail, which bounds the wait of the lane reset
 # handshake and shows the slower model able to break the property.
+#
+# The same slower clocks hold the run pattern. top_slow takes the eight-cycle
+# reset with cfg_update pulses six cycles apart, the least that the top's
+# register writes give, with the lane clock down to three quarters of the
+# core clock's rate, and must end in a proof by PDR. With the lane clock
+# losing a quarter period at most once in sixteen steps, as an asynchronous
+# lane clock of the same rate does now and then, spaced4_slip (pulses four
+# cycles apart) must end in a proof and spaced_slip (three apart, the rule
+# of spaced_*, proved at one rate) must fail.
 CFG_HOLD_BUILD   = $(FORMAL_BUILD)/cfg_hold
 CFG_HOLD_PROOFS  = spaced_offset spaced_jitter frozen_offset frozen_jitter
-CFG_HOLD_STATUS  = status_offset status_jitter status_slow
-CFG_HOLD_FAILS   = pulses_offset short_offset pulses_quiet_core short_clean status_1_2 status_slower
+CFG_HOLD_STATUS  = status_offset status_jitter status_slow top_slow spaced4_slip
+CFG_HOLD_FAILS   = pulses_offset short_offset pulses_quiet_core short_clean status_1_2 status_slower \
+                   spaced_slip
 CFG_HOLD_BOUNDED = pulses_clean
 CFG_HOLD_COVERS  = spaced_cover
 CFG_HOLD_DEPTH   = 400
@@ -127,6 +137,10 @@ CFG_HOLD_status_jitter = 1 0 0 1 1 0 12 1
 CFG_HOLD_status_slow   = 1 0 0 1 1 3 12 1
 CFG_HOLD_status_1_2    = 1 0 0 1 1 2 12 1
 CFG_HOLD_status_slower = 1 0 0 1 1 4 12 1
+
+CFG_HOLD_top_slow      = 8 0 6 1 1 3
+CFG_HOLD_spaced4_slip  = 8 0 4 1 1 5
+CFG_HOLD_spaced_slip   = 8 0 3 1 1 5
 
 # Release 1.2's RTL for the self-test, the lane reset block from its commit
 CFG_HOLD_RELEASE        = 76154f9
