@@ -173,7 +173,8 @@ and all others on the north edge.
    * - ``cfg_update``
      - in
      - core
-     - one-cycle pulse: load the configuration into the lane domain
+     - one-cycle pulse: load the configuration into the lane domain; pulses
+       at least four core cycles apart (plan section 2.6)
    * - ``fifo_release``
      - in
      - core

@@ -306,6 +306,14 @@ the acknowledge of the cut load can return after the reset's own request,
 so ``sts_cfg_busy`` can fall while that load is still in flight and a
 following ``cfg_update`` can change the copy as the lane loads it. The top
 never makes a shorter pulse (section 3.4).
+``cfg_update`` pulses must be at least four core cycles apart. Three
+cycles apart keep the lane pipeline's run pattern only while both clocks
+hold one phase relation, and a lane clock that loses a quarter period
+against the core clock, as an asynchronous lane clock of the same rate
+does now and then, breaks it; four cycles apart keep it (run R121). The
+top's back-to-back register writes give them at least six cycles apart (a
+figure measured in simulation, not proved from the top's RTL), which keeps
+it with the lane clock down to three quarters of the core clock's rate.
 ``core_rst_n`` does not touch the configuration, so the lanes keep writing
 through a core reset.
 

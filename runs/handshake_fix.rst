@@ -228,8 +228,8 @@ within the input rules, and the search with drifting phase under
 ``pulses_clean``'s rules was stopped after 79 steps (1,200 s) without a
 result.
 
-7. A slower lane clock (R120)
-=============================
+7. A slower lane clock (R120, R121)
+===================================
 
 Two further clock models let the lane clock run slower than the core
 clock (``scripts/formal/clock_slow_lane.v``): the core clock has a period
@@ -258,5 +258,40 @@ margin is a quarter of the rate. Exploratory runs of the same property on
 working copies, with the gap between held steps fixed in the model: any
 number of held steps (the lane clock free to stop) fails at step 94, one
 step between held steps fails at step 90, and four, eight, sixteen and
-thirty-two pass by PDR. The run pattern proofs (``spaced_*``,
-``frozen_*``) were not run with the slower models.
+thirty-two pass by PDR.
+
+The run pattern (the hold of the lane pipeline's clock gate around a
+configuration load, which the frame proof assumes) was then held to the
+slower clocks too, with a third model in which the lane clock loses a
+quarter period at most once in sixteen steps, as an asynchronous lane clock
+of the core clock's rate does now and then:
+
+.. code-block:: text
+
+   make -j 4 formal-cfg-hold   on commit b4ac6a0, 70 s (R121)
+     top_slow        cfg_update 6 cycles apart (the least that the top's
+                     register writes were measured to give in simulation),
+                     lane clock down to 3/4
+                     abc pdr returned PASS (56 s), as expected
+     spaced4_slip    cfg_update 4 cycles apart, a quarter period lost at
+                     most once in 16 steps: abc pdr returned PASS (65 s)
+     spaced_slip     cfg_update 3 cycles apart (the rule of spaced_*, proved
+                     at one rate), the same clocks: FAIL as expected, run
+                     pattern broken at step 75
+     status_slow     PASS (25 s); status_slower FAIL at step 94
+     every other proof, search and cover gave its expected result
+
+So the configuration load keeps the run pattern, with the lane clock down
+to three quarters of the core clock's rate, at the update spacing that the
+top gives, and with occasional lost quarter periods down to four cycles
+between updates. The spacing of three cycles, proved with both clocks at
+one rate, is broken by a single lost quarter period. The partition's rules
+put no least spacing on ``cfg_update`` until then, and two cycles apart
+broke the pattern at one rate before (``pulses_offset``); the
+specification (plan section 2.6) and the interface notes now ask for
+pulses at least four cycles apart, which the top keeps with room. Exploratory runs on working copies: four cycles apart
+fails at step 91 with the lane clock down to three quarters, and three
+cycles apart fails with one lost quarter period in 16, 41 or 101 steps. The
+``frozen_*`` proof (the top's pulses before the hold) passed by k-induction
+with the lane clock down to three quarters; ``spaced_offset``'s rules with
+that clock fail by PDR (step 71).

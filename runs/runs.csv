@@ -120,3 +120,4 @@ R117,2026-12-21,vostok_rdp,trial route at 909 ps: R116 with the trunk start size
 R118,2026-12-21,vostok_rdp,route at 909 ps restored and measured,e4b24ed,12.9,0.0,5.5,50,0,102780,clock_trials_1_3
 R119,2026-12-21,vostok_rdp,trial route at 909 ps: R117 with 30 ps setup margin between the clocks,,36.3,0.0,2.5,,0,102780,clock_trials_1_3
 R120,2026-12-21,rdp_lane,formal lane reset status with a slower lane clock,f7642dd,,,,,,,handshake_fix
+R121,2026-12-21,rdp_lane,formal run pattern with slower lane clocks,b4ac6a0,,,,,,,handshake_fix

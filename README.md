@@ -250,9 +250,14 @@ Open:
   correlation shows none of their paths agreeing within 3 ps.
 - The lane reset fix waits four core cycles, with no cycle to spare at one
   clock rate. With a slower lane clock the status length is proved down to
-  three quarters of the core clock's rate and breaks at two thirds (run
-  R120, [runs/handshake_fix.rst](runs/handshake_fix.rst)); the run pattern
-  proofs were not run with a slower lane clock. Mutant 4 is now caught only with one-cycle `cfg_rst_n`
+  three quarters of the core clock's rate and breaks at two thirds (runs
+  R120, R121, [runs/handshake_fix.rst](runs/handshake_fix.rst)).
+- The configuration load's run pattern is proved with the lane clock down
+  to three quarters of the core clock's rate at the top's update spacing
+  (six cycles), and at four cycles with an occasional lost quarter period
+  (R121). At three cycles apart, proved at one clock rate, one lost
+  quarter period breaks it (step 75), so the specification now asks for
+  pulses at least four cycles apart. Mutant 4 is now caught only with one-cycle `cfg_rst_n`
   pulses, outside the partition's input rules
   ([runs/handshake_fix.rst](runs/handshake_fix.rst)).
 - The top's global route reports a total overflow of 50 (run R111); its
