@@ -27,10 +27,12 @@ reports in [runs/release_1_3/](runs/release_1_3/). The figures in this
 README are R113's unless a row names another run. Five trial layouts of
 the top's clock tree made after R113 (runs R114 to R117 and R119) closed
 one or both of those targets but broke another figure, and none was
-adopted; the
-layout flow on main builds R113's layouts (run R118 rebuilt its routed
-DEF byte for byte). Record:
-[runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
+adopted ([runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst)). Main
+adds to commit cadd6e2 records, documents, the least spacing of
+`cfg_update` in the specification, and five formal runs with slower lane
+clocks in `make formal-cfg-hold` (runs R120 and R121); its layout flow
+builds R113's layouts (run R118 rebuilt the top's routed DEF byte for
+byte), and its other checks are the release's.
 
 Releases are named by commit and run in the table below. A release is the
 commit named, and its run is `make signoff SIGNOFF_FLAGS=--release
