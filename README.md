@@ -144,7 +144,7 @@ figures are estimates.
 | Latency less FIFO offset, throughput | 6 cycles (locked bench), 2,112 bits a cycle | 6, 2,112 | 6, 2,112 | 6, 2,112 at 0.909 ns | bench `workload` |
 | Block power at the workload, TT | at most 383.0 mW at 1.0 GHz, stated at 1.1 GHz | 379.5 mW | 381.5 mW | 412.2 mW | top sign-off |
 | Top IR drop; partition IR drop | 2.5%, the grid chosen for about 2.3% at 1.1 GHz; 0.5% | 2.47%; 0.37% | 2.16%; 0.36% | 2.33%; 0.39% | sign-off |
-| `core_clk` mean arrival, SS, TT, FF | within 10 ps of R76's | 541.1, 437.6, 384.0 ps | 530.4, 428.7, 376.1 ps (-10.7, -8.9, -7.9) | the same layout | top sign-off |
+| `core_clk` mean arrival, SS, TT, FF | within 10 ps of R76's | 541.1, 437.6, 384.0 ps | 530.4, 428.7, 376.1 ps (-10.7, -8.9, -7.9): missed at SS after the attempts listed under Open | the same layout | top sign-off |
 | `csr_clk` mean arrival, SS, TT, FF | within 10 ps of R76's | 540.0, 433.7, 378.8 ps | 533.5, 431.1, 378.1 ps (-6.5, -2.6, -0.7) | the same layout | top sign-off |
 | Top routed cells, sign-off's count on the final DEF | at most 45,000 | 33,204 | 32,999 | the same | top sign-off |
 | SLVT share, top and partition | at most 28% | 16.4% and 6.6% | 9.2% and 3.8% | the same | own SLVT check |
