@@ -117,7 +117,7 @@ set_output_delay {*}$csr_outside -min   0 [get_ports -filter "direction == outpu
 
 # scan_en holds the scan inputs off in this mode, but the flops still check
 # them, so each chain keeps the budget of its own domain: six lane chains and
-# two core chains in each partition, then twelve core and four CSR chains.
+# two core chains in each partition, then 13 core and 3 CSR chains.
 proc chain_ports {port first last} {
     set names {}
     for {set chain $first} {$chain <= $last} {incr chain} {

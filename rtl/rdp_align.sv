@@ -37,6 +37,7 @@ module rdp_align (
 
   // status
   output logic             released,
+  output logic             report_overrun,
   output logic             aligned,
   output logic             ref_valid,
   output logic             align_error,
@@ -297,6 +298,25 @@ module rdp_align (
 
   assign released = (state_q != IDLE);
   assign aligned  = (state_q == ALIGNED);
+
+  // Overrun report
+  // The bytes' FIFOs keep read-active high when the device stops reading
+  // without a release or a core reset, so their lanes go on comparing with a
+  // read pointer that no longer moves. Their overruns are reported only
+  // while the device has been released at each of the last three edges: a
+  // flag raised while the device was not released is still in flight in the
+  // two cycles after the next release, and from then on the byte's FIFO
+  // holds its own report back until read-active has stood for eight cycles.
+  logic [1:0] released_hist;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_q_n)
+      released_hist <= '0;
+    else
+      released_hist <= {released_hist[0], released};
+  end
+
+  assign report_overrun = released & (&released_hist);
 
   // ==========================================================================
   // Reference, kept through a core reset

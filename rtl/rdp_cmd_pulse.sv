@@ -39,16 +39,25 @@ module rdp_cmd_pulse (
   logic [1:0]  ref_pulse;
   logic [19:0] write_bits;
 
+  logic [3:1]  core_rst_hist;
+
   always_ff @(posedge clk)
     csr_rst_q_n <= csr_reset_n;
 
-  // Commands and sticky clears written during a core reset are dropped
+  // Commands and sticky clears written during a core reset are dropped. A
+  // toggle reaches this clock three edges after the write's handshakes, so
+  // it is dropped when core_rst_n is low at the edge that samples it or at
+  // any of the three before: a write whose handshakes complete at edge w is
+  // lost when core_rst_n is low at any edge from w to w + 3.
+  always_ff @(posedge clk)
+    core_rst_hist <= {core_rst_hist[2:1], ~core_rst_n};
+
   rdp_toggle_pulse #(
     .WIDTH (2)
   ) u_cmd_pulse (
     .clk    (clk),
     .rst_n  (csr_rst_q_n),
-    .drop   (~core_rst_n),
+    .drop   (~core_rst_n | (|core_rst_hist)),
     .toggle ({sticky_toggle, cmd_toggle}),
     .pulse  ({sticky_pulse, cmd_pulse})
   );

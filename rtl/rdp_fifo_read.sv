@@ -104,8 +104,10 @@ module rdp_fifo_read (
   end
 
   // Entries older than the lane start
-  // fresh_q counts the writes seen since the lane reset status or the lane
-  // enable, up to a full FIFO. A release that reaches back past them would
+  // fresh_q counts the writes seen since the lane reset status, the lane
+  // enable or the end of a core reset, up to a full FIFO. The lanes write
+  // through a core reset, and core_rst_n comes two edges after the top's
+  // port, so the writes counted after it were made after the port's reset. A release that reaches back past them would
   // read entries left from before the restart, or never written, so that
   // many first reads are marked stale and never come out valid.
   assign fresh_sum   = fresh_q + (write_seen - write_last_q);
@@ -113,7 +115,7 @@ module rdp_fifo_read (
 
   always_ff @(posedge core_clk) begin
     write_last_q <= write_seen;
-    if (status_seen || !lane_enabled)
+    if (!core_rst_n || status_seen || !lane_enabled)
       fresh_q <= '0;
     else if (fresh_sum > 7'd64)
       fresh_q <= 7'd64;

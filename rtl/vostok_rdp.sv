@@ -163,6 +163,8 @@ module vostok_rdp (
   logic [1:0]          deliver;
   logic [1:0]          force_error;
   logic [1:0]          released;
+  logic [1:0]          report_overrun;
+  logic [7:0]          overrun_report;
   logic [1:0]          aligned;
   logic [1:0]          ref_valid;
   logic [1:0]          align_error;
@@ -526,6 +528,9 @@ module vostok_rdp (
 
   // registers, configuration, counters and sticky errors of each byte
   for (genvar b = 0; b < 8; b++) begin : g_byte
+    // a byte's overrun counts only while its device reads (rdp_align)
+    assign overrun_report[b] = fifo_overrun[b] & report_overrun[b / 4];
+
     rdp_lane_regs #(
       .BYTE (b)
     ) u_regs (
@@ -564,7 +569,7 @@ module vostok_rdp (
       .clear_counters  (clear_counters),
       .clear_overrun   (sticky_clear[b]),
       .clear_underrun  (sticky_clear[8 + b]),
-      .fifo_overrun    (fifo_overrun[b]),
+      .fifo_overrun    (overrun_report[b]),
       .fifo_underrun   (fifo_underrun[b]),
       .rd_valid        (rd_valid[b]),
       .rd_illegal      (rd_illegal[b]),
@@ -649,6 +654,7 @@ module vostok_rdp (
       .deliver             (deliver[d]),
       .force_error         (force_error[d]),
       .released            (released[d]),
+      .report_overrun      (report_overrun[d]),
       .aligned             (aligned[d]),
       .ref_valid           (ref_valid[d]),
       .align_error         (align_error[d]),
