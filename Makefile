@@ -598,8 +598,10 @@ equivalence-vostok_rdp-revision-selftest:
 	else tail -5 $(TOP_EQ)/revision_selftest.log; \
 	  echo "equivalence-vostok_rdp-revision-selftest: failed for another reason"; exit 1; fi
 
-# The top's RTL against release 1.2's, from every state with the registers
-# paired by name, for a change that keeps every register. Registers, SRAMs,
+# Release 1.3's top RTL against release 1.2's, from every state with the
+# registers paired by name, for a change that keeps every register. Both
+# come from their commits, because the top after release 1.3 adds registers
+# for its reset and overrun mends, which this comparison cannot pair. Registers, SRAMs,
 # clock gates and partitions are cut at their pins, so each register's data
 # and clock, each box input and each output is compared as logic over the
 # same register outputs and box outputs. The equivalence checker takes no RTL
@@ -607,13 +609,14 @@ equivalence-vostok_rdp-revision-selftest:
 # open tools' solver runs the comparison.
 READBUS_BUILD  = $(TOP_BUILD)/readbus
 READBUS_BEFORE = 76154f9
+READBUS_AFTER  = cadd6e2
 READBUS_LIBS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # $(call readbus_compare,RTL_DIR,FOLDER)
 readbus_compare = timeout 1800 yosys -q -l $(2)/readbus.log -p "tcl scripts/formal/readbus_equiv.tcl \
                     $(READBUS_BUILD)/before/rtl $(1) $(READBUS_LIBS) $(2)" > $(2)/readbus.txt 2>&1
 
-# Each self-test copies the RTL with one register wrong and must fail:
+# Each self-test copies release 1.3's RTL with one register wrong and must fail:
 # r_data_q loaded in the response state, one CSR cycle late, and the east
 # half's read word registered on csr_clk.
 READBUS_CASES           = late registered
@@ -626,12 +629,12 @@ READBUS_EXPECT_registered = readbus: FAIL registers or pins without a partner
 
 .PHONY: formal-readbus formal-readbus-selftest
 
-formal-readbus: $(READBUS_BUILD)/before/rtl/vostok_rdp.sv
+formal-readbus: $(READBUS_BUILD)/before/rtl/vostok_rdp.sv $(READBUS_BUILD)/after/rtl/vostok_rdp.sv
 	@rm -rf $(READBUS_BUILD)/proof && mkdir -p $(READBUS_BUILD)/proof
-	@$(call readbus_compare,rtl,$(READBUS_BUILD)/proof) || { tail -5 $(READBUS_BUILD)/proof/readbus.txt; exit 1; }
+	@$(call readbus_compare,$(READBUS_BUILD)/after/rtl,$(READBUS_BUILD)/proof) || { tail -5 $(READBUS_BUILD)/proof/readbus.txt; exit 1; }
 	@grep -h "^readbus:" $(READBUS_BUILD)/proof/readbus.txt
 	@grep -q "^readbus: PASS" $(READBUS_BUILD)/proof/readbus.txt
-	@echo "formal-readbus: the top equals release 1.2's at its ports, register for register"
+	@echo "formal-readbus: release 1.3's top ($(READBUS_AFTER)) equals release 1.2's at its ports, register for register"
 
 formal-readbus-selftest: $(foreach case,$(READBUS_CASES),$(READBUS_BUILD)/$(case).result)
 	@cat $^
@@ -641,11 +644,15 @@ $(READBUS_BUILD)/before/rtl/vostok_rdp.sv:
 	@rm -rf $(READBUS_BUILD)/before && mkdir -p $(READBUS_BUILD)/before
 	git archive $(READBUS_BEFORE) rtl | tar -x -C $(READBUS_BUILD)/before
 
-$(READBUS_BUILD)/%.result: $(READBUS_BUILD)/before/rtl/vostok_rdp.sv FORCE
+$(READBUS_BUILD)/after/rtl/vostok_rdp.sv:
+	@rm -rf $(READBUS_BUILD)/after && mkdir -p $(READBUS_BUILD)/after
+	git archive $(READBUS_AFTER) rtl | tar -x -C $(READBUS_BUILD)/after
+
+$(READBUS_BUILD)/%.result: $(READBUS_BUILD)/before/rtl/vostok_rdp.sv $(READBUS_BUILD)/after/rtl/vostok_rdp.sv FORCE
 	@rm -rf $@ $(READBUS_BUILD)/$* && mkdir -p $(READBUS_BUILD)/$*/rtl
-	@cp rtl/*.sv $(READBUS_BUILD)/$*/rtl/
+	@cp $(READBUS_BUILD)/after/rtl/*.sv $(READBUS_BUILD)/$*/rtl/
 	sed -i $(READBUS_EDIT_$*) $(READBUS_BUILD)/$*/rtl/$(READBUS_FILE_$*)
-	@! cmp -s rtl/$(READBUS_FILE_$*) $(READBUS_BUILD)/$*/rtl/$(READBUS_FILE_$*) \
+	@! cmp -s $(READBUS_BUILD)/after/rtl/$(READBUS_FILE_$*) $(READBUS_BUILD)/$*/rtl/$(READBUS_FILE_$*) \
 	  || { echo "formal-readbus-selftest: the edit of case $* changed nothing"; exit 1; }
 	@if $(call readbus_compare,$(READBUS_BUILD)/$*/rtl,$(READBUS_BUILD)/$*); then \
 	  echo "formal-readbus-selftest: case $* passed"; exit 1; \
