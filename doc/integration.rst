@@ -454,8 +454,9 @@ interface specification, section 4.1.
      - ``core_clk`` mean arrival, 400 and 0 ps
      - The read sides, alignment units, output registers, counters, sticky
        status and training state are cleared. ``mc_rvalid_0`` and
-       ``mc_rvalid_1`` are low from the first edge, and ``mc_rdata_d`` holds
-       its last word. The other units take the reset two edges after the
+       ``mc_rvalid_1`` are low from the first edge. ``mc_rdata_d`` can load
+       one more word at that edge, with ``mc_rvalid_d`` low, and then holds
+       it. The other units take the reset two edges after the
        port. The lanes keep writing, and the saved alignment references are
        kept. Commands written during the reset are lost, and a capture read
        during the reset completes at once with SLVERR and data 0.

@@ -309,8 +309,9 @@ short as one cycle of its clock.
      - All read sides, both alignment units, the output registers, the
        counters, the sticky status and the training state are cleared.
        ``mc_rvalid_0`` and ``mc_rvalid_1`` are low from the first edge of
-       the reset, and stay low until a new release. ``mc_rdata_d`` holds its
-       last word. The other units take the reset two edges after the port,
+       the reset, and stay low until a new release. ``mc_rdata_d`` can load
+       one more word at the first edge, with ``mc_rvalid_d`` low, and then
+       holds it. The other units take the reset two edges after the port,
        registered beside the west port and again beside each unit. The lanes
        keep writing with their configuration. The saved
        alignment references are kept. Commands written during the reset are

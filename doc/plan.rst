@@ -810,8 +810,7 @@ The formal search of the partition's configuration load (run record
 during a lane reset's handshake can leave the core side seeing the lane
 reset status for one core cycle, where section 2.5 asks for two. Release
 1.3 closes it with the four-cycle wait of section 2.5
-(``runs/handshake_fix.rst``). The partition's layout has not been rebuilt
-since.
+(``runs/handshake_fix.rst``), and its partition layout contains the wait.
 
 9. RTL freeze
 =============
