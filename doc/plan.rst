@@ -361,11 +361,19 @@ Each device (bytes 0 to 3, and 4 to 7) has an alignment unit. In the text
 below, byte k is byte 4d + k of device d, and t_k is its ``rd_tag``.
 
 A release command is carried out when all four bytes are enabled and none
-has its lane reset status set. The unit then drives ``fifo_release`` of its
-four partitions high in the same core cycle, and ``fifo_rd_en`` from the
-next cycle on. The first words read appear on ``rd_*`` three cycles after
-the release cycle. Otherwise the release is refused and ``STICKY`` records
-it.
+has its lane reset status set. A byte counts as enabled when its
+``LANE_EN`` bit is set, whether or not its lane has loaded the enable yet.
+The unit then drives ``fifo_release`` of its four partitions high in the
+same core cycle, and ``fifo_rd_en`` from the next cycle on. The first words
+read appear on ``rd_*`` three cycles after the release cycle. Otherwise the
+release is refused and ``STICKY`` records it.
+
+Words read before a release are not delivered after it. A release restarts
+the reads at the offset, and no entry is read in the release cycle. When
+the device was delivering, bursts around the release are therefore skipped,
+or can be delivered twice when the offset has been raised since the last
+release. How many depends on the offset and on the synchronizers' lags at
+both releases.
 
 The unit keeps an expected difference e_k for k = 1 to 3. A word in which
 all four bytes were read is checked: it matches when t_k - t_0 = e_k modulo
@@ -381,18 +389,27 @@ sets e, because the first reads after a lane restart can be stale entries
 ``ALIGN_REFd``, e_k takes t_k - t_0 of that word and the unit is aligned
 from that word on. With a valid reference r_k, the unit computes for each
 byte the error f_k = (t_k - t_0 - r_k) mod 16, taken from -8 to 7, with
-f_0 = 0, and holds the read of byte k for h_k = f_k - min(f) cycles. When
-any h_k exceeds 3 the release fails: reading stops, the device is no
-longer released, and the alignment error is set. Otherwise e takes r, and the unit becomes aligned at the first
-word read and valid in all four bytes after the holds that matches, and delivers from
-the word after it. A mismatch there also fails the release. A repeated release thus restores the alignment that
-training found, even when a synchronizer's lag has changed (section 2.4).
+f_0 = 0, and holds the read of byte k for h_k = f_k - min(f) cycles. The
+holds begin in the third core cycle after the word that sets e is on
+``rd_*``, and the reads in the two cycles between are not held. When any
+h_k exceeds 3 the release fails: reading stops, the device is no longer
+released, and the alignment error is set. Otherwise e takes r, and the unit
+becomes aligned at the first word read and valid in all four bytes after
+the holds that matches, and delivers from the word after it. A mismatch
+there also fails the release. When no byte needs a hold, the unit is
+aligned without that check two core cycles after the word that sets e, and
+delivers from the word on ``rd_*`` in that cycle. A repeated release thus
+restores the alignment that training found, even when a synchronizer's lag
+has changed (section 2.4).
 
 The save command copies e into ``ALIGN_REFd`` and sets it valid. The
-reference is held in the core domain, kept through a core reset, cleared by
-the clear command, by a CSR reset, and when the lane reset status of any of
-the device's bytes reaches the core side, because a lane reset restarts
-that byte's tag. Alignment training must then be repeated.
+reference is held in the core domain and kept through a core reset. The
+clear command, a CSR reset and a lane reset of any of the device's bytes
+set ``ALIGN_REFd`` to 0, the difference fields included. A lane reset
+restarts its byte's tag, and while the lane reset status of any of the
+device's bytes is set on the core side, the reference stays cleared and a
+save or a write of ``ALIGN_REFd`` has no effect. Alignment training must
+then be repeated.
 
 The slip command holds the read of one byte for exactly one core cycle. The
 device's word of that cycle is not valid. e is adjusted in time for the
@@ -421,11 +438,14 @@ A compare slice above each partition compares the byte's 297 decoded bits
 pattern bits [11g + 10 : 11g]. The error bit of pin p, group g of byte k is
 bit 27k + 3p + g of the step's entry.
 
-A start command begins a step. The step clears its error bits and count,
-then runs for ``TRAIN_LEN`` core cycles. In each of them, every byte with
-``rd_valid`` high is compared. A pin's error bit for a group is set when the
-group differs from the pattern or the pin's illegal flag is set. The count,
-20 bits and saturating, counts cycles in which all four bytes were valid.
+A start command begins a step. The step takes ``TRAIN_PAT_LO``,
+``TRAIN_PAT_HI``, ``TRAIN_LEN`` and ``TRAIN_ENTRY`` when it starts, so
+writes to them during the step act on the next one. The step clears its
+error bits and count, then runs for ``TRAIN_LEN`` core cycles. In each of
+them, every byte with ``rd_valid`` high is compared. A pin's error bit for a
+group is set when the group differs from the pattern or the pin's illegal
+flag is set. The count, 20 bits and saturating, counts cycles in which all
+four bytes were valid.
 When the step ends, the entry {count[19:0], errors[107:0]} is written once
 into the device's capture buffer at ``TRAIN_ENTRY``.
 
