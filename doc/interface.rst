@@ -322,7 +322,8 @@ short as one cycle of its clock.
        no longer and every lane is loaded with its reset configuration,
        which disables it. While the reset is asserted ``axi_awready``,
        ``axi_wready`` and ``axi_arready`` are low, and ``axi_bvalid`` and
-       ``axi_rvalid`` are low.
+       ``axi_rvalid`` are low. A training step that is running goes on and
+       writes its entry.
 
 No burst written before a reset is delivered after it, because every read
 begins with a release, and a release loads the read pointer from the write
@@ -361,8 +362,11 @@ listed below.
      - The write is accepted first. The read is accepted in the cycle after
        the write response is accepted, so it returns the written value.
    * - AXI write address and write data in different cycles
-     - Each is accepted when it arrives. The write takes place when both
-       have been accepted.
+     - An idle slave raises ``axi_awready`` and ``axi_wready`` together in
+       the ``csr_clk`` cycle after it first sees ``axi_awvalid`` or
+       ``axi_wvalid``, and ``axi_arready`` in the cycle after it first sees
+       ``axi_arvalid``. Each ready stays high until its transfer. The write
+       takes place when both have been accepted.
    * - Second AXI request before the response of the first is accepted
      - Not accepted. One read and one write are in flight at most, and the
        write waits for a read in flight and the reverse.
@@ -391,11 +395,21 @@ listed below.
        before the release.
    * - Save and clear of one device in one ``CMD`` write
      - The save is done first, so the reference ends cleared.
+   * - Clear and release of one device in one ``CMD`` write
+     - The clear is done first, so the release is made without a reference.
+   * - Slip and save of one device in one ``CMD`` write
+     - The save stores the expected tag differences from before the slip.
+   * - ``ALIGN_REFd`` written while a release of device d is in progress
+     - The release aligns as with the old or the new value, or sets the
+       alignment error of the device. It then either fails or delivers
+       words with their error flags forced.
    * - Slips of several bytes of one device in one ``CMD`` write
      - Each held byte is held for one cycle in the same cycle, and each
        adjustment is made. A slip of all four bytes changes no alignment.
    * - Release while a byte of the device is disabled or in reset status
-     - Ignored. ``STICKY.release_err`` of the device is set.
+     - Ignored. ``STICKY.release_err`` of the device is set. A byte is
+       enabled when its ``LANE_EN`` bit is set, whether or not its lane has
+       loaded the enable yet.
    * - Slip of a byte whose device is not released
      - Ignored.
    * - Training start while a step of the device runs
@@ -447,7 +461,8 @@ counters saturate at 2^32 - 1. The global registers are listed below.
      - [1:0] device d released. [3:2] device d aligned (``mc_rvalid_d`` may
        rise). [5:4] alignment reference of device d valid. [7:6] training
        step of device d running. [15:8] lane reset status of byte b. [23:16]
-       configuration load of byte b busy. [24] core reset asserted.
+       configuration load of byte b busy. [24] ``core_rst_n`` was sampled low
+       at the last ``core_clk`` edge.
    * - 0x0010
      - ``STICKY``
      - RW1C
@@ -492,7 +507,8 @@ Each device d has a training block at 0x0040 + 0x20d, listed below.
    * - 0x10
      - ``WORD_COUNT``
      - RO
-     - valid words delivered on ``mc_rdata_d``
+     - valid words delivered on ``mc_rdata_d``. Reset 0, cleared by a core
+       reset, a CSR reset and ``CMD[16]``.
 
 Each byte b has a lane block at 0x0100 + 0x20b, listed below.
 
@@ -528,11 +544,13 @@ Each byte b has a lane block at 0x0100 + 0x20b, listed below.
    * - 0x14
      - ``ILLEGAL_COUNT``
      - RO
-     - valid words read with any ``rd_illegal`` bit set
+     - valid words read with any ``rd_illegal`` bit set. Reset 0, cleared
+       by a core reset, a CSR reset and ``CMD[16]``.
    * - 0x18
      - ``CRC_COUNT``
      - RO
-     - valid words read with ``rd_crc_err`` set
+     - valid words read with ``rd_crc_err`` set. Reset 0, cleared by a
+       core reset, a CSR reset and ``CMD[16]``.
 
 The capture windows are read-only. Entry e of device d lies at 0x1000 +
 0x1000d + 16e. Word w (at +4w) returns bits [32w+31:32w] of the entry.
