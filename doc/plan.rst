@@ -221,12 +221,15 @@ partition, so a release uses the offset of the cycle before it. A register
 write always precedes a release by several core cycles.
 
 The core side also counts the writes that it has seen since the lane reset
-status cleared or the lane was enabled, up to 64. A release whose load
-reaches back past them would read entries left from before the restart, or
-never written. That many first reads are therefore marked stale: they are
-read, and come out with ``rd_valid`` low. A release sooner than
-``cfg_offset`` - 2 writes after a restart so gives a few invalid words,
-never old bursts.
+status cleared, the lane was enabled or a core reset ended, up to 64. The
+lanes keep writing through a core reset, so the count is held at 0 while
+the partition's ``core_rst_n`` is low, two core edges after the top's port.
+A release whose load reaches back past the counted writes would read
+entries left from before the restart or the core reset, or never written.
+That many first reads are therefore marked stale: they are read, and come
+out with ``rd_valid`` low. A release sooner than ``cfg_offset`` - 2 writes
+after a restart or a core reset so gives a few invalid words, never old
+bursts.
 
 The core side computes d = (wptr_sync - rptr) mod 128 and reports
 ``fifo_level`` as d for d up to 64, 64 for d from 65 to 95, and 0 for d of
@@ -240,8 +243,15 @@ The overrun flag is held for two lane cycles, crosses to the core side
 through ``rdp_sync`` and appears on ``fifo_overrun``. The read-active flag
 falls at every release, at a core reset and when the lane reset status
 reaches the core side, and rises two core cycles after the read pointer is
-loaded. The Gray copy of the read pointer follows the binary pointer one
-cycle late, so the lane side never reads a pointer while it jumps. Offsets from 4 to 56 keep both flags clear with steady clocks.
+loaded. A device that stops reading in another way (a change of its
+``LANE_EN`` bits, a CSR reset, a failed release or a lane reset of another
+of its bytes) leaves the flag set, and its lanes go on comparing with a
+read pointer that no longer moves. Their overruns are not reported, because
+a byte's overrun reaches ``STICKY`` only while its device has been released
+(``STATUS[d]``) at each of the last three core edges. The Gray copy of the
+read pointer follows the binary pointer one cycle late, so the lane side
+never reads a pointer while it jumps. Offsets from 4 to 56 keep both flags
+clear with steady clocks.
 
 The valid marker of a word read is ANDed with the registered read enable,
 so a word that was not read is never valid. ``fifo_overrun`` is reported
