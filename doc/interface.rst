@@ -315,8 +315,8 @@ short as one cycle of its clock.
        registered beside the west port and again beside each unit. The lanes
        keep writing with their configuration. The saved
        alignment references are kept. Commands written during the reset are
-       lost. A capture-buffer read during the reset completes at once with
-       SLVERR and data 0.
+       lost (section 4.2). A capture-buffer read during the reset completes
+       at once with SLVERR and data 0.
    * - ``csr_rst_n``
      - Every register returns to its reset value. Both devices are released
        no longer and every lane is loaded with its reset configuration,
@@ -327,7 +327,11 @@ short as one cycle of its clock.
 
 No burst written before a reset is delivered after it, because every read
 begins with a release, and a release loads the read pointer from the write
-pointer (plan section 2.4).
+pointer. The FIFO marks as stale the first reads of a release that reach
+back past the writes seen since the last lane restart, lane enable or core
+reset, and the count of those writes is held at 0 while the partition's
+``core_rst_n`` is low, two core edges after the top's port. Such reads come
+out with ``rd_valid`` low (plan section 2.4).
 
 The lane reset acknowledge after a core reset is the one intended
 difference between release 1.3 and release 1.2 at the partition's ports.
@@ -416,9 +420,17 @@ listed below.
      - The running step is abandoned without a write and a new step starts.
    * - AXI access in the first cycle after ``csr_rst_n`` ends
      - Accepted normally. Registers read their reset values.
-   * - Command written in the first ``csr_clk`` cycle after ``core_rst_n``
-       ends
-     - Carried out.
+   * - ``CMD`` or ``STICKY`` write around a core reset, with ``core_rst_n``
+       sampled low at core edges a to a + L - 1 and both handshakes of the
+       write complete at core edge w
+     - Lost for w from a - 4 to a + L - 1. The write reaches the core side
+       three edges after its handshakes and loads its command one edge
+       later, and it is dropped when ``core_rst_n`` is low at any edge from
+       w to w + 4. A write at a - 5 or earlier is carried out before the
+       reset reaches the units, and the reset then clears what it resets,
+       so only a save or a clear of a reference stays. A write at a + L or
+       later is carried out, which includes every command written in the
+       first ``csr_clk`` cycle after ``core_rst_n`` ends.
    * - Access to an unmapped address
      - Write ignored with BRESP SLVERR. Read returns 0 with RRESP SLVERR.
    * - Write to a read-only register or to the capture window
