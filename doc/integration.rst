@@ -458,8 +458,10 @@ interface specification, section 4.1.
        one more word at that edge, with ``mc_rvalid_d`` low, and then holds
        it. The other units take the reset two edges after the
        port. The lanes keep writing, and the saved alignment references are
-       kept. Commands written during the reset are lost, and a capture read
-       during the reset completes at once with SLVERR and data 0.
+       kept. A ``CMD`` or ``STICKY`` write is lost when its handshakes
+       complete at a core edge from four before the reset's first edge to
+       its last edge (the interface specification, section 4.2). A capture
+       read during the reset completes at once with SLVERR and data 0.
      - A release restores the saved alignment (section 5.2).
    * - ``csr_rst_n``
      - ``csr_clk`` mean arrival, 900 and 0 ps
@@ -473,7 +475,9 @@ interface specification, section 4.1.
      - The whole bring-up of section 5.2 is repeated.
 
 No burst written before a reset is delivered after it, because every read
-begins with a release. No order of the three resets at power-up is defined.
+begins with a release, and the first reads of a release that reach back
+past a lane restart or a core reset come out with ``rd_valid`` low. No
+order of the three resets at power-up is defined.
 
 5.2 Bring-up and training
 -------------------------
@@ -528,11 +532,15 @@ the device and b the byte.
 
 The FIFO offset (``LANE_CFG[5:0]``, 16 after reset) is the time in core
 cycles that an entry spends in the FIFO. Offsets from 4 to 56 keep the
-overrun and underrun flags clear with steady clocks. The latency to the
-controller pins is five cycles plus the offset plus under one cycle, and the
-bench measured it at 6 cycles plus the offset (R62, top sign-off, bench run
-``test=workload``). A release sooner than the offset less 2 lane writes after
-a lane restart gives a few invalid words, never old bursts (specification,
+overrun and underrun flags clear with steady clocks. A byte's overrun is
+recorded in ``STICKY`` only while its device has been released at each of
+the last three core edges, so a device that has stopped reading, after a
+``LANE_EN`` change, a CSR reset, a failed release or a lane reset of one of
+its bytes, sets no overrun bits. The latency to the controller pins is five
+cycles plus the offset plus under one cycle, and the bench measured it at 6
+cycles plus the offset (R62, top sign-off, bench run ``test=workload``). A
+release sooner than the offset less 2 lane writes after a lane restart or a
+core reset gives a few invalid words, never old bursts (specification,
 section 2.4).
 
 Framing training finds each pin's symbol delay, its group setting and the
