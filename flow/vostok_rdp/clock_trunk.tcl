@@ -464,13 +464,15 @@ puts "clock_trunk: scan_clk on a trunk of its own to the 8 partitions"
 # Trunk rule and protection
 # ============================================================================
 
-# Double spacing on the trunk, whose nets reach no register. The kit's
-# width table allows 0.032, 0.16, 0.288 um and wider on M6 and M7, so
-# twice the least width is no legal width, and the router drew a double
-# width rule at the least width. A 0.16 um trunk was priced at the least
-# width by the global router's estimate, 230 ps late at the taps, and the
-# repair there buffered data paths for it.
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# Quadruple spacing on the trunk, whose nets reach no register. At double
+# spacing the trunk's delay moved with the signal wires routed beside it,
+# by up to 15 ps at the taps between layouts of the same tree, which the
+# layout's estimate does not see. The kit's width table allows 0.032, 0.16,
+# 0.288 um and wider on M6 and M7, so twice the least width is no legal
+# width, and the router drew a double width rule at the least width. A 0.16
+# um trunk was priced at the least width by the global router's estimate,
+# 230 ps late at the taps, and the repair there buffered data paths for it.
+create_ndr -name clock_trunk -spacing {M6:M7 *4}
 foreach net [lsort -unique $::trunk_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
