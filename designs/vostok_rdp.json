@@ -4,6 +4,7 @@
     "rtl/rdp_sync.sv",
     "rtl/rdp_clock_gate.sv",
     "rtl/rdp_clock_mux.sv",
+    "rtl/rdp_root_mux.sv",
     "rtl/rdp_symbol_shift.sv",
     "rtl/rdp_decode_11b7s.sv",
     "rtl/rdp_group_select.sv",

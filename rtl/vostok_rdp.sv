@@ -57,14 +57,14 @@ module vostok_rdp (
   logic core_root_clk;
   logic csr_root_clk;
 
-  rdp_clock_mux u_core_clock_mux (
+  rdp_root_mux u_core_clock_mux (
     .clk       (core_clk),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
     .clk_out   (core_root_clk)
   );
 
-  rdp_clock_mux u_csr_clock_mux (
+  rdp_root_mux u_csr_clock_mux (
     .clk       (csr_clk),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),

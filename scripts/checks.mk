@@ -29,7 +29,8 @@ CHECK_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
              $(ASAP7_LEF)/fakeregfile_64x64.lef $(ASAP7_LEF)/fakeram_256x128.lef
 
 # Behavioural models of every cell, from Liberty, for four-state runs. The
-# clock gate has no function there and takes the model in scripts/sim.
+# clock gate has no function there and takes the model in scripts/sim. The
+# RTL runs take them too, for the kit cells that the RTL instantiates.
 CHECK_CELLS  = $(CHECK_BUILD)/cells/asap7_cells.v
 CHECK_MODELS = $(CHECK_CELLS) scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v
 
@@ -242,7 +243,7 @@ XPROP_NETLIST  = $(LANE_SYNTH)/rdp_lane.v $(TOP_SYNTH)/vostok_rdp.v
 
 check-xprop: $(CHECK_CELLS)
 	$(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rdp_xprop_tb --work $(CHECK_BUILD)/xprop \
-	  --run rtl $(sort $(wildcard $(XPROP_RTL_DIR)/*.sv)) $(XPROP_BENCH) \
+	  --run rtl $(CHECK_CELLS) $(sort $(wildcard $(XPROP_RTL_DIR)/*.sv)) $(XPROP_BENCH) \
 	  --run netlist $(CHECK_CELLS) $(XPROP_NETLIST) $(XPROP_BENCH)
 
 # ============================================================================
@@ -256,10 +257,10 @@ check-xprop: $(CHECK_CELLS)
 CFG_RESET_RTL   ?= rtl
 CFG_RESET_BENCH  = scripts/checks/cfg_reset_tb.sv
 CFG_RESET_RUN    = $(PYTHON) scripts/checks/cfg_reset.py --sim "$(CHECK_SIM)" --bench $(CFG_RESET_BENCH) \
-                   $(foreach model,scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v,\
+                   $(foreach model,$(CHECK_CELLS) scripts/sim/clock_gates.v rtl/sim/fakeregfile_64x64.v rtl/sim/fakeram_256x128.v,\
                      --model $(model))
 
-check-cfg-reset:
+check-cfg-reset: $(CHECK_CELLS)
 	$(CFG_RESET_RUN) --rtl $(CFG_RESET_RTL) --work $(CHECK_BUILD)/cfg_reset
 
 # ============================================================================
@@ -339,7 +340,7 @@ check-selftest-scan-exceptions:
 
 # The register file with b_valid_q left out of its reset
 SELFTEST_xprop = $(PYTHON) scripts/checks/xprop.py --sim "$(CHECK_SIM)" --top rdp_xprop_tb \
-                   --work $(CASE_CHECK)/xprop --run unreset_bvalid $(filter-out rtl/rdp_csr.sv,$(TOP_RTL)) \
+                   --work $(CASE_CHECK)/xprop --run unreset_bvalid $(CHECK_CELLS) $(filter-out rtl/rdp_csr.sv,$(TOP_RTL)) \
                    $(CHECK_CASES)/xprop_unreset_bvalid.sv $(XPROP_BENCH)
 
 check-selftest-xprop:
