@@ -65,6 +65,7 @@
       "rtl/rdp_error_map.sv",
       "rtl/rdp_output_stage.sv",
       "rtl/rdp_csr.sv",
+      "rtl/rdp_root_mux.sv",
       "rtl/vostok_rdp.sv",
       "tb/vostok_rdp_tb.sv"
     ],
