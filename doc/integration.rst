@@ -46,6 +46,15 @@ run R113; ``runs/release_1_3.rst``). Where a figure of release 1.3 is
 given below it is marked R112; the figures marked R70, R74, R76 or R62
 are those of earlier releases.
 
+Sections 5.1 and 5.2 describe the RTL after release 1.3, which changes
+three rules at the ports: a device that has stopped reading sets no
+overrun bits, a ``CMD`` or ``STICKY`` write in the last cycles before or
+during a core reset is lost, and no burst written before a core reset is
+delivered after it. Release 1.3 itself can flag false overruns, carry out
+a command written in the last two cycles of a core reset, and deliver a
+few bursts written just before a core reset. The layouts of the RTL after
+release 1.3 are not a release (``runs/resets_and_overruns.rst``).
+
 The layout figures in this guide come from run R70, the first layout of
 release 1.2's top, except where R74 is named: R74, the first release run
 of release 1.2 (commit f85a782), differs from R70 only by 219 hold cells

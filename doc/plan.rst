@@ -41,7 +41,8 @@ under a top level. The levels are listed below.
 
 Every SRAM, clock gate, clock multiplexer and synchronizer is instantiated
 through a wrapper: ``rdp_sram_2clk_64x64``, ``rdp_sram_1p_256x128``,
-``rdp_clock_gate``, ``rdp_clock_mux`` and ``rdp_sync``. Ports and registers
+``rdp_clock_gate``, ``rdp_clock_mux`` (``rdp_root_mux`` at the top's clock
+roots) and ``rdp_sync``. Ports and registers
 are given in the vostok-rdp interface specification.
 
 2. Lane partition
@@ -504,8 +505,11 @@ after the load that ends the reset.
 ---------------
 
 ``core_clk`` and ``csr_clk`` enter at the west end and each passes an
-``rdp_clock_mux`` that selects ``scan_clk`` when ``test_mode`` is 1. Each
-partition has its own ``rdp_clock_mux`` on ``lane_clk``. The top's core
+``rdp_root_mux`` that selects ``scan_clk`` when ``test_mode`` is 1. It
+instantiates the kit's AO22, because the multiplexer as synthesized
+(OA222, with the clock on two inputs) took 39 ps at SS in front of the
+whole tree. ``test_mode`` is static, so the AND-OR form needs no hazard
+cover. Each partition has its own ``rdp_clock_mux`` on ``lane_clk``. The top's core
 tree is planned from the west port through its multiplexer to eight equal
 taps at the partitions' ``core_clk`` pins (section 6).
 
@@ -859,7 +863,13 @@ conversion into L2 (section 2.3), because the decode stage of release
 stage of every setting stay. Release 1.3 also adds the lane reset
 acknowledge's four-cycle wait after a core reset (section 2.5), because the
 formal search of the partition found the reset status seen for one core
-cycle. The outlines are listed below.
+cycle. After release 1.3, failing tests changed three rules at the top's
+ports: the overrun report of a device that has stopped reading (section
+2.4), the commands written at the end of a core reset (interface
+specification, section 4.2) and the stale reads after a core reset
+(section 2.4). The top's clock roots became ``rdp_root_mux`` (section
+3.5), because the tree laid out with those changes passed the insertion
+limit. The outlines are listed below.
 
 .. list-table::
    :header-rows: 1
