@@ -105,3 +105,13 @@ not recorded. R118 is commit e4b24ed,
 whose routed DEF equals R113's byte for byte; its overflow is that of
 R113's log. The rows are sorted in run order; runs made side by side had
 been appended out of order before.
+
+R122 to R124 are the layouts of the reset and overrun mends
+(``runs/resets_and_overruns.rst``), each routed at 909 ps with 6 threads:
+R122 at commit fbeb63b, R123 at 0feadde and R124 on a working copy equal
+to commit c359ebb. R122's and R123's route reports and global routing logs
+were overwritten by the next run in the same build folder, so their rows
+give only R122's layout setup and hold, read before. R125 is ``make
+signoff SIGNOFF_FLAGS=--record TOOL_THREADS=6`` on commit 6be3631 with
+R124's layouts, and R126 is ``make handoff`` on them; their rows give
+sign-off's figures at 1.1 GHz.

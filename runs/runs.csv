@@ -121,3 +121,9 @@ R118,2026-12-21,vostok_rdp,route at 909 ps restored and measured,e4b24ed,12.9,0.
 R119,2026-12-21,vostok_rdp,trial route at 909 ps: R117 with 30 ps setup margin between the clocks,,36.3,0.0,2.5,,0,102780,clock_trials_1_3
 R120,2026-12-21,rdp_lane,formal lane reset status with a slower lane clock,f7642dd,,,,,,,handshake_fix
 R121,2026-12-21,rdp_lane,formal run pattern with slower lane clocks,b4ac6a0,,,,,,,handshake_fix
+R122,2026-12-22,rdp_lane,route at 909 ps,fbeb63b,,,,,,6140,resets_and_overruns
+R122,2026-12-22,vostok_rdp,route at 909 ps: mends at double trunk spacing,fbeb63b,38.1,,6.0,,,102780,resets_and_overruns
+R123,2026-12-22,vostok_rdp,route at 909 ps: quadruple trunk spacing,0feadde,,,,,,102780,resets_and_overruns
+R124,2026-12-22,vostok_rdp,route at 909 ps: AO22 clock roots,c359ebb,16.4,0.0,2.8,916,0,102780,resets_and_overruns
+R125,2026-12-22,rdp_lane,sign-off record,6be3631,8.8,0.0,8.6,0,0,6140,resets_and_overruns
+R125,2026-12-22,vostok_rdp,sign-off record,6be3631,0.4,0.0,0.4,916,0,102780,resets_and_overruns
