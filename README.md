@@ -288,7 +288,7 @@ Open:
   with the signal wires beside it (R114, R115), and by a few ps still at
   four times the spacing, which made it 7.2 ps faster (R116): more than
   the window. Narrowing the tree's spread comes first.
-- Thin margins: top hold +4.3 ps at FF (margin at the SRAM pins included),
+- Release 1.3's thin margins: top hold +4.3 ps at FF (margin at the SRAM pins included),
   `core_clk` 0.6 ps inside 590 ps, top setup +13.8 ps at 1.1 GHz.
 - The three flow-only hold margins stay (`csr_clk` to `core_clk` 10 ps,
   partition chain inputs 10 ps, PHY inputs in shift 25 ps): the
@@ -340,7 +340,7 @@ command at 1.0 GHz, and the early sign-off of both levels.
 the partition at both grades side by side (`rdp_lane`, `rdp_lane_1g1`),
 then the top's at both grades side by side (`vostok_rdp`,
 `vostok_rdp_1g1`) while the project's own checks run one after another
-(the top's equivalence with the RTL and with release 1.2's RTL, the
+(the top's equivalence with the RTL, release 1.3's top RTL against 1.2's, the
 configuration reset check, the floorplan checks, flat timing, the worst
 paths and the clock and Gray report at both grades, the SLVT share, the
 scan shift, the scan exceptions, the four-state reset check, the
