@@ -283,6 +283,7 @@ TOP_CTS_INPUTS       = flow/vostok_rdp/cts.mk flow/vostok_rdp/clock_trunk.tcl fl
                        tools/estimate_rules.tcl tools/repair_aim.tcl
 TOP_ROUTE_INPUTS     = flow/vostok_rdp/route.mk flow/vostok_rdp/global_route.tcl tools/repair_aim.tcl flow/grt_prepare.tcl tools/clock_trunk_layers.tcl \
                        flow/vostok_rdp/final_report.tcl
+TOP_ECO_INPUTS       = flow/vostok_rdp/eco.mk flow/vostok_rdp/clock_eco.tcl
 
 .PHONY: synth-vostok_rdp place-vostok_rdp cts-vostok_rdp groute-vostok_rdp route-vostok_rdp signoff-vostok_rdp
 
@@ -326,6 +327,11 @@ $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha FORCE
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha FORCE
 	$(call content_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/[56]_*)
 
+# The ECO behind detailed routing is its own stage, so a change to it keeps
+# the detailed route
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha FORCE
+	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*)
+
 top_layout = $(call tool_layout,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(1),$(2))
 top_script = $(call top_layout,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(2),\
                LEVEL_BUILD=$(abspath $(TOP_BUILD)) SDC=$(abspath $(TOP_SDC)) STAGE=$(2) $(3))
@@ -365,7 +371,7 @@ groute-vostok_rdp: $(TOP_RESULTS)/5_1_grt.odb
 # partitions' layout merged
 TOP_FINAL = $(TOP_RESULTS)/6_final
 
-$(TOP_FINAL).gds: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_FINAL).gds: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_layout,finish)
 
 route-vostok_rdp: $(TOP_FINAL).gds

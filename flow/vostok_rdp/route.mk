@@ -21,3 +21,9 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
 # The partitions' layout is merged, and the SRAMs have none
 export ADDITIONAL_GDS  = $(BLOCK_VIEWS)/rdp_lane.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+include $(LEVEL_DIR)/eco.mk
