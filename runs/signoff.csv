@@ -39,11 +39,11 @@ vostok_rdp,exceptions,9
 vostok_rdp,hold_slack_ns,0.000412
 vostok_rdp,multicycles,15
 vostok_rdp,period_ns,1
-vostok_rdp,power_mw,382.999
-vostok_rdp,setup_slack_ns,0.091373
+vostok_rdp,power_mw,382.996
+vostok_rdp,setup_slack_ns,0.091376
 vostok_rdp,synth_cells,20708
 vostok_rdp,timed_endpoints,37234
-vostok_rdp,wire_length_um,668779
+vostok_rdp,wire_length_um,668760
 vostok_rdp_1g1,bench_latency_cycles,6
 vostok_rdp_1g1,bench_stream_bits_per_cycle,2112
 vostok_rdp_1g1,cell_area_um2,4251.48
@@ -54,8 +54,8 @@ vostok_rdp_1g1,exceptions,9
 vostok_rdp_1g1,hold_slack_ns,0.000412
 vostok_rdp_1g1,multicycles,15
 vostok_rdp_1g1,period_ns,0.909
-vostok_rdp_1g1,power_mw,413.798
-vostok_rdp_1g1,setup_slack_ns,0.000373
+vostok_rdp_1g1,power_mw,413.795
+vostok_rdp_1g1,setup_slack_ns,0.000376
 vostok_rdp_1g1,synth_cells,20708
 vostok_rdp_1g1,timed_endpoints,37234
-vostok_rdp_1g1,wire_length_um,668779
+vostok_rdp_1g1,wire_length_um,668760
