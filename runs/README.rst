@@ -115,3 +115,10 @@ give only R122's layout setup and hold, read before. R125 is ``make
 signoff SIGNOFF_FLAGS=--record TOOL_THREADS=6`` on commit 6be3631 with
 R124's layouts, and R126 is ``make handoff`` on them; their rows give
 sign-off's figures at 1.1 GHz.
+
+R127 is the clock pin ECO (``runs/clock_eco.rst``) routed at 909 ps with 6
+threads on a working copy equal to commit 1a24037 but for a comment, and
+R128 is ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=6`` on commit
+1a24037, which routed the top and ran the ECO again; their rows give the
+layout tool's figures (R127) and sign-off's at 1.1 GHz (R128). R129 is
+``make handoff`` on R128's build folder and has no row.

@@ -249,7 +249,9 @@ sign-off's. The clock report fails on ``core_clk``'s latest register
 - The 590 ps insertion limit is missed by 1.6 ps on three registers, so
   ``make signoff`` fails. An ECO on the routed top that speeds their leaf
   buffers was not made, and no release run was made under the release
-  bars, so these layouts are no release.
+  bars, so these layouts are no release. The clock pin ECO that followed
+  (commit 1a24037, runs R127 to R129) is recorded in
+  ``runs/clock_eco.rst``.
 - The ``core_clk`` means at SS and TT move further from release 1.2's
   than release 1.3's, against release 1.3's aim of 10 ps.
 - The top's hold (+0.4 ps at FF), setup at 1.1 GHz (+0.4 ps) and power at

@@ -127,3 +127,6 @@ R123,2026-12-22,vostok_rdp,route at 909 ps: quadruple trunk spacing,0feadde,,,,,
 R124,2026-12-22,vostok_rdp,route at 909 ps: AO22 clock roots,c359ebb,16.4,0.0,2.8,916,0,102780,resets_and_overruns
 R125,2026-12-22,rdp_lane,sign-off record,6be3631,8.8,0.0,8.6,0,0,6140,resets_and_overruns
 R125,2026-12-22,vostok_rdp,sign-off record,6be3631,0.4,0.0,0.4,916,0,102780,resets_and_overruns
+R127,2026-12-22,vostok_rdp,route at 909 ps: clock pin ECO,,16.4,0.0,2.8,916,0,102780,clock_eco
+R128,2026-12-22,rdp_lane,sign-off record,1a24037,8.8,0.0,8.6,0,0,6140,clock_eco
+R128,2026-12-22,vostok_rdp,sign-off record,1a24037,0.4,0.0,0.4,916,0,102780,clock_eco

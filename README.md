@@ -12,7 +12,7 @@ level (`vostok_rdp`, two capture SRAMs and the AXI4-Lite registers).
 
 ![vostok_rdp routed](doc/images/vostok_rdp_routed.png)
 
-*The routed top of main's layouts, signed off in run R125 (scaled down from the flow's picture): the eight partitions abut the strip's south edge, a capture SRAM stands at each end of their row, and the register file, clock roots and west ports sit at the west end. The routed partition of R125 is in [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png). Release 1.3's layouts are pictured in its commit cadd6e2.*
+*The routed top of main's layouts, signed off in run R128 (scaled down from the flow's picture): the eight partitions abut the strip's south edge, a capture SRAM stands at each end of their row, and the register file, clock roots and west ports sit at the west end. The routed partition of R128 (R125's layout) is in [doc/images/rdp_lane_routed.png](doc/images/rdp_lane_routed.png). Release 1.3's layouts are pictured in its commit cadd6e2.*
 
 **Status: release 1.3 is the signed-off release** (commit cadd6e2, run
 R113). Run R113 is `make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=6`
@@ -32,12 +32,17 @@ after release 1.3 mends three faults of the RTL around resets, with a
 test of each in the testbench, and holds its documents to the mended
 design; it is no release. Its layouts (runs R122 to R124) and the sign-off
 run R125 on commit 6be3631, with `make handoff` after it (R126), are recorded in
-[runs/resets_and_overruns.rst](runs/resets_and_overruns.rst). In R125
-all four sign-off configurations gave SIGNOFF PASS (28, 28, 29 and 29
-checks) and every own check passed except the clock report, which finds
-`core_clk`'s latest register at 591.6 ps against the 590 ps limit (three
-registers past it). `make signoff` therefore fails, and main's layouts
-are not signed off as a whole. Main also keeps release 1.1's ECO files in
+[runs/resets_and_overruns.rst](runs/resets_and_overruns.rst). R125 left
+`core_clk`'s latest register at 591.6 ps against the 590 ps limit, so a
+scripted ECO stage behind the top's detailed route now moves three late
+registers onto a nearer leaf clock net (commit 1a24037,
+[runs/clock_eco.rst](runs/clock_eco.rst)). In run R128 (`make signoff
+SIGNOFF_FLAGS=--record TOOL_THREADS=6` on commit 1a24037) all four
+sign-off configurations gave SIGNOFF PASS (28, 28, 29 and 29 checks) and
+every own check passed, the clock report at 589.1 ps included, so `make
+signoff` passes on main's layouts at both grades. `make handoff` after it
+(R129) fails on the two hand-off targets that release 1.3 also missed
+(see Open). No release run was made of main, so main is no release. Main also keeps release 1.1's ECO files in
 [eco/](eco/), which run at commit 5e6d698.
 
 Releases are named by commit and run in the table below. A release is the
@@ -135,11 +140,11 @@ The layouts of release 1.3 are recorded in
 
 The targets of the specification and of release 1.3 are listed below,
 release 1.2's figure (run R76, 1.0 GHz) beside those of release 1.3 at
-each grade, and main's sign-off run R125 in the last column. Release 1.3's figures are those of its release run R113 on commit cadd6e2, which rebuilt the layouts of R111 and R112 (section 5 of [runs/release_1_3.rst](runs/release_1_3.rst)). Runs are listed in [runs/README.rst](runs/README.rst).
+each grade, and main's sign-off run R128 in the last column. Release 1.3's figures are those of its release run R113 on commit cadd6e2, which rebuilt the layouts of R111 and R112 (section 5 of [runs/release_1_3.rst](runs/release_1_3.rst)). Runs are listed in [runs/README.rst](runs/README.rst).
 Paths through the SRAMs rest on their typical-only timing views, so those
 figures are estimates.
 
-| Target | Limit | Release 1.2 (R76, 1.0 GHz) | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | Source |Main, R125 (1.0 / 1.1 GHz) |
+| Target | Limit | Release 1.2 (R76, 1.0 GHz) | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | Source |Main, R128 (1.0 / 1.1 GHz) |
 |---|---|---|---|---|---|---|
 | Clocks | one layout per level, signed off at 1.0 and 1.1 GHz | 1.0 GHz | SIGNOFF PASS, both levels | SIGNOFF PASS, both levels | four sign-off runs |SIGNOFF PASS, both levels and grades |
 | Setup, top, every mode and corner | no negative slack | +32.3 ps (SS) | +104.8 ps (SS) | +13.8 ps (SS) | top sign-off |+91.4 / +0.4 ps (SS) |
@@ -148,13 +153,13 @@ figures are estimates.
 | Flat timing of the hierarchy, both modes, SS setup and FF hold | no negative slack | +36.3 and +4.6 ps (layout tool's extraction) | +102.7 and +2.4 ps | +11.7 and +2.4 ps | own flat timing |+92.8 / +1.8 and +0.4 ps |
 | Outline, partition and top | 6,140 and 102,800 um2, pins as release 1.2 | 6,139.9 and 102,780 um2 | the same, every pin at release 1.2's place | the same | floorplan checks |the same |
 | Latency less FIFO offset, throughput | 6 cycles (locked bench), 2,112 bits a cycle | 6, 2,112 | 6, 2,112 | 6, 2,112 at 0.909 ns | bench `workload` |6, 2,112 |
-| Block power at the workload, TT | at most 383.0 mW at 1.0 GHz, stated at 1.1 GHz | 379.5 mW | 381.5 mW | 412.2 mW | top sign-off |383.0 / 413.8 mW |
+| Block power at the workload, TT | at most 383.0 mW at 1.0 GHz, stated at 1.1 GHz | 379.5 mW | 381.5 mW | 412.2 mW | top sign-off |383.0 / 413.8 mW (382.996 at 1.0 GHz) |
 | Top IR drop; partition IR drop | 2.5%, the grid chosen for about 2.3% at 1.1 GHz; 0.5% | 2.47%; 0.37% | 2.16%; 0.36% | 2.33%; 0.39% | sign-off |2.17% / 2.34%; 0.36% / 0.39% |
 | `core_clk` mean arrival, SS, TT, FF | within 10 ps of R76's | 541.1, 437.6, 384.0 ps | 530.4, 428.7, 376.1 ps (-10.7, -8.9, -7.9): missed at SS after the attempts listed under Open | the same layout | top sign-off |529.1, 427.0, 374.2 ps (-12.0, -10.6, -9.8): missed at SS and TT |
 | `csr_clk` mean arrival, SS, TT, FF | within 10 ps of R76's | 540.0, 433.7, 378.8 ps | 533.5, 431.1, 378.1 ps (-6.5, -2.6, -0.7) | the same layout | top sign-off |530.5, 427.3, 374.0 ps (-9.5, -6.4, -4.8) |
 | Top routed cells, sign-off's count on the final DEF | at most 45,000 | 33,204 | 32,999 | the same | top sign-off |32,965 |
 | SLVT share, top and partition | at most 28% | 16.4% and 6.6% | 9.2% and 3.8% | the same | own SLVT check |7.5% and 3.6% |
-| `core_clk` insertion and skew, every flop and SRAM pin, derated at SS | 590 ps, 100 ps | 614.6 ps latest on sign-off's extraction (585.0 on the layout tool's), skew 57.7 ps | 556.9 to 589.4 ps, 32.6 ps | 556.9 to 589.4 ps, 32.6 ps | own clock report |547.8 to 591.6 ps, 43.8 ps: missed by 1.6 ps |
+| `core_clk` insertion and skew, every flop and SRAM pin, derated at SS | 590 ps, 100 ps | 614.6 ps latest on sign-off's extraction (585.0 on the layout tool's), skew 57.7 ps | 556.9 to 589.4 ps, 32.6 ps | 556.9 to 589.4 ps, 32.6 ps | own clock report |547.8 to 589.1 ps, 41.4 ps |
 | `lane_clk` insertion and skew | 350 ps, 80 ps | 224.4 to 245.4 ps, 20.9 ps | 237.1 to 254.8 ps, 17.7 ps | 237.1 to 254.8 ps, 17.7 ps | own clock report |258.9 to 269.5 ps, 10.6 ps |
 | Gray buses: data path, bit spread (all 16) | 800 ps, 120 ps | 476.2 ps, 57.5 ps | 453.9 ps, 11.9 ps | 453.9 ps, 11.9 ps | own clock report |478.4 ps, 16.8 ps |
 | Scan chains | at most 320 flops, every chain shifts | 80 chains, all shift | 80 chains, longest 315, all shift | the same | own scan shift |80 chains, 23,682 flops, all shift |
@@ -202,6 +207,12 @@ Closed:
   ([runs/resets_and_overruns.rst](runs/resets_and_overruns.rst)). The
   specification, interface specification and integration guide state the
   mended rules and the behaviour that they had left open.
+- The clock pin ECO on the routed top (commit 1a24037, a stage of the
+  top's flow before filler insertion): three registers move onto a nearer
+  leaf clock net and two nets are routed again, which brings `core_clk`'s
+  latest register from 591.6 to 589.1 ps. Run R128 signed off main's
+  layouts with it: SIGNOFF PASS of all four configurations and every own
+  check passing at both grades ([runs/clock_eco.rst](runs/clock_eco.rst)).
 - Both grades from one set of constraints, the period their one input;
   four sign-off configurations, each passing on the same layouts.
 - The measurement of release 1.2 at 909 ps (R77, R78), the decoder
@@ -243,22 +254,19 @@ Closed:
 
 Open:
 
-- Main's layouts (R124, signed off in R125) put `core_clk`'s latest
-  register at 591.6 ps, derated, at SS: three registers lie past the 590
-  ps insertion limit, by up to 1.6 ps, so `make signoff` fails its clock
-  report at both grades. Release 1.3's layout met it at 589.4 ps. The
-  layout with the mends came 17 ps later than release 1.3's at double
-  trunk spacing (R122, 607.1 ps), 9 ps past the limit at quadruple
-  spacing (R123), and 1.6 ps past it with the AO22 clock roots (R124),
-  whose tree spreads over 43.8 ps. The next step is an ECO on the routed
-  top that speeds the leaf buffers of the late registers, then a release
-  run. No release run was made of main.
+- No release run was made of main's layouts (R128), so main is no
+  release: a release is a clean checkout rebuilt from an empty build
+  folder under the release bars. `core_clk`'s latest register, at 589.1
+  ps after the clock pin ECO, lies 0.9 ps inside the 590 ps limit; the
+  same layout without the ECO reached 591.6 ps (R125). The ECO stage's
+  own failure paths (no leaf net near a named register, route
+  violations) were not exercised on a bad input.
 - On main's layouts `core_clk`'s mean at SS lies 12.0 ps before release
   1.2's (TT 10.6 ps), further than release 1.3's -10.7 ps, and the latest CSR register
   arrives at 604.0 ps (release 1.3: 627.3). Flat timing passes with thin
   margins: hold +0.4 ps at FF in both modes, setup +1.8 ps at 1.1 GHz, and
   sign-off gives the top +0.4 ps of hold, +0.4 ps of setup at 1.1 GHz and
-  382.999 mW at 1.0 GHz against the 383.0 mW limit. The
+  382.996 mW at 1.0 GHz against the 383.0 mW limit (R128). The
   top's global route ends with a total overflow of 916 (R111: 50); its
   detailed route is clean.
 - The stale-read mend holds the partition's count of fresh writes at 0
@@ -321,10 +329,10 @@ Open:
   buffers behind it, 65 ps after the other taps'. Feeding that tap early
   from the CSR trunk through a balanced line brought the latest CSR
   register to 576.6 to 587.3 ps in five trial layouts (R114 to R117 and
-  R119), but none of those layouts kept the rest: see the first open item
-  and [runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
-- `make handoff` fails its read-back on `core_clk`'s mean at SS (the first
-  open item), although every view reads back.
+  R119), but none of those layouts kept the rest: see the item on release
+  1.3's `core_clk` mean above and [runs/clock_trials_1_3.rst](runs/clock_trials_1_3.rst).
+- `make handoff` fails its read-back on `core_clk`'s mean at SS (TT too on
+  main's layouts, R129), although every view reads back.
 
 ## Building and testing
 
@@ -366,7 +374,8 @@ handoff-block-pins`). Its use is described in
 [doc/integration.rst](doc/integration.rst).
 
 Layout stages: `make place-rdp_lane`, `make route-rdp_lane`, `make
-views-rdp_lane`, `make place-vostok_rdp`, `make route-vostok_rdp`, and the
+views-rdp_lane`, `make place-vostok_rdp`, `make route-vostok_rdp` (with
+the top's clock pin ECO stage behind its detailed route), and the
 sign-off runs `make signoff-rdp_lane`, `make signoff-rdp_lane_1g1`, `make
 signoff-vostok_rdp` and `make signoff-vostok_rdp_1g1`. Measurements of a
 saved layout: `make grade-ends` (a routed top's failing ends at a period,
