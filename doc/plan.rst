@@ -405,13 +405,13 @@ holds begin in the third core cycle after the word that sets e is on
 ``rd_*``, and the reads in the two cycles between are not held. When any
 h_k exceeds 3 the release fails: reading stops, the device is no longer
 released, and the alignment error is set. Otherwise e takes r, and the unit
-becomes aligned at the first word read and valid in all four bytes after
-the holds that matches, and delivers from the word after it. A mismatch
-there also fails the release. When no byte needs a hold, the unit is
-aligned without that check two core cycles after the word that sets e, and
-delivers from the word on ``rd_*`` in that cycle. A repeated release thus
-restores the alignment that training found, even when a synchronizer's lag
-has changed (section 2.4).
+becomes aligned two core cycles after the first word read and valid in all
+four bytes after the holds that matches, and delivers from the word on
+``rd_*`` in that cycle. A mismatch there also fails the release. When no
+byte needs a hold, the unit is aligned without that check two core cycles
+after the word that sets e, and delivers from the word on ``rd_*`` in that
+cycle. A repeated release thus restores the alignment that training found,
+even when a synchronizer's lag has changed (section 2.4).
 
 The save command copies e into ``ALIGN_REFd`` and sets it valid. The
 reference is held in the core domain and kept through a core reset. The
